@@ -1,0 +1,475 @@
+=============================
+kamacite-rme specification
+=============================
+
+1 Design
+========
+
+kamacite-rme is a leftmost-longest regular-expression match engine for a
+deep-packet-inspection coprocessor, built in ASAP7 for a 900 MHz core
+clock. Payload enters on a 128-bit AXI4-Stream tagged with a flow ID, is
+scanned by eight match lanes at one byte per lane per cycle, and every match
+leaves as one 64-bit report beat. Rule tables are loaded over a 32-bit APB
+port by indirect access. The ports, registers and word formats are given in
+the interface specification.
+
+The block is built in two levels. The partition ``rme_cluster`` holds two
+lanes and their eight SRAMs and is hardened once and placed four times. The
+top ``rme_top`` holds the shared logic and three SRAMs in a central spine.
+
+.. table:: Levels
+
+   =========  ===============  ======  ==================  ======
+   Level      Module           Copies  Instances (plan)    SRAMs
+   =========  ===============  ======  ==================  ======
+   partition  ``rme_cluster``  4       25,000 each         8
+   top        ``rme_top``      1       12,000 of its own   3
+   =========  ===============  ======  ==================  ======
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+The design has two clocks, which are asynchronous to each other.
+
+.. table:: Clocks
+
+   =========  ======  ============  =============  ===========================
+   Clock      Domain  Func period   Shift period   Contents
+   =========  ======  ============  =============  ===========================
+   ``clk``    core    1.111 ns      10 ns          lanes, dispatcher, reports,
+                                                   registers
+   ``pclk``   APB     10 ns         10 ns          APB staging registers
+   =========  ======  ============  =============  ===========================
+
+The ``pclk`` domain holds only the staging registers of one APB access
+(address, write data, strobes, read data and status) and the synchronizers
+into it. Every other register is in the core domain.
+
+2.2 Modes
+---------
+
+The sign-off modes are ``func`` and ``shift``. In ``func``, ``test_mode``
+and ``test_se`` are 0. In ``shift``, both are 1, both clocks run at
+100 MHz, and only scan paths are timed. Capture uses the ``func``
+constraints.
+
+2.3 Resets
+----------
+
+ASAP7 scan flip-flops have no asynchronous reset, so every register has a
+synchronous reset. Each raw reset is sampled by a two-stage synchronizer in
+its own domain, so that both its assertion and its release are synchronous.
+A domain is in reset from the clock edge at which its synchronized reset
+asserts. Each synchronized reset is also passed through a two-stage
+synchronizer into the other domain. The core reset reaches each partition
+as the registered input ``core_rst`` and is registered once more inside it,
+so the partitions enter and leave reset two cycles after the top's core
+domain.
+
+A core reset alone clears the lanes, the dispatcher, the report path and
+every register. The context store SRAMs keep their words, but their valid
+bits are cleared, so no flow is suspended afterwards. The APB side ends
+every access to the core side with ``apb_pslverr`` while the core is in
+reset. An APB reset alone clears the staging registers and abandons the
+access in flight. The core side completes a request that it has already
+taken, and the next request is raised only once the acknowledge from that
+one has fallen.
+
+Each reset has a minimum length, listed below, that covers its
+synchronizer, the crossing into the other domain and the partitions'
+pipeline.
+
+.. table:: Minimum reset lengths
+
+   ===========  ====================================  ==========================================
+   Reset        Minimum low time                      Reason
+   ===========  ====================================  ==========================================
+   ``rst_n``    4 ``pclk`` periods and 16 ``clk``     two core stages, two partition stages and
+                periods, both clocks running          the clear of the lane pipeline; the APB
+                                                      side must see the core reset, through two
+                                                      ``pclk`` stages, to end its access
+   ``presetn``  4 ``pclk`` periods and 4 ``clk``      two ``pclk`` stages and the core side's
+                periods, both clocks running          two stages
+   ===========  ====================================  ==========================================
+
+3 Function
+==========
+
+3.1 Data flow
+-------------
+
+An accepted ingress beat is registered at the west edge by ``rme_ingress``.
+The dispatcher finds the lane slot of its flow, or allocates one, and
+splits the beat into two 64-bit link beats, which it places in a two-entry
+queue for that lane. Each lane's queue drains one beat per cycle into the
+in link of the lane. The lane scans the flow's bytes one every four cycles
+and sends each report on its out link. The report arbiter takes one report
+per cycle from the eight out links in round-robin order, and the report
+queue passes it to the east edge.
+
+3.2 Flow contexts
+-----------------
+
+A lane has four slots, each holding one flow's context in flip-flops. The
+context word is 256 bits, of which 250 are used at S = 8. It is stored in
+the context store when the flow is suspended and is sent over the links in
+four 64-bit beats, bits 63:0 first. Its fields are listed below.
+
+.. table:: Context word
+
+   ===========  =========  =================================================
+   Bits         Field      Meaning
+   ===========  =========  =================================================
+   6:0          STATE      DFA state; 0 is the dead state
+   9:7          GROUP      rule group
+   25:10        OFFSET     offset of the next byte, modulo 65,536
+   33:26        FLOW       flow ID
+   34           WRAP       OFFSET has wrapped past 65,535
+   35           SAT        a byte at offset 65,536 or later has been scanned
+   36           LOST       a match was lost since the last report
+   37           HVALID     a held match exists
+   43:38        HRULE      rule index of the held match
+   59:44        HSTART     start of the held match
+   75:60        HEND       end of the held match
+   76           PVALID     a pending match exists
+   82:77        PRULE      rule index of the pending match
+   98:83        PSTART     start of the pending match
+   114:99       PEND       end of the pending match
+   131:115      slot 0     bit 115 valid, bits 131:116 start
+   17j+131:     slot j     bit 17j+115 valid, bits 17j+131:17j+116 start
+   17j+115
+   250          ENDED      the stream has ended
+   255:251      zero
+   ===========  =========  =================================================
+
+A start command gives a context with STATE 0, OFFSET 0, the flow ID and the
+group, and every other field 0.
+
+3.3 Lane pipeline
+-----------------
+
+A lane takes the four slots in a fixed rotation. Slot s may issue only in
+cycles in which the lane's rotation count, modulo 4, equals s, and a turn
+with nothing to issue leaves a bubble. The loop from one byte's transition
+read to the next byte of the same flow is therefore exactly four cycles.
+The stages are listed below.
+
+.. table:: Lane stages
+
+   =====  =======================================================  ================
+   Stage  Work                                                     SRAM access
+   =====  =======================================================  ================
+   F      select the turn's slot and operation, take its next      byte-class
+          byte from the slot buffer                                address
+   C      pick the group's 4-bit class, form {state, class[3]}     transition
+                                                                   address
+   T      select next state and opcode index by class[2:0], write  opcode address
+          the state back
+   O      masked oldest-start selection for each new slot,         none
+          registered
+   M      leftmost accepting slot, held and pending update, drop   none
+          and dead test, context write, report
+   =====  =======================================================  ================
+
+A byte issued in F at cycle t writes its state at the end of cycle t+2 and
+the rest of its context at the end of cycle t+4. The next byte of that flow
+reads the state in C at t+5 and the slots in O at t+7, so no bypass is
+needed. The SRAM clock-to-output of 218 ps, with the 10% derate of a
+typical-only view, leaves about 750 ps of logic in each stage that starts
+from an SRAM.
+
+An operation other than a byte also takes one turn of its slot and passes
+through the stages in order. A start writes the fresh context in M. A
+context load writes the context of four slot-buffer entries in M. An end
+with no byte reports the held and pending matches in M. An evict reads the
+context after the previous operation of the slot has written it, and sends
+it as four beats. A table access takes a turn from whichever slot owns the
+cycle, and that slot issues at its next turn.
+
+The lane issues a byte only when its report buffer has room for every
+report that the bytes in flight can make, two for each byte. A lane that
+has no report credit from the top therefore stops issuing, and no report is
+lost.
+
+4 Match algorithm
+=================
+
+4.1 Ages
+--------
+
+Offsets are 16 bits and wrap. Starts are compared by age, which is the
+current offset minus the start, modulo 65,536. A larger age is an earlier
+start. For equal ages the lower slot number wins. A start whose age reaches
+65,535 is ended, as given in step 7.
+
+4.2 Steps for each byte
+-----------------------
+
+For each byte b at offset o of a flow with context X, the lane does the
+following, in order.
+
+1. The current state is GROUP_START[X.GROUP] if X.STATE is 0, else X.STATE.
+2. The class c is the byte-class word of b at bits 4g+3:4g, where g is
+   X.GROUP. The next state n and the opcode index come from row
+   {state, c[3]} of the next-state and opcode-index tables, entry c[2:0].
+   The opcode word comes from the opcode table at that index.
+3. New slot j takes the oldest start among the valid old slots in its FEED
+   mask. If none is valid and OPEN is set, it takes o. Otherwise it is
+   invalid. If n is 0, every new slot is invalid.
+4. The accepting slots are the valid new slots with ACCEPT. The oldest of
+   them, a, gives the candidate match m = (RULE of a, start of a, o).
+5. The candidate m updates the held match H and the pending match P.
+
+   * With no H, m becomes H.
+   * If m starts before H, m replaces H and P is dropped.
+   * If m starts with H, H takes the end o and the rule of m, and P is
+     dropped, because H now overlaps it.
+   * If m starts after H, it is ignored when it starts at or before H's
+     end. Otherwise, with no P, m becomes P. If m starts before P it
+     replaces P, and if it starts with P, P takes the end o and the rule of
+     m. If m starts after P, it is ignored when it starts at or before P's
+     end, and otherwise it is lost, which sets LOST.
+
+6. Every new slot that starts after H's start and at or before H's end is
+   dropped, and so is every new slot that starts after P's start and at or
+   before P's end.
+7. A new slot whose age is 65,535 is dropped and sets LOST. A held or
+   pending match whose start has age 65,535 is reported in step 8 as dead,
+   and sets LOST.
+8. H is dead when no valid new slot starts at or before H's start. A dead
+   H is reported, P becomes H, and the new H is tested in the same way. A
+   byte therefore makes at most two reports.
+9. If n is 0, or the byte ends the stream, H and then P are reported.
+10. OFFSET becomes o+1. WRAP is set when o is 65,535. SAT is set when a byte
+    is scanned with WRAP already set. A report carries LOST and SAT as they
+    are after this byte, and clears LOST.
+
+The report of a match gives RULE and GROUP, its start and end, the flow,
+lane and slot, and EOS when step 9 reported it at the end of the stream.
+
+4.3 Notes on the algorithm
+--------------------------
+
+New candidates keep opening while a match is held, because the next match
+may begin right after it. A pending match exists only while H can still
+grow. Dropping the slots inside P in step 6 keeps a slot that started
+inside P from taking an earlier start and hiding a later match. When H
+grows over P, the slots dropped for P lie inside H as well, so no match is
+lost. Accepting slots other than the oldest in one byte start after it, so
+step 6 drops or keeps them as it would any other slot.
+
+4.4 Rule compilation
+--------------------
+
+A compiled state is a DFA state whose NFA positions are grouped into S
+slots, each group sharing one start. Slot j of a successor state is fed by
+the old slots that hold a predecessor of its positions. The compiler groups
+the successor's positions by the set of old slots that feed them and by
+whether the start position feeds them, so that the oldest start of the fed
+slots is the true earliest start of every position in the group. A rule set
+whose states need more than S groups, more than 127 states, more than 16
+classes in a group or more than 256 distinct opcode words does not
+compile. The state with no position is state 0, and each group has its own
+start state with no position, whose transitions open the first
+candidates.
+
+5 Top units
+===========
+
+5.1 Units
+---------
+
+The top contains the units listed below.
+
+.. table:: Top units
+
+   ==========================  ===========================================================
+   Unit                        Function
+   ==========================  ===========================================================
+   ``rme_ingress``             AXI4-Stream slave, port registers next to the west pins
+   ``rme_dispatcher``          resident-flow table of 32 entries, slot allocation, eviction
+                               of an idle slot, credit counters, beat splitting
+   ``rme_context_store``       two ``fakeram_256x128`` read and written together as one
+                               256-bit context per flow ID, and a valid bit per flow
+   ``rme_report_arbiter``      round robin over the eight out links
+   ``rme_report_queue``        ``fakeram7_128x64`` FIFO with a bypass when empty,
+                               AXI4-Stream master, port registers next to the east pins
+   ``rme_apb_regs``            APB slave in the ``pclk`` domain and the request side of
+                               the crossing
+   ``rme_config``              the registers, the table-access engine and the config links
+   ``rme_cdc_handshake``       four-phase request and acknowledge between ``pclk`` and
+                               ``clk`` with data held stable
+   ``rme_reset_sync``          two-stage reset synchronizer
+   ==========================  ===========================================================
+
+5.2 Flow ownership
+------------------
+
+A flow ID is at any time in one of four states: closed, resident in one
+slot, evicting, or suspended. The dispatcher keeps the resident-flow table,
+with the flow ID and state of each of the 32 slots, and the context store
+keeps one valid bit per flow ID, set while the flow is suspended. The rules
+below keep one owner for each flow context.
+
+* A flow becomes resident only in a free slot, and only after any eviction
+  of it has been written to the store.
+* A resume reads the stored context, clears its valid bit in the same
+  cycle, and sends the context to the slot ahead of any payload.
+* An evict is sent only to an idle slot, and only when the lane's context
+  buffer in the top is empty. The slot's table entry is then evicting until
+  the context buffer has written the store, which sets the flow's valid
+  bit and frees the entry.
+* An ended stream frees its slot at once. The lane's slot buffer keeps the
+  order of operations, so a start or context for the next flow waits
+  behind the last byte of the ended stream.
+
+The credit counter of a slot counts its free buffer entries. A slot is
+idle when its counter is back at 4 and the dispatcher has no beat for it in
+the lane queue or the link. Any operation already consumed from the buffer
+is then ahead of an evict, because the lane keeps the buffer in order.
+
+5.3 Report path
+---------------
+
+The report path from the F cycle of the byte that completes a match to its
+report on the ports is 11 cycles without contention, against the bound of
+13. It is made up as listed below.
+
+.. table:: Report latency
+
+   ============================================  ======
+   Stage                                         Cycles
+   ============================================  ======
+   lane stages F to M and the out-port register  6
+   link registers at the partition and spine     2
+   report arbiter                                1
+   report queue bypass                           1
+   output register                               1
+   total                                         11
+   ============================================  ======
+
+Each lane has a two-entry report buffer in the top and four credits. The
+report queue is a single-port SRAM, so once it holds a backlog each report
+costs a write and a read, and it sustains 0.5 reports per cycle.
+
+5.4 Ingress path
+----------------
+
+On an idle block a start-of-stream beat accepted in cycle A is registered
+in cycle A+1, looked up in A+2, queued for its lane in A+3, passes the
+top's link register in A+4 and the partition's port register in A+5, is in
+the slot buffer in A+6, and its start is issued at the first turn of its
+slot from A+7.
+
+6 Sizing
+========
+
+6.1 Start slots
+---------------
+
+The opcode word needs S(S+8) bits, which is 84 at S = 6 and 128 at S = 8.
+The 128-bit opcode macro is therefore full at S = 8, and S is usable from 6
+to 8 only. The flow context needs 7+3+16+8+3 bits of state, 2(1+6+16+16)
+bits of held and pending match and 17S bits of slots, 250 bits at S = 8,
+which fits the 256-bit context word. S is set in ``rme_pkg`` and its choice
+is recorded in section 6.3.
+
+6.2 Memories
+------------
+
+The design has 35 SRAM macros, all behind wrappers that hold the chip enable
+low while ``test_se`` is 1.
+
+.. table:: Memories
+
+   ======================  ===============  ===============  =========  ===  =====  ========
+   Macro                   Size (um)        Use              Partition  Top  Total  IR (mW)
+   ======================  ===============  ===============  =========  ===  =====  ========
+   ``fakeram7_256x32``     8.36 x 42.0      byte class       2          0    8      2.0
+   ``fakeram_256x64``      16.72 x 42.0     transition       4          0    16     3.0
+   ``fakeram_256x128``     16.72 x 84.0     opcode, context  2          2    10     5.0
+   ``fakeram7_128x64``     16.72 x 21.6     report queue     0          1    1      2.0
+   ======================  ===============  ===============  =========  ===  =====  ========
+
+6.3 Instance counts
+-------------------
+
+Section 6.3 records the instance counts at the first synthesis of each level
+and the value of S chosen from them.
+
+7 Floorplan
+===========
+
+7.1 Top
+-------
+
+The top is a near-square of about 292 um by 292 um. The four partitions
+form a two-by-two array around a vertical spine about 42 um wide, with
+plain channels of 12 um between the north and south partitions. The
+channels carry the ingress bus from the west pins to the spine and the
+report bus from the spine to the east pins. The spine holds, from north to
+south, the link registers of the northern lanes, one context-store SRAM,
+the dispatcher, the ingress end, the report arbiter and the report-queue
+SRAM at the die center, the second context-store SRAM, the link registers
+of the southern lanes, and at the south end the APB, crossing and
+configuration logic beside the south pins. ``u_cluster_0`` is placed R0 in
+the south-west, and the other copies are mirrored (MY, MX, R180) so that
+each one's pin edge faces the spine.
+
+7.2 Partition
+-------------
+
+A partition is about 125 um wide and 140 um tall, from about 3,100 um2 of
+cells and 6,318 um2 of macros at the starting utilization of 54%. The eight
+SRAMs need 420 um of column height, so they stand in a wall of four columns
+along the edge away from the spine, about 75 um deep. The columns are, from
+the logic outward, [opcode, transition], [opcode, transition],
+[transition, transition, byte class] and [byte class], each with its pin
+edge toward the logic and a pin channel of about 4 um for the M4 to M6 via
+ladder. The opcode columns are nearest the logic because their 128-bit
+words feed the merge network. Macros block M1 to M4, so the outer columns'
+signals cross the inner columns on M6, and that band is kept free of extra
+straps. The lane logic fills the remaining 50 um by 140 um between the wall
+and the pin edge, with lane 0 in the half nearer the die center. All
+signal pins are on the spine-facing edge.
+
+7.3 Layers
+----------
+
+Signals route on M1 to M6 in the partitions and M1 to M7 in the top. Power
+straps are on M8 and M9 in the top and end on M6 in the partitions, whose
+supply pins are M6 straps.
+
+8 Power and IR drop
+===================
+
+Bumps lie on a 50 um pitch over the whole top, about 6 by 6, with VDD and
+VSS in a checkerboard, so each rail has 18 bumps and each bump feeds about
+4,700 um2. Each bump is modelled as source points on the M9 straps under
+its 16 um pad. The limit is 3% per rail at 1.25 times the virus power,
+which is 2.4% at the virus power itself, shared as 0.5% inside a partition
+from its M6 pins and 1.9% in the top from the bumps to the partition pins
+and spine cells.
+
+The virus power is estimated at about 250 mW, or about 2.9 W/mm2, with
+116 mW of it in the SRAMs at the specification's figures. At that density
+the top drop needs an effective sheet resistance of about 3.7 ohm/sq per
+rail, which is about 11% of both M8 and M9 for each rail over the whole
+die. The whole top grid is sized to that before any local repair. The hot
+spots are the SRAM walls and merge networks of all four partitions. They
+are cleared locally by extra M8 and M9 straps and vias, denser M5 and M6
+straps in the partitions, and spreading of clock buffers, with insertion
+delay still within its cap.
+
+9 Test
+======
+
+Every flip-flop is an ASAP7 ``SDFH`` scan flip-flop, whose QN output inverts
+the chain. Each partition has 8 chains, and the top has its own core-domain
+and APB-domain chains, so no chain mixes clock domains and no lockup latch
+is needed. Clock gates use a wrapper around the ASAP7 ``ICG`` cell with its
+SE pin on ``test_se``. The chain ports are given in the interface
+specification.
