@@ -228,8 +228,9 @@ so a match may start at any offset.
 
 A match that starts after the current report candidate, while that
 candidate can still grow, is held as one pending match. When a second such
-match would be needed, the LOST bit of the stream's next report is set and
-``LOST_COUNT`` is incremented. A pending match that the growing candidate
+match would be needed, the LOST bit of the stream's next report is set.
+``LOST_COUNT`` counts the reports sent with LOST. A loss after the last
+report of a stream is not reported. A pending match that the growing candidate
 overlaps is dropped without loss.
 
 5.4 End of stream
@@ -304,7 +305,7 @@ The register map is listed below.
                                     report queue empty; bit 1 ENABLED
    0x010     ``BYTE_COUNT``   RC    bytes accepted at the ingress
    0x014     ``REPORT_COUNT`` RC    reports sent on the report stream
-   0x018     ``LOST_COUNT``   RC    matches lost (section 5.3 and 5.6)
+   0x018     ``LOST_COUNT``   RC    reports sent with LOST set
    0x01C     ``ERROR_COUNT``  RC    malformed beats (section 3.4)
    0x020     ``EVICT_COUNT``  RC    slots evicted to the context store
    0x040+4g  ``GROUP_START``  RW    bits 6:0 start state of rule group g, g = 0 to 7
@@ -406,10 +407,10 @@ directly inside the partition. Its ports are listed below; ``lN_`` stands for
    ``test_so``                out   8      scan outputs
    ``lN_in_valid``            in    1      in-link beat valid
    ``lN_in_slot``             in    2      slot of the beat
-   ``lN_in_type``             in    2      0 payload, 1 context, 2 start, 3 evict
+   ``lN_in_type``             in    2      0 payload, 1 context, 2 control, 3 evict
    ``lN_in_count``            in    3      payload: bytes minus 1; context: beat index
    ``lN_in_last``             in    1      payload: end of stream after these bytes
-   ``lN_in_data``             in    64     payload bytes, context bits or start fields
+   ``lN_in_data``             in    64     payload bytes, context bits or control fields
    ``lN_in_credit_valid``     out   1      slot buffer entries freed
    ``lN_in_credit_slot``      out   2      slot whose entries were freed
    ``lN_in_credit_count``     out   3      number of entries freed, 1 to 4
@@ -443,11 +444,12 @@ consumes entries. The entry types are listed below.
    Type      Contents
    ========  ======================================================================
    payload   ``count``\ +1 bytes, byte 0 in bits 7:0; with ``last`` the stream ends
-             after them; a payload with ``last`` may carry no byte, which is marked by
-             ``count`` 7 and ``data`` bit 63 at 1 with every other data bit at 0
+             after them
    context   bits 64i+63:64i of a context word, i = ``count``; the four beats are sent
              in order, and the slot takes the context when the fourth has arrived
-   start     a new stream: bits 7:0 flow ID, bits 10:8 rule group
+   control   bits 7:0 flow ID, bits 10:8 rule group, bit 16 END, bit 17 START; END
+             ends the open stream as a last byte would, START then begins a new stream
+             with the flow ID and group
    evict     the slot's context is sent on the out link and the slot is freed
    ========  ======================================================================
 

@@ -145,8 +145,8 @@ four 64-bit beats, bits 63:0 first. Its fields are listed below.
    255:251      zero
    ===========  =========  =================================================
 
-A start command gives a context with STATE 0, OFFSET 0, the flow ID and the
-group, and every other field 0.
+A control beat with START gives a context with STATE 0, OFFSET 0, the flow
+ID and the group, and every other field 0.
 
 3.3 Lane pipeline
 -----------------
@@ -182,9 +182,10 @@ typical-only view, leaves about 750 ps of logic in each stage that starts
 from an SRAM.
 
 An operation other than a byte also takes one turn of its slot and passes
-through the stages in order. A start writes the fresh context in M. A
-context load writes the context of four slot-buffer entries in M. An end
-with no byte reports the held and pending matches in M. An evict reads the
+through the stages in order. A control beat reports the held and pending
+matches in M when it has END, and writes the fresh context in M when it
+has START. A context load writes the context of four slot-buffer entries
+in M. An evict reads the
 context after the previous operation of the slot has written it, and sends
 it as four beats. A table access takes a turn from whichever slot owns the
 cycle, and that slot issues at its next turn.
@@ -351,7 +352,7 @@ report on the ports is 11 cycles without contention, against the bound of
    total                                         11
    ============================================  ======
 
-Each lane has a two-entry report buffer in the top and four credits. The
+Each lane has a four-entry report buffer in the top and four credits. The
 report queue is a single-port SRAM, so once it holds a backlog each report
 costs a write and a read, and it sustains 0.5 reports per cycle.
 
