@@ -296,23 +296,23 @@ The register map is listed below.
 
 .. table:: Register map
 
-   ========  ===============  ====  ==============================================
-   Address   Name             Type  Contents
-   ========  ===============  ====  ==============================================
-   0x000     ``ID``           RO    0x524D4501
-   0x004     ``CONTROL``      RW    bit 0 ENABLE: ingress and lanes run; reset 0
-   0x008     ``STATUS``       RO    bit 0 IDLE: no byte buffered or in a lane,
-                                    report queue empty; bit 1 ENABLED
-   0x010     ``BYTE_COUNT``   RC    bytes accepted at the ingress
-   0x014     ``REPORT_COUNT`` RC    reports sent on the report stream
-   0x018     ``LOST_COUNT``   RC    reports sent with LOST set
-   0x01C     ``ERROR_COUNT``  RC    malformed beats (section 3.4)
-   0x020     ``EVICT_COUNT``  RC    slots evicted to the context store
-   0x040+4g  ``GROUP_START``  RW    bits 6:0 start state of rule group g, g = 0 to 7
-   0x100     ``TABLE_CMD``    RW    indirect table command (section 6.3)
-   0x110+4w  ``TABLE_WDATA``  RW    word w of the table write data, w = 0 to 3
-   0x120+4w  ``TABLE_RDATA``  RO    word w of the last table read, w = 0 to 3
-   ========  ===============  ====  ==============================================
+   ==========  ==================  ======  ==================================================
+   Address     Name                Type    Contents
+   ==========  ==================  ======  ==================================================
+   0x000       ``ID``              RO      0x524D4501
+   0x004       ``CONTROL``         RW      bit 0 ENABLE: ingress and lanes run; reset 0
+   0x008       ``STATUS``          RO      bit 0 IDLE: no byte buffered or in a lane,
+                                           report queue empty; bit 1 ENABLED
+   0x010       ``BYTE_COUNT``      RC      bytes accepted at the ingress
+   0x014       ``REPORT_COUNT``    RC      reports sent on the report stream
+   0x018       ``LOST_COUNT``      RC      reports sent with LOST set
+   0x01C       ``ERROR_COUNT``     RC      malformed beats (section 3.4)
+   0x020       ``EVICT_COUNT``     RC      slots evicted to the context store
+   0x040+4g    ``GROUP_START``     RW      bits 6:0 start state of rule group g, g = 0 to 7
+   0x100       ``TABLE_CMD``       RW      indirect table command (section 6.3)
+   0x110+4w    ``TABLE_WDATA``     RW      word w of the table write data, w = 0 to 3
+   0x120+4w    ``TABLE_RDATA``     RO      word w of the last table read, w = 0 to 3
+   ==========  ==================  ======  ==================================================
 
 Counters (RC) count up from 0, wrap at 2^32, and are cleared by any write.
 All registers reset to 0 on a core reset, except ``ID``.
@@ -357,16 +357,16 @@ per state, 8 in this design.
 
 .. table:: Table formats
 
-   ===========  ======  ===========================  ==========================================
-   Table        Rows    Row address                  Word
-   ===========  ======  ===========================  ==========================================
-   byte class   256     byte value                   32 bits; bits 4g+3:4g class of group g
-   next state   256     {state[6:0], class[3]}       64 bits; bits 8k+6:8k next state for
-                                                     class[2:0] = k, bit 8k+7 is 0
-   opcode index 256     {state[6:0], class[3]}       64 bits; bits 8k+7:8k opcode index for
-                                                     class[2:0] = k
-   opcode       256     opcode index                 128 bits; field j at bits 16j+15:16j
-   ===========  ======  ===========================  ==========================================
+   ============  ======  ===========================  ==========================================
+   Table         Rows    Row address                  Word
+   ============  ======  ===========================  ==========================================
+   byte class    256     byte value                   32 bits; bits 4g+3:4g class of group g
+   next state    256     {state[6:0], class[3]}       64 bits; bits 8k+6:8k next state for
+                                                      class[2:0] = k, bit 8k+7 is 0
+   opcode index  256     {state[6:0], class[3]}       64 bits; bits 8k+7:8k opcode index for
+                                                      class[2:0] = k
+   opcode        256     opcode index                 128 bits; field j at bits 16j+15:16j
+   ============  ======  ===========================  ==========================================
 
 Field j of an opcode word describes slot j of the new state. Its bits are
 listed below.
