@@ -353,7 +353,7 @@ access has ended see the new word. A fill takes 256 bubbles in each lane.
 -----------------
 
 The four tables of a lane are given below. S is the number of start slots
-per state, 8 in this design.
+per state, 6 in this design (specification, section 6.1).
 
 .. table:: Table formats
 
@@ -365,22 +365,22 @@ per state, 8 in this design.
                                                       class[2:0] = k, bit 8k+7 is 0
    opcode index  256     {state[6:0], class[3]}       64 bits; bits 8k+7:8k opcode index for
                                                       class[2:0] = k
-   opcode        256     opcode index                 128 bits; field j at bits 16j+15:16j
+   opcode        256     opcode index                 128 bits; field j at bits (S+8)j+S+7:(S+8)j
    ============  ======  ===========================  ==========================================
 
-Field j of an opcode word describes slot j of the new state. Its bits are
-listed below.
+Field j of an opcode word, for j = 0 to S-1, describes slot j of the new
+state. Bits 127:S(S+8) are 0. The bits of a field are listed below.
 
 .. table:: Opcode field j
 
-   ======  ======  =====================================================
-   Bits    Name    Meaning
-   ======  ======  =====================================================
-   7:0     FEED    old slots whose starts feed slot j
-   8       OPEN    the current byte opens a candidate in slot j
-   9       ACCEPT  slot j ends a match of its rule after this byte
-   15:10   RULE    rule index of that match
-   ======  ======  =====================================================
+   ==========  ======  =====================================================
+   Bits        Name    Meaning
+   ==========  ======  =====================================================
+   S-1:0       FEED    old slots whose starts feed slot j
+   S           OPEN    the current byte opens a candidate in slot j
+   S+1         ACCEPT  slot j ends a match of its rule after this byte
+   S+7:S+2     RULE    rule index of that match
+   ==========  ======  =====================================================
 
 7 Partition ports
 =================

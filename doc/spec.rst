@@ -114,7 +114,7 @@ queue passes it to the east edge.
 -----------------
 
 A lane has four slots, each holding one flow's context in flip-flops. The
-context word is 256 bits, of which 250 are used at S = 8. It is stored in
+context word is 256 bits, of which 218 are used at S = 6. It is stored in
 the context store when the flow is suspended and is sent over the links in
 four 64-bit beats, bits 63:0 first. Its fields are listed below.
 
@@ -138,11 +138,10 @@ four 64-bit beats, bits 63:0 first. Its fields are listed below.
    82:77        PRULE      rule index of the pending match
    98:83        PSTART     start of the pending match
    114:99       PEND       end of the pending match
-   131:115      slot 0     bit 115 valid, bits 131:116 start
-   17j+131:     slot j     bit 17j+115 valid, bits 17j+131:17j+116 start
-   17j+115
-   250          ENDED      the stream has ended
-   255:251      zero
+   17j+131:     slot j     bit 17j+115 valid, bits 17j+131:17j+116 start,
+   17j+115                 j = 0 to S-1
+   17S+115      ENDED      the stream has ended
+   255:17S+116  zero
    ===========  =========  =================================================
 
 A control beat with START gives a context with STATE 0, OFFSET 0, the flow
@@ -373,10 +372,10 @@ slot from A+7.
 
 The opcode word needs S(S+8) bits, which is 84 at S = 6 and 128 at S = 8.
 The 128-bit opcode macro is therefore full at S = 8, and S is usable from 6
-to 8 only. The flow context needs 7+3+16+8+3 bits of state, 2(1+6+16+16)
-bits of held and pending match and 17S bits of slots, 250 bits at S = 8,
-which fits the 256-bit context word. S is set in ``rme_pkg`` and its choice
-is recorded in section 6.3.
+to 8 only. The flow context needs 37 bits of state, offset, flow and flags,
+78 bits of held and pending match, 17S bits of slots and the ENDED bit,
+which is 218 bits at S = 6 and 252 at S = 8, so it fits the 256-bit context
+word at every usable S. S is set in ``rme_pkg``.
 
 6.2 Memories
 ------------
@@ -398,8 +397,25 @@ low while ``test_se`` is 1.
 6.3 Instance counts
 -------------------
 
-Section 6.3 records the instance counts at the first synthesis of each level
-and the value of S chosen from them.
+S was chosen from the partition's first synthesis at two values, with
+the flow's synthesis settings and the RTL unchanged otherwise. The counts
+are listed below.
+
+.. table:: Partition size against S
+
+   ===  ====================  =======================  ==================
+   S    Synthesized cells     Placed instances         Cell area (um2)
+   ===  ====================  =======================  ==================
+   8    54,054                55,532 (2,076 taps)      7,303
+   6    46,821                not placed               6,425
+   ===  ====================  =======================  ==================
+
+S = 6 comes nearest the planned 25,000 placed instances, so the design uses
+S = 6. The partition is still about 85% above the plan. Most of the excess
+is in the slot buffers (about 6,200 cells a lane, for four slots of four
+64-bit entries with their byte selection) and in the merge network and
+match logic. The gap is reported as it stands, and nothing is added or
+cut to close it. The top's count is given with its first synthesis.
 
 7 Floorplan
 ===========
