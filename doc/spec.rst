@@ -167,10 +167,10 @@ The stages are listed below.
                                                                    address
    T      select next state and opcode index by class[2:0], write  opcode address
           the state back
-   O      masked oldest-start selection for each new slot,         none
-          registered
-   M      leftmost accepting slot, held and pending update, drop   none
-          and dead test, context write, report
+   O      masked oldest-start selection for each new slot and the  none
+          oldest accepting slot, registered
+   M      held and pending update, drop and dead test, context     none
+          write, report
    =====  =======================================================  ================
 
 A byte issued in F at cycle t writes its state at the end of cycle t+2 and
@@ -189,8 +189,8 @@ context after the previous operation of the slot has written it, and sends
 it as four beats. A table access takes a turn from whichever slot owns the
 cycle, and that slot issues at its next turn.
 
-The lane issues a byte only when its report buffer has room for every
-report that the bytes in flight can make, two for each byte. A lane that
+The lane issues a byte only when its report buffer of 10 entries has room
+for every report that the bytes in flight can make, two for each byte. A lane that
 has no report credit from the top therefore stops issuing, and no report is
 lost.
 
@@ -244,8 +244,9 @@ following, in order.
    byte therefore makes at most two reports.
 9. If n is 0, or the byte ends the stream, H and then P are reported.
 10. OFFSET becomes o+1. WRAP is set when o is 65,535. SAT is set when a byte
-    is scanned with WRAP already set. A report carries LOST and SAT as they
-    are after this byte, and clears LOST.
+    is scanned with WRAP already set. Every report of this byte carries SAT
+    as it is after the byte. The first report of the byte carries LOST and
+    clears it.
 
 The report of a match gives RULE and GROUP, its start and end, the flow,
 lane and slot, and EOS when step 9 reported it at the end of the stream.

@@ -7,10 +7,9 @@ from dataclasses import dataclass
 from re import _constants as sre
 from re import _parser as sre_parse
 
-SLOTS       = 8
 OFFSET_MOD  = 1 << 16
 AGE_LIMIT   = OFFSET_MOD - 1
-FIELD_W     = SLOTS + 8
+SLOTS_NOTE  = re.compile(r"//\s*start slots\s+(\d+)")
 
 # report word fields
 RPT_END     = 0
@@ -36,17 +35,43 @@ class TableImage:
     opidx_rows: list
     opcode_rows: list
     group_start: list
+    slots: int
 
     @classmethod
     def of(cls, tables):
         return cls(list(tables.class_rows), list(tables.next_rows), list(tables.opidx_rows),
-                   list(tables.opcode_rows), list(tables.group_start))
+                   list(tables.opcode_rows), list(tables.group_start), tables.slots)
 
     @classmethod
-    def load(cls, prefix):
+    def load(cls, prefix, slots=None):
+        """Table files of a case. Without slots, S comes from the start
+        slots note in the opcode file header."""
+        if slots is None:
+            slots = read_slots(f"{prefix}.opcode.hex")
         return cls(read_hex(f"{prefix}.class.hex"), read_hex(f"{prefix}.next.hex"),
                    read_hex(f"{prefix}.opidx.hex"), read_hex(f"{prefix}.opcode.hex"),
-                   read_hex(f"{prefix}.start.hex"))
+                   read_hex(f"{prefix}.start.hex"), slots)
+
+    def fields(self, word):
+        """FEED, OPEN, ACCEPT and RULE of each field of an opcode word."""
+        slots = self.slots
+        result = []
+        for j in range(slots):
+            value = word >> ((slots + 8) * j)
+            result.append((value & ((1 << slots) - 1), value >> slots & 1,
+                           value >> (slots + 1) & 1, value >> (slots + 2) & 0x3F))
+        return result
+
+
+def read_slots(path):
+    with open(path) as handle:
+        for line in handle:
+            if not line.startswith("//"):
+                break
+            found = SLOTS_NOTE.match(line)
+            if found:
+                return int(found.group(1))
+    raise ValueError(f"{path}: no start slots note in the header")
 
 
 def read_hex(path):
@@ -126,7 +151,7 @@ class Flow:
         self.lost = False
         self.held = None
         self.pending = None
-        self.slots = [None] * SLOTS
+        self.slots = [None] * image.slots
         self.ended = False
 
     def byte(self, value, last=False):
@@ -146,39 +171,39 @@ class Flow:
         row = state << 1 | klass >> 3
         shift = 8 * (klass & 7)
         next_state = image.next_rows[row] >> shift & 0x7F
-        opcode = image.opcode_rows[image.opidx_rows[row] >> shift & 0xFF]
-        fields = [opcode >> (FIELD_W * j) & 0xFFFF for j in range(SLOTS)]
+        fields = image.fields(image.opcode_rows[image.opidx_rows[row] >> shift & 0xFF])
+        count = image.slots
 
         # step 3: oldest fed start per new slot
-        slots = [None] * SLOTS
+        slots = [None] * count
         if next_state != 0:
-            for j, entry in enumerate(fields):
+            for j, (feed, opening, _, _) in enumerate(fields):
                 oldest = None
-                for i in range(SLOTS):
+                for i in range(count):
                     start = self.slots[i]
-                    if entry >> i & 1 and start is not None:
+                    if feed >> i & 1 and start is not None:
                         if oldest is None or age(start) > age(oldest):
                             oldest = start
-                if oldest is None and entry >> 8 & 1:
+                if oldest is None and opening:
                     oldest = offset
                 slots[j] = oldest
 
         # step 4: oldest accepting slot
         candidate = None
         chosen = None
-        for j, entry in enumerate(fields):
-            if slots[j] is not None and entry >> 9 & 1:
+        for j, (_, _, accept, _) in enumerate(fields):
+            if slots[j] is not None and accept:
                 if chosen is None or age(slots[j]) > age(slots[chosen]):
                     chosen = j
         if chosen is not None:
-            candidate = Match(fields[chosen] >> 10 & 0x3F, slots[chosen], offset)
+            candidate = Match(fields[chosen][3], slots[chosen], offset)
 
         # step 5: held and pending update
         if candidate is not None:
             self.update(candidate, age)
 
         # step 6: drop slots inside the held and pending matches
-        for j in range(SLOTS):
+        for j in range(count):
             start = slots[j]
             if start is None:
                 continue
@@ -187,7 +212,7 @@ class Flow:
                     slots[j] = None
 
         # step 7: slots at the age limit
-        for j in range(SLOTS):
+        for j in range(count):
             if slots[j] is not None and age(slots[j]) == AGE_LIMIT:
                 slots[j] = None
                 self.lost = True

@@ -9,8 +9,9 @@ package rme_pkg;
   // ---------------------------------------------------------------------------
 
   // Start slots per state. The opcode word needs SLOTS*(SLOTS+8) bits, so
-  // 8 fills the 128-bit opcode macro.
-  localparam int SLOTS          = 8;
+  // 6 to 8 fit the 128-bit opcode macro. Six comes nearest the planned
+  // partition size.
+  localparam int SLOTS          = 6;
 
   localparam int LANES          = 8;
   localparam int CLUSTERS       = 4;

@@ -18,12 +18,18 @@ import rme_model
 from rme_compile import CompileError, compile_groups
 from rme_model import Flow, Oracle, TableImage, check_reports, compare, scan
 
-CASES_DIR = os.path.join(ROOT, "tests", "cases")
-CASES = {case.name: case for case in gen_cases.build_cases()}
+# RME_SLOTS and RME_CASES select another S and case folder, for example the
+# cases written by gen_cases.py --slots 8 --out build/compiler/s8.
+SLOTS = int(os.environ.get("RME_SLOTS") or rme_compile.package_slots())
+CASES_DIR = os.path.abspath(os.environ.get("RME_CASES") or os.path.join(ROOT, "tests", "cases"))
+CASES = {case.name: case for case in gen_cases.build_cases(SLOTS)}
+
+FIELD_W = SLOTS + 8
+ACCEPT_BITS = sum(1 << (FIELD_W * j + SLOTS + 1) for j in range(SLOTS))
 
 
-def image_of(rule_sets):
-    return TableImage.of(compile_groups(rule_sets))
+def image_of(rule_sets, slots=SLOTS):
+    return TableImage.of(compile_groups(rule_sets, slots))
 
 
 def brief(reports):
@@ -61,8 +67,8 @@ EXPECTED = {
                    [(0, 0, 1, 0, 0), (1, 3, 6, 0, 0), (2, 8, 11, 0, 0), (0, 13, 13, 0, 1)],
                    [(0, 0, 0, 0, 0), (1, 3, 6, 0, 1)],
                    [(2, 0, 2, 0, 0)],
-                   [(3, 0, 7, 0, 0)],
-                   [(3, 0, 7, 0, 0), (3, 8, 15, 0, 0)]],
+                   [(3, 0, SLOTS - 1, 0, 0)],
+                   [(3, 0, SLOTS - 1, 0, 0), (3, SLOTS, 2 * SLOTS - 1, 0, 0)]],
 }
 
 
@@ -95,11 +101,14 @@ def test_pending_case_without_end():
 
 
 def test_basic_reaches_every_slot_and_class_row():
-    tables = CASES["basic"].tables
+    case = CASES["basic"]
+    tables = case.tables
+    assert tables.slots == SLOTS
     assert tables.classes[0] > 8
     assert any(row & 1 for row in tables.used[1])
-    fields = [[w >> (16 * j) & 0x1FF for j in range(8)] for w in tables.opcode_rows]
-    assert any(all(f) for f in fields)
+    image = case.image
+    fed = [[feed or opening for feed, opening, _, _ in image.fields(w)] for w in tables.opcode_rows]
+    assert any(all(f) for f in fed)
 
 
 def test_heavy_report_rate():
@@ -118,7 +127,7 @@ def read_words(path):
 
 
 def test_case_files_are_current(tmp_path):
-    gen_cases.main(["--out", str(tmp_path)])
+    assert gen_cases.main(["--out", str(tmp_path), "--slots", str(SLOTS)]) == 0
     names = sorted(os.listdir(tmp_path))
     assert names == sorted(n for n in os.listdir(CASES_DIR) if n.endswith(".hex"))
     mismatch = [n for n in names if not filecmp.cmp(tmp_path / n, os.path.join(CASES_DIR, n), shallow=False)]
@@ -129,6 +138,8 @@ def test_case_files_are_current(tmp_path):
 def test_case_file_round_trip(name):
     prefix = os.path.join(CASES_DIR, name)
     image = TableImage.load(prefix)
+    assert image.slots == SLOTS
+    assert image == CASES[name].image
     assert len(image.class_rows) == 256 and len(image.opcode_rows) == 256
     assert len(image.group_start) == 8
     used = read_words(prefix + ".used.hex")
@@ -164,7 +175,7 @@ def test_case_file_round_trip(name):
 def random_trials(seed, count, groups):
     rng = random.Random(seed)
     for _ in range(count):
-        rule_sets, tables = gen_cases.random_rule_sets(rng, groups, (1, 4))
+        rule_sets, tables = gen_cases.random_rule_sets(rng, groups, SLOTS, (1, 4))
         yield rng, rule_sets, tables
 
 
@@ -267,9 +278,10 @@ def test_virus_switches_every_slot():
             if previous is not None:
                 assert klass != previous[0] and context.state != previous[1] and index != previous[2]
             previous = (klass, context.state, index)
-            if number >= 7:
-                assert context.slots == [(number - j) % 65536 for j in range(8)]
+            if number >= SLOTS - 1:
+                assert context.slots == [(number - j) % 65536 for j in range(SLOTS)]
     assert sorted(CASES["virus"].tables.used[3]) == list(range(256))
+    assert all(word >> (SLOTS * FIELD_W) == 0 for word in image.opcode_rows)
 
 
 # =============================================================================
@@ -293,7 +305,8 @@ def test_table_invariants():
             for k in range(8):
                 target = tables.next_rows[row] >> (8 * k) & 0xFF
                 opcode = tables.opcode_rows[tables.opidx_rows[row] >> (8 * k) & 0xFF]
-                accepts = any(opcode >> (16 * j + 9) & 1 for j in range(8))
+                accepts = bool(opcode & ACCEPT_BITS)
+                assert opcode >> (SLOTS * FIELD_W) == 0
                 assert target < 128
                 assert target not in starts
                 assert target != 0 or not accepts
@@ -304,12 +317,62 @@ def test_table_invariants():
 
 
 # =============================================================================
+# Start slots
+# =============================================================================
+
+def test_package_slots(tmp_path):
+    assert rme_compile.package_slots() in range(6, 9)
+    package = tmp_path / "pkg.sv"
+    package.write_text("  // localparam int SLOTS = 8;\n  localparam int SLOTS          = 6;\n"
+                       "  localparam int LANE_SLOTS = 4;\n")
+    assert rme_compile.package_slots(str(package)) == 6
+    package.write_text("  localparam int SLOTS = 9;\n")
+    with pytest.raises(CompileError, match="allows 6 to 8"):
+        rme_compile.package_slots(str(package))
+    package.write_text("  localparam int LANE_SLOTS = 4;\n")
+    with pytest.raises(CompileError, match="no single SLOTS"):
+        rme_compile.package_slots(str(package))
+
+
+@pytest.mark.parametrize("slots", [5, 9])
+def test_slots_out_of_range(slots, tmp_path):
+    with pytest.raises(CompileError, match="allows 6 to 8"):
+        compile_groups({0: ["ab"]}, slots)
+    assert gen_cases.main(["--out", str(tmp_path), "--slots", str(slots)]) == 1
+    assert not os.listdir(tmp_path)
+
+
+def test_field_layout():
+    image = image_of({0: ["ab", "b"]})
+    for feed, opening, accept, rule in [(0b101, 1, 0, 0), ((1 << SLOTS) - 1, 0, 1, 63)]:
+        fields = [(frozenset(j for j in range(SLOTS) if feed >> j & 1), opening, accept, rule)]
+        word = rme_compile.encode_opcode(fields * SLOTS, SLOTS)
+        top = FIELD_W * (SLOTS - 1)
+        assert word >> top == feed | opening << SLOTS | accept << (SLOTS + 1) | rule << (SLOTS + 2)
+        assert word < 1 << (SLOTS * FIELD_W)
+        assert image.fields(word) == [(feed, opening, accept, rule)] * SLOTS
+
+
+def test_reports_do_not_depend_on_slots():
+    # Rule sets that compile at S = 6 give the same reports at 7 and 8.
+    rng = random.Random(41)
+    for _ in range(20):
+        rule_sets, tables = gen_cases.random_rule_sets(rng, [0], 6, (1, 4))
+        images = [TableImage.of(tables)] + [image_of(rule_sets, s) for s in (7, 8)]
+        for _ in range(5):
+            data = gen_cases.random_data(rng, 1, 40)
+            first, *others = [scan(image, data) for image in images]
+            assert all(other == first for other in others), (rule_sets, data)
+
+
+# =============================================================================
 # Compiler errors
 # =============================================================================
 
 @pytest.mark.parametrize("rules,message", [
     (["a{16}"], "slots"),
-    (["a.{7}b"], "states"),
+    (["z{%d}" % (SLOTS + 1)], f"needs {SLOTS + 1} slots, at most {SLOTS}"),
+    (["a" + "b" * 130], "states"),
     (["abcdefghijklmnopq"], "byte classes"),
     ([f"x{n}" for n in range(65)], "rules in one group"),
     (["a*"], "empty string"),
@@ -324,27 +387,28 @@ def test_table_invariants():
 ])
 def test_compile_errors(rules, message):
     with pytest.raises(CompileError, match=message):
-        compile_groups({0: rules})
+        compile_groups({0: rules}, SLOTS)
 
 
 def test_rule_file(tmp_path):
     rules = tmp_path / "rules.txt"
     rules.write_text("# two groups\n0 ab(cd)?\n0 ca\n3 x[0-9]+\n")
-    assert rme_compile.main([str(rules), str(tmp_path / "out")]) == 0
+    assert rme_compile.main([str(rules), str(tmp_path / "out"), "--slots", str(SLOTS)]) == 0
     image = TableImage.load(str(tmp_path / "out"))
     direct = image_of({0: ["ab(cd)?", "ca"], 3: ["x[0-9]+"]})
     assert image == direct
     assert brief(scan(image, b"x12", group=3)) == [(0, 0, 2, 0, 1)]
     rules.write_text("0 a{16}\n")
-    assert rme_compile.main([str(rules), str(tmp_path / "bad")]) == 1
+    assert rme_compile.main([str(rules), str(tmp_path / "bad"), "--slots", str(SLOTS)]) == 1
 
 
 def test_opcode_limit(monkeypatch):
     # No small rule set needs 257 opcode words within 127 states, so the
-    # limit is lowered below the 25 words of the basic case instead.
+    # limit is lowered below the word count of the basic case instead.
+    assert CASES["basic"].tables.opcodes > 16
     monkeypatch.setattr(rme_compile, "OPCODES", 16)
     with pytest.raises(CompileError, match="more than 16 opcode words"):
-        compile_groups(CASES["basic"].rule_sets)
+        compile_groups(CASES["basic"].rule_sets, SLOTS)
 
 
 # =============================================================================
@@ -355,7 +419,7 @@ def test_opcode_limit(monkeypatch):
 def test_corrupted_table_is_caught():
     case = CASES["dr1_abca"]
     image = case.image
-    image.opcode_rows = [word & ~sum(1 << (16 * j + 9) for j in range(8)) for word in image.opcode_rows]
+    image.opcode_rows = [word & ~ACCEPT_BITS for word in image.opcode_rows]
     stream = case.streams[0]
     reports = scan(image, stream.data)
     assert not compare(reports, Oracle(case.rule_sets[0]).matches(stream.data))

@@ -4,6 +4,8 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import os
+import re
 import sys
 from dataclasses import dataclass, field
 
@@ -11,7 +13,6 @@ from dataclasses import dataclass, field
 # Sizes
 # =============================================================================
 
-SLOTS        = 8
 GROUPS       = 8
 STATES       = 127
 CLASSES      = 16
@@ -19,15 +20,36 @@ OPCODES      = 256
 RULES        = 64
 ROWS         = 256
 REPEAT_LIMIT = 16
+SLOT_RANGE   = range(6, 9)
 
-FIELD_W      = SLOTS + 8
-OPEN_BIT     = 8
-ACCEPT_BIT   = 9
-RULE_SHIFT   = 10
+PACKAGE      = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                            "rtl", "rme_pkg.sv")
 
 
 class CompileError(Exception):
     pass
+
+
+# =============================================================================
+# Start slots
+# =============================================================================
+
+def check_slots(slots):
+    if slots not in SLOT_RANGE:
+        raise CompileError(f"{slots} start slots, the opcode format allows "
+                           f"{SLOT_RANGE.start} to {SLOT_RANGE.stop - 1}")
+    return slots
+
+
+def package_slots(path=None):
+    """SLOTS as set in the shared package."""
+    path = path or PACKAGE
+    with open(path) as handle:
+        text = re.sub(r"//.*", "", handle.read())
+    found = re.findall(r"\blocalparam\s+int\s+SLOTS\s*=\s*(\d+)\s*;", text)
+    if len(found) != 1:
+        raise CompileError(f"{path}: no single SLOTS localparam")
+    return check_slots(int(found[0]))
 
 
 # =============================================================================
@@ -306,10 +328,11 @@ class Tables:
     states: dict
     opcodes: int
     classes: list
+    slots: int
 
 
-def successor(group, slots, klass):
-    """Group the positions reached on one class into slots.
+def successor(group, slots, klass, limit):
+    """Group the positions reached on one class into at most limit slots.
 
     Returns the new state's slots and one (feed, open, accept, rule) tuple
     per slot, in slot order."""
@@ -326,8 +349,8 @@ def successor(group, slots, klass):
     for target in set(feeders) | opened:
         key = (frozenset(feeders.get(target, ())), target in opened)
         parts.setdefault(key, set()).add(target)
-    if len(parts) > SLOTS:
-        raise CompileError(f"a state needs {len(parts)} slots, at most {SLOTS}")
+    if len(parts) > limit:
+        raise CompileError(f"a state needs {len(parts)} slots, at most {limit}")
 
     # Accepting slots go first in rule order, because equal starts are
     # resolved by the lower slot number and must give the lower rule.
@@ -342,19 +365,25 @@ def successor(group, slots, klass):
     return new_slots, fields
 
 
-def encode_opcode(fields):
+def encode_opcode(fields, slots):
+    """Field j holds FEED in bits S-1:0, OPEN in S, ACCEPT in S+1 and RULE
+    in S+7:S+2, at bit (S+8)j of the word."""
+    if len(fields) > slots:
+        raise CompileError(f"{len(fields)} opcode fields, at most {slots}")
     word = 0
     for number, (feed, opening, accept, rule) in enumerate(fields):
         value = sum(1 << j for j in feed)
-        value |= opening << OPEN_BIT
-        value |= accept << ACCEPT_BIT
-        value |= rule << RULE_SHIFT
-        word |= value << (FIELD_W * number)
+        value |= opening << slots
+        value |= accept << (slots + 1)
+        value |= rule << (slots + 2)
+        word |= value << ((slots + 8) * number)
     return word
 
 
-def compile_groups(rule_sets):
-    """Compile {group: [pattern, ...]} to the four table images."""
+def compile_groups(rule_sets, slots=None):
+    """Compile {group: [pattern, ...]} to the four table images, for the
+    package's SLOTS unless slots is given."""
+    slots = package_slots() if slots is None else check_slots(slots)
     class_rows = [0] * ROWS
     next_rows = [0] * ROWS
     opidx_rows = [0] * ROWS
@@ -400,7 +429,7 @@ def compile_groups(rule_sets):
             state = number_of[key]
             for klass in range(len(group.class_positions)):
                 try:
-                    new_slots, fields = successor(group, key[1], klass)
+                    new_slots, fields = successor(group, key[1], klass, slots)
                 except CompileError as error:
                     raise CompileError(f"group {group_id}: {error}") from None
                 row = state * 2 + (klass >> 3)
@@ -409,7 +438,7 @@ def compile_groups(rule_sets):
                 if not new_slots:
                     continue
                 target = state_number((group_id, new_slots))
-                word = encode_opcode(fields)
+                word = encode_opcode(fields, slots)
                 if word not in opcode_index:
                     if len(opcode_index) >= OPCODES:
                         raise CompileError(f"rule set needs more than {OPCODES} opcode words")
@@ -426,7 +455,7 @@ def compile_groups(rule_sets):
     # whole class table is used once any group has rules.
     used = [used_class, used_next, used_opidx, set(opcode_index.values())]
     return Tables(class_rows, next_rows, opidx_rows, opcode_rows, group_start,
-                  used, states, len(opcode_index), class_counts)
+                  used, states, len(opcode_index), class_counts, slots)
 
 
 # =============================================================================
@@ -434,6 +463,7 @@ def compile_groups(rule_sets):
 # =============================================================================
 
 HEADER = "// generated by tools/gen_cases.py"
+SLOTS_NOTE = "// start slots {}"
 WIDTHS = {"class": 8, "next": 16, "opidx": 16, "opcode": 32}
 
 
@@ -442,6 +472,8 @@ def bitmap(rows):
 
 
 def write_tables(tables, prefix, header=HEADER):
+    note = SLOTS_NOTE.format(tables.slots)
+    header = f"{header}\n{note}" if header else note
     images = {
         "class":  tables.class_rows,
         "next":   tables.next_rows,
@@ -483,15 +515,17 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Compile rule groups to kamacite-rme tables.")
     parser.add_argument("rules", help="rule file, one 'GROUP PATTERN' per line")
     parser.add_argument("prefix", help="output prefix, e.g. build/compiler/mine")
+    parser.add_argument("--slots", type=int, help="start slots per state (default: SLOTS in rme_pkg)")
     args = parser.parse_args(argv)
     try:
-        tables = compile_groups(read_rule_file(args.rules))
+        tables = compile_groups(read_rule_file(args.rules), args.slots)
     except CompileError as error:
         print(f"rme_compile: {error}", file=sys.stderr)
         return 1
     write_tables(tables, args.prefix, "// generated by tools/rme_compile.py")
     total = sum(tables.states.values())
-    print(f"states {total} (of {STATES}), opcodes {tables.opcodes} (of {OPCODES})")
+    print(f"slots {tables.slots}, states {total} (of {STATES}), "
+          f"opcodes {tables.opcodes} (of {OPCODES})")
     return 0
 
 
