@@ -1,0 +1,218 @@
+# -----------------------------------------------------------------------------
+# flow.mk : implementation stages of the partition and the top
+# -----------------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# Every run uses the same thread count, so that placement repeats exactly.
+FLOW_THREADS := 8
+
+OPENROAD     := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+FLOW_ENV      = PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS)
+
+# The platform overwrites DONT_USE_CELLS, so the list is given on make's command
+# line. DFFHQx4 has no scan twin, and the flops are swapped for SDFH after
+# synthesis.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# =============================================================================
+# Stage digests
+# =============================================================================
+
+# A stage reruns when the digest of its inputs changes, never for a file date.
+# The digest lists the hash of every input file and the stage's settings, and
+# it holds the previous stage's digest, so a change runs everything below it.
+define digest
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: flow-always
+flow-always:
+
+.DELETE_ON_ERROR:
+
+# =============================================================================
+# Partition
+# =============================================================================
+
+CLUSTER     := build/rme_cluster
+CLUSTER_RTL := $(shell sed -e 's/\#.*//' flow/rme_cluster.f)
+CLUSTER_SDC := flow/rme_cluster.func.sdc
+CLUSTER_ORFS = $(CLUSTER)/orfs/results/asap7/rme_cluster/base
+
+# Synthesis
+$(CLUSTER)/1_synth.sha256: flow-always
+	$(call digest,$(CLUSTER_RTL) $(CLUSTER_SDC) flow/rme_cluster.f flow/rme_cluster.mk,$(SYNTH_DONT_USE))
+
+$(CLUSTER)/1_synth.v: $(CLUSTER)/1_synth.sha256
+	rm -rf $(CLUSTER)/orfs
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	  DESIGN_CONFIG=$(CURDIR)/flow/rme_cluster.mk \
+	  WORK_HOME=$(CURDIR)/$(CLUSTER)/orfs \
+	  SDC_FILE=$(CURDIR)/$(CLUSTER_SDC) \
+	  DONT_USE_CELLS='$(SYNTH_DONT_USE)' \
+	  do-yosys-canonicalize do-yosys > $(CLUSTER)/1_synth.log 2>&1
+	cp $(CLUSTER)/orfs/reports/asap7/rme_cluster/base/synth_stat.txt $(CLUSTER)/1_synth_stat.txt
+	cp $(CLUSTER_ORFS)/1_2_yosys.v $@
+
+# Floorplan
+$(CLUSTER)/2_floorplan.sha256: flow-always $(CLUSTER)/1_synth.sha256
+	$(call digest,$(CLUSTER)/1_synth.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/rme_cluster.floorplan.tcl,)
+
+$(CLUSTER)/2_floorplan.odb: $(CLUSTER)/2_floorplan.sha256 | $(CLUSTER)/1_synth.v
+	$(FLOW_ENV) BUILD_DIR=$(CLUSTER) SDC_FILE=$(CLUSTER_SDC) \
+	  $(OPENROAD) flow/rme_cluster.floorplan.tcl > $(CLUSTER)/2_floorplan.log 2>&1
+
+# Power grid
+$(CLUSTER)/3_pdn.sha256: flow-always $(CLUSTER)/2_floorplan.sha256
+	$(call digest,$(CLUSTER)/2_floorplan.sha256 flow/rme_cluster.pdn.tcl,)
+
+$(CLUSTER)/3_pdn.odb: $(CLUSTER)/3_pdn.sha256 | $(CLUSTER)/2_floorplan.odb
+	$(FLOW_ENV) BUILD_DIR=$(CLUSTER) \
+	  $(OPENROAD) flow/rme_cluster.pdn.tcl > $(CLUSTER)/3_pdn.log 2>&1
+
+# Global placement
+$(CLUSTER)/4_1_global.sha256: flow-always $(CLUSTER)/3_pdn.sha256
+	$(call digest,$(CLUSTER)/3_pdn.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/global_place.tcl,)
+
+$(CLUSTER)/4_1_global.odb: $(CLUSTER)/4_1_global.sha256 | $(CLUSTER)/3_pdn.odb
+	$(FLOW_ENV) BUILD_DIR=$(CLUSTER) SDC_FILE=$(CLUSTER_SDC) \
+	  $(OPENROAD) flow/global_place.tcl > $(CLUSTER)/4_1_global.log 2>&1
+
+# Repair and detailed placement
+$(CLUSTER)/4_place.sha256: flow-always $(CLUSTER)/4_1_global.sha256
+	$(call digest,$(CLUSTER)/4_1_global.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/place.tcl,)
+
+$(CLUSTER)/4_place.odb: $(CLUSTER)/4_place.sha256 | $(CLUSTER)/4_1_global.odb
+	$(FLOW_ENV) BUILD_DIR=$(CLUSTER) SDC_FILE=$(CLUSTER_SDC) \
+	  $(OPENROAD) flow/place.tcl > $(CLUSTER)/4_place.log 2>&1
+
+# Global route, for congestion and timing with routed wire estimates
+$(CLUSTER)/5_1_global_route.sha256: flow-always $(CLUSTER)/4_place.sha256
+	$(call digest,$(CLUSTER)/4_place.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/global_route.tcl,)
+
+$(CLUSTER)/5_1_global_route.odb: $(CLUSTER)/5_1_global_route.sha256 | $(CLUSTER)/4_place.odb
+	$(FLOW_ENV) BUILD_DIR=$(CLUSTER) SDC_FILE=$(CLUSTER_SDC) \
+	  $(OPENROAD) flow/global_route.tcl > $(CLUSTER)/5_1_global_route.log 2>&1
+
+# Views for the top, one corner a session
+$(CLUSTER)/abstract.sha256: flow-always $(CLUSTER)/4_place.sha256
+	$(call digest,$(CLUSTER)/4_place.sha256 flow/libraries.tcl flow/abstract.tcl,4_place)
+
+$(CLUSTER)/rme_cluster.lef: $(CLUSTER)/abstract.sha256 | $(CLUSTER)/4_place.odb
+	for corner in slow typical fast; do \
+	  $(FLOW_ENV) BUILD_DIR=$(CLUSTER) FLOW_CORNERS=$$corner ABSTRACT_SOURCE=4_place \
+	    $(OPENROAD) flow/abstract.tcl > $(CLUSTER)/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+.PHONY: rme_cluster-synth rme_cluster-floorplan rme_cluster-pdn rme_cluster-place rme_cluster-grt
+.PHONY: rme_cluster-abstract
+rme_cluster-synth:     $(CLUSTER)/1_synth.v
+rme_cluster-floorplan: $(CLUSTER)/2_floorplan.odb
+rme_cluster-pdn:       $(CLUSTER)/3_pdn.odb
+rme_cluster-place:     $(CLUSTER)/4_place.odb
+rme_cluster-grt:       $(CLUSTER)/5_1_global_route.odb
+rme_cluster-abstract:  $(CLUSTER)/rme_cluster.lef
+
+# =============================================================================
+# Top
+# =============================================================================
+
+TOP     := build/rme_top
+TOP_RTL := $(shell sed -e 's/\#.*//' flow/rme_top.f)
+TOP_SDC := flow/rme_top.func.sdc
+TOP_ORFS = $(TOP)/orfs/results/asap7/rme_top/base
+
+# Synthesis, with the partition as a black box
+$(TOP)/1_synth.sha256: flow-always
+	$(call digest,$(TOP_RTL) $(TOP_SDC) flow/rme_top.f flow/rme_top.mk,$(SYNTH_DONT_USE))
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.sha256
+	rm -rf $(TOP)/orfs
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	  DESIGN_CONFIG=$(CURDIR)/flow/rme_top.mk \
+	  WORK_HOME=$(CURDIR)/$(TOP)/orfs \
+	  DONT_USE_CELLS='$(SYNTH_DONT_USE)' \
+	  do-yosys-canonicalize do-yosys > $(TOP)/1_synth.log 2>&1
+	cp $(TOP)/orfs/reports/asap7/rme_top/base/synth_stat.txt $(TOP)/1_synth_stat.txt
+	cp $(TOP_ORFS)/1_2_yosys.v $@
+
+# Floorplan, on the partition's abstract
+$(TOP)/2_floorplan.sha256: flow-always $(TOP)/1_synth.sha256 $(CLUSTER)/abstract.sha256
+	$(call digest,$(TOP)/1_synth.sha256 $(CLUSTER)/abstract.sha256 $(TOP_SDC) flow/libraries.tcl flow/rme_top.floorplan.tcl,)
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sha256 | $(TOP)/1_synth.v $(CLUSTER)/rme_cluster.lef
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) \
+	  $(OPENROAD) flow/rme_top.floorplan.tcl > $(TOP)/2_floorplan.log 2>&1
+
+# Power grid and bump points
+$(TOP)/3_pdn.sha256: flow-always $(TOP)/2_floorplan.sha256
+	$(call digest,$(TOP)/2_floorplan.sha256 flow/rme_top.pdn.tcl,)
+
+$(TOP)/3_pdn.odb: $(TOP)/3_pdn.sha256 | $(TOP)/2_floorplan.odb
+	$(FLOW_ENV) BUILD_DIR=$(TOP) BLOCK_VIEWS=$(CLUSTER) \
+	  $(OPENROAD) flow/rme_top.pdn.tcl > $(TOP)/3_pdn.log 2>&1
+
+# Global placement
+$(TOP)/4_1_global.sha256: flow-always $(TOP)/3_pdn.sha256
+	$(call digest,$(TOP)/3_pdn.sha256 $(TOP_SDC) flow/libraries.tcl flow/global_place.tcl,)
+
+$(TOP)/4_1_global.odb: $(TOP)/4_1_global.sha256 | $(TOP)/3_pdn.odb
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) \
+	  $(OPENROAD) flow/global_place.tcl > $(TOP)/4_1_global.log 2>&1
+
+# Repair and detailed placement
+$(TOP)/4_place.sha256: flow-always $(TOP)/4_1_global.sha256
+	$(call digest,$(TOP)/4_1_global.sha256 $(TOP_SDC) flow/libraries.tcl flow/place.tcl,)
+
+$(TOP)/4_place.odb: $(TOP)/4_place.sha256 | $(TOP)/4_1_global.odb
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) \
+	  $(OPENROAD) flow/place.tcl > $(TOP)/4_place.log 2>&1
+
+.PHONY: rme_top-synth rme_top-floorplan rme_top-pdn rme_top-place
+rme_top-synth:     $(TOP)/1_synth.v
+rme_top-floorplan: $(TOP)/2_floorplan.odb
+rme_top-pdn:       $(TOP)/3_pdn.odb
+rme_top-place:     $(TOP)/4_place.odb
+
+# Both levels as far as the flow goes
+.PHONY: flow
+flow: rme_cluster-grt rme_top-place
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+# CI runs the partition through global placement, then holds every mode's
+# constraints and the floorplan and scan rules to the placed database.
+.PHONY: ci-place
+ci-place: $(CLUSTER)/4_1_global.odb
+	for mode in func shift; do \
+	  $(FLOW_ENV) BUILD_DIR=$(CLUSTER) CHECK_SOURCE=4_1_global CHECK_MODE=$$mode \
+	    SDC_FILE=flow/rme_cluster.$$mode.sdc \
+	    $(OPENROAD) flow/check_constraints.tcl > $(CLUSTER)/check_$$mode.log 2>&1 \
+	    || { grep FAIL $(CLUSTER)/check_$$mode.log; exit 1; }; \
+	done
+	CHECK_DB=$(CLUSTER)/4_1_global.odb CHECK_START_DB=$(CLUSTER)/2_floorplan.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(CLUSTER)/check_floorplan.log 2>&1 \
+	  || { grep FAIL $(CLUSTER)/check_floorplan.log; exit 1; }
+	grep 'check_floorplan: all' $(CLUSTER)/check_floorplan.log
+
+.PHONY: check-floorplan
+check-floorplan: $(CLUSTER)/4_place.odb
+	CHECK_DB=$(CLUSTER)/4_place.odb CHECK_START_DB=$(CLUSTER)/2_floorplan.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# Layout pictures for the run records, drawn without a display and reduced
+.PHONY: images
+images: $(CLUSTER)/4_place.odb $(TOP)/4_place.odb
+	mkdir -p build/flow
+	for level in rme_cluster rme_top; do \
+	  IMAGE_DB=build/$$level/4_place.odb IMAGE_FILE=build/flow/$${level}_place.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -gui flow/images.tcl > build/flow/images_$$level.log 2>&1 || exit 1; \
+	  convert build/flow/$${level}_place.png -resize 640x -colors 48 runs/$${level}_place.png || exit 1; \
+	done

@@ -1,0 +1,73 @@
+# -----------------------------------------------------------------------------
+# libraries.tcl : Liberty views by corner, cell choice and wire RC
+# -----------------------------------------------------------------------------
+
+set platform $::env(PLATFORM_DIR)
+set nldm     $platform/lib/NLDM
+source $platform/liberty_suppressions.tcl
+
+# =============================================================================
+# Corners
+# =============================================================================
+
+# One session loads one corner unless FLOW_CORNERS names more. Views of a
+# hardened block are written one corner a session.
+set corners slow
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set corners $::env(FLOW_CORNERS)
+}
+define_corners {*}$corners
+
+set process(slow)    SS
+set process(typical) TT
+set process(fast)    FF
+
+# Standard cells, LVT first, SLVT for the repair of critical paths
+foreach corner $corners {
+  set p $process($corner)
+  foreach vt {LVT SLVT} {
+    foreach view [list \
+        asap7sc7p5t_AO_${vt}_${p}_nldm_211120.lib.gz \
+        asap7sc7p5t_INVBUF_${vt}_${p}_nldm_220122.lib.gz \
+        asap7sc7p5t_OA_${vt}_${p}_nldm_211120.lib.gz \
+        asap7sc7p5t_SIMPLE_${vt}_${p}_nldm_211120.lib.gz \
+        asap7sc7p5t_SEQ_${vt}_${p}_nldm_220123.lib] {
+      read_liberty -corner $corner $nldm/$view
+    }
+  }
+}
+
+# The fakeram macros ship one typical view, used at every corner.
+set macro_views {}
+foreach master [[ord::get_db] getLibs] {
+  foreach cell [$master getMasters] {
+    if {[$cell isBlock] && [string match fakeram* [$cell getName]]} {
+      lappend macro_views [$cell getName]
+    }
+  }
+}
+foreach corner $corners {
+  foreach macro [lsort -unique $macro_views] {
+    read_liberty -corner $corner $nldm/$macro.lib
+  }
+}
+
+# A hardened partition comes with a view per corner from its own abstract.
+if {[info exists ::env(BLOCK_VIEWS)]} {
+  foreach corner $corners {
+    read_liberty -corner $corner $::env(BLOCK_VIEWS)/rme_cluster_${corner}.lib
+  }
+}
+
+# =============================================================================
+# Cell choice and wire RC
+# =============================================================================
+
+# Fractional drives crowd the pins, DFFHQx4 has no scan twin, and clock gates
+# come only from their wrapper. The floorplan reads these views before it
+# links its netlist, and sets neither there.
+if {[sta::network_is_linked]} {
+  set dont_use_cells [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* SDFL*}]
+  set_dont_use $dont_use_cells
+  source $platform/setRC.tcl
+}

@@ -1,0 +1,165 @@
+# -----------------------------------------------------------------------------
+# rme_cluster.floorplan.tcl : partition die, SRAM wall, rows and pins
+# -----------------------------------------------------------------------------
+
+set build    $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(FLOW_THREADS)
+
+# =============================================================================
+# Design
+# =============================================================================
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128} {
+  read_lef $platform/lef/$macro.lef
+}
+source $::env(PROJECT_DIR)/flow/libraries.tcl
+read_verilog $build/1_synth.v
+link_design rme_cluster
+read_sdc $::env(SDC_FILE)
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Macros are placed on a 2.16 um grid in y, a whole number of rows and of M4
+# tracks, so that every macro pin lies on an M4 track. In x the grid is
+# 0.432 um, a whole number of sites and of M5 tracks.
+proc snap {value step} {
+  return [expr {round(ceil($value / $step - 1e-9)) * $step}]
+}
+
+# =============================================================================
+# Die size
+# =============================================================================
+
+# The height holds one column of three 42 um macros with their gaps. The width
+# gives the starting utilization of cells and macros over the die, with every
+# flop counted at the size of the scan flop that replaces it.
+set utilization 0.54
+set height      140.40
+set cell_area   0.0
+set macro_area  0.0
+set flops       0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(.*)$} $name -> drive vt]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    incr flops
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set width [snap [expr {($cell_area + $macro_area) / ($utilization * $height)}] 0.432]
+puts [format "floorplan: cells %.1f um2 (%d flops as scan flops), macros %.1f um2" \
+  $cell_area $flops $macro_area]
+puts [format "floorplan: die %.3f x %.3f um at %.0f%% utilization" $width $height [expr {$utilization * 100}]]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+# =============================================================================
+# SRAM wall
+# =============================================================================
+
+# Four columns stand along the west edge, away from the spine, with the
+# opcode columns nearest the logic. Every macro is mirrored (MY) so that its
+# pin edge faces east, toward the logic, across a pin channel of 4 um.
+set channel 4.0
+set column_width [expr {[[$db findMaster fakeram_256x64] getWidth] / double($dbu)}]
+set class_width  [expr {[[$db findMaster fakeram7_256x32] getWidth] / double($dbu)}]
+
+# Column east edges, from the outside in
+set east(4) $class_width
+set east(3) [snap [expr {$east(4) + $channel + $column_width}] 0.432]
+set east(2) [snap [expr {$east(3) + $channel + $column_width}] 0.432]
+set east(1) [snap [expr {$east(2) + $channel + $column_width}] 0.432]
+set wall_edge [snap [expr {$east(1) + $channel}] 0.432]
+
+# Lane 0 takes the north half, which is nearer the die center in every copy.
+set wall {
+  u_lane_0/u_opcode/u_sram 1 56.16
+  u_lane_1/u_next/u_sram   1 0.00
+  u_lane_0/u_next/u_sram   2 97.20
+  u_lane_1/u_opcode/u_sram 2 0.00
+  u_lane_0/u_opidx/u_sram  3 97.20
+  u_lane_0/u_class/u_sram  3 49.68
+  u_lane_1/u_opidx/u_sram  3 0.00
+  u_lane_1/u_class/u_sram  4 21.60
+}
+foreach {name column y} $wall {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "floorplan: macro $name not found"
+  }
+  set macro_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set x [expr {$east($column) - $macro_width}]
+  place_macro -macro_name $name -location [list $x $y] -orientation MY -exact
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![$inst isFixed]} {
+    error "floorplan: macro [$inst getName] has no place in the wall"
+  }
+}
+
+# =============================================================================
+# Rows
+# =============================================================================
+
+# Rows cover the logic area only. No cell may stand in the pin channels or the
+# gaps of the wall, because the outer columns' signals climb to M6 there.
+# The east end keeps 1 um clear for the access to the pins, and the first and
+# last rows are left out, so that no supply rail lies on the die edge.
+set site       [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set row_x      [expr {round($wall_edge * $dbu)}]
+set row_end    [expr {round(($width - 1.0) * $dbu)}]
+set sites      [expr {($row_end - $row_x) / $site_width}]
+set die_top    [expr {round($height * $dbu)}]
+foreach row [$block getRows] {
+  set name   [$row getName]
+  set y      [lindex [$row getOrigin] 1]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$y > 0 && $y + $row_height < $die_top} {
+    odb::dbRow_create $block $name $site $row_x $y $orient HORIZONTAL $sites $site_width
+  }
+}
+
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+# Every signal pin is on the east edge, which faces the spine. Each lane's
+# link pins lie beside its half of the partition, and the shared pins between.
+set middle [expr {$height / 2.0}]
+set_io_pin_constraint -pin_names [get_ports {l0_*}] \
+  -region right:[expr {$middle + 9.0}]-[expr {$height - 2.0}]
+set_io_pin_constraint -pin_names [get_ports {l1_*}] \
+  -region right:2.0-[expr {$middle - 9.0}]
+set_io_pin_constraint -pin_names [get_ports {clk core_rst cluster_id* cfg_* test_*}] \
+  -region right:[expr {$middle - 9.0}]-[expr {$middle + 9.0}]
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2 -min_distance 2 \
+  -min_distance_in_tracks -exclude top:* -exclude bottom:* -exclude left:*
+
+# =============================================================================
+# Database
+# =============================================================================
+
+report_design_area
+write_db $build/2_floorplan.odb

@@ -1,0 +1,206 @@
+// -----------------------------------------------------------------------------
+// rme_context_store.sv : suspended flow contexts and their valid bits
+// -----------------------------------------------------------------------------
+
+module rme_context_store
+  import rme_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst,
+  input  logic                              test_se,
+
+  input  logic                              rd_valid,
+  input  logic [FLOW_W-1:0]                 rd_flow,
+  output logic                              rd_data_valid,
+  output logic [CONTEXT_W-1:0]              rd_data,
+
+  input  logic [FLOW_W-1:0]                 query_flow,
+  output logic                              query_suspended,
+
+  input  logic [LANES-1:0]                  cb_valid,
+  input  logic [LANES-1:0][1:0]             cb_index,
+  input  logic [LANES-1:0][LINK_W-1:0]      cb_data,
+
+  output logic [LANES-1:0]                  buffer_empty,
+  output logic                              stored_valid,
+  output logic [FLOW_W-1:0]                 stored_flow
+);
+
+  localparam int LANE_W = $clog2(LANES);
+  localparam int BEATS  = CONTEXT_W / LINK_W;
+  localparam int HALF_W = CONTEXT_W / 2;
+
+  // ---------------------------------------------------------------------------
+  // Context buffers, one per lane
+  // ---------------------------------------------------------------------------
+
+  // Each beat register is loaded through its own clock gate, which saves a
+  // hold multiplexer on each of the 2048 buffer bits.
+  logic [LANES-1:0][BEATS-1:0][LINK_W-1:0] buffer_data;
+  logic [LANES-1:0][BEATS-1:0]             beat_clock;
+  logic [LANES-1:0][2:0]                   buffer_count;
+  logic [LANES-1:0]                        buffer_full;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    for (genvar b = 0; b < BEATS; b++) begin : g_beat
+      logic [LINK_W-1:0] beat;
+
+      rme_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (cb_valid[l] & (cb_index[l] == 2'(b))),
+        .test_se (test_se),
+        .gclk    (beat_clock[l][b])
+      );
+
+      always_ff @(posedge beat_clock[l][b]) begin
+        beat <= cb_data[l];
+      end
+
+      assign buffer_data[l][b] = beat;
+    end
+
+    assign buffer_full[l]  = buffer_count[l] == 3'(BEATS);
+    assign buffer_empty[l] = buffer_count[l] == 3'd0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write arbitration, round robin in cycles without a read
+  // ---------------------------------------------------------------------------
+
+  logic [LANES-1:0]  request;
+  logic [LANE_W-1:0] next_lane;
+  logic [LANE_W-1:0] grant;
+  logic              write;
+  logic [FLOW_W-1:0] write_flow;
+
+  assign request = buffer_full & {LANES{~rd_valid}};
+  assign write   = |request;
+
+  always_comb begin
+    grant = next_lane;
+    for (int i = LANES-1; i >= 0; i--) begin
+      if (request[LANE_W'(32'(next_lane) + i)]) begin
+        grant = LANE_W'(32'(next_lane) + i);
+      end
+    end
+  end
+
+  logic [CONTEXT_W-1:0] granted;
+
+  assign granted    = buffer_data[grant];
+  assign write_flow = granted[CTX_FLOW +: FLOW_W];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (rst) begin
+        buffer_count[l] <= 3'd0;
+      end
+      else if (write && grant == LANE_W'(l)) begin
+        buffer_count[l] <= 3'd0;
+      end
+      else if (cb_valid[l]) begin
+        buffer_count[l] <= buffer_count[l] + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_lane <= '0;
+    end
+    else if (write) begin
+      next_lane <= grant + LANE_W'(1);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Store macros, read and written together
+  // ---------------------------------------------------------------------------
+
+  logic                    store_ce;
+  logic                    store_we;
+  logic [FLOW_W-1:0]       store_addr;
+  logic [CONTEXT_W-1:0]    store_wdata;
+
+  assign store_ce    = rd_valid | write;
+  assign store_we    = ~rd_valid & write;
+  assign store_addr  = rd_valid ? rd_flow : write_flow;
+  assign store_wdata = granted;
+
+  rme_sram_256x128 u_store_lo (
+    .clk     (clk),
+    .test_se (test_se),
+    .ce      (store_ce),
+    .we      (store_we),
+    .addr    (store_addr),
+    .wdata   (store_wdata[HALF_W-1:0]),
+    .rdata   (rd_data[HALF_W-1:0])
+  );
+
+  rme_sram_256x128 u_store_hi (
+    .clk     (clk),
+    .test_se (test_se),
+    .ce      (store_ce),
+    .we      (store_we),
+    .addr    (store_addr),
+    .wdata   (store_wdata[CONTEXT_W-1:HALF_W]),
+    .rdata   (rd_data[CONTEXT_W-1:HALF_W])
+  );
+
+  // ---------------------------------------------------------------------------
+  // Valid bits, set by a write and cleared by a read
+  // ---------------------------------------------------------------------------
+
+  logic [FLOWS-1:0] suspended;
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < FLOWS; f++) begin
+      if (rst) begin
+        suspended[f] <= 1'b0;
+      end
+      else if (rd_valid && rd_flow == FLOW_W'(f)) begin
+        suspended[f] <= 1'b0;
+      end
+      else if (write && write_flow == FLOW_W'(f)) begin
+        suspended[f] <= 1'b1;
+      end
+    end
+  end
+
+  assign query_suspended = suspended[query_flow];
+
+  // ---------------------------------------------------------------------------
+  // Completions
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_data_valid <= 1'b0;
+      stored_valid  <= 1'b0;
+      stored_flow   <= '0;
+    end
+    else begin
+      rd_data_valid <= rd_valid;
+      stored_valid  <= write;
+      if (write) begin
+        stored_flow <= write_flow;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  assert property (@(posedge clk) disable iff (rst)
+    !rd_valid || suspended[rd_flow]);
+
+  assert property (@(posedge clk) disable iff (rst)
+    !write || !suspended[write_flow]);
+
+  for (genvar l = 0; l < LANES; l++) begin : g_beat_order
+    assert property (@(posedge clk) disable iff (rst)
+      !cb_valid[l] || !buffer_full[l] && cb_index[l] == buffer_count[l][1:0]);
+  end
+
+endmodule

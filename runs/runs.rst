@@ -1,0 +1,21 @@
+============
+Flow runs
+============
+
+Every run that decided something is listed below, with the title of its
+own record.
+Timing is at SS with 5% derates and 33 ps of setup uncertainty, with ideal
+clocks and wire estimates from placement. Overflow and DRC counts wait for
+global and detailed routing.
+
+.. table:: Runs
+
+   ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================
+   Run          Stage        WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)          Record
+   ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================
+   cluster 1    placement    -1.7       -4.9       +11.6      n/a       n/a    13,621 (54%)        Partition run 1
+   cluster 2    placement    -3.3       -12.9      +11.1      n/a       n/a    13,766 (55%)        Partition run 2
+   check 1      placement    n/a        n/a        n/a        n/a       n/a    n/a                 Floorplan check
+   cluster 3    placement    -3.5       -23.6      +11.2      n/a       n/a    12,919 (55%)        Partition run 3
+   cluster 3    global rt.   -49.5      -13,860    +11.7      0         n/a    12,919 (55%)        Partition run 3
+   ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================

@@ -1,0 +1,112 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# run_bench.sh : build rme_top_tb with Verilator and run its runs
+# -----------------------------------------------------------------------------
+#
+# tb/run_bench.sh [--stub] [--build-only] [--random-start] [--jobs N] [RUN ...]
+# RUN is a run name such as test=random,seed=2; with none, every run is made.
+# --random-start fills every register and memory with random bits at time 0,
+# as the netlist runs do.
+
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/tb
+stub=0
+build_only=0
+jobs=1
+initial_state="+verilator+seed+1"
+wanted=()
+
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --stub)       stub=1 ;;
+    --build-only) build_only=1 ;;
+    --random-start) initial_state="+verilator+seed+7 +verilator+rand+reset+2" ;;
+    --jobs)       shift; jobs="$1" ;;
+    *)            wanted+=("$1") ;;
+  esac
+  shift
+done
+
+# Runs, as the sign-off configuration lists them
+runs=(
+  "+test=directed"
+  "+test=random +seed=1"
+  "+test=random +seed=2"
+  "+test=flows"
+  "+test=backpressure"
+  "+test=malformed"
+  "+test=tables"
+  "+test=resets"
+  "+test=longstream"
+  "+test=latency"
+  "+test=virus"
+)
+
+# -----------------------------------------------------------------------------
+# Build
+# -----------------------------------------------------------------------------
+
+if [ "$stub" = 1 ]; then
+  design=(rtl/rme_pkg.sv "$build/rme_top_stub.sv")
+  program="$build/obj_stub/bench"
+  objects="$build/obj_stub"
+else
+  design=(rtl/rme_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/rme_pkg.sv$') tb/models/*.sv)
+  program="$build/obj/bench"
+  objects="$build/obj"
+fi
+bench=(tb/rme_tb_model.sv tb/rme_tb_protocol.sv tb/rme_top_tb.sv)
+
+mkdir -p "$build"
+verilator --binary --timing -j 4 --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+  --x-initial unique --x-assign unique \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+  --top-module rme_top_tb --Mdir "$objects" -o bench \
+  "${design[@]}" "${bench[@]}" > "$build/build.log" 2>&1
+status=$?
+if [ $status -ne 0 ] || [ ! -x "$program" ]; then
+  grep -m 5 '%Error' "$build/build.log"
+  echo "build failed, see $build/build.log"
+  exit 1
+fi
+[ "$build_only" = 1 ] && exit 0
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+run_one() {
+  local plusargs="$1"
+  local name
+  name=$(echo "$plusargs" | sed 's/+//g; s/ /,/g')
+  local log="$build/run.$name.log"
+  local start end verdict
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$program" $initial_state $plusargs +period_ns=1.111 > "$log" 2>&1
+  end=$(date +%s.%N)
+  verdict=$(grep -v -E '^(FIGURE |- |$)' "$log" | tail -n 1)
+  if grep -q 'BENCH FAIL\|%Error\|%Fatal' "$log" || [ "$verdict" != "BENCH PASS" ]; then
+    verdict="FAIL ($(grep -m 1 -E 'BENCH FAIL|%Error|%Fatal' "$log" || echo "$verdict"))"
+  else
+    verdict="PASS"
+  fi
+  printf '%-24s %-6.1f %s\n' "$name" "$(echo "$end - $start" | bc)" "$verdict"
+}
+export -f run_one
+export program build initial_state
+
+selected=()
+for plusargs in "${runs[@]}"; do
+  name=$(echo "$plusargs" | sed 's/+//g; s/ /,/g')
+  if [ ${#wanted[@]} -eq 0 ] || printf '%s\n' "${wanted[@]}" | grep -qx "$name"; then
+    selected+=("$plusargs")
+  fi
+done
+
+printf '%-24s %-6s %s\n' "run" "s" "verdict"
+printf '%s\n' "${selected[@]}" | xargs -P "$jobs" -I{} bash -c 'run_one "$@"' _ {} | tee "$build/summary.txt"
+! grep -q FAIL "$build/summary.txt"
