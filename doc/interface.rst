@@ -143,8 +143,10 @@ evictions. When no slot is free or idle, the beat waits.
 -------------------------
 
 A beat for a flow whose eviction is in progress waits until the evicted
-context has been written to the context store. The flow is then resumed,
-possibly in another lane, and its reports stay in order. Reports of one
+context has been written to the context store. Because the beat that caused
+the eviction holds the ingress until then, such a beat can only arrive
+behind it. The flow is then resumed, possibly in another lane, and its
+reports stay in order. Reports of one
 stream always leave in the order in which they were found. Reports of
 different flows leave in an order that is free.
 
@@ -460,9 +462,11 @@ The out link carries reports and evicted contexts in one ordered stream,
 with reports ahead of context beats when both wait. A report beat holds the
 report word of section 4, complete with LANE. Reports use credits, four at
 reset, returned by ``lN_out_credit``. An evicted context is sent as four
-context beats in consecutive cycles. The top issues an evict to a lane only
-when that lane's context buffer in the top is empty, so context beats need
-no credit.
+context beats in index order, once no report is waiting and all four
+report credits have returned. A report that becomes ready meanwhile is sent
+between the context beats. The top issues an evict to a lane only when that
+lane's context buffer in the top is empty, so context beats need no
+credit.
 
 7.4 Config link
 ---------------

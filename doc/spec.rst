@@ -309,28 +309,57 @@ The top contains the units listed below.
 5.2 Flow ownership
 ------------------
 
-A flow ID is at any time in one of four states: closed, resident in one
-slot, evicting, or suspended. The dispatcher keeps the resident-flow table,
-with the flow ID and state of each of the 32 slots, and the context store
-keeps one valid bit per flow ID, set while the flow is suspended. The rules
-below keep one owner for each flow context.
+A flow ID is at any time closed, resident in one slot, evicting, or
+suspended. Ownership is held per stream, so an ended stream may finish in
+one slot while the flow's next stream starts in another. The dispatcher
+keeps the resident-flow table, with the flow ID and state of each of the 32
+slots, and the context store keeps one valid bit per flow ID, set while the
+flow is suspended. The rules below keep one owner for each flow context.
 
-* A flow becomes resident only in a free slot, and only after any eviction
-  of it has been written to the store.
-* A resume reads the stored context, clears its valid bit in the same
-  cycle, and sends the context to the slot ahead of any payload.
-* An evict is sent only to an idle slot, and only when the lane's context
-  buffer in the top is empty. The slot's table entry is then evicting until
-  the context buffer has written the store, which sets the flow's valid
-  bit and frees the entry.
-* An ended stream frees its slot at once. The lane's slot buffer keeps the
-  order of operations, so a start or context for the next flow waits
-  behind the last byte of the ended stream.
+* A flow becomes resident only in a free slot. A resume read clears the
+  valid bit in the cycle of the read, one cycle after the table entry is
+  written, and that is the only cycle in which a flow is both resident and
+  suspended. The context is sent to the slot ahead of any payload.
+* An evict is sent only to an idle slot (resident, with all four credits
+  home), only when no slot is free or evicting, and only into an empty
+  context buffer. The entry stays evicting until the store has written the
+  context and set the valid bit. The beat that needs the slot holds the
+  ingress meanwhile, so at most one eviction is in flight and no beat of the
+  evicting flow reaches the lookup.
+* A lane sends an evicted context only when its waiting reports have gone
+  and all four report credits are home, so the reports of a stream keep
+  their order when it resumes in another lane. Reports of two streams of
+  one flow may interleave.
+* A beat of the flow that the decision stage finishes in the same cycle
+  takes that outcome: resident in that slot, or closed if that beat ended
+  the stream.
+* An ended stream frees its slot at once. The slot buffer keeps the order
+  of operations, so a start or context for the next flow waits behind the
+  last byte of the ended stream.
 
-The credit counter of a slot counts its free buffer entries. A slot is
-idle when its counter is back at 4 and the dispatcher has no beat for it in
-the lane queue or the link. Any operation already consumed from the buffer
-is then ahead of an evict, because the lane keeps the buffer in order.
+A free slot is the lowest entry (slot e/8 of lane e mod 8) with all credits
+home and an empty lane queue, else the lowest free entry. The victim of an
+eviction is the lowest idle entry that has been idle for 32 cycles or more,
+else the lowest idle entry. Both picks are made one cycle ahead, so there
+is no allocation in the cycle after an allocation and no eviction in the
+cycle after a beat was queued. The link beats of one ingress beat go out
+as up to four context beats, one control beat and up to two payload beats,
+at most two a cycle.
+
+A resume read issued in cycle t returns the context in t+2, and its first
+context beat is on the link in t+4. The store writes a full context buffer
+in a cycle without a read, chosen round robin over the lanes, and the
+freed slot can be allocated four cycles after the last context beat.
+
+These rules were model-checked before the dispatcher was written, by two
+Murphi models that ``make model`` runs. The message model takes one atomic
+message per step, with one or two lanes, one or two slots and two or three
+flows. The pipeline model takes one cycle per step with one slot, two flows
+and two credits. They leave out lane timing, report contents and table
+access, and use slot buffers of 2 entries and report buffers of 1 entry.
+The two-lane run has no stream ends, and the pipeline model has no report
+path. The report-order counterexample of the two-lane run gave the third
+rule above.
 
 5.3 Report path
 ---------------

@@ -167,10 +167,14 @@ module rme_lane_report
     end
   end
 
-  // Waiting reports go ahead of a context, and the four beats of a context
-  // then leave in consecutive cycles.
-  assign report_sent   = !context_active && count != 4'd0 && credits != 3'd0;
-  assign context_begin = !context_active && count == 4'd0 && evict_pending != '0;
+  // Reports go ahead of context beats, also between the beats of a context,
+  // so that a context never delays a report past its latency bound. A
+  // context starts only once every report credit is home: the flow may
+  // resume in another lane, and its earlier reports must have left the
+  // top's report buffer before its new ones can arrive there.
+  assign report_sent   = count != 4'd0 && credits != 3'd0;
+  assign context_begin = !context_active && count == 4'd0 && credits == 3'(CREDITS)
+                         && evict_pending != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -194,7 +198,7 @@ module rme_lane_report
         active_slot    <= context_next;
         active_index   <= 2'd1;
       end
-      else if (context_active) begin
+      else if (context_active && !report_sent) begin
         context_active <= active_index != 2'd3;
         active_index   <= active_index + 2'd1;
       end
@@ -245,7 +249,7 @@ module rme_lane_report
 
   // A report made with an empty buffer and a credit leaves in the next cycle.
   a_report_latency: assert property (@(posedge clk) disable iff (rst)
-    !$past(first_valid && count == 4'd0 && credits != 3'd0 && !context_active && !context_begin)
+    !$past(first_valid && count == 4'd0 && credits != 3'd0)
     || (out_valid && out_type == OUT_REPORT));
 
   a_no_overflow: assert property (@(posedge clk) disable iff (rst)
