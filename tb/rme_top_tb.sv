@@ -226,6 +226,7 @@ module rme_top_tb;
   bit        timing_logging = 1'b0;
   bit        judging        = 1'b0;
   longint    reports_seen   = 0;
+  longint    reports_total  = 0;
   longint    lost_seen      = 0;
   longint    last_progress  = 0;
   bit [7:0]  flow_lanes     [FLOWS];
@@ -258,6 +259,7 @@ module rme_top_tb;
     int        lane = int'(word[RPT_LANE +: 3]);
 
     reports_seen++;
+    reports_total++;
     last_progress = cycle;
     if (word[RPT_LOST]) begin
       lost_seen++;
@@ -421,6 +423,7 @@ module rme_top_tb;
                               input bit [3:0] strobe, output bit [31:0] read_data, output bit error,
                               output bit completed);
     int waited = 0;
+    bit gave_up = 1'b0;
     apb_accesses++;
 
     // An access that follows another at once starts its setup phase in the
@@ -441,7 +444,7 @@ module rme_top_tb;
     completed = 1'b0;
     read_data = '0;
     error     = 1'b0;
-    while (!completed && !apb_abandon && waited < 3000) begin
+    while (!completed && !gave_up && waited < 3000) begin
       @(posedge pclk);
       waited++;
       if (apb_pready) begin
@@ -449,12 +452,13 @@ module rme_top_tb;
         read_data = apb_prdata;
         error     = apb_pslverr;
       end
+      gave_up = apb_abandon && !completed;
     end
     #(APB_HOLD_NS);
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
     apb_done_at = $realtime;
-    if (!completed && !apb_abandon) begin
+    if (!completed && !gave_up) begin
       fail($sformatf("APB %s of 0x%03h did not end", write ? string'("write") : string'("read"), address));
     end
   endtask
@@ -953,7 +957,7 @@ module rme_top_tb;
   event core_reset_taken;
 
   // Reports already on their way may still leave in the two edges of the
-  // synchronizer; from the third edge the model drops everything in flight.
+  // synchronizer. From the third edge the model drops everything in flight.
   always @(negedge rst_n) begin
     if (judging) begin
       repeat (3) @(posedge clk);
@@ -1357,12 +1361,9 @@ module rme_top_tb;
   // Run: flows, with the eviction case of the out link
   // ---------------------------------------------------------------------------
 
-  task automatic read_register(bit [11:0] address, output bit [31:0] data);
-    apb_read(address, data);
-  endtask
-
   // Two idle slots of one lane are evicted while a third slot of that lane
-  // reaches the dead state; the report must still meet the bound of 13.
+  // reaches the dead state, and the report must still meet the bound of 13
+  // (design review DR-11).
   task automatic eviction_beside_report();
     int        lane;
     int        lane_flows [$];
@@ -1449,7 +1450,7 @@ module rme_top_tb;
     for (int trial = 0; trial < 8; trial++) begin
       int extra [$];
       int byte_index = 1 + trial % 4;
-      read_register(ADDR_EVICT_COUNT, evictions_before);
+      apb_read(ADDR_EVICT_COUNT, evictions_before);
 
       // Keep every other slot busy for about 128 cycles
       byte_buffer.delete();
@@ -1509,7 +1510,7 @@ module rme_top_tb;
                          flow_lane[extra[index]], lane));
         end
       end
-      read_register(ADDR_EVICT_COUNT, evictions_after);
+      apb_read(ADDR_EVICT_COUNT, evictions_after);
       if (evictions_after - evictions_before != 2) begin
         fail($sformatf("eviction trial %0d: EVICT_COUNT rose by %0d, expected 2", trial,
                        evictions_after - evictions_before));
@@ -1573,7 +1574,7 @@ module rme_top_tb;
     setup_bench_tables();
     random_traffic(256, 0, 256, 256, 12, 40, 1, 0, 1);
     drain("256 flows");
-    read_register(ADDR_EVICT_COUNT, evictions);
+    apb_read(ADDR_EVICT_COUNT, evictions);
     $display("256 flows: EVICT_COUNT %0d", evictions);
     if (evictions == 0) begin
       fail("256 flows ran without an eviction");
@@ -1694,7 +1695,7 @@ module rme_top_tb;
     fill_buffer("bbq");
     queue_bytes(3, 0, 1'b0, 1'b1, 0, 3, 16);
     drain("suspended flows");
-    read_register(ADDR_EVICT_COUNT, evictions);
+    apb_read(ADDR_EVICT_COUNT, evictions);
     if (evictions < 2) begin
       fail($sformatf("suspend set-up: EVICT_COUNT %0d, expected at least 2", evictions));
     end
@@ -1953,6 +1954,7 @@ module rme_top_tb;
 
   task automatic core_reset_in_traffic(int iteration);
     string where = $sformatf("core reset %0d", iteration);
+    $display("resets: %s at cycle %0d", where, cycle);
     fork
       random_traffic(16, 0, 64, 1000000, 8, 48, 1, 0, 1);
     join_none
@@ -1985,6 +1987,7 @@ module rme_top_tb;
     bit [31:0] old_word = random32();
     bit [31:0] new_word = ~old_word;
     bit [31:0] data;
+    $display("resets: %s at cycle %0d", where, cycle);
     apb_write(ADDR_TABLE_WDATA + 12'hC, old_word);
     fork
       random_traffic(16, 0, 64, 1000000, 8, 48, 1, 0, 1);
@@ -2020,6 +2023,7 @@ module rme_top_tb;
 
   task automatic both_resets_in_traffic(int iteration);
     string where = $sformatf("both resets %0d", iteration);
+    $display("resets: %s at cycle %0d", where, cycle);
     fork
       random_traffic(16, 0, 64, 1000000, 8, 48, 1, 0, 1);
     join_none
@@ -2052,6 +2056,7 @@ module rme_top_tb;
       string     where = $sformatf("%s in cycle %0d of a write", names[which], offset);
       bit [31:0] data;
       bit [31:0] value = 32'(random_range(1, 127));
+      $display("resets: %s at cycle %0d", where, cycle);
       pclk_stretch_ns = random_range(0, 9999) * 0.001;
       wait_cycles(20);
       fork
@@ -2086,11 +2091,14 @@ module rme_top_tb;
     start_known = 1'b0;
   endtask
 
-  // DR-3: rst_n alone over every core cycle of an ID read, presetn alone over
-  // every pclk cycle
+  // rst_n alone over every core cycle of an ID read, and presetn alone over
+  // every pclk cycle (design review DR-3)
   task automatic reset_sweeps();
     int length_cycles;
     int length_pclk;
+    int words = 0;
+    int refused = 0;
+    int abandoned = 0;
     longint start_cycle;
     bit [31:0] data;
     bit [31:0] known = 32'hC0DE_0000 | random32() & 32'hFFFF;
@@ -2118,8 +2126,12 @@ module rme_top_tb;
       else if (!held_error && held_data != ID_VALUE) begin
         fail($sformatf("rst_n sweep %0d: the read returned %08h without pslverr", offset, held_data));
       end
+      words   += held_done && !held_error;
+      refused += held_done && held_error;
       wait_core_out_of_reset();
     end
+    $display("rst_n sweep: %0d reads returned the word, %0d ended with pslverr", words, refused);
+    words = 0;
 
     apb_write(ADDR_TABLE_WDATA + 12'h8, known);
     for (int offset = 0; offset <= length_pclk + 2; offset++) begin
@@ -2138,15 +2150,20 @@ module rme_top_tb;
       if (held_done && held_error) begin
         fail($sformatf("presetn sweep %0d: the read ended with pslverr", offset));
       end
+      words     += held_done;
+      abandoned += !held_done;
       apb_expect(ADDR_TABLE_WDATA + 12'h8, known, '1, $sformatf("presetn sweep %0d, next read", offset));
       apb_expect(ADDR_ID, ID_VALUE, '1, $sformatf("presetn sweep %0d, ID", offset));
     end
+    $display("presetn sweep: %0d reads returned the word, %0d were abandoned", words, abandoned);
     wdata_known[2] = 1'b0;
   endtask
 
-  // DR-4: an ingress beat and an APB access held while each reset asserts
+  // An ingress beat and an APB access held while each reset asserts (design
+  // review DR-4)
   task automatic held_ports_at_reset(int iteration);
     string where = $sformatf("held ports %0d", iteration);
+    $display("resets: %s at cycle %0d", where, cycle);
     wait_ingress_empty();
     ready_mode = READY_LOW;
     fill_buffer("xqxq");
@@ -2527,7 +2544,7 @@ module rme_top_tb;
 
     drain("end of run");
     $display("run %s: %0d cycles, %0d beats, %0d bytes, %0d reports, %0d APB accesses, %0d errors, %0d protocol errors",
-             test_name, cycle, beats_accepted, bytes_accepted, reports_seen, apb_accesses, errors, protocol_errors);
+             test_name, cycle, beats_accepted, bytes_accepted, reports_total, apb_accesses, errors, protocol_errors);
     if (errors == 0 && protocol_errors == 0) begin
       $display("BENCH PASS");
     end

@@ -2,17 +2,11 @@
 # -----------------------------------------------------------------------------
 # run_bench.sh : build rme_top_tb with Verilator and run its runs
 # -----------------------------------------------------------------------------
-#
-# tb/run_bench.sh [--stub] [--build-only] [--random-start] [--jobs N] [RUN ...]
-# RUN is a run name such as test=random,seed=2; with none, every run is made.
-# --random-start fills every register and memory with random bits at time 0,
-# as the netlist runs do.
 
 set -u
 cd "$(dirname "$0")/.."
 
 build=build/tb
-stub=0
 build_only=0
 jobs=1
 initial_state="+verilator+seed+1"
@@ -20,8 +14,8 @@ wanted=()
 
 while [ $# -gt 0 ]; do
   case "$1" in
-    --stub)       stub=1 ;;
     --build-only) build_only=1 ;;
+    # random bits in every register and memory at time 0, as in the netlist runs
     --random-start) initial_state="+verilator+seed+7 +verilator+rand+reset+2" ;;
     --jobs)       shift; jobs="$1" ;;
     *)            wanted+=("$1") ;;
@@ -48,15 +42,9 @@ runs=(
 # Build
 # -----------------------------------------------------------------------------
 
-if [ "$stub" = 1 ]; then
-  design=(rtl/rme_pkg.sv "$build/rme_top_stub.sv")
-  program="$build/obj_stub/bench"
-  objects="$build/obj_stub"
-else
-  design=(rtl/rme_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/rme_pkg.sv$') tb/models/*.sv)
-  program="$build/obj/bench"
-  objects="$build/obj"
-fi
+design=(rtl/rme_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/rme_pkg.sv$') tb/models/*.sv)
+program="$build/obj/bench"
+objects="$build/obj"
 bench=(tb/rme_tb_model.sv tb/rme_tb_protocol.sv tb/rme_top_tb.sv)
 
 mkdir -p "$build"
@@ -83,18 +71,17 @@ run_one() {
   local name
   name=$(echo "$plusargs" | sed 's/+//g; s/ /,/g')
   local log="$build/run.$name.log"
-  local start end verdict
-  start=$(date +%s.%N)
+  local verdict cpu
   # shellcheck disable=SC2086
   "$program" $initial_state $plusargs +period_ns=1.111 > "$log" 2>&1
-  end=$(date +%s.%N)
+  cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
   verdict=$(grep -v -E '^(FIGURE |- |$)' "$log" | tail -n 1)
   if grep -q 'BENCH FAIL\|%Error\|%Fatal' "$log" || [ "$verdict" != "BENCH PASS" ]; then
     verdict="FAIL ($(grep -m 1 -E 'BENCH FAIL|%Error|%Fatal' "$log" || echo "$verdict"))"
   else
     verdict="PASS"
   fi
-  printf '%-24s %-6.1f %s\n' "$name" "$(echo "$end - $start" | bc)" "$verdict"
+  printf '%-24s %6.1f  %s\n' "$name" "${cpu:-0}" "$verdict"
 }
 export -f run_one
 export program build initial_state
@@ -107,6 +94,7 @@ for plusargs in "${runs[@]}"; do
   fi
 done
 
-printf '%-24s %-6s %s\n' "run" "s" "verdict"
+printf '%-24s %6s  %s\n' "run" "cpu s" "verdict"
 printf '%s\n' "${selected[@]}" | xargs -P "$jobs" -I{} bash -c 'run_one "$@"' _ {} | tee "$build/summary.txt"
+awk '{ total += $2 } END { printf "%-24s %6.1f\n", "total", total }' "$build/summary.txt"
 ! grep -q FAIL "$build/summary.txt"
