@@ -453,8 +453,9 @@ cut to close it. The top's count is given with its first synthesis.
 7.1 Top
 -------
 
-The top is a near-square of about 292 um by 292 um. The four partitions
-form a two-by-two array around a vertical spine about 42 um wide, with
+The plan's top was a near-square of about 292 um by 292 um. With the
+partitions sized as section 7.2 gives, the top is 375.6 um by 292.7 um,
+which is not near-square (section 10). The four partitions form a two-by-two array around a vertical spine about 42 um wide, with
 plain channels of 12 um between the north and south partitions. The
 channels carry the ingress bus from the west pins to the spine and the
 report bus from the spine to the east pins. The spine holds, from north to
@@ -469,8 +470,11 @@ each one's pin edge faces the spine.
 7.2 Partition
 -------------
 
-A partition is about 125 um wide and 140 um tall, from about 3,100 um2 of
-cells and 6,318 um2 of macros at the starting utilization of 54%. The eight
+The plan's partition was about 125 um wide and 140 um tall, from about
+3,100 um2 of cells and 6,318 um2 of macros at the starting utilization of
+54%. The first synthesis at S = 6 gives about 5,640 um2 of cells (with scan
+flops), so at the same utilization, counted as cells and macros over the
+core, the partition is 166.75 um wide and 140.4 um tall. The eight
 SRAMs need 420 um of column height, so they stand in a wall of four columns
 along the edge away from the spine, about 75 um deep. The columns are, from
 the logic outward, [opcode, transition], [opcode, transition],
@@ -520,3 +524,21 @@ and APB-domain chains, so no chain mixes clock domains and no lockup latch
 is needed. Clock gates use a wrapper around the ASAP7 ``ICG`` cell with its
 SE pin on ``test_se``. The chain ports are given in the interface
 specification.
+
+10 Open points
+==============
+
+The open points of this version are listed below. Each also stands in the
+sign-off pending list or in the README with its figure.
+
+.. table:: Open points
+
+   ==================================  ================================================
+   Point                               State
+   ==================================  ================================================
+   partition size                      45,341 placed cells against 25,000 planned
+   top size                            36,668 own cells against 12,000 planned
+   top outline                         375.6 um by 292.7 um, not near-square; a taller,
+                                       narrower partition would restore it
+   clock tree, routing, GDS            not built in this version
+   ==================================  ================================================

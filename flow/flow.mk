@@ -211,8 +211,10 @@ check-floorplan: $(CLUSTER)/4_place.odb
 .PHONY: images
 images: $(CLUSTER)/4_place.odb $(TOP)/4_place.odb
 	mkdir -p build/flow
-	for level in rme_cluster rme_top; do \
-	  IMAGE_DB=build/$$level/4_place.odb IMAGE_FILE=build/flow/$${level}_place.png QT_QPA_PLATFORM=offscreen \
+	for view in rme_cluster:M5,M6 rme_top:M9; do \
+	  level=$${view%%:*}; \
+	  IMAGE_DB=build/$$level/4_place.odb IMAGE_FILE=build/flow/$${level}_place.png \
+	    IMAGE_LAYERS="$$(echo $${view#*:} | tr , ' ')" QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -gui flow/images.tcl > build/flow/images_$$level.log 2>&1 || exit 1; \
 	  convert build/flow/$${level}_place.png -resize 640x -colors 48 runs/$${level}_place.png || exit 1; \
 	done

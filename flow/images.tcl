@@ -4,16 +4,16 @@
 
 # Run in the GUI without a display:
 #   QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/images.tcl
-# with IMAGE_DB and IMAGE_FILE set.
+# with IMAGE_DB, IMAGE_FILE and IMAGE_LAYERS set.
 
 read_db $::env(IMAGE_DB)
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set um    [expr {double([$block getDbUnitsPerMicron])}]
 
-# Cells, macros and the upper straps, without the rails and routing grid
+# Cells, macros and the straps of IMAGE_LAYERS, without rails or tracks
 gui::set_display_controls "Layers/*" visible false
-foreach layer {M5 M6 M8 M9} {
+foreach layer $::env(IMAGE_LAYERS) {
   gui::set_display_controls "Layers/$layer" visible true
 }
 gui::set_display_controls "Nets/Power" visible true

@@ -25,7 +25,7 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Macros are placed on a 2.16 um grid in y, a whole number of rows and of M4
+# Macro origins lie on a 2.16 um grid in y, a whole number of rows and of M4
 # tracks, so that every macro pin lies on an M4 track. In x the grid is
 # 0.432 um, a whole number of sites and of M5 tracks.
 proc snap {value step} {
@@ -87,6 +87,7 @@ set east(1) [snap [expr {$east(2) + $channel + $column_width}] 0.432]
 set wall_edge [snap [expr {$east(1) + $channel}] 0.432]
 
 # Lane 0 takes the north half, which is nearer the die center in every copy.
+# Each macro is listed with its column and the y of its south edge (um).
 set wall {
   u_lane_0/u_opcode/u_sram 1 56.16
   u_lane_1/u_next/u_sram   1 0.00
@@ -145,7 +146,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # =============================================================================
 
 # Every signal pin is on the east edge, which faces the spine. Each lane's
-# link pins lie beside its half of the partition, and the shared pins between.
+# link pins lie beside its half of the partition, and the common pins between.
 set middle [expr {$height / 2.0}]
 set_io_pin_constraint -pin_names [get_ports {l0_*}] \
   -region right:[expr {$middle + 9.0}]-[expr {$height - 2.0}]

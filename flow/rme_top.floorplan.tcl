@@ -36,12 +36,14 @@ proc snap {value step} {
 # =============================================================================
 
 # Two partitions side by side around the spine, and two above each other
-# across the channel that carries the ingress and report buses.
+# across the channel that carries the ingress and report buses. The channel
+# is 44 rows (11.88 um), the widest within the 12 um limit, which also puts
+# the M4 pins of the mirrored copies on M4 tracks.
 set partition [$db findMaster rme_cluster]
 set partition_width  [expr {[$partition getWidth] / double($dbu)}]
 set partition_height [expr {[$partition getHeight] / double($dbu)}]
 set spine   42.12
-set channel 12.42
+set channel 11.88
 set width   [expr {2 * $partition_width + $spine}]
 set height  [expr {2 * $partition_height + $channel}]
 puts [format "floorplan: die %.3f x %.3f um, partitions %.3f x %.3f um" \

@@ -5,7 +5,9 @@ Flow runs
 Every run that decided something is listed below, with the title of its
 own record.
 Timing is at SS with 5% derates and 33 ps of setup uncertainty, with ideal
-clocks and wire estimates from placement. Overflow and DRC counts wait for
+clocks and wire estimates from placement. The top's area holds its
+partitions, and its run 1a used partition views that were later found
+wrong. Overflow and DRC counts wait for
 global and detailed routing.
 
 .. table:: Runs
@@ -18,4 +20,8 @@ global and detailed routing.
    check 1      placement    n/a        n/a        n/a        n/a       n/a    n/a                 Floorplan check
    cluster 3    placement    -3.5       -23.6      +11.2      n/a       n/a    12,919 (55%)        Partition run 3
    cluster 3    global rt.   -49.5      -13,860    +11.7      0         n/a    12,919 (55%)        Partition run 3
+   top 1a       placement    -165.0     -436.3     -759.4     n/a       n/a    103,891 (94%)       Top run 1
+   top 1b       placement    -27.5      -194.9     +7.7       n/a       n/a    103,883 (94%)       Top run 1
+   top 1c       placement    -17.6      -428.7     +8.8       n/a       n/a    103,933 (94%)       Top run 1
+   top 1d       placement    -12.4      -165.1     +7.9       n/a       n/a    103,912 (94%)       Top run 1
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================

@@ -26,8 +26,9 @@ proc pass {message} {
   puts "check_floorplan: ok   $message"
 }
 
-# Partition targets
-set die_width      {115.0 135.0}
+# Partition targets. The die is sized from the cell area at the starting
+# utilization (specification, section 7.2), so its bounds follow that.
+set die_width      {160.0 175.0}
 set die_height     {135.0 145.0}
 set utilization    {0.53 0.55}
 set pin_channel    3.9

@@ -34,9 +34,9 @@ proc first_existing {paths} {
 # Partition starting utilization
 # =============================================================================
 
-# Cell area of the synthesized netlist, taps and endcaps left out, over the
-# area of the rows. The rows are the core less the SRAM wall, its pin
-# channels and gaps, which serve as the macros' halos.
+# Cell and macro area over the core, as the specification derives the die.
+# Cells are those of the synthesized netlist with each flop counted as the
+# scan flop that replaces it at placement, taps and endcaps left out.
 set path [first_existing {build/rme_cluster/2_floorplan.odb build/rme_cluster/3_pdn.odb}]
 if {[info exists ::env(CHECK_CLUSTER_DB)]} {
   set path $::env(CHECK_CLUSTER_DB)
@@ -90,12 +90,10 @@ if {$path eq "" || ![file exists $path]} {
   if {$row_area <= 0.0} {
     fail "rme_cluster: no rows"
   } else {
-    set start_pct [expr {100.0 * $cell_area / $row_area}]
-    puts [format "utilization:   cells over rows %.1f%% (%.1f%% with scan flops)" \
-      $start_pct [expr {100.0 * $scan_area / $row_area}]]
-    puts [format "utilization:   cells and macros over the core %.1f%% (%.1f%% with scan flops), not judged" \
-      [expr {100.0 * ($cell_area + $macro_area) / $core_area}] \
-      [expr {100.0 * ($scan_area + $macro_area) / $core_area}]]
+    set start_pct [expr {100.0 * ($scan_area + $macro_area) / $core_area}]
+    puts [format "utilization:   cells over rows %.1f%% (%.1f%% with scan flops), not judged" \
+      [expr {100.0 * $cell_area / $row_area}] [expr {100.0 * $scan_area / $row_area}]]
+    puts [format "utilization:   cells and macros over the core %.1f%% with scan flops" $start_pct]
     lassign $utilization_pct low high
     if {$start_pct < $low || $start_pct > $high} {
       fail [format "rme_cluster: starting utilization %.1f%% outside %.0f%% to %.0f%%" $start_pct $low $high]
