@@ -24,4 +24,6 @@ global and detailed routing.
    top 1b       placement    -27.5      -194.9     +7.7       n/a       n/a    103,883 (94%)       Top run 1
    top 1c       placement    -17.6      -428.7     +8.8       n/a       n/a    103,933 (94%)       Top run 1
    top 1d       placement    -12.4      -165.1     +7.9       n/a       n/a    103,912 (94%)       Top run 1
+   cluster 4    placement    -2.5       -13.6      +11.2      n/a       n/a    12,907 (55%)        Integration run 1
+   top 2        placement    -22.4      -257.1     +10.0      n/a       n/a    103,687 (94%)       Integration run 1
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================
