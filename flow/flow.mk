@@ -173,6 +173,17 @@ $(TOP)/4_place.odb: $(TOP)/4_place.sha256 | $(TOP)/4_1_global.odb
 	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) \
 	  $(OPENROAD) flow/place.tcl > $(TOP)/4_place.log 2>&1
 
+# Static drop of the top grid at the estimated virus power, before placement
+$(TOP)/ir_floorplan.sha256: flow-always $(TOP)/3_pdn.sha256 $(CLUSTER)/3_pdn.sha256
+	$(call digest,$(TOP)/3_pdn.sha256 $(CLUSTER)/3_pdn.sha256 flow/ir_floorplan.tcl,)
+
+$(TOP)/ir_floorplan.rpt: $(TOP)/ir_floorplan.sha256 | $(TOP)/3_pdn.odb $(CLUSTER)/3_pdn.odb
+	$(FLOW_ENV) BUILD_DIR=$(TOP) BLOCK_BUILD=$(CLUSTER) \
+	  $(OPENROAD) flow/ir_floorplan.tcl > $(TOP)/ir_floorplan.log 2>&1
+
+.PHONY: rme_top-ir-floorplan
+rme_top-ir-floorplan: $(TOP)/ir_floorplan.rpt
+
 .PHONY: rme_top-synth rme_top-floorplan rme_top-pdn rme_top-place
 rme_top-synth:     $(TOP)/1_synth.v
 rme_top-floorplan: $(TOP)/2_floorplan.odb

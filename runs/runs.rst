@@ -26,4 +26,5 @@ global and detailed routing.
    top 1d       placement    -12.4      -165.1     +7.9       n/a       n/a    103,912 (94%)       Top run 1
    cluster 4    placement    -2.5       -13.6      +11.2      n/a       n/a    12,907 (55%)        Integration run 1
    top 2        placement    -22.4      -257.1     +10.0      n/a       n/a    103,687 (94%)       Integration run 1
+   top ir 1     floorplan    n/a        n/a        n/a        n/a       n/a    n/a                 Top IR run 1
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================

@@ -20,8 +20,9 @@ start_job() {
 # signoff's verdict line decides; --only and --early give PARTIAL at best.
 signoff_job() {
   local log=$1
-  shift
-  signoff run "$@" -j 2 > "$log" 2>&1
+  local cores=$2
+  shift 2
+  signoff run "$@" -j "$cores" > "$log" 2>&1
   local rc=$?
   tail -n 1 "$log"
   [ $rc -eq 0 ] && grep -q "^SIGNOFF \(PARTIAL\|OPEN\|PASS\)" "$log"
@@ -32,9 +33,9 @@ signoff_job() {
 # =============================================================================
 
 start_job pytest python3 -m pytest -q tests
-start_job top-function signoff_job "$out/top-function.txt" signoff/rme_top.toml \
+start_job top-function signoff_job "$out/top-function.txt" 8 signoff/rme_top.toml \
   --only lock,design,bench,mutants --out "$out/signoff-top-function"
-start_job cluster-function signoff_job "$out/cluster-function.txt" signoff/rme_cluster.toml \
+start_job cluster-function signoff_job "$out/cluster-function.txt" 2 signoff/rme_cluster.toml \
   --only lock,design,bench --out "$out/signoff-cluster-function"
 
 # =============================================================================
@@ -43,13 +44,13 @@ start_job cluster-function signoff_job "$out/cluster-function.txt" signoff/rme_c
 
 cluster_flow() {
   make --no-print-directory ci-place &&
-  signoff_job "$out/cluster-early.txt" signoff/rme_cluster.toml \
+  signoff_job "$out/cluster-early.txt" 2 signoff/rme_cluster.toml \
     --early build/rme_cluster/4_1_global.odb --out "$out/signoff-cluster-early"
 }
 
 top_flow() {
   make --no-print-directory rme_top-synth &&
-  signoff_job "$out/top-early.txt" signoff/rme_top.toml \
+  signoff_job "$out/top-early.txt" 2 signoff/rme_top.toml \
     --early build/rme_top/1_synth.v --out "$out/signoff-top-early"
 }
 
