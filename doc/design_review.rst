@@ -87,8 +87,10 @@ plan against the requirements.
        of M8 and M9 each), bumps are modelled as points on the straps
        under each pad, and the drop is split 0.5% in a partition and 1.9%
        in the top at the virus power.
-     - static IR on the top floorplan with its grid before placement, then
-       the sign-off IR check at both levels and the combined script
+     - static IR on the top floorplan with its grid before placement (run
+       record "Top IR run 1": 2.65% VDD and 2.71% VSS, above the 1.9% share,
+       open), then the sign-off IR check at both levels and the combined
+       script
    * - DR-8
      - With the 5% late derate at SS, 330 ps in the partition and 230 ps in
        the top read 588 ps, leaving 7 ps under the 595 ps cap.
@@ -104,7 +106,8 @@ plan against the requirements.
        columns nearest the logic, and an M6 band over the wall kept free
        of extra straps.
      - the CI floorplan check, then a partition global route with the M6
-       overflow over the wall read from its report
+       overflow over the wall read from its report (run record "Partition
+       run 3": no overflow, M6 over the wall at 16%)
    * - DR-10
      - The report path was counted as 10 cycles, but F to M is five and the
        out-link register adds a sixth, and the count started at a cycle
