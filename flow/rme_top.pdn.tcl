@@ -44,6 +44,53 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # =============================================================================
+# Local repair
+# =============================================================================
+
+# The base grid alone dropped 2.7% in the spine, where the rows lie farthest
+# from the bumps of one rail and the SRAM halos cut the rows short. Extra
+# straps go over the spine and the channels only, and the M6 band over the
+# partitions' SRAM walls gets none.
+set spine_low    [expr {[[[$block findInst u_cluster_0] getBBox] xMax] / $um}]
+set spine_high   [expr {[[[$block findInst u_cluster_1] getBBox] xMin] / $um}]
+set channel_low  [expr {[[[$block findInst u_cluster_0] getBBox] yMax] / $um}]
+set channel_high [expr {[[[$block findInst u_cluster_2] getBBox] yMin] / $um}]
+set die_east     [expr {[$die xMax] / $um}]
+
+# A set of both rails halfway between the base straps of a layer, with every
+# pair whose power strap lies between low and high. The power center is that
+# of one strap of the set: the base power straps stand at 9.2 um (M8, M9) and
+# 6.4 um (M7) plus whole pitches, so the set sits half a rail step beyond.
+proc add_repair_straps {layer width pitch power_center low high} {
+  set first [expr {$power_center + $pitch * ceil(($low + $width / 2 - $power_center) / $pitch)}]
+  set count [expr {int(floor(($high - $width / 2 - $first) / $pitch)) + 1}]
+  add_pdn_stripe -grid top -layer $layer -width $width -spacing [expr {$pitch / 2 - $width}] \
+    -pitch $pitch -offset $first -number_of_straps $count -starts_with POWER
+  puts [format "pdn: %d %s repair pairs from %.3f um" $count $layer $first]
+}
+
+# M9 over the spine and M8 along the channel nearly double the top layers'
+# share where the spine SRAMs and the channel ends sit between bumps. pdngen drew
+# none of a second M9 set 1.6 um or wider, so these straps are 1.4 um.
+add_repair_straps M9 1.4 14.4 12.8 $spine_low $spine_high
+add_repair_straps M8 1.4 14.4 12.8 $channel_low $channel_high
+
+# Each strip of rows beside the SRAM column had one M7 strap a rail. The
+# extra set halves that step, and the ground strap of its last pair falls on
+# the east partition's edge, where it joins the partition's M6 pins.
+add_repair_straps M7 0.544 10.8 9.1 $spine_low $spine_high
+
+# About 1% of the spine's drop lay in its own path from M7 down to the M1
+# rails, most of it between the M5 pairs, so M5 gets a second set at the
+# half pitch. pdngen cuts it over the partitions and the SRAM halos, so it
+# lands in the spine and the channels only.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.0
+
+# The channel rows run to the east die edge, 2.7 um past the last M5 pair.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+  -offset [expr {$die_east - 0.6}] -number_of_straps 1
+
+# =============================================================================
 # Partition and SRAM grids
 # =============================================================================
 

@@ -27,4 +27,6 @@ global and detailed routing.
    cluster 4    placement    -2.5       -13.6      +11.2      n/a       n/a    12,907 (55%)        Integration run 1
    top 2        placement    -22.4      -257.1     +10.0      n/a       n/a    103,687 (94%)       Integration run 1
    top ir 1     floorplan    n/a        n/a        n/a        n/a       n/a    n/a                 Top IR run 1
+   top ir 2     floorplan    n/a        n/a        n/a        n/a       n/a    n/a                 Top IR run 2
+   top 3        placement    -16.5      -334.4     +8.2       n/a       n/a    103,682 (94%)       Top IR run 2
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================
