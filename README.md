@@ -22,8 +22,8 @@ bench figures from `signoff run --only lock,design,bench,mutants` on
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Core clock at SS with OCV, partition placed | 1.111 ns, slack >= -55 ps at placement | -2.5 ps | runs: cluster 4 |
-| Core clock at SS with OCV, top placed | 1.111 ns, slack >= -55 ps at placement | -22.4 ps | runs: top 2 |
-| Hold at placement (SS, ideal clocks) | >= 0 | +11.2 ps partition, +10.0 ps top | runs: cluster 4, top 2 |
+| Core clock at SS with OCV, top placed | 1.111 ns, slack >= -55 ps at placement | -16.5 ps | runs: top 3 |
+| Hold at placement (SS, ideal clocks) | >= 0 | +11.2 ps partition, +8.2 ps top | runs: cluster 4, top 3 |
 | Hold at FF | >= 0 | not measured | open |
 | Scan rate, power-virus run | 7,800 bytes per 1,000 cycles | 8,000 | bench `test=virus` |
 | Report latency, uncontended | 13 cycles | 11 (12 for a byte's second report) | bench `test=latency` |
@@ -34,7 +34,8 @@ bench figures from `signoff run --only lock,design,bench,mutants` on
 | Top outline | near-square | 375.6 x 292.7 um | open |
 | SLVT share | 28% at most | 0.0% partition, 0.1% top | `make check-slvt-share` |
 | Insertion delay, skew | 595 ps, 100 ps | not measured, no clock tree | open |
-| Static IR at 1.25 times virus power | 3% per rail | not measured | open |
+| Static IR of the top floorplan, estimated virus power | 1.9% per rail (top share) | 1.84% VDD, 1.86% VSS at SS | runs: top ir 2 |
+| Static IR at 1.25 times virus power, both levels, signed off | 3% per rail | not measured | open |
 | Mutants | 26 of 30, 14 of 20 | bars met, 9 survivors | signoff `mutants` |
 | Bench time | 12 runs under 40 s | about 80 s for 11 runs | open |
 
