@@ -36,8 +36,9 @@ bench figures from `signoff run --only lock,design,bench,mutants` on
 | Insertion delay, skew | 595 ps, 100 ps | not measured, no clock tree | open |
 | Static IR of the top floorplan, estimated virus power | 1.9% per rail (top share) | 1.84% VDD, 1.86% VSS at SS | runs: top ir 2 |
 | Static IR at 1.25 times virus power, both levels, signed off | 3% per rail | not measured | open |
-| Mutants | 26 of 30, 14 of 20 | bars met, 9 survivors | signoff `mutants` |
+| Mutants | 26 of 30, 14 of 20 | bars met, 8 survivors | signoff `mutants` in CI |
 | Bench time | 12 runs under 40 s | about 80 s for 11 runs | open |
+| CI time | about 20 minutes | 9 min 22 s in a clean clone | `.ci/run` |
 
 ## State
 
