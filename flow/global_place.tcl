@@ -43,10 +43,41 @@ foreach inst [$block getInsts] {
 puts "scan: $swapped flops replaced by SDFH"
 
 # The scan outputs leave the RTL tied low. They are freed here and take the
-# end of their chain after placement.
+# end of their chain after placement. The old net keeps the port's name, so
+# it and the tie and buffer that drive it are removed, or the written
+# netlist would give the port two drivers.
+proc remove_unloaded {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_unloaded $input
+    }
+  }
+}
+
 set chains [llength [get_ports test_so*]]
 for {set k 0} {$k < $chains} {incr k} {
-  [$block findBTerm "test_so\[$k\]"] disconnect
+  set bterm [$block findBTerm "test_so\[$k\]"]
+  set net [$bterm getNet]
+  $bterm disconnect
+  remove_unloaded $net
 }
 
 # =============================================================================

@@ -36,11 +36,14 @@ proc snap {value step} {
 # Die size
 # =============================================================================
 
-# The height holds one column of three 42 um macros with their gaps. The width
-# gives the starting utilization of cells and macros over the die, with every
-# flop counted at the size of the scan flop that replaces it.
+# The height makes the top near-square: two partitions side by side across
+# the 42 um spine are as wide as two above each other across the 12 um
+# channel are tall. It holds one 84 um and one 42 um macro in a column with
+# room between them. The width gives the starting utilization of cells and
+# macros over the die, with every flop counted at the size of the scan flop
+# that replaces it.
 set utilization 0.54
-set height      140.40
+set height      162.00
 set cell_area   0.0
 set macro_area  0.0
 set flops       0
@@ -72,31 +75,34 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 # SRAM wall
 # =============================================================================
 
-# Four columns stand along the west edge, away from the spine, with the
-# opcode columns nearest the logic. Every macro is mirrored (MY) so that its
-# pin edge faces east, toward the logic, across a pin channel of 4 um.
+# Three columns stand along the west edge, away from the spine, with the
+# opcode tables nearest the logic. Every macro is mirrored (MY) so that its
+# pin edge faces east, toward the logic, across a pin channel of 4 um. The
+# outer column holds the two byte-class tables side by side, the western one
+# with its own pin channel between them.
 set channel 4.0
 set column_width [expr {[[$db findMaster fakeram_256x64] getWidth] / double($dbu)}]
 set class_width  [expr {[[$db findMaster fakeram7_256x32] getWidth] / double($dbu)}]
 
 # Column east edges, from the outside in
 set east(4) $class_width
-set east(3) [snap [expr {$east(4) + $channel + $column_width}] 0.432]
+set east(3) [snap [expr {$east(4) + $channel + $class_width}] 0.432]
 set east(2) [snap [expr {$east(3) + $channel + $column_width}] 0.432]
 set east(1) [snap [expr {$east(2) + $channel + $column_width}] 0.432]
 set wall_edge [snap [expr {$east(1) + $channel}] 0.432]
 
 # Lane 0 takes the north half, which is nearer the die center in every copy.
 # Each macro is listed with its column and the y of its south edge (um).
+# Column 4 is the western place of the outer column.
 set wall {
-  u_lane_0/u_opcode/u_sram 1 56.16
+  u_lane_0/u_opcode/u_sram 1 77.76
   u_lane_1/u_next/u_sram   1 0.00
-  u_lane_0/u_next/u_sram   2 97.20
+  u_lane_0/u_next/u_sram   2 118.80
   u_lane_1/u_opcode/u_sram 2 0.00
-  u_lane_0/u_opidx/u_sram  3 97.20
-  u_lane_0/u_class/u_sram  3 49.68
+  u_lane_0/u_opidx/u_sram  3 118.80
+  u_lane_0/u_class/u_sram  3 71.28
   u_lane_1/u_opidx/u_sram  3 0.00
-  u_lane_1/u_class/u_sram  4 21.60
+  u_lane_1/u_class/u_sram  4 47.52
 }
 foreach {name column y} $wall {
   set inst [$block findInst $name]

@@ -28,8 +28,8 @@ proc pass {message} {
 
 # Partition targets. The die is sized from the cell area at the starting
 # utilization (specification, section 7.2), so its bounds follow that.
-set die_width      {160.0 175.0}
-set die_height     {135.0 145.0}
+set die_width      {140.0 150.0}
+set die_height     {158.0 166.0}
 set utilization    {0.53 0.55}
 set pin_channel    3.9
 set halo           2.0

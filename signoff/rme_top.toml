@@ -2,7 +2,7 @@
 # rme_top.toml : sign-off configuration of the top level
 # -----------------------------------------------------------------------------
 
-include = "signoff/rme_top.limits.toml"
+include = ["signoff/rme_top.limits.toml", "signoff/rme_top.coverage.toml"]
 design  = "designs/rme_top.json"
 
 # -----------------------------------------------------------------------------
