@@ -4,9 +4,9 @@
 
 SHELL := /bin/bash
 
-.PHONY: all test ci sim model pytest signoff-function signoff-early signoff clean
+.PHONY: all test ci sim model pytest signoff clean
 
-all: rme_cluster-place
+all: flow
 
 include flow/flow.mk
 include scripts/checks/checks.mk
@@ -35,6 +35,24 @@ test: ci
 
 ci:
 	bash scripts/ci.sh
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# Both levels are rebuilt to GDS with their views, then signed off, the
+# partition first because the top's run reads the partition's. The project's
+# own checks run after both, and every part runs even when one before failed.
+SIGNOFF_JOBS := 8
+
+signoff: flow handoff
+	@status=0; \
+	signoff run signoff/rme_cluster.toml -j $(SIGNOFF_JOBS) > build/signoff_rme_cluster.log 2>&1 || status=1; \
+	tail -n 1 build/signoff_rme_cluster.log; \
+	signoff run signoff/rme_top.toml -j $(SIGNOFF_JOBS) > build/signoff_rme_top.log 2>&1 || status=1; \
+	tail -n 1 build/signoff_rme_top.log; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

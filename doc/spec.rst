@@ -454,8 +454,9 @@ cut to close it. The top's count is given with its first synthesis.
 -------
 
 The plan's top was a near-square of about 292 um by 292 um. With the
-partitions sized as section 7.2 gives, the top is 375.6 um by 292.7 um,
-which is not near-square (section 10). The four partitions form a two-by-two array around a vertical spine about 42 um wide, with
+partitions sized as section 7.2 gives, the top is 331.56 um wide and
+335.88 um tall, a near-square that is larger than the plan because the
+partitions are. The four partitions form a two-by-two array around a vertical spine about 42 um wide, with
 plain channels of 12 um between the north and south partitions. The
 channels carry the ingress bus from the west pins to the spine and the
 report bus from the spine to the east pins. The spine holds, from north to
@@ -472,20 +473,27 @@ each one's pin edge faces the spine.
 
 The plan's partition was about 125 um wide and 140 um tall, from about
 3,100 um2 of cells and 6,318 um2 of macros at the starting utilization of
-54%. The first synthesis at S = 6 gives about 5,640 um2 of cells (with scan
+54%. The first synthesis at S = 6 gives about 6,315 um2 of cells (with scan
 flops), so at the same utilization, counted as cells and macros over the
-core, the partition is 166.75 um wide and 140.4 um tall. The eight
-SRAMs need 420 um of column height, so they stand in a wall of four columns
-along the edge away from the spine, about 75 um deep. The columns are, from
-the logic outward, [opcode, transition], [opcode, transition],
-[transition, transition, byte class] and [byte class], each with its pin
-edge toward the logic and a pin channel of about 4 um for the M4 to M6 via
-ladder. The opcode columns are nearest the logic because their 128-bit
-words feed the merge network. Macros block M1 to M4, so the outer columns'
-signals cross the inner columns on M6, and that band is kept free of extra
-straps. The lane logic fills the remaining 50 um by 140 um between the wall
-and the pin edge, with lane 0 in the half nearer the die center. All
-signal pins are on the spine-facing edge.
+core, the partition needs about 23,400 um2. Its height is chosen so that
+the top is square, which holds when twice the partition width plus the
+42 um spine equals twice the height plus the 12 um channel. That gives a
+partition 162.0 um tall (a whole number of 2.16 um macro steps) and
+144.72 um wide.
+
+The eight SRAMs stand in a wall of three columns along the edge away from
+the spine, 62.2 um deep with the last pin channel. The columns are, from
+the logic outward, [opcode of lane 0, transition of lane 1], [transition
+of lane 0, opcode of lane 1] and [opcode index of lane 0, byte class of
+lane 0, opcode index of lane 1]. The byte class of lane 1 stands beside
+its lane 0 twin in the outer column, with a pin channel of its own between
+them. Every macro has its pin edge toward the logic and a pin channel of
+about 4 um for the M4 to M6 via ladder. The opcode tables are nearest the
+logic because their 128-bit words feed the merge network. Macros block M1
+to M4, so the outer columns' signals cross the inner columns on M5 and M6.
+The lane logic fills the remaining 82 um by 162 um between the wall and the
+pin edge, with lane 0 in the half nearer the die center. All signal pins
+are on the spine-facing edge.
 
 7.3 Layers
 ----------
@@ -493,6 +501,26 @@ signal pins are on the spine-facing edge.
 Signals route on M1 to M6 in the partitions and M1 to M7 in the top. Power
 straps are on M8 and M9 in the top and end on M6 in the partitions, whose
 supply pins are M6 straps.
+
+7.4 Clock trees
+---------------
+
+Each level's tree is built by the stock builder with BUFx4 to BUFx12
+buffers, and its wires are estimated on M5. The partition's tree must
+reach every register within 300 ps of its ``clk`` pin, and the top's tree
+must reach the partition pins within 225 ps (nominal at SS, 551 ps with
+the 5% late derate). The top's tree is balanced against the partitions'
+internal latency, which their timing views give as the clock pin's
+clock-tree path, so that the flat design meets 595 ps of insertion delay
+with derates and 100 ps of skew at every corner, with a nominal skew
+target of 50 ps.
+
+The SRAM clock pins are on the register tree. The builder would put them
+on a tree of their own with the clock gates, so they are taken off the
+clock net before the tree is built. Each SRAM then gets a BUFx4 of its own
+beside its clock pin, driven from the root net of the register tree, so
+that it is clocked a little ahead of the registers that feed it. This
+covers most of the SRAM's 50 ps hold window without hold cells.
 
 8 Power and IR drop
 ===================
@@ -538,7 +566,6 @@ sign-off pending list or in the README with its figure.
    ==================================  ================================================
    partition size                      45,341 placed cells against 25,000 planned
    top size                            36,668 own cells against 12,000 planned
-   top outline                         375.6 um by 292.7 um, not near-square; a taller,
-                                       narrower partition would restore it
-   clock tree, routing, GDS            not built in this version
+   clock tree, routing, GDS            first full pass, with the misses listed in the
+                                       sign-off pending list
    ==================================  ================================================

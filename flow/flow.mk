@@ -91,31 +91,71 @@ $(CLUSTER)/4_place.odb: $(CLUSTER)/4_place.sha256 | $(CLUSTER)/4_1_global.odb
 	$(FLOW_ENV) BUILD_DIR=$(CLUSTER) SDC_FILE=$(CLUSTER_SDC) \
 	  $(OPENROAD) flow/place.tcl > $(CLUSTER)/4_place.log 2>&1
 
-# Global route, for congestion and timing with routed wire estimates
-$(CLUSTER)/5_1_global_route.sha256: flow-always $(CLUSTER)/4_place.sha256
-	$(call digest,$(CLUSTER)/4_place.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/global_route.tcl,)
+# Clock tree and repair at the slow and fast corners
+$(CLUSTER)/4_cts.sha256: flow-always $(CLUSTER)/4_place.sha256
+	$(call digest,$(CLUSTER)/4_place.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/cts.tcl,slow fast)
 
-$(CLUSTER)/5_1_global_route.odb: $(CLUSTER)/5_1_global_route.sha256 | $(CLUSTER)/4_place.odb
-	$(FLOW_ENV) BUILD_DIR=$(CLUSTER) SDC_FILE=$(CLUSTER_SDC) \
+$(CLUSTER)/4_cts.odb: $(CLUSTER)/4_cts.sha256 | $(CLUSTER)/4_place.odb
+	$(FLOW_ENV) BUILD_DIR=$(CLUSTER) SDC_FILE=$(CLUSTER_SDC) FLOW_CORNERS="slow fast" \
+	  $(OPENROAD) flow/cts.tcl > $(CLUSTER)/4_cts.log 2>&1
+
+# Global route and repair with routed wire estimates
+$(CLUSTER)/5_1_global_route.sha256: flow-always $(CLUSTER)/4_cts.sha256
+	$(call digest,$(CLUSTER)/4_cts.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/global_route.tcl,slow fast)
+
+$(CLUSTER)/5_1_global_route.odb: $(CLUSTER)/5_1_global_route.sha256 | $(CLUSTER)/4_cts.odb
+	$(FLOW_ENV) BUILD_DIR=$(CLUSTER) SDC_FILE=$(CLUSTER_SDC) FLOW_CORNERS="slow fast" \
 	  $(OPENROAD) flow/global_route.tcl > $(CLUSTER)/5_1_global_route.log 2>&1
 
-# Views for the top, one corner a session
-$(CLUSTER)/abstract.sha256: flow-always $(CLUSTER)/4_place.sha256
-	$(call digest,$(CLUSTER)/4_place.sha256 flow/libraries.tcl flow/abstract.tcl,4_place)
+# Detailed route
+$(CLUSTER)/5_2_route.sha256: flow-always $(CLUSTER)/5_1_global_route.sha256
+	$(call digest,$(CLUSTER)/5_1_global_route.sha256 flow/detail_route.tcl,M6)
 
-$(CLUSTER)/rme_cluster.lef: $(CLUSTER)/abstract.sha256 | $(CLUSTER)/4_place.odb
+$(CLUSTER)/5_2_route.odb: $(CLUSTER)/5_2_route.sha256 | $(CLUSTER)/5_1_global_route.odb
+	$(FLOW_ENV) BUILD_DIR=$(CLUSTER) ROUTING_TOP=M6 \
+	  $(OPENROAD) flow/detail_route.tcl > $(CLUSTER)/5_2_route.log 2>&1
+
+# Fill, netlist, parasitics and the final reports
+$(CLUSTER)/6_final.sha256: flow-always $(CLUSTER)/5_2_route.sha256
+	$(call digest,$(CLUSTER)/5_2_route.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/final.tcl,slow fast)
+
+$(CLUSTER)/6_final.odb: $(CLUSTER)/6_final.sha256 | $(CLUSTER)/5_2_route.odb
+	$(FLOW_ENV) BUILD_DIR=$(CLUSTER) SDC_FILE=$(CLUSTER_SDC) FLOW_CORNERS="slow fast" \
+	  $(OPENROAD) flow/final.tcl > $(CLUSTER)/6_final.log 2>&1
+
+# Layout
+CLUSTER_LEFS := $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
+                  fakeram7_256x32 fakeram_256x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(lef).lef)
+CLUSTER_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(CLUSTER)/6_final.gds: $(CLUSTER)/6_final.sha256 flow/gds.sh | $(CLUSTER)/6_final.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOME=$(FLOW_HOME) \
+	  flow/gds.sh $(CLUSTER) rme_cluster "$(CLUSTER_LEFS)" "$(CLUSTER_GDS)" > $(CLUSTER)/6_gds.log 2>&1
+
+# Views for the top, one corner a session. ABSTRACT_SOURCE = 4_cts lets the
+# top start before the partition is routed.
+ABSTRACT_SOURCE ?= 6_final
+
+$(CLUSTER)/abstract.sha256: flow-always $(CLUSTER)/$(ABSTRACT_SOURCE).sha256
+	$(call digest,$(CLUSTER)/$(ABSTRACT_SOURCE).sha256 flow/libraries.tcl flow/abstract.tcl,$(ABSTRACT_SOURCE))
+
+$(CLUSTER)/rme_cluster.lef: $(CLUSTER)/abstract.sha256 | $(CLUSTER)/$(ABSTRACT_SOURCE).odb
 	for corner in slow typical fast; do \
-	  $(FLOW_ENV) BUILD_DIR=$(CLUSTER) FLOW_CORNERS=$$corner ABSTRACT_SOURCE=4_place \
+	  $(FLOW_ENV) BUILD_DIR=$(CLUSTER) DESIGN_NAME=rme_cluster FLOW_CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
 	    $(OPENROAD) flow/abstract.tcl > $(CLUSTER)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 
-.PHONY: rme_cluster-synth rme_cluster-floorplan rme_cluster-pdn rme_cluster-place rme_cluster-grt
-.PHONY: rme_cluster-abstract
+.PHONY: rme_cluster-synth rme_cluster-floorplan rme_cluster-pdn rme_cluster-place rme_cluster-cts rme_cluster-grt
+.PHONY: rme_cluster-route rme_cluster-final rme_cluster-gds rme_cluster-abstract
 rme_cluster-synth:     $(CLUSTER)/1_synth.v
 rme_cluster-floorplan: $(CLUSTER)/2_floorplan.odb
 rme_cluster-pdn:       $(CLUSTER)/3_pdn.odb
 rme_cluster-place:     $(CLUSTER)/4_place.odb
+rme_cluster-cts:       $(CLUSTER)/4_cts.odb
 rme_cluster-grt:       $(CLUSTER)/5_1_global_route.odb
+rme_cluster-route:     $(CLUSTER)/5_2_route.odb
+rme_cluster-final:     $(CLUSTER)/6_final.odb
+rme_cluster-gds:       $(CLUSTER)/6_final.gds
 rme_cluster-abstract:  $(CLUSTER)/rme_cluster.lef
 
 # =============================================================================
@@ -173,6 +213,76 @@ $(TOP)/4_place.odb: $(TOP)/4_place.sha256 | $(TOP)/4_1_global.odb
 	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) \
 	  $(OPENROAD) flow/place.tcl > $(TOP)/4_place.log 2>&1
 
+# Clock tree and repair at the slow and fast corners. The partitions are
+# clock sinks whose view gives their internal latency.
+$(TOP)/4_cts.sha256: flow-always $(TOP)/4_place.sha256
+	$(call digest,$(TOP)/4_place.sha256 $(TOP_SDC) flow/libraries.tcl flow/cts.tcl,slow fast)
+
+$(TOP)/4_cts.odb: $(TOP)/4_cts.sha256 | $(TOP)/4_place.odb
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" \
+	  $(OPENROAD) flow/cts.tcl > $(TOP)/4_cts.log 2>&1
+
+# Global route and repair
+$(TOP)/5_1_global_route.sha256: flow-always $(TOP)/4_cts.sha256
+	$(call digest,$(TOP)/4_cts.sha256 $(TOP_SDC) flow/libraries.tcl flow/global_route.tcl,slow fast M7)
+
+$(TOP)/5_1_global_route.odb: $(TOP)/5_1_global_route.sha256 | $(TOP)/4_cts.odb
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 \
+	  $(OPENROAD) flow/global_route.tcl > $(TOP)/5_1_global_route.log 2>&1
+
+# Detailed route
+$(TOP)/5_2_route.sha256: flow-always $(TOP)/5_1_global_route.sha256
+	$(call digest,$(TOP)/5_1_global_route.sha256 flow/detail_route.tcl,M7)
+
+$(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha256 | $(TOP)/5_1_global_route.odb
+	$(FLOW_ENV) BUILD_DIR=$(TOP) ROUTING_TOP=M7 \
+	  $(OPENROAD) flow/detail_route.tcl > $(TOP)/5_2_route.log 2>&1
+
+# Fill, netlist, parasitics and the final reports
+$(TOP)/6_final.sha256: flow-always $(TOP)/5_2_route.sha256
+	$(call digest,$(TOP)/5_2_route.sha256 $(TOP_SDC) flow/libraries.tcl flow/final.tcl,slow fast)
+
+$(TOP)/6_final.odb: $(TOP)/6_final.sha256 | $(TOP)/5_2_route.odb
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" \
+	  $(OPENROAD) flow/final.tcl > $(TOP)/6_final.log 2>&1
+
+# Layout, with the partition's own GDS merged in
+TOP_LEFS := $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
+              fakeram_256x128 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(lef).lef) $(CURDIR)/$(CLUSTER)/rme_cluster.lef
+TOP_GDS  := $(CLUSTER_GDS) $(CURDIR)/$(CLUSTER)/6_final.gds
+
+$(TOP)/6_final.gds: $(TOP)/6_final.sha256 flow/gds.sh $(CLUSTER)/6_final.gds | $(TOP)/6_final.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOME=$(FLOW_HOME) \
+	  flow/gds.sh $(TOP) rme_top "$(TOP_LEFS)" "$(TOP_GDS)" > $(TOP)/6_gds.log 2>&1
+
+# Hand-off views of the top: GDS, LEF, Liberty a corner a session, netlist,
+# parasitics and constraints
+HANDOFF := build/handoff
+
+$(TOP)/rme_top.lef: $(TOP)/6_final.sha256 flow/abstract.tcl | $(TOP)/6_final.odb
+	for corner in slow typical fast; do \
+	  $(FLOW_ENV) BUILD_DIR=$(TOP) DESIGN_NAME=rme_top BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS=$$corner ABSTRACT_SOURCE=6_final \
+	    $(OPENROAD) flow/abstract.tcl > $(TOP)/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+.PHONY: handoff
+handoff: $(TOP)/6_final.gds $(TOP)/rme_top.lef
+	mkdir -p $(HANDOFF)
+	cp $(TOP)/6_final.gds $(HANDOFF)/rme_top.gds
+	cp $(TOP)/rme_top.lef $(TOP)/rme_top_slow.lib $(TOP)/rme_top_typical.lib $(TOP)/rme_top_fast.lib $(HANDOFF)/
+	cp $(TOP)/6_final.v $(HANDOFF)/rme_top.v
+	cp $(TOP)/6_final.spef $(HANDOFF)/rme_top.spef
+	cp $(TOP)/6_final.sdc $(HANDOFF)/rme_top.sdc
+	cp $(CLUSTER)/6_final.v $(HANDOFF)/rme_cluster.v
+	cp $(CLUSTER)/6_final.spef $(HANDOFF)/rme_cluster.spef
+
+.PHONY: rme_top-cts rme_top-grt rme_top-route rme_top-final rme_top-gds
+rme_top-cts:   $(TOP)/4_cts.odb
+rme_top-grt:   $(TOP)/5_1_global_route.odb
+rme_top-route: $(TOP)/5_2_route.odb
+rme_top-final: $(TOP)/6_final.odb
+rme_top-gds:   $(TOP)/6_final.gds
+
 # Static drop of the top grid at the estimated virus power, before placement
 $(TOP)/ir_floorplan.sha256: flow-always $(TOP)/3_pdn.sha256 $(CLUSTER)/3_pdn.sha256
 	$(call digest,$(TOP)/3_pdn.sha256 $(CLUSTER)/3_pdn.sha256 flow/ir_floorplan.tcl,)
@@ -190,9 +300,9 @@ rme_top-floorplan: $(TOP)/2_floorplan.odb
 rme_top-pdn:       $(TOP)/3_pdn.odb
 rme_top-place:     $(TOP)/4_place.odb
 
-# Both levels as far as the flow goes
+# Both levels to GDS
 .PHONY: flow
-flow: rme_cluster-grt rme_top-place
+flow: rme_cluster-gds rme_top-gds
 
 # =============================================================================
 # Checks

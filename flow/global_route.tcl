@@ -1,26 +1,73 @@
 # -----------------------------------------------------------------------------
-# global_route.tcl : global route of the placed design, for congestion
+# global_route.tcl : global route and repair with routed wires
 # -----------------------------------------------------------------------------
 
 set build $::env(BUILD_DIR)
 set_thread_count $::env(FLOW_THREADS)
 
-read_db $build/4_place.odb
+read_db $build/4_cts.odb
 source $::env(PROJECT_DIR)/flow/libraries.tcl
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 file mkdir $build/reports
+
+# =============================================================================
+# Global route
+# =============================================================================
 
 # The floorplan set the routing layers of the level. M2 and M3 keep half
 # their tracks for pin access under the cells.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M6 0.15
+if {[info exists ::env(ROUTING_TOP)] && $::env(ROUTING_TOP) eq "M7"} {
+  set_global_routing_layer_adjustment M7 0.15
+}
 
+pin_access
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+puts "global_route: before repair"
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+set slvt [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $slvt
+repair_timing -setup -skip_vt_swap -repair_tns 100
+unset_dont_use $slvt
+set_dont_use $dont_use_cells
+repair_timing -setup -repair_tns 100
+# Hold repair may use the HB delay cells, as at the clock tree.
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+set_dont_use $delay_cells
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+estimate_parasitics -global_routing
+puts "global_route: after repair"
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $build/reports/5_1_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $build/reports/5_1_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_1_electrical.rpt
 
 write_db $build/5_1_global_route.odb

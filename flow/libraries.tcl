@@ -37,7 +37,9 @@ foreach corner $corners {
   }
 }
 
-# The fakeram macros ship one typical view, used at every corner.
+# The fakeram macros ship one typical view, used at every corner. Read
+# ahead of the database, as the clock tree builder needs, every macro of the
+# platform's list is read.
 set macro_views {}
 foreach master [[ord::get_db] getLibs] {
   foreach cell [$master getMasters] {
@@ -45,6 +47,9 @@ foreach master [[ord::get_db] getLibs] {
       lappend macro_views [$cell getName]
     }
   }
+}
+if {[llength [[ord::get_db] getLibs]] == 0} {
+  set macro_views {fakeram7_256x32 fakeram_256x64 fakeram_256x128 fakeram7_128x64}
 }
 foreach corner $corners {
   foreach macro [lsort -unique $macro_views] {
@@ -66,8 +71,12 @@ if {[info exists ::env(BLOCK_VIEWS)]} {
 # Fractional drives crowd the pins, DFFHQx4 has no scan twin, and clock gates
 # come only from their wrapper. The floorplan reads these views before it
 # links its netlist, and sets neither there.
-if {[sta::network_is_linked]} {
+proc cell_choice {} {
+  global dont_use_cells platform
   set dont_use_cells [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* SDFL*}]
   set_dont_use $dont_use_cells
   source $platform/setRC.tcl
+}
+if {[sta::network_is_linked]} {
+  cell_choice
 }

@@ -1,0 +1,60 @@
+# -----------------------------------------------------------------------------
+# final.tcl : fill, final database, netlist, parasitics and reports
+# -----------------------------------------------------------------------------
+
+set build    $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(FLOW_THREADS)
+
+read_db $build/5_2_route.odb
+source $::env(PROJECT_DIR)/flow/libraries.tcl
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+# =============================================================================
+# Fill
+# =============================================================================
+
+# Decap first, then plain fillers for what is left.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# =============================================================================
+# Database and netlist
+# =============================================================================
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db  $build/6_final.odb
+write_def $build/6_final.def
+
+set physical {}
+foreach master {TAPCELL_ASAP7_75t_L DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+    DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} {
+  lappend physical $master
+}
+write_verilog -remove_cells $physical $build/6_final.v
+
+# =============================================================================
+# Parasitics and timing
+# =============================================================================
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+write_sdc $build/6_final.sdc
+
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_clock_skew
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $build/reports/6_final_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $build/reports/6_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/6_final_electrical.rpt
