@@ -70,6 +70,13 @@ package rme_tb_model;
     bit [127:0]         opcode_table [256];
     bit [STATE_W-1:0]   group_start  [GROUPS];
 
+    // Rows that the bench has written since the device last lost its tables.
+    // A byte that reads any other row is counted, because the device may
+    // hold another word there.
+    bit                 row_known    [4][256];
+    int unsigned        unknown_reads;
+    string              unknown_text;
+
     flow_t              flows        [FLOWS];
     int                 generation   [FLOWS];
     expected_t          expected     [FLOWS][$];
@@ -101,7 +108,18 @@ package rme_tb_model;
       for (int flow = 0; flow < FLOWS; flow++) begin
         generation[flow] = 0;
       end
+      forget_rows();
+      unknown_reads = 0;
+      unknown_text  = "";
       clear();
+    endfunction
+
+    function void forget_rows();
+      for (int t = 0; t < 4; t++) begin
+        for (int row = 0; row < 256; row++) begin
+          row_known[t][row] = 1'b0;
+        end
+      end
     endfunction
 
     // Core reset: every flow closed, every report in flight discarded
@@ -117,6 +135,7 @@ package rme_tb_model;
     endfunction
 
     function void set_row(int table_number, int row, bit [127:0] word);
+      row_known[table_number][row] = 1'b1;
       case (table_number)
         0: class_table[row]  = word[31:0];
         1: next_table[row]   = word[63:0];
@@ -227,6 +246,15 @@ package rme_tb_model;
       next_state   = next_table[row][8*byte_class[2:0] +: STATE_W];
       opcode_index = opidx_table[row][8*byte_class[2:0] +: OPIDX_W];
       opcode       = opcode_table[opcode_index];
+      if (!row_known[0][value] || !row_known[1][row] || !row_known[2][row] ||
+          (next_state != 0 && !row_known[3][opcode_index])) begin
+        if (unknown_reads == 0) begin
+          unknown_text = $sformatf("flow %0d byte %02h, state %0d: known class row %0d, state row %0d %0d, opcode row %0d",
+                                   flow, value, state, row_known[0][value], row_known[1][row], row_known[2][row],
+                                   row_known[3][opcode_index]);
+        end
+        unknown_reads++;
+      end
 
       // Step 3: new slots
       for (int j = 0; j < SLOTS; j++) begin

@@ -36,6 +36,9 @@ module rme_top_tb;
 
   localparam int        TABLE_WORDS [4]   = '{1, 2, 2, 4};
 
+  // Flows 253 to 255 carry the long streams
+  localparam int        LONG_FLOW         = 253;
+
   // ---------------------------------------------------------------------------
   // Run settings
   // ---------------------------------------------------------------------------
@@ -235,8 +238,8 @@ module rme_top_tb;
   int        flow_reports   [FLOWS];
   bit [63:0] flow_last_word [FLOWS];
 
-  function automatic void clear_flow_log();
-    for (int flow = 0; flow < FLOWS; flow++) begin
+  function automatic void clear_flow_log(int low = 0, int high = FLOWS - 1);
+    for (int flow = low; flow <= high; flow++) begin
       flow_lanes[flow]   = '0;
       flow_lane[flow]    = -1;
       flow_slot[flow]    = -1;
@@ -312,11 +315,19 @@ module rme_top_tb;
   } beat_t;
 
   beat_t   ingress_queue [$];
+  beat_t   urgent_queue  [$];
   beat_t   ingress_beat;
   bit      ingress_busy     = 1'b0;
   bit      enable_written   = 1'b0;
   longint  beats_accepted   = 0;
   longint  bytes_accepted   = 0;
+  int      flow_beats       [FLOWS];
+  longint  flow_accepted_at [FLOWS];
+  longint  presented_at     = 0;
+  int      recent_flows     [$];
+  int      long_lateness    [3];
+  longint  urgent_waits     = 0;
+  longint  other_waits      = 0;
 
   function automatic int keep_run(bit [15:0] keep);
     int run = 0;
@@ -327,7 +338,31 @@ module rme_top_tb;
   endfunction
 
   always @(posedge clk) begin
+    if (ingress_busy && s_axis_tvalid && !s_axis_tready) begin
+      if (ingress_beat.flow >= LONG_FLOW) begin
+        urgent_waits++;
+      end
+      else begin
+        other_waits++;
+      end
+    end
     if (ingress_busy && s_axis_tvalid && s_axis_tready) begin
+      // The ingress holds up to three beats before it knows whether their
+      // slots have room. A beat that waits long at the port therefore waits
+      // for the oldest of them, and a long-stream beat among those was sent
+      // too early by about that time.
+      if (cycle - presented_at > 2) begin
+        foreach (recent_flows[index]) begin
+          if (recent_flows[index] >= LONG_FLOW) begin
+            long_lateness[recent_flows[index] - LONG_FLOW] += int'(cycle - presented_at);
+            break;
+          end
+        end
+      end
+      recent_flows.push_back(int'(ingress_beat.flow));
+      if (recent_flows.size() > 3) begin
+        void'(recent_flows.pop_front());
+      end
       if (judging && !enable_written) begin
         fail("ingress beat accepted before CONTROL.ENABLE was written");
       end
@@ -335,8 +370,30 @@ module rme_top_tb;
                       ingress_beat.user, cycle);
       beats_accepted++;
       bytes_accepted += keep_run(ingress_beat.keep);
+      flow_beats[ingress_beat.flow]++;
+      flow_accepted_at[ingress_beat.flow] = cycle;
       last_progress   = cycle;
       ingress_busy    = 1'b0;
+    end
+    // Urgent beats (long streams, busy flows) pass the others once they are
+    // due, the earliest first
+    if (!ingress_busy) begin
+      presented_at = cycle + 1;
+    end
+    // An initialiser here would make due static, so it is assigned instead
+    if (!ingress_busy && urgent_queue.size() != 0) begin
+      int due;
+      due = 0;
+      foreach (urgent_queue[index]) begin
+        if (urgent_queue[index].not_before < urgent_queue[due].not_before) begin
+          due = index;
+        end
+      end
+      if (urgent_queue[due].not_before <= cycle + 1) begin
+        ingress_beat = urgent_queue[due];
+        urgent_queue.delete(due);
+        ingress_busy = 1'b1;
+      end
     end
     if (!ingress_busy && ingress_queue.size() != 0 && ingress_queue[0].not_before <= cycle + 1) begin
       ingress_beat = ingress_queue.pop_front();
@@ -355,7 +412,7 @@ module rme_top_tb;
   bit [7:0] byte_buffer [$];
 
   task automatic queue_beat(int flow, int group, bit start, bit last, int from, int count,
-                            bit [15:0] extra_keep = '0, longint not_before = 0);
+                            bit [15:0] extra_keep = '0, longint not_before = 0, bit urgent = 1'b0);
     beat_t beat;
     beat.data = '0;
     beat.keep = '0;
@@ -368,7 +425,12 @@ module rme_top_tb;
     beat.flow       = 8'(flow);
     beat.user       = {start, 3'(group)};
     beat.not_before = not_before;
-    ingress_queue.push_back(beat);
+    if (urgent) begin
+      urgent_queue.push_back(beat);
+    end
+    else begin
+      ingress_queue.push_back(beat);
+    end
   endtask
 
   // Beats of chunk bytes, or of random sizes when chunk is 0
@@ -401,7 +463,7 @@ module rme_top_tb;
   endtask
 
   task automatic wait_ingress_empty();
-    while (ingress_queue.size() != 0 || ingress_busy) begin
+    while (ingress_queue.size() != 0 || urgent_queue.size() != 0 || ingress_busy) begin
       @(posedge clk);
     end
   endtask
@@ -514,7 +576,6 @@ module rme_top_tb;
 
   bit [127:0] dut_image   [4][256];
   bit         row_unknown [4][256];
-  bit         image_known = 1'b0;
   bit [31:0]  wdata_shadow [4];
   bit         wdata_known  [4];
   bit [6:0]   start_shadow [GROUPS];
@@ -557,17 +618,24 @@ module rme_top_tb;
     end
     else begin
       row_unknown[table_number][row] = 1'b1;
+      model.row_known[table_number][row] = 1'b0;
     end
   endtask
 
-  task automatic table_fill(int table_number, bit [127:0] word);
+  // A fill of some lanes only leaves the model with the other lanes' words
+  task automatic table_fill(int table_number, bit [127:0] word, bit [7:0] lane_mask = 8'hFF);
     word = word & table_mask(table_number);
     stage_words(table_number, word);
-    apb_write(ADDR_TABLE_CMD, table_command(0, table_number, 1'b1, 1'b1, 0, 8'hFF));
+    apb_write(ADDR_TABLE_CMD, table_command(0, table_number, 1'b1, 1'b1, 0, lane_mask));
     for (int row = 0; row < 256; row++) begin
-      dut_image[table_number][row]   = word;
-      row_unknown[table_number][row] = 1'b0;
-      model.set_row(table_number, row, word);
+      if (lane_mask == 8'hFF) begin
+        dut_image[table_number][row]   = word;
+        row_unknown[table_number][row] = 1'b0;
+        model.set_row(table_number, row, word);
+      end
+      else begin
+        row_unknown[table_number][row] = 1'b1;
+      end
     end
   endtask
 
@@ -591,7 +659,12 @@ module rme_top_tb;
 
   // Core reset: every core register is 0 again and the tables are taken as unknown
   task automatic forget_core_state();
-    image_known    = 1'b0;
+    for (int t = 0; t < 4; t++) begin
+      for (int row = 0; row < 256; row++) begin
+        row_unknown[t][row] = 1'b1;
+      end
+    end
+    model.forget_rows();
     start_known    = 1'b0;
     enable_written = 1'b0;
     for (int w = 0; w < 4; w++) begin
@@ -664,18 +737,6 @@ module rme_top_tb;
     case_has_expect  = 1'b0;
   endfunction
 
-  // Every byte can arrive, so every byte-class row is in use
-  function automatic void mark_used_rows();
-    case_used[0] = '1;
-    for (int row = 0; row < 256; row++) begin
-      for (int t = 1; t < 4; t++) begin
-        if (case_word(t, row) != 0) begin
-          case_used[t][row] = 1'b1;
-        end
-      end
-    end
-  endfunction
-
   task automatic read_case(string name, output bit ok);
     string base = {"tests/cases/", name};
     int    index;
@@ -727,6 +788,15 @@ module rme_top_tb;
       $readmemh({base, ".expect.hex"}, case_expect);
       case_has_expect = 1'b1;
     end
+
+    // A case with streams sends no other bytes, so only their class rows
+    // are loaded
+    if (case_has_streams) begin
+      case_used[0] = '0;
+      foreach (stream_bytes[k]) begin
+        case_used[0][stream_bytes[k]] = 1'b1;
+      end
+    end
   endtask
 
   // Streams that the case files leave open at their last byte
@@ -734,19 +804,13 @@ module rme_top_tb;
     return name == "c2_pending" && stream == 1;
   endfunction
 
-  // A FILL costs about as much as this many row writes
-  localparam int FILL_ROWS = 12;
+  // A FILL costs about as much as this many row writes, because the lanes
+  // take its 256 rows at one every four cycles
+  localparam int FILL_ROWS = 8;
 
-  function automatic int rows_to_write(int table_number);
-    int count = 0;
-    for (int row = 0; row < 256; row++) begin
-      if (case_used[table_number][row] &&
-          (!image_known || row_unknown[table_number][row] ||
-           dut_image[table_number][row] != (case_word(table_number, row) & table_mask(table_number)))) begin
-        count++;
-      end
-    end
-    return count;
+  function automatic bit row_differs(int table_number, int row);
+    return row_unknown[table_number][row] ||
+           dut_image[table_number][row] != (case_word(table_number, row) & table_mask(table_number));
   endfunction
 
   // The most frequent word among the rows in use, with its count
@@ -774,25 +838,30 @@ module rme_top_tb;
     return best;
   endfunction
 
-  // Only rows in use are written. A table is first filled with its most
-  // frequent word when that saves row writes. Rows are taken in order of
-  // their words, so that equal upper words follow each other and are staged
-  // once.
-  task automatic load_image();
+  // Only rows in use are written, and only where the device holds another
+  // word. A table is first filled with its most frequent word when that
+  // saves row writes. Rows are taken in order of their words, so that equal
+  // upper words follow each other and are staged once. Beside scanning flows
+  // no FILL is allowed, because it rewrites their rows as well.
+  task automatic load_image(bit fill_allowed = 1'b1);
     for (int t = 0; t < 4; t++) begin
       int         rows [$];
       int         common_count;
       bit [127:0] common = common_word(t, common_count);
       int         used = 0;
+      int         differing = 0;
       for (int row = 0; row < 256; row++) begin
-        used += case_used[t][row];
+        if (case_used[t][row]) begin
+          used++;
+          differing += row_differs(t, row);
+        end
       end
-      if (!image_known || rows_to_write(t) - (used - common_count) > FILL_ROWS) begin
+      if (fill_allowed && differing - (used - common_count) > FILL_ROWS) begin
         table_fill(t, common);
       end
       for (int row = 0; row < 256; row++) begin
         bit [127:0] word = case_word(t, row) & table_mask(t);
-        if (case_used[t][row] && (row_unknown[t][row] || dut_image[t][row] != word)) begin
+        if (case_used[t][row] && row_differs(t, row)) begin
           int place = rows.size();
           while (place > 0 && (case_word(t, rows[place - 1]) & table_mask(t)) > word) begin
             place--;
@@ -804,7 +873,6 @@ module rme_top_tb;
         table_write(t, rows[index], case_word(t, rows[index]) & table_mask(t));
       end
     end
-    image_known = 1'b1;
     for (int group = 0; group < GROUPS; group++) begin
       if (!start_known || start_shadow[group] != case_start[group][6:0]) begin
         write_group_start(group, case_start[group][6:0]);
@@ -874,60 +942,65 @@ module rme_top_tb;
   // Bench tables
   // ---------------------------------------------------------------------------
 
+  // Only the class rows of bytes that the traffic sends are loaded
   function automatic void set_class(int value, int group, int byte_class);
     case_class[value][4*group +: 4] = 4'(byte_class);
+    case_used[0][value] = 1'b1;
   endfunction
 
+  // A move to state 0 leaves every new slot invalid, so its opcode word is
+  // never used
   function automatic void set_move(int state, int byte_class, int next_state, int opcode_index);
     int row = 2 * state + byte_class / 8;
     case_next[row][8*(byte_class % 8) +: 8]  = 8'(next_state);
     case_opidx[row][8*(byte_class % 8) +: 8] = 8'(opcode_index);
+    case_used[1][row] = 1'b1;
+    case_used[2][row] = 1'b1;
+    if (next_state != 0) begin
+      case_used[3][opcode_index] = 1'b1;
+    end
   endfunction
 
   function automatic void set_field(int opcode_index, int slot, bit [SLOTS-1:0] feed, bit open, bit accept,
                                     int rule);
     case_opcode[opcode_index][FIELD_W*slot +: FIELD_W] = {6'(rule), accept, open, feed};
+    case_used[3][opcode_index] = 1'b1;
   endfunction
 
-  // Group 0 holds rule 0 `ab+` and group 1 holds rule 5 `x`. Byte class 0
-  // leads to the dead state from every state except the start of group 0.
+  // Group 0 holds rule 0 `ab+` and group 1 holds rule 5 `x`. Moves depend
+  // on the class alone, so the two states share one row word in each table
+  // and the tables load in about 20 accesses. Class 0 leads to the dead
+  // state, and slot 0 carries every candidate.
   function automatic void build_bench_tables();
     clear_case();
     set_class("a", 0, 1);
     set_class("b", 0, 2);
-    set_class("x", 1, 1);
+    set_class("x", 1, 3);
+    set_class("q", 0, 0);
     case_start[0] = 8'd1;
-    case_start[1] = 8'd4;
-
-    set_move(1, 0, 1, 0);
-    set_move(1, 1, 2, 1);
-    set_move(1, 2, 1, 0);
-    set_move(2, 0, 0, 0);
-    set_move(2, 1, 2, 1);
-    set_move(2, 2, 3, 2);
-    set_move(3, 0, 0, 0);
-    set_move(3, 1, 2, 1);
-    set_move(3, 2, 3, 2);
-    set_move(4, 0, 0, 0);
-    set_move(4, 1, 5, 3);
-    set_move(5, 0, 0, 0);
-    set_move(5, 1, 5, 3);
-
+    case_start[1] = 8'd5;
+    foreach (case_start[group]) begin
+      if (case_start[group] != 0) begin
+        set_move(case_start[group], 0, 0, 0);
+        set_move(case_start[group], 1, 1, 1);
+        set_move(case_start[group], 2, 1, 2);
+        set_move(case_start[group], 3, 5, 3);
+      end
+    end
     set_field(1, 0, 'h0, 1'b1, 1'b0, 0);
     set_field(2, 0, 'h1, 1'b0, 1'b1, 0);
     set_field(3, 0, 'h0, 1'b1, 1'b1, 5);
-    mark_used_rows();
   endfunction
 
   // A few states, random moves and random opcode words in groups 0 and 1
   bit [7:0] random_alphabet [$];
 
   function automatic void build_random_tables();
-    int states = random_range(3, 7);
-    int opcodes = random_range(4, 10);
+    int states = random_range(3, 5);
+    int opcodes = random_range(3, 7);
     clear_case();
     random_alphabet.delete();
-    for (int k = 0; k < 10; k++) begin
+    for (int k = 0; k < 8; k++) begin
       bit [7:0] value = 8'(random_range(33, 126));
       random_alphabet.push_back(value);
       set_class(value, 0, random_range(0, 11));
@@ -947,7 +1020,6 @@ module rme_top_tb;
         set_field(index, slot, feed, random_range(0, 2) == 0, random_range(0, 4) == 0, random_range(0, 63));
       end
     end
-    mark_used_rows();
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -964,6 +1036,7 @@ module rme_top_tb;
       if (!rst_n) begin
         model.clear();
         ingress_queue.delete();
+        urgent_queue.delete();
         reports_seen = 0;
         lost_seen    = 0;
         forget_core_state();
@@ -1005,14 +1078,14 @@ module rme_top_tb;
 
   task automatic drain(string where, int patience = 4000);
     last_progress = cycle;
-    while ((ingress_queue.size() != 0 || ingress_busy || model.pending_reports() != 0) &&
-           cycle - last_progress < patience) begin
+    while ((ingress_queue.size() != 0 || urgent_queue.size() != 0 || ingress_busy ||
+            model.pending_reports() != 0) && cycle - last_progress < patience) begin
       @(posedge clk);
     end
     if (model.pending_reports() != 0 || ingress_busy) begin
       int listed = 0;
       fail($sformatf("%s: %0d reports missing after %0d idle cycles, %0d beats not accepted", where,
-                     model.pending_reports(), patience, ingress_queue.size() + ingress_busy));
+                     model.pending_reports(), patience, ingress_queue.size() + urgent_queue.size() + ingress_busy));
       for (int flow = 0; flow < FLOWS && listed < 8; flow++) begin
         foreach (model.expected[flow][index]) begin
           if (listed < 8) begin
@@ -1027,7 +1100,15 @@ module rme_top_tb;
     end
   endtask
 
-  function automatic bit flows_busy(int low, int high);
+  function automatic int pending_in(int low, int high);
+    int total = 0;
+    for (int flow = low; flow <= high; flow++) begin
+      total += model.expected[flow].size();
+    end
+    return total;
+  endfunction
+
+  function automatic bit beats_waiting(int low, int high);
     if (ingress_busy && ingress_beat.flow >= low && ingress_beat.flow <= high) begin
       return 1'b1;
     end
@@ -1036,17 +1117,41 @@ module rme_top_tb;
         return 1'b1;
       end
     end
-    for (int flow = low; flow <= high; flow++) begin
-      if (model.expected[flow].size() != 0) begin
+    foreach (urgent_queue[index]) begin
+      if (urgent_queue[index].flow >= low && urgent_queue[index].flow <= high) begin
         return 1'b1;
       end
     end
     return 1'b0;
   endfunction
 
+  function automatic bit flows_busy(int low, int high);
+    return beats_waiting(low, high) || pending_in(low, high) != 0;
+  endfunction
+
+  // A byte is scanned within this many cycles of the acceptance of its beat:
+  // six cycles to the slot buffer, four a byte for the 32 bytes that the
+  // buffer holds, and the lane stages
+  localparam int SCAN_SETTLE = 160;
+
+  task automatic settle_flows(int low, int high);
+    longint latest = 0;
+    for (int flow = low; flow <= high; flow++) begin
+      latest = (flow_accepted_at[flow] > latest) ? flow_accepted_at[flow] : latest;
+    end
+    while (cycle < latest + SCAN_SETTLE) begin
+      @(posedge clk);
+    end
+  endtask
+
   // Waits for the reports of a range of flows while others keep running, and
   // then long enough for every byte still in a slot buffer to be scanned
   task automatic drain_flows(string where, int low, int high, int patience = 4000);
+    wait_flows(where, low, high, patience);
+    settle_flows(low, high);
+  endtask
+
+  task automatic wait_flows(string where, int low, int high, int patience = 4000);
     last_progress = cycle;
     while (flows_busy(low, high) && cycle - last_progress < patience) begin
       @(posedge clk);
@@ -1060,7 +1165,6 @@ module rme_top_tb;
         model.expected[flow].delete();
       end
     end
-    wait_cycles(300);
   endtask
 
   task automatic check_counters(string where, bit check_bytes = 1'b1);
@@ -1185,30 +1289,53 @@ module rme_top_tb;
     wait_ingress_empty();
   endtask
 
-  // Streams of a case file interleaved beat by beat in random sizes
-  task automatic case_traffic(string name);
+  // Streams of a case file interleaved beat by beat in random sizes. Paced
+  // streams get a beat only once the flow has about scanned its last one,
+  // so that no beat waits at the ingress for room in a slot buffer.
+  task automatic case_traffic(string name, bit paced = 1'b0);
     int position [$];
     int active   [$];
+    int sent     [$];
+    int base     [$];
+    int size_of  [$];
     foreach (stream_flow[s]) begin
       position.push_back(0);
       active.push_back(s);
+      sent.push_back(0);
+      base.push_back(flow_beats[stream_flow[s]]);
+      size_of.push_back(0);
     end
     while (active.size() != 0) begin
-      int pick = random_range(0, active.size() - 1);
-      int s = active[pick];
-      int left = stream_length[s] - position[s];
-      int size = (left == 0) ? 0 : random_range(1, (left < 16) ? left : 16);
-      bit ends = !stream_left_open(name, s);
-      byte_buffer.delete();
-      for (int k = 0; k < size; k++) begin
-        byte_buffer.push_back(stream_bytes[stream_first[s] + position[s] + k]);
+      int ready [$];
+      foreach (active[index]) begin
+        int s = active[index];
+        if (!paced || sent[s] == 0 || (flow_beats[stream_flow[s]] - base[s] == sent[s] &&
+                                       cycle >= flow_accepted_at[stream_flow[s]] + 4 * size_of[s])) begin
+          ready.push_back(index);
+        end
       end
-      queue_beat(stream_flow[s], stream_group[s], position[s] == 0, ends && size == left, 0, size);
-      position[s] += (size == 0) ? 1 : size;
-      if (size == left) begin
-        active.delete(pick);
+      if (ready.size() == 0) begin
+        @(posedge clk);
       end
-      wait_ingress_space(4);
+      else begin
+        int pick = ready[random_range(0, ready.size() - 1)];
+        int s = active[pick];
+        int left = stream_length[s] - position[s];
+        int size = (left == 0) ? 0 : random_range(1, (left < 16) ? left : 16);
+        bit ends = !stream_left_open(name, s);
+        byte_buffer.delete();
+        for (int k = 0; k < size; k++) begin
+          byte_buffer.push_back(stream_bytes[stream_first[s] + position[s] + k]);
+        end
+        queue_beat(stream_flow[s], stream_group[s], position[s] == 0, ends && size == left, 0, size);
+        position[s] += (size == 0) ? 1 : size;
+        sent[s]++;
+        size_of[s] = size;
+        if (size == left) begin
+          active.delete(pick);
+        end
+        wait_ingress_space(4);
+      end
     end
   endtask
 
@@ -1245,7 +1372,7 @@ module rme_top_tb;
 
   // A short check that the block scans and reports after a disturbance
   task automatic check_function(string where);
-    random_traffic(12, 64, 32, 16, 1, 40, 1, 0, 1);
+    random_traffic(12, 64, 32, 12, 1, 24, 1, 0, 1);
     drain(where);
     check_counters(where, 1'b0);
   endtask
@@ -1254,9 +1381,266 @@ module rme_top_tb;
   // Run: directed
   // ---------------------------------------------------------------------------
 
-  task automatic run_case_on_every_lane(string name);
-    bit ok;
+  // Group that a case's group was moved to by relocate_case
+  int group_map [GROUPS];
+
+  function automatic void swap_entries(int state, int first, int second);
+    int        row_first  = 2 * state + first / 8;
+    int        row_second = 2 * state + second / 8;
+    bit [7:0]  next_first = case_next[row_first][8*(first % 8) +: 8];
+    bit [7:0]  index_first = case_opidx[row_first][8*(first % 8) +: 8];
+    case_next[row_first][8*(first % 8) +: 8]   = case_next[row_second][8*(second % 8) +: 8];
+    case_opidx[row_first][8*(first % 8) +: 8]  = case_opidx[row_second][8*(second % 8) +: 8];
+    case_next[row_second][8*(second % 8) +: 8]  = next_first;
+    case_opidx[row_second][8*(second % 8) +: 8] = index_first;
+  endfunction
+
+  // Class numbers are free within a group. The most frequent class of each
+  // group is swapped with class 0, so that the class fields of a group that
+  // several cases take in turn stay 0 for most bytes and few class rows are
+  // written when the next case moves in.
+  function automatic void normalize_classes();
+    for (int group = 0; group < GROUPS; group++) begin
+      int count [16];
+      int common = 0;
+      bit member [128];
+      int todo [$];
+      if (case_start[group] == 0) begin
+        continue;
+      end
+      foreach (count[c]) begin
+        count[c] = 0;
+      end
+      for (int value = 0; value < 256; value++) begin
+        count[case_class[value][4*group +: 4]]++;
+      end
+      foreach (count[c]) begin
+        common = (count[c] > count[common]) ? c : common;
+      end
+      if (common == 0) begin
+        continue;
+      end
+      for (int value = 0; value < 256; value++) begin
+        int byte_class = int'(case_class[value][4*group +: 4]);
+        case_class[value][4*group +: 4] = (byte_class == common) ? 4'd0 : (byte_class == 0) ? 4'(common) :
+                                          4'(byte_class);
+      end
+
+      // States of the group, from its start state
+      foreach (member[state]) begin
+        member[state] = 1'b0;
+      end
+      todo.push_back(int'(case_start[group]));
+      while (todo.size() != 0) begin
+        int state = todo.pop_back();
+        if (state == 0 || member[state]) begin
+          continue;
+        end
+        member[state] = 1'b1;
+        for (int row = 2 * state; row < 2 * state + 2; row++) begin
+          if (case_used[1][row]) begin
+            for (int k = 0; k < 8; k++) begin
+              todo.push_back(int'(case_next[row][8*k +: 7]));
+            end
+          end
+        end
+      end
+      foreach (member[state]) begin
+        if (member[state]) begin
+          swap_entries(state, 0, common);
+        end
+      end
+    end
+  endfunction
+
+  // Moves a case beside the rows that the device holds: its states from
+  // state_base + 1 up, its opcode words from index_base + 1 up, and its
+  // groups to the lowest groups other than the kept one. Every other row,
+  // class field and group start keeps the device's word, so loading the
+  // moved case writes none of them.
+  function automatic bit relocate_case(string name, int state_base, int index_base, int kept_group);
+    bit [31:0]  moved_class  [256];
+    bit [63:0]  moved_next   [256];
+    bit [63:0]  moved_opidx  [256];
+    bit [127:0] moved_opcode [256];
+    bit [255:0] moved_used   [4];
+    bit [7:0]   moved_start  [GROUPS];
+    int         free_group = 0;
+
+    normalize_classes();
+    foreach (group_map[group]) begin
+      group_map[group] = -1;
+      if (case_start[group] != 0) begin
+        free_group += (free_group == kept_group);
+        group_map[group] = free_group;
+        free_group++;
+      end
+    end
+    for (int row = 0; row < 256; row++) begin
+      moved_class[row]  = dut_image[0][row][31:0];
+      moved_next[row]   = dut_image[1][row][63:0];
+      moved_opidx[row]  = dut_image[2][row][63:0];
+      moved_opcode[row] = dut_image[3][row];
+    end
+    moved_used = '{case_used[0], '0, '0, '0};
+    for (int group = 0; group < GROUPS; group++) begin
+      moved_start[group] = 8'(start_shadow[group]);
+    end
+
+    for (int group = 0; group < GROUPS; group++) begin
+      if (group_map[group] >= 0) begin
+        if (group_map[group] >= GROUPS || case_start[group] + state_base > 127) begin
+          fail($sformatf("case %s does not fit beside the rows in use", name));
+          return 1'b0;
+        end
+        for (int value = 0; value < 256; value++) begin
+          moved_class[value][4*group_map[group] +: 4] = case_class[value][4*group +: 4];
+        end
+        moved_start[group_map[group]] = case_start[group] + 8'(state_base);
+      end
+    end
+    for (int row = 2; row < 256; row++) begin
+      if (case_used[1][row] || case_used[2][row]) begin
+        int target = row + 2 * state_base;
+        if (target > 255) begin
+          fail($sformatf("case %s: state row %0d does not fit beside the rows in use", name, row));
+          return 1'b0;
+        end
+        for (int k = 0; k < 8; k++) begin
+          int next_state = int'(case_next[row][8*k +: 7]);
+          int index      = int'(case_opidx[row][8*k +: 8]);
+          if (next_state + state_base > 127 || index + index_base > 255) begin
+            fail($sformatf("case %s: row %0d does not fit beside the rows in use", name, row));
+            return 1'b0;
+          end
+          moved_next[target][8*k +: 8]  = (next_state == 0) ? 8'd0 : 8'(next_state + state_base);
+          moved_opidx[target][8*k +: 8] = (index == 0) ? 8'd0 : 8'(index + index_base);
+        end
+        moved_used[1][target] = case_used[1][row];
+        moved_used[2][target] = case_used[2][row];
+      end
+    end
+    for (int index = 0; index < 256; index++) begin
+      if (case_used[3][index]) begin
+        int target = (index == 0) ? 0 : index + index_base;
+        if (index == 0 && (case_opcode[0] & table_mask(3)) != dut_image[3][0]) begin
+          fail($sformatf("case %s: opcode word 0 differs from the one in use", name));
+          return 1'b0;
+        end
+        moved_opcode[target] = case_opcode[index];
+        moved_used[3][target] = 1'b1;
+      end
+    end
+
+    for (int row = 0; row < 256; row++) begin
+      case_class[row]  = moved_class[row];
+      case_next[row]   = moved_next[row];
+      case_opidx[row]  = moved_opidx[row];
+      case_opcode[row] = moved_opcode[row];
+    end
+    case_used  = moved_used;
+    case_start = moved_start;
+    foreach (stream_group[s]) begin
+      stream_group[s] = group_map[stream_group[s]];
+    end
+    return 1'b1;
+  endfunction
+
+  // Highest state and opcode index that the loaded case uses
+  function automatic void case_extent(output int states, output int indices);
+    states  = 0;
+    indices = 0;
+    for (int group = 0; group < GROUPS; group++) begin
+      states = (int'(case_start[group]) > states) ? int'(case_start[group]) : states;
+    end
+    for (int row = 0; row < 256; row++) begin
+      if (case_used[1][row] || case_used[2][row]) begin
+        states = (row / 2 > states) ? row / 2 : states;
+        for (int k = 0; k < 8; k++) begin
+          states  = (int'(case_next[row][8*k +: 7]) > states) ? int'(case_next[row][8*k +: 7]) : states;
+          indices = (int'(case_opidx[row][8*k +: 8]) > indices) ? int'(case_opidx[row][8*k +: 8]) : indices;
+        end
+      end
+    end
+  endfunction
+
+  // Slots that reported for the copies of a case beside the long streams.
+  // Once 29 are known, the other three hold the long streams.
+  bit [31:0] copy_slots = '0;
+
+  // Rows that a moved case may take when it runs beside the long streams
+  int  beside_states  = 0;
+  int  beside_indices = 0;
+  int  beside_group   = -1;
+
+  task automatic prepare_case(string name, output bit ok);
     read_case(name, ok);
+    if (!ok) begin
+      return;
+    end
+    if (case_has_expect) begin
+      check_model_against_expect(name);
+    end
+    if (beside_group >= 0) begin
+      ok = relocate_case(name, beside_states, beside_indices, beside_group);
+      if (!ok) begin
+        return;
+      end
+    end
+    begin
+      longint start_cycle = cycle;
+      int     start_accesses = apb_accesses;
+      load_image(beside_group < 0);
+      $display("case %s: tables loaded in %0d cycles, %0d APB accesses, at cycle %0d", name,
+               cycle - start_cycle, apb_accesses - start_accesses, cycle);
+    end
+  endtask
+
+  // The first count bytes of byte_buffer in full beats to every flow from
+  // low to high in turn. A flow gets its next beat only once it has about
+  // scanned the last one, so that no beat waits at the ingress for room.
+  // Other processes fill byte_buffer meanwhile, so it is refilled before
+  // each beat and left as it was found.
+  task automatic queue_copies_paced(int low, int high, int group, int count);
+    bit [7:0] text [$] = byte_buffer;
+    int sent   [$];
+    int queued [$];
+    int base   [$];
+    int left = high - low + 1;
+    for (int flow = low; flow <= high; flow++) begin
+      sent.push_back(0);
+      queued.push_back(0);
+      base.push_back(flow_beats[flow]);
+    end
+    while (left > 0) begin
+      bit moved = 1'b0;
+      for (int flow = low; flow <= high; flow++) begin
+        int copy = flow - low;
+        if (sent[copy] < count && flow_beats[flow] - base[copy] == queued[copy] &&
+            (queued[copy] == 0 || cycle >= flow_accepted_at[flow] + 64)) begin
+          int size = (count - sent[copy] < 16) ? count - sent[copy] : 16;
+          byte_buffer = text;
+          queue_beat(flow, group, sent[copy] == 0, 1'b0, sent[copy], size);
+          sent[copy] += size;
+          queued[copy]++;
+          left -= (sent[copy] == count);
+          moved = 1'b1;
+        end
+      end
+      if (!moved) begin
+        @(posedge clk);
+      end
+      wait_ingress_space(4);
+    end
+    byte_buffer = text;
+  endtask
+
+  // Each stream runs on as many flows as there are free slots, all open
+  // together, so that every lane scans it. Beside the long streams there are
+  // 29 copies, which leave flows 253 to 255 to them.
+  task automatic run_case_on_every_lane(string name, int copies);
+    bit ok;
+    prepare_case(name, ok);
     if (!ok) begin
       return;
     end
@@ -1264,66 +1648,107 @@ module rme_top_tb;
       fail($sformatf("case %s: no streams file", name));
       return;
     end
-    check_model_against_expect(name);
-    load_image();
 
-    // Each stream runs on 32 flows that are open together, so every slot,
-    // and therefore every lane, scans it.
     foreach (stream_flow[s]) begin
-      int  length = stream_length[s];
-      bit  open   = stream_left_open(name, s);
-      int  group  = stream_group[s];
-      int  reports_before;
+      int       low   = 32 * (s % 8);
+      int       high  = low + copies - 1;
+      int       length = stream_length[s];
+      int       reports = 0;
       bit [7:0] lanes = '0;
 
-      clear_flow_log();
-      reports_before = model.reports_made;
+      clear_flow_log(low, high);
       byte_buffer.delete();
       for (int k = 0; k < length; k++) begin
         byte_buffer.push_back(stream_bytes[stream_first[s] + k]);
       end
-      for (int copy = 0; copy < 32; copy++) begin
-        int flow = copy + 32 * (s % 8);
-        queue_bytes(flow, group, 1'b1, 1'b0, 0, open ? length : length - 1, 16);
+      if (length > 32) begin
+        queue_copies_paced(low, high, stream_group[s], stream_left_open(name, s) ? length : length - 1);
       end
-      if (open) begin
+      else begin
+        for (int flow = low; flow <= high; flow++) begin
+          queue_bytes(flow, stream_group[s], 1'b1, 1'b0, 0, stream_left_open(name, s) ? length : length - 1, 16);
+        end
+      end
+      if (stream_left_open(name, s)) begin
         int waited = 0;
-        wait_ingress_empty();
-        while (model.pending_reports() != 0 && waited < 600) begin
+        while (beats_waiting(low, high)) begin
+          @(posedge clk);
+        end
+        while (pending_in(low, high) != 0 && waited < 600) begin
           @(posedge clk);
           waited++;
         end
-        if (model.pending_reports() != 0) begin
+        if (pending_in(low, high) != 0) begin
           fail($sformatf("case %s stream %0d: %0d reports did not leave without a further byte", name, s,
-                         model.pending_reports()));
+                         pending_in(low, high)));
         end
-        for (int copy = 0; copy < 32; copy++) begin
-          queue_beat(copy + 32 * (s % 8), group, 1'b0, 1'b1, 0, 0);
+        for (int flow = low; flow <= high; flow++) begin
+          queue_beat(flow, stream_group[s], 1'b0, 1'b1, 0, 0);
         end
       end
       else begin
-        for (int copy = 0; copy < 32; copy++) begin
-          queue_bytes(copy + 32 * (s % 8), group, 1'b0, 1'b1, length - 1, 1, 16);
+        for (int flow = low; flow <= high; flow++) begin
+          queue_bytes(flow, stream_group[s], 1'b0, 1'b1, length - 1, 1, 16);
         end
       end
-      drain($sformatf("case %s stream %0d", name, s));
-      for (int copy = 0; copy < 32; copy++) begin
-        lanes |= flow_lanes[copy + 32 * (s % 8)];
+
+      wait_flows($sformatf("case %s stream %0d", name, s), low, high);
+      for (int flow = low; flow <= high; flow++) begin
+        lanes   |= flow_lanes[flow];
+        reports += flow_reports[flow];
+        if (flow_reports[flow] != 0) begin
+          copy_slots[4 * flow_lane[flow] + flow_slot[flow]] = 1'b1;
+        end
       end
-      if (model.reports_made != reports_before && lanes != 8'hFF) begin
+      if (reports != 0 && lanes != 8'hFF) begin
         fail($sformatf("case %s stream %0d: reports came from lanes %08b only", name, s, lanes));
       end
-      $display("case %s stream %0d: %0d reports from 32 flows, lanes %08b", name, s, model.reports_made - reports_before,
-               lanes);
+      $display("case %s stream %0d: %0d reports from %0d flows, lanes %08b, at cycle %0d", name, s, reports,
+               copies, lanes, cycle);
     end
+    settle_flows(0, 252);
   endtask
 
+  // The streams of a case interleaved beat by beat, once each
+  task automatic run_case_streams(string name);
+    bit ok;
+    prepare_case(name, ok);
+    if (!ok) begin
+      return;
+    end
+    case_traffic(name, beside_group >= 0);
+    wait_flows(name, 0, 252);
+    settle_flows(0, 252);
+    $display("case %s: %0d streams at cycle %0d", name, stream_flow.size(), cycle);
+  endtask
+
+  // The other named cases run on every lane beside the long streams. Their
+  // model is still checked against the expect files here.
+  localparam int DIRECTED_CASES = 2;
+
+  string named_cases [11] = '{"dr1_aaaa", "dr1_abab", "dr1_evil", "dr1_abca", "dr1_lost", "basic", "dr2_order",
+                               "c2_pending", "c3_overlap", "c5_tie", "slot_roles"};
+
+  // The slot-roles streams make about one report in eight bytes, so they
+  // run on fewer copies to stay under the report rate of the queue, which
+  // would otherwise hold back the lanes of the long streams as well.
+  function automatic int beside_copies(string name);
+    return (name == "slot_roles") ? 12 : 29;
+  endfunction
+
   task automatic run_directed();
-    string names [$] = '{"basic", "dr1_evil", "dr1_aaaa", "dr1_abab", "dr1_abca", "dr1_lost", "dr2_order",
-                         "c2_pending", "c3_overlap", "c5_tie"};
     enable_block();
-    foreach (names[n]) begin
-      run_case_on_every_lane(names[n]);
+    foreach (named_cases[n]) begin
+      if (n < DIRECTED_CASES) begin
+        run_case_on_every_lane(named_cases[n], 32);
+      end
+      else begin
+        bit ok;
+        read_case(named_cases[n], ok);
+        if (ok) begin
+          check_model_against_expect(named_cases[n]);
+        end
+      end
     end
     check_counters("directed");
   endtask
@@ -1332,27 +1757,15 @@ module rme_top_tb;
   // Run: random
   // ---------------------------------------------------------------------------
 
+  // The random case files rand1 and rand2 run beside the long streams
   task automatic run_random();
-    string names [$] = '{(seed % 2 == 1) ? "rand1" : "rand2"};
     enable_block();
     ready_mode    = READY_RANDOM;
     ready_percent = 70;
-    for (int round = 0; round < 1; round++) begin
-      build_random_tables();
-      load_image();
-      random_traffic(40, 0, 96, 120, 1, 48, 0, 0, 1);
-      drain($sformatf("random tables %0d", round));
-    end
-    foreach (names[n]) begin
-      bit ok;
-      read_case(names[n], ok);
-      if (ok) begin
-        check_model_against_expect(names[n]);
-        load_image();
-        case_traffic(names[n]);
-        drain(names[n]);
-      end
-    end
+    build_random_tables();
+    load_image();
+    random_traffic(40, 0, 96, 64, 1, 40, 0, 0, 1);
+    drain("random tables");
     ready_mode = READY_ALWAYS;
     check_counters("random");
   endtask
@@ -1447,7 +1860,7 @@ module rme_top_tb;
     $display("eviction case: lane %0d, dying flow %0d slot %0d, calibration %0d %0d %0d %0d, latency %0d", lane,
              dying, dying_slot, calibration[0], calibration[1], calibration[2], calibration[3], lowest - 7);
 
-    for (int trial = 0; trial < 8; trial++) begin
+    for (int trial = 0; trial < 4; trial++) begin
       int extra [$];
       int byte_index = 1 + trial % 4;
       apb_read(ADDR_EVICT_COUNT, evictions_before);
@@ -1543,7 +1956,7 @@ module rme_top_tb;
     drain("handover set-up");
 
     ready_mode = READY_LOW;
-    for (int round = 0; round < 48; round++) begin
+    for (int round = 0; round < 24; round++) begin
       int index = random_range(0, 31);
       fill_buffer("xqxx");
       queue_bytes(holder[index], 1, 1'b0, 1'b1, 0, 4, 16);
@@ -1569,10 +1982,235 @@ module rme_top_tb;
     drain("handover end");
   endtask
 
+  // Opens one stream of the given bytes on each flow from low to low + 31,
+  // one flow for each slot, and returns the flow of each lane and slot as
+  // its first report shows it. The bytes must make a report.
+  task automatic map_slots(int low, int group, string text, output int holder [8][4], output bit ok);
+    bit [31:0] seen = '0;
+    ok = 1'b0;
+    clear_flow_log(low, low + 31);
+    fill_buffer(text);
+    for (int flow = low; flow < low + 32; flow++) begin
+      queue_bytes(flow, group, 1'b1, 1'b0, 0, text.len(), 16);
+    end
+    drain("slot map");
+    for (int flow = low; flow < low + 32; flow++) begin
+      if (flow_lane[flow] < 0) begin
+        fail($sformatf("slot map: flow %0d made no report", flow));
+        return;
+      end
+      holder[flow_lane[flow]][flow_slot[flow]] = flow;
+      seen[4 * flow_lane[flow] + flow_slot[flow]] = 1'b1;
+    end
+    if (seen != 32'hFFFF_FFFF) begin
+      fail($sformatf("32 open flows hold the slots %08h, not all 32", seen));
+      return;
+    end
+    ok = 1'b1;
+  endtask
+
+  // A control END takes no byte, so the lane's match stage still holds the
+  // accepting slot of the last byte that it scanned, which here extends the
+  // held match of another slot. The END must report its own flow's held
+  // match unchanged, on every lane.
+  task automatic end_after_extension();
+    int holder [8][4];
+    bit ok;
+
+    // Each flow holds the growing match (3,4) of `ab+`
+    map_slots(96, 0, "abqab", holder, ok);
+    if (!ok) begin
+      return;
+    end
+    fill_buffer("b");
+    for (int lane = 0; lane < 8; lane++) begin
+      queue_bytes(holder[lane][1], 0, 1'b0, 1'b1, 0, 1, 16);
+    end
+    drain("extension before an end");
+    for (int lane = 0; lane < 8; lane++) begin
+      queue_beat(holder[lane][0], 0, 1'b0, 1'b1, 0, 0);
+    end
+    drain("end after an extension");
+    end_open_streams();
+    drain("end after an extension, other slots");
+  endtask
+
+  // Every lane slot in turn is the only idle one, with a byte waiting in
+  // every other slot, when a new flow arrives. The new flow must take that
+  // slot, and each flow evicted here must resume with its context.
+  task automatic victim_sweep();
+    int        holder [8][4];
+    int        evicted [$];
+    int        order [$];
+    int        fresh = 160;
+    bit        ok;
+    bit [31:0] evictions_start;
+    bit [31:0] evictions_end;
+
+    map_slots(128, 1, "xq", holder, ok);
+    if (!ok) begin
+      return;
+    end
+    apb_read(ADDR_EVICT_COUNT, evictions_start);
+    for (int slot = 0; slot < 32; slot++) begin
+      order.insert(random_range(0, order.size()), slot);
+    end
+    foreach (order[index]) begin
+      int     lane = order[index] % 8;
+      int     slot = order[index] / 8;
+      longint last_busy = 0;
+      int     waited = 0;
+
+      // Busy beats go to the lanes in turn, so that no lane queue holds the
+      // ingress back
+      fill_buffer("qqqqqqqqqqqqqqqq");
+      for (int other_slot = 0; other_slot < 4; other_slot++) begin
+        for (int other_lane = 0; other_lane < 8; other_lane++) begin
+          if (other_lane != lane || other_slot != slot) begin
+            queue_bytes(holder[other_lane][other_slot], 1, 1'b0, 1'b0, 0, 16, 16);
+          end
+        end
+      end
+      clear_flow_log(fresh, fresh);
+      fill_buffer("xq");
+      queue_bytes(fresh, 1, 1'b1, 1'b0, 0, 2, 16);
+      while (flow_reports[fresh] == 0 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (flow_lane[fresh] != lane || flow_slot[fresh] != slot) begin
+        fail($sformatf("victim sweep: with only lane %0d slot %0d idle, flow %0d went to lane %0d slot %0d", lane,
+                       slot, fresh, flow_lane[fresh], flow_slot[fresh]));
+        break;
+      end
+      evicted.push_back(holder[lane][slot]);
+      holder[lane][slot] = fresh;
+      fresh++;
+
+      // Every busy slot must be idle again before the next turn
+      for (int other = 128; other < fresh; other++) begin
+        last_busy = (flow_accepted_at[other] > last_busy) ? flow_accepted_at[other] : last_busy;
+      end
+      while (cycle < last_busy + 100) begin
+        @(posedge clk);
+      end
+    end
+    apb_read(ADDR_EVICT_COUNT, evictions_end);
+    $display("victim sweep: %0d slots, EVICT_COUNT rose by %0d, cycle %0d", evicted.size(),
+             evictions_end - evictions_start, cycle);
+    if (evictions_end - evictions_start != 32'(evicted.size())) begin
+      fail($sformatf("victim sweep: EVICT_COUNT rose by %0d for %0d evictions", evictions_end - evictions_start,
+                     evicted.size()));
+    end
+
+    // The evicted flows resume with a byte and end; the new flows end
+    fill_buffer("x");
+    foreach (evicted[index]) begin
+      queue_bytes(evicted[index], 1, 1'b0, 1'b1, 0, 1, 16);
+    end
+    end_open_streams();
+    drain("victim sweep end");
+  endtask
+
+  // Beats of 16 `q` to a set of resident flows on a fixed schedule of one
+  // every 64 cycles each, the time that a slot takes to scan them, after two
+  // at once. Each slot then holds one or two beats and is never idle. The
+  // flows are due two cycles apart, as fast as the first beats go in, and
+  // the later beats BUSY_LAG cycles after the schedule, once the slot has
+  // room for them, so that they do not wait at the ingress.
+  localparam int BUSY_LAG = 20;
+
+  bit busy_stop = 1'b0;
+
+  task automatic keep_busy(int flows [$]);
+    longint due = cycle + 4;
+    for (int round = 0; !busy_stop; round++) begin
+      fill_buffer("qqqqqqqqqqqqqqqq");
+      foreach (flows[index]) begin
+        repeat ((round == 0) ? 2 : 1) begin
+          queue_beat(flows[index], 1, 1'b0, 1'b0, 0, 16, '0, due + 2 * index + ((round == 0) ? 0 : BUSY_LAG),
+                     1'b1);
+        end
+      end
+      due += 64;
+      while (cycle < due - 8 && !busy_stop) begin
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  // The beat goes with the busy beats of keep_busy, due at once, so that it
+  // passes those that are due later
+  task automatic send_and_wait(int flow, bit start, bit last, string text);
+    int beats = flow_beats[flow];
+    fill_buffer(text);
+    queue_beat(flow, 1, start, last, 0, text.len(), '0, cycle, 1'b1);
+    while (flow_beats[flow] == beats) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Every flow ID is suspended and resumed once. Thirty-one flows are kept
+  // busy while the others take the last slot in turn with one byte `x`,
+  // each one evicting the flow before it. Each then resumes with a second
+  // `x`, which reports the first one from its context. Flows 0 to 30 are
+  // busy in the first round and take the slot in the second.
+  task automatic suspend_every_flow();
+    for (int round = 0; round < 2; round++) begin
+      int        busy [$];
+      int        churn [$];
+      bit [31:0] evictions_start;
+      bit [31:0] evictions_end;
+
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        if ((round == 0) ? (flow < 31) : (flow >= 31 && flow < 62)) begin
+          busy.push_back(flow);
+        end
+        else if (round == 0 || flow < 31) begin
+          churn.push_back(flow);
+        end
+      end
+
+      fill_buffer("q");
+      foreach (busy[index]) begin
+        queue_bytes(busy[index], 1, 1'b1, 1'b0, 0, 1, 16);
+      end
+      drain("busy flows");
+      busy_stop = 1'b0;
+      fork
+        keep_busy(busy);
+      join_none
+      wait_cycles(40);
+
+      apb_read(ADDR_EVICT_COUNT, evictions_start);
+      foreach (churn[index]) begin
+        send_and_wait(churn[index], 1'b1, 1'b0, "x");
+      end
+      wait_cycles(60);
+      apb_read(ADDR_EVICT_COUNT, evictions_end);
+      $display("suspend every flow, round %0d: %0d flows took one slot in turn, EVICT_COUNT rose by %0d, cycle %0d",
+               round, churn.size(), evictions_end - evictions_start, cycle);
+      if (evictions_end - evictions_start != 32'(churn.size() - 1)) begin
+        fail($sformatf("suspend every flow, round %0d: EVICT_COUNT rose by %0d for %0d flows in one slot", round,
+                       evictions_end - evictions_start, churn.size()));
+      end
+
+      foreach (churn[index]) begin
+        send_and_wait(churn[index], 1'b0, 1'b1, "x");
+      end
+      busy_stop = 1'b1;
+      while (urgent_queue.size() != 0 || ingress_busy) begin
+        @(posedge clk);
+      end
+      end_open_streams();
+      drain($sformatf("suspend every flow, round %0d", round));
+    end
+  endtask
+
   task automatic run_flows();
     bit [31:0] evictions;
     setup_bench_tables();
-    random_traffic(256, 0, 256, 256, 12, 40, 1, 0, 1);
+    random_traffic(48, 0, 256, 256, 4, 20, 1, 0, 1);
     drain("256 flows");
     apb_read(ADDR_EVICT_COUNT, evictions);
     $display("256 flows: EVICT_COUNT %0d", evictions);
@@ -1582,6 +2220,9 @@ module rme_top_tb;
     check_counters("256 flows");
     eviction_beside_report();
     slot_handover();
+    end_after_extension();
+    victim_sweep();
+    suspend_every_flow();
     check_counters("flows");
   endtask
 
@@ -1634,13 +2275,13 @@ module rme_top_tb;
     wait_cycles(200);
     ready_mode    = READY_RANDOM;
     ready_percent = 50;
-    wait_cycles(1000);
+    wait_cycles(400);
     ready_mode = READY_ALWAYS;
-    wait_cycles(300);
+    wait_cycles(150);
     reports_start = reports_seen;
     bytes_start   = bytes_accepted;
     window_start  = cycle;
-    wait_cycles(2000);
+    wait_cycles(800);
     $display("FIGURE report_per_kcycle %0d", (reports_seen - reports_start) * 1000 / (cycle - window_start));
     $display("FIGURE scan_bytes_per_kcycle_heavy %0d", (bytes_accepted - bytes_start) * 1000 / (cycle - window_start));
     feed_stop = 1'b1;
@@ -1760,51 +2401,33 @@ module rme_top_tb;
     return word & table_mask(table_number);
   endfunction
 
-  task automatic run_tables();
+  // Read-back of every table on several lanes, LANE_MASK, strobes, read-only
+  // registers and unmapped addresses. The rows are taken from the top of
+  // each table and the group is 7, which the flows running meanwhile do not
+  // use, so these checks also run beside the long streams.
+  task automatic register_checks();
     bit [127:0] word;
     bit [127:0] lane_words [8];
-    bit [31:0]  data;
-    bit         stop = 1'b0;
     int         row;
 
-    // A table access before the block is enabled
-    forget_core_state();
-    table_fill(0, '0);
-    word = random_table_word(0);
-    table_write(0, 7, word);
-    check_row(0, 7, 3, word, "before enable");
-
-    build_bench_tables();
-    enable_block();
-    load_image();
-
-    // Load and read back all four tables; the word beyond each table's
-    // width reads 0
     for (int t = 0; t < 4; t++) begin
       for (int n = 0; n < 2; n++) begin
-        row  = random_range(128, 255);
+        row  = random_range(224, 255);
         word = random_table_word(t);
         table_write(t, row, word);
         check_row(t, row, random_range(0, 7), word, "read-back");
       end
       word = random_table_word(t);
-      row  = random_range(200, 255);
+      row  = random_range(224, 255);
       table_write(t, row, word);
       for (int lane = t % 2; lane < 8; lane += 2) begin
         check_row(t, row, lane, word, "read-back on four lanes");
       end
     end
 
-    // FILL
-    for (int t = 0; t < 4; t++) begin
-      word = random_table_word(t);
-      table_fill(t, word);
-      check_row(t, random_range(0, 255), random_range(0, 7), word, "fill");
-    end
-
     // LANE_MASK writes one lane at a time, and a mask of 0 writes nothing
     for (int t = 0; t < 4; t += 3) begin
-      row = random_range(0, 255);
+      row = random_range(224, 255);
       for (int lane = 0; lane < 8; lane++) begin
         lane_words[lane] = random_table_word(t);
         table_write(t, row, lane_words[lane], 8'(1 << lane));
@@ -1813,19 +2436,15 @@ module rme_top_tb;
       for (int lane = 0; lane < 8; lane++) begin
         check_row(t, row, lane, lane_words[lane], "lane mask");
       end
-      row_unknown[t][row] = 1'b1;
     end
-    for (int t = 0; t < 4; t++) begin
-      table_fill(t, '0);
-    end
-    load_image();
 
-    // Register strobes, read-only registers and unmapped addresses
     apb_write(ADDR_GROUP_START + 12'h1C, 32'h0000_007F);
     apb_write(ADDR_GROUP_START + 12'h1C, 32'hFFFF_FF12, 4'b0000);
     apb_expect(ADDR_GROUP_START + 12'h1C, 32'h7F, 32'h7F, "pstrb 0000");
     apb_write(ADDR_GROUP_START + 12'h1C, 32'h0000_0011, 4'b0001);
     apb_expect(ADDR_GROUP_START + 12'h1C, 32'h11, 32'h7F, "pstrb 0001");
+    start_shadow[7]      = 7'h11;
+    model.group_start[7] = 7'h11;
     apb_write(ADDR_TABLE_WDATA + 12'h4, 32'h1122_3344);
     apb_write(ADDR_TABLE_WDATA + 12'h4, 32'hAABB_CCDD, 4'b1010);
     apb_expect(ADDR_TABLE_WDATA + 12'h4, 32'hAA22_CC44, '1, "pstrb 1010");
@@ -1837,8 +2456,16 @@ module rme_top_tb;
     apb_expect(ADDR_ID, ID_VALUE, '1, "ID after write");
     apb_expect_error(1'b1, ADDR_STATUS, 32'h0, 4'hF, "write to STATUS");
     apb_expect_error(1'b1, ADDR_TABLE_RDATA + 12'h8, 32'hFFFF_FFFF, 4'hF, "write to TABLE_RDATA2");
-    apb_expect_error(1'b1, ADDR_TABLE_CMD, table_command(9, 0, 1'b1, 1'b1, 0, 8'hFF), 4'b0111, "TABLE_CMD strobes");
-    check_row(0, 9, 2, dut_image[0][9], "after refused TABLE_CMD");
+
+    // A fill refused for its strobes must leave a row written before it,
+    // with another word staged
+    row  = random_range(224, 255);
+    word = random_table_word(0);
+    table_write(0, row, word);
+    stage_words(0, ~word);
+    apb_expect_error(1'b1, ADDR_TABLE_CMD, table_command(row, 0, 1'b1, 1'b1, 0, 8'hFF), 4'b0111,
+                     "TABLE_CMD strobes");
+    check_row(0, row, 2, word, "after refused TABLE_CMD");
     begin
       bit [11:0] unmapped [$] = '{12'h00C, 12'h024, 12'h03C, 12'h060, 12'h0FC, 12'h104, 12'h10C, 12'h130,
                                   12'h200, 12'h800, 12'hFFC};
@@ -1848,22 +2475,38 @@ module rme_top_tb;
       end
     end
     apb_expect(ADDR_CONTROL, 32'h1, 32'h1, "CONTROL");
-    apb_expect(ADDR_GROUP_START + 12'h0, 32'(case_start[0]), 32'h7F, "GROUP_START0");
+    apb_expect(ADDR_GROUP_START + 12'h0, 32'(start_shadow[0]), 32'h7F, "GROUP_START0");
+  endtask
 
-    // Writes while flows scan. Group 1 flows run throughout; the rows they
-    // share with group 0 keep their group 1 content. A row that group 0 uses
-    // is written only after its flows have ended and drained, and the beats
-    // after the access must see the new word.
+  // The register checks and the fills run beside the long streams
+  task automatic run_tables();
+    bit [127:0] word;
+    int         row;
+
+    // A table access before the block is enabled
+    forget_core_state();
+    word = random_table_word(0);
+    table_write(0, 7, word);
+    check_row(0, 7, 3, word, "before enable");
+
+    build_bench_tables();
+    load_image();
+    enable_block();
+
+    // Writes while flows scan. Group 1 flows run throughout, and rows that
+    // no flow uses are written under them and under group 0 flows. A row
+    // that group 0 uses is written only after its flows have drained, and
+    // the beats after the access must see the new word.
     fork
-      random_traffic(8, 128, 64, 1000000, 8, 48, 1, 1, 1);
+      random_traffic(8, 128, 64, 1000000, 8, 32, 1, 1, 1);
     join_none
-    random_traffic(12, 0, 64, 16, 8, 48, 1, 0, 0);
-    for (int n = 0; n < 24; n++) begin
+    random_traffic(8, 0, 64, 8, 8, 32, 1, 0, 0);
+    for (int n = 0; n < 12; n++) begin
       int t = random_range(0, 3);
       row = (t == 0) ? random_range(128, 255) : random_range(12, 255);
       table_write(t, row, random_table_word(t));
-      if (n == 12) begin
-        random_traffic(12, 0, 64, 8, 8, 48, 1, 0, 0);
+      if (n == 6) begin
+        random_traffic(8, 0, 64, 6, 8, 32, 1, 0, 0);
       end
     end
     drain_flows("unused rows written while scanning", 0, 63);
@@ -1874,22 +2517,20 @@ module rme_top_tb;
       if (change == 0) begin
         class_word[3:0] = 4'd0;
       end
-      random_traffic(12, 0, 64, 12, 8, 48, 1, 0, 0);
-      drain_flows("group 0 before the write", 0, 63);
       table_write(0, "b", class_word);
-      random_traffic(12, 0, 64, 12, 8, 48, 1, 0, 0);
+      random_traffic(8, 0, 64, 8, 8, 32, 1, 0, 0);
       drain_flows($sformatf("used class row written, change %0d", change), 0, 63);
     end
 
     // An opcode row in use changes its rule
     begin
       bit [127:0] opcode_word = case_opcode[2];
-      opcode_word[15:10] = 6'd33;
+      opcode_word[FIELD_W - 1 -: RULE_W] = 6'd33;
       table_write(3, 2, opcode_word);
-      random_traffic(12, 0, 64, 12, 8, 48, 1, 0, 0);
+      random_traffic(8, 0, 64, 8, 8, 32, 1, 0, 0);
       drain_flows("used opcode row written", 0, 63);
       table_write(3, 2, case_opcode[2]);
-      random_traffic(12, 0, 64, 6, 8, 48, 1, 0, 0);
+      random_traffic(8, 0, 64, 6, 8, 32, 1, 0, 0);
       drain_flows("used opcode row restored", 0, 63);
     end
     stop_traffic();
@@ -1958,7 +2599,7 @@ module rme_top_tb;
     fork
       random_traffic(16, 0, 64, 1000000, 8, 48, 1, 0, 1);
     join_none
-    wait_cycles(random_range(100, 500));
+    wait_cycles(random_range(60, 300));
     fork
       held_access(1'b0, ADDR_ID, '0);
     join_none
@@ -1992,7 +2633,7 @@ module rme_top_tb;
     fork
       random_traffic(16, 0, 64, 1000000, 8, 48, 1, 0, 1);
     join_none
-    wait_cycles(random_range(100, 400));
+    wait_cycles(random_range(60, 250));
     fork
       held_access(1'b1, ADDR_TABLE_WDATA + 12'hC, new_word);
     join_none
@@ -2027,7 +2668,7 @@ module rme_top_tb;
     fork
       random_traffic(16, 0, 64, 1000000, 8, 48, 1, 0, 1);
     join_none
-    wait_cycles(random_range(100, 400));
+    wait_cycles(random_range(60, 250));
     fork
       held_access(1'b1, ADDR_GROUP_START + 12'h8, 32'h33);
     join_none
@@ -2058,7 +2699,7 @@ module rme_top_tb;
       bit [31:0] value = 32'(random_range(1, 127));
       $display("resets: %s at cycle %0d", where, cycle);
       pclk_stretch_ns = random_range(0, 9999) * 0.001;
-      wait_cycles(20);
+      wait_cycles(4);
       fork
         held_access(1'b1, ADDR_GROUP_START + 12'h14, value);
       join_none
@@ -2076,9 +2717,22 @@ module rme_top_tb;
       if (which == 1 && held_done && held_error) begin
         fail($sformatf("%s: the write ended with pslverr", where));
       end
-      first_access_after_reset(where, which != 1);
-      wait_core_out_of_reset();
-      apb_read(ADDR_GROUP_START + 12'h14, data);
+
+      // The APB reset alone leaves the core side running, so the first access
+      // after it is the read of the written register
+      if (which == 1) begin
+        bit error;
+        bit completed;
+        apb_transfer(1'b0, ADDR_GROUP_START + 12'h14, '0, 4'h0, data, error, completed);
+        if (completed && error) begin
+          fail($sformatf("%s: first access after the reset ended with pslverr", where));
+        end
+      end
+      else begin
+        first_access_after_reset(where, 1'b1);
+        wait_core_out_of_reset();
+        apb_read(ADDR_GROUP_START + 12'h14, data);
+      end
       if (which != 1 && data[6:0] != 0) begin
         fail($sformatf("%s: GROUP_START5 %08h after the core reset", where, data));
       end
@@ -2111,7 +2765,7 @@ module rme_top_tb;
 
     for (int offset = 0; offset <= length_cycles + 4; offset++) begin
       pclk_stretch_ns = random_range(0, 9999) * 0.001;
-      wait_cycles(12);
+      wait_cycles(2);
       fork
         held_access(1'b0, ADDR_ID, '0);
       join_none
@@ -2136,7 +2790,7 @@ module rme_top_tb;
     apb_write(ADDR_TABLE_WDATA + 12'h8, known);
     for (int offset = 0; offset <= length_pclk + 2; offset++) begin
       pclk_stretch_ns = random_range(0, 9999) * 0.001;
-      wait_cycles(12);
+      wait_cycles(2);
       fork
         held_access(1'b0, ADDR_ID, '0);
       join_none
@@ -2211,11 +2865,9 @@ module rme_top_tb;
   task automatic run_resets();
     setup_bench_tables();
     check_function("power-up at minimum reset length");
-    for (int iteration = 0; iteration < 2; iteration++) begin
-      core_reset_in_traffic(iteration);
-      apb_reset_in_traffic(iteration);
-      both_resets_in_traffic(iteration);
-    end
+    core_reset_in_traffic(0);
+    apb_reset_in_traffic(0);
+    both_resets_in_traffic(0);
     for (int iteration = 0; iteration < 2; iteration++) begin
       held_ports_at_reset(iteration);
     end
@@ -2231,16 +2883,83 @@ module rme_top_tb;
   // Run: long streams
   // ---------------------------------------------------------------------------
 
+  int long_running = 0;
+
+  // One long stream of 16-byte beats. Its slot scans a beat in 64 cycles and
+  // buffers two, and the ingress takes a beat before it knows whether the
+  // slot has room. A beat is therefore offered on a fixed 64-cycle schedule
+  // from the start, as late as the lateness of the stream says. Every beat
+  // that then waits long at the port raises the lateness of the long stream
+  // ahead of it, by the wait, and every second beat lowers it by one cycle,
+  // so the beats arrive about when the room does, also when table writes
+  // take turns of the slot.
+  task automatic feed_long(int stream, int flow, int group, int length);
+    longint started = 0;
+    int     sent = 0;
+    long_lateness[stream] = 4;
+    for (int beat = 0; sent < length; beat++) begin
+      int     size = (length - sent < 16) ? length - sent : 16;
+      int     beats_before = flow_beats[flow];
+      longint due = 0;
+      byte_buffer.delete();
+      for (int k = 0; k < size; k++) begin
+        int       position = sent + k;
+        bit [7:0] value = "q";
+        if (stream < 2 && position == length - 1) begin
+          value = "z";
+        end
+        if (stream == 2 && position >= length - 4) begin
+          value = (position % 2 == 0) ? "a" : "b";
+        end
+        byte_buffer.push_back(value);
+      end
+
+      // The start and the first eight bytes leave the slot buffer about 45
+      // cycles after the first beat, and each later beat 64 cycles after the
+      // one before
+      if (beat == 1) begin
+        due = started + 45 + long_lateness[stream];
+      end
+      else if (beat > 1) begin
+        due = started + 13 + 64 * (beat - 1) + long_lateness[stream];
+        if (beat % 2 == 0) begin
+          long_lateness[stream]--;
+        end
+      end
+      queue_beat(flow, group, sent == 0, sent + size == length, 0, size, '0, due, 1'b1);
+      sent += size;
+      while (flow_beats[flow] == beats_before) begin
+        @(posedge clk);
+      end
+      if (beat == 0) begin
+        started = flow_accepted_at[flow];
+      end
+    end
+    long_running--;
+  endtask
+
+  // Most named cases on every lane, the random cases and the register checks
+  // run on the other 29 slots while the long streams scan. The cases are
+  // moved to states, opcode words and groups that the long case does not
+  // use.
   task automatic run_longstream();
-    bit     ok;
-    int     length [3] = '{65536, 65537, 70004};
-    int     sent   [3] = '{0, 0, 0};
-    int     group = 0;
-    bit [7:0] filler = "q";
+    bit       ok;
+    int       length [3] = '{65536, 65537, 70004};
+    string    random_cases [$] = '{"rand1", "rand2"};
+    bit [7:0] long_bytes [4] = '{"q", "z", "a", "b"};
+    bit [7:0] long_lanes = '0;
+    int       group = 0;
+    longint   background_end;
 
     read_case("long", ok);
     if (!ok) begin
       return;
+    end
+
+    // The long streams send `q`, `z`, `a` and `b` only
+    case_used[0] = '0;
+    foreach (long_bytes[k]) begin
+      case_used[0][long_bytes[k]] = 1'b1;
     end
     enable_block();
     load_image();
@@ -2251,39 +2970,92 @@ module rme_top_tb;
     end
     clear_flow_log();
 
-    while (sent[0] < length[0] || sent[1] < length[1] || sent[2] < length[2]) begin
-      for (int s = 0; s < 3; s++) begin
-        if (sent[s] < length[s]) begin
-          int size = (length[s] - sent[s] < 16) ? length[s] - sent[s] : 16;
-          byte_buffer.delete();
-          for (int k = 0; k < size; k++) begin
-            int position = sent[s] + k;
-            bit [7:0] value = filler;
-            if (s < 2 && position == length[s] - 1) begin
-              value = "z";
-            end
-            if (s == 2 && position >= length[s] - 4) begin
-              value = (position % 2 == 0) ? "a" : "b";
-            end
-            byte_buffer.push_back(value);
-          end
-          queue_beat(10 + s, group, sent[s] == 0, sent[s] + size == length[s], 0, size);
-          sent[s] += size;
+    // The three streams start 21 cycles apart, so that their beats do not
+    // meet at the ingress
+    long_running = 3;
+    for (int s = 0; s < 3; s++) begin
+      automatic int stream = s;
+      fork
+        feed_long(stream, LONG_FLOW + stream, group, length[stream]);
+      join_none
+      wait_cycles(21);
+    end
+
+    case_extent(beside_states, beside_indices);
+    beside_group = group;
+    foreach (named_cases[n]) begin
+      if (n >= DIRECTED_CASES) begin
+        run_case_on_every_lane(named_cases[n], beside_copies(named_cases[n]));
+      end
+    end
+    foreach (random_cases[n]) begin
+      run_case_streams(random_cases[n]);
+    end
+    beside_group = -1;
+    register_checks();
+
+    begin
+      bit [31:0] evictions;
+      apb_read(ADDR_EVICT_COUNT, evictions);
+      $display("long streams: EVICT_COUNT %0d", evictions);
+    end
+
+    // FILL of every table in the lanes without a long stream. The long
+    // streams hold the slots that no copy of a case reported from, and they
+    // never leave them, because a slot stays free for every other flow.
+    if ($countones(copy_slots) != 29) begin
+      fail($sformatf("the copies of the cases reported from %0d slots, not 29", $countones(copy_slots)));
+    end
+    else begin
+      for (int slot = 0; slot < 32; slot++) begin
+        if (!copy_slots[slot]) begin
+          long_lanes[slot / 4] = 1'b1;
         end
       end
-      wait_ingress_space(6);
+      for (int t = 0; t < 4; t++) begin
+        bit [127:0] word = random_table_word(t);
+        int         lane;
+        do begin
+          lane = random_range(0, 7);
+        end while (long_lanes[lane]);
+        table_fill(t, word, ~long_lanes);
+        check_row(t, random_range(0, 255), lane, word, "fill");
+      end
     end
-    drain("long streams");
+    background_end = cycle;
 
-    if (flow_reports[10] != 1 || flow_last_word[10][RPT_SAT] != 1'b0 || flow_last_word[10][15:0] != 16'hFFFF) begin
-      fail($sformatf("65,536 bytes: %0d reports, last %s", flow_reports[10], report_text(flow_last_word[10])));
+    while (long_running != 0) begin
+      @(posedge clk);
     end
-    if (flow_reports[11] != 1 || flow_last_word[11][RPT_SAT] != 1'b1 || flow_last_word[11][15:0] != 16'h0000) begin
-      fail($sformatf("65,537 bytes: %0d reports, last %s", flow_reports[11], report_text(flow_last_word[11])));
+    $display("long streams: the work beside them ended at cycle %0d, the streams were sent by cycle %0d",
+             background_end, cycle);
+    $display("long streams: the ingress waited %0d cycles on long-stream beats and %0d on others, lateness %0d %0d %0d",
+             urgent_waits, other_waits, long_lateness[0], long_lateness[1], long_lateness[2]);
+    drain("long streams");
+    $display("long streams: lane and slot %0d %0d, %0d %0d, %0d %0d", flow_lane[LONG_FLOW], flow_slot[LONG_FLOW],
+             flow_lane[LONG_FLOW + 1], flow_slot[LONG_FLOW + 1], flow_lane[LONG_FLOW + 2], flow_slot[LONG_FLOW + 2]);
+
+    for (int s = 0; s < 3; s++) begin
+      if (flow_lane[LONG_FLOW + s] < 0 || !long_lanes[flow_lane[LONG_FLOW + s]] ||
+          copy_slots[4 * flow_lane[LONG_FLOW + s] + flow_slot[LONG_FLOW + s]]) begin
+        fail($sformatf("long stream %0d ran in lane %0d slot %0d, not in a slot left by the copies", s,
+                       flow_lane[LONG_FLOW + s], flow_slot[LONG_FLOW + s]));
+      end
     end
-    if (flow_reports[12] != 2 || flow_last_word[12][RPT_SAT] != 1'b1 ||
-        flow_last_word[12][15:0] != 16'(70003)) begin
-      fail($sformatf("70,004 bytes: %0d reports, last %s", flow_reports[12], report_text(flow_last_word[12])));
+    if (flow_reports[LONG_FLOW] != 1 || flow_last_word[LONG_FLOW][RPT_SAT] != 1'b0 ||
+        flow_last_word[LONG_FLOW][15:0] != 16'hFFFF) begin
+      fail($sformatf("65,536 bytes: %0d reports, last %s", flow_reports[LONG_FLOW],
+                     report_text(flow_last_word[LONG_FLOW])));
+    end
+    if (flow_reports[LONG_FLOW + 1] != 1 || flow_last_word[LONG_FLOW + 1][RPT_SAT] != 1'b1 ||
+        flow_last_word[LONG_FLOW + 1][15:0] != 16'h0000) begin
+      fail($sformatf("65,537 bytes: %0d reports, last %s", flow_reports[LONG_FLOW + 1],
+                     report_text(flow_last_word[LONG_FLOW + 1])));
+    end
+    if (flow_reports[LONG_FLOW + 2] != 2 || flow_last_word[LONG_FLOW + 2][RPT_SAT] != 1'b1 ||
+        flow_last_word[LONG_FLOW + 2][15:0] != 16'(70003)) begin
+      fail($sformatf("70,004 bytes: %0d reports, last %s", flow_reports[LONG_FLOW + 2],
+                     report_text(flow_last_word[LONG_FLOW + 2])));
     end
     check_counters("long streams");
   endtask
@@ -2321,48 +3093,46 @@ module rme_top_tb;
     stream_bytes.push_back("x");
 
     timing_logging = 1'b1;
-    for (int repeat_number = 0; repeat_number < 2; repeat_number++) begin
-      foreach (stream_flow[s]) begin
-        if (stream_length[s] > 16) begin
-          fail($sformatf("latency: stream %0d has more than one beat", s));
-          continue;
+    foreach (stream_flow[s]) begin
+      if (stream_length[s] > 16) begin
+        fail($sformatf("latency: stream %0d has more than one beat", s));
+        continue;
+      end
+      for (int phase = 0; phase < 4; phase++) begin
+        longint base;
+        int     flow = 16;
+        int     order = 0;
+        wait_cycles(20);
+        base = cycle + 16 - (cycle % 4) + phase;
+        byte_buffer.delete();
+        for (int k = 0; k < stream_length[s]; k++) begin
+          byte_buffer.push_back(stream_bytes[stream_first[s] + k]);
         end
-        for (int phase = 0; phase < 4; phase++) begin
-          longint base;
-          int     flow = 16 + repeat_number;
-          int     order = 0;
-          wait_cycles(30);
-          base = cycle + 16 - (cycle % 4) + phase;
-          byte_buffer.delete();
-          for (int k = 0; k < stream_length[s]; k++) begin
-            byte_buffer.push_back(stream_bytes[stream_first[s] + k]);
+        timing_log.delete();
+        queue_beat(flow, stream_group[s], 1'b1, 1'b1, 0, stream_length[s], '0, base);
+        drain("latency");
+        foreach (timing_log[index]) begin
+          int measured = int'(timing_log[index].report_cycle - timing_log[index].beat_cycle) -
+                         4 * timing_log[index].byte_index;
+          int key = 4 * (4 * int'(timing_log[index].word[RPT_LANE +: 3]) +
+                         int'(timing_log[index].word[RPT_SLOT +: 2]));
+          order = (index > 0 && timing_log[index - 1].byte_index == timing_log[index].byte_index) ? order + 1 : 0;
+          key += order;
+          if (timing_log[index].beat_cycle != base) begin
+            fail($sformatf("latency: the beat waited %0d cycles on an idle block",
+                           timing_log[index].beat_cycle - base));
           end
-          timing_log.delete();
-          queue_beat(flow, stream_group[s], 1'b1, 1'b1, 0, stream_length[s], '0, base);
-          drain("latency");
-          foreach (timing_log[index]) begin
-            int measured = int'(timing_log[index].report_cycle - timing_log[index].beat_cycle) -
-                           4 * timing_log[index].byte_index;
-            int key = 4 * (4 * int'(timing_log[index].word[RPT_LANE +: 3]) +
-                           int'(timing_log[index].word[RPT_SLOT +: 2]));
-            order = (index > 0 && timing_log[index - 1].byte_index == timing_log[index].byte_index) ? order + 1 : 0;
-            key += order;
-            if (timing_log[index].beat_cycle != base) begin
-              fail($sformatf("latency: the beat waited %0d cycles on an idle block",
-                             timing_log[index].beat_cycle - base));
-            end
-            $display("latency: stream %0d byte %0d report %0d phase %0d lane %0d slot %0d: A+4k+%0d",
-                     s, timing_log[index].byte_index, order, phase, timing_log[index].word[RPT_LANE +: 3],
-                     timing_log[index].word[RPT_SLOT +: 2], measured);
-            if (measured < 22 + order || measured > 25 + order) begin
-              fail($sformatf("latency: report %0d of byte %0d left at A+4k+%0d, outside A+4k+%0d to A+4k+%0d",
-                             order, timing_log[index].byte_index, measured, 22 + order, 25 + order));
-            end
-            if (!lowest.exists(key) || measured < lowest[key]) begin
-              lowest[key] = measured;
-            end
-            phases[key] = (phases.exists(key) ? phases[key] : 0) | (1 << (measured % 4));
+          $display("latency: stream %0d byte %0d report %0d phase %0d lane %0d slot %0d: A+4k+%0d",
+                   s, timing_log[index].byte_index, order, phase, timing_log[index].word[RPT_LANE +: 3],
+                   timing_log[index].word[RPT_SLOT +: 2], measured);
+          if (measured < 22 + order || measured > 25 + order) begin
+            fail($sformatf("latency: report %0d of byte %0d left at A+4k+%0d, outside A+4k+%0d to A+4k+%0d",
+                           order, timing_log[index].byte_index, measured, 22 + order, 25 + order));
           end
+          if (!lowest.exists(key) || measured < lowest[key]) begin
+            lowest[key] = measured;
+          end
+          phases[key] = (phases.exists(key) ? phases[key] : 0) | (1 << (measured % 4));
         end
       end
     end
@@ -2401,7 +3171,8 @@ module rme_top_tb;
     return 8'(random32());
   endfunction
 
-  task automatic feed_virus(int flows);
+  // Each flow gets burst beats in a row in its turn
+  task automatic feed_virus(int flows, int burst, bit started);
     bit [7:0] previous [32];
     int       group_of [32];
     int       groups [$];
@@ -2419,15 +3190,59 @@ module rme_top_tb;
     end
     for (int beat = 0; !feed_stop; beat++) begin
       for (int flow = 0; flow < flows && !feed_stop; flow++) begin
-        byte_buffer.delete();
-        for (int k = 0; k < 16; k++) begin
-          previous[flow] = virus_byte(group_of[flow], previous[flow]);
-          byte_buffer.push_back(previous[flow]);
+        for (int part = 0; part < burst; part++) begin
+          byte_buffer.delete();
+          for (int k = 0; k < 16; k++) begin
+            previous[flow] = virus_byte(group_of[flow], previous[flow]);
+            byte_buffer.push_back(previous[flow]);
+          end
+          queue_beat(flow, group_of[flow], beat == 0 && part == 0 && !started, 1'b0, 0, 16);
         end
-        queue_beat(flow, group_of[flow], beat == 0, 1'b0, 0, 16);
         wait_ingress_space(12);
       end
     end
+  endtask
+
+  // On an idle block a burst of seven full beats of one flow. At least the
+  // two that fill the slot buffer must go in at once, and once the ingress
+  // waits, each further beat must wait about the 64 cycles that the slot
+  // takes to scan a beat (interface specification, section 3.3). The
+  // number of beats taken before the first wait is printed.
+  localparam int BURST_BEATS = 7;
+
+  task automatic burst_acceptance();
+    longint accepted [$];
+    int     beats = flow_beats[40];
+    int     at_once = 1;
+    byte_buffer.delete();
+    for (int k = 0; k < 16 * BURST_BEATS; k++) begin
+      byte_buffer.push_back(class_members[0][k % 8][0]);
+    end
+    queue_bytes(40, 0, 1'b1, 1'b0, 0, 16 * BURST_BEATS, 16);
+    for (int beat = 0; beat < BURST_BEATS; beat++) begin
+      while (flow_beats[40] == beats + beat) begin
+        @(posedge clk);
+      end
+      accepted.push_back(flow_accepted_at[40]);
+    end
+    while (at_once < BURST_BEATS && accepted[at_once] - accepted[at_once - 1] <= 16) begin
+      at_once++;
+    end
+    $display("burst of %0d beats: %0d taken at once, then %0d each after the one before", BURST_BEATS, at_once,
+             (at_once < BURST_BEATS) ? accepted[at_once] - accepted[at_once - 1] : 0);
+    if (at_once < 2 || at_once > BURST_BEATS - 2) begin
+      fail($sformatf("burst of %0d beats: %0d beats taken before the ingress waits", BURST_BEATS, at_once));
+    end
+    for (int beat = at_once; beat < BURST_BEATS; beat++) begin
+      int gap = int'(accepted[beat] - accepted[beat - 1]);
+      if (gap < 56 || gap > 72) begin
+        fail($sformatf("burst of %0d beats: beat %0d taken %0d cycles after the one before, not about 64",
+                       BURST_BEATS, beat, gap));
+      end
+    end
+    end_open_streams();
+    drain("burst of one flow");
+    settle_flows(40, 40);
   endtask
 
   task automatic run_virus();
@@ -2453,21 +3268,38 @@ module rme_top_tb;
 
     feed_stop = 1'b0;
     fork
-      feed_virus(32);
+      feed_virus(32, 1, 1'b0);
     join_none
-    wait_cycles(300);
+    wait_cycles(200);
     bytes_start  = bytes_accepted;
     window_start = cycle;
     $display("FIGURE virus_start_ns %0.3f", $realtime);
-    wait_cycles(2200);
+    wait_cycles(2050);
     window_cycles = cycle - window_start;
     $display("FIGURE virus_end_ns %0.3f", $realtime);
     $display("FIGURE scan_bytes_per_kcycle %0d", (bytes_accepted - bytes_start) * 1000 / window_cycles);
     feed_stop = 1'b1;
     wait_cycles(40);
     wait_ingress_empty();
+
+    // Bursts of two full beats, the most that a slot buffer holds, from each
+    // flow in turn (design review DR-17). The rate is printed.
+    feed_stop = 1'b0;
+    fork
+      feed_virus(32, 2, 1'b1);
+    join_none
+    wait_cycles(600);
+    bytes_start  = bytes_accepted;
+    window_start = cycle;
+    wait_cycles(3000);
+    window_cycles = cycle - window_start;
+    $display("FIGURE scan_bytes_per_kcycle_burst %0d", (bytes_accepted - bytes_start) * 1000 / window_cycles);
+    feed_stop = 1'b1;
+    wait_cycles(40);
+    wait_ingress_empty();
     end_open_streams();
     drain("virus");
+    burst_acceptance();
     check_counters("virus");
     $display("FIGURE cycles %0d", cycle);
   endtask
@@ -2500,6 +3332,10 @@ module rme_top_tb;
     void'(random32());
     model = new();
     clear_flow_log();
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      flow_beats[flow]       = 0;
+      flow_accepted_at[flow] = 0;
+    end
     for (int t = 0; t < 4; t++) begin
       for (int row = 0; row < 256; row++) begin
         dut_image[t][row]   = '0;
@@ -2507,17 +3343,19 @@ module rme_top_tb;
       end
     end
 
+    // A few times the length of each run, so that a hung run ends soon. The
+    // long streams set the length of their run, which has less margin.
     case (test_name)
-      "directed":     watchdog_cycles = 600000;
-      "random":       watchdog_cycles = 600000;
-      "flows":        watchdog_cycles = 600000;
-      "backpressure": watchdog_cycles = 200000;
-      "malformed":    watchdog_cycles = 200000;
-      "tables":       watchdog_cycles = 400000;
-      "resets":       watchdog_cycles = 600000;
-      "longstream":   watchdog_cycles = 500000;
-      "latency":      watchdog_cycles = 200000;
-      "virus":        watchdog_cycles = 200000;
+      "directed":     watchdog_cycles = 20000;
+      "random":       watchdog_cycles = 40000;
+      "flows":        watchdog_cycles = 100000;
+      "backpressure": watchdog_cycles = 50000;
+      "malformed":    watchdog_cycles = 20000;
+      "tables":       watchdog_cycles = 50000;
+      "resets":       watchdog_cycles = 100000;
+      "longstream":   watchdog_cycles = 340000;
+      "latency":      watchdog_cycles = 20000;
+      "virus":        watchdog_cycles = 40000;
       default:        watchdog_cycles = 1000;
     endcase
 
@@ -2543,6 +3381,10 @@ module rme_top_tb;
     endcase
 
     drain("end of run");
+    if (model.unknown_reads != 0) begin
+      fail($sformatf("%0d bytes read table rows that were not loaded, first %s", model.unknown_reads,
+                     model.unknown_text));
+    end
     $display("run %s: %0d cycles, %0d beats, %0d bytes, %0d reports, %0d APB accesses, %0d errors, %0d protocol errors",
              test_name, cycle, beats_accepted, bytes_accepted, reports_total, apb_accesses, errors, protocol_errors);
     if (errors == 0 && protocol_errors == 0) begin

@@ -47,11 +47,14 @@ program="$build/obj/bench"
 objects="$build/obj"
 bench=(tb/rme_tb_model.sv tb/rme_tb_protocol.sv tb/rme_top_tb.sv)
 
+# The model is split into groups and small functions as the sign-off build
+# splits it, which also runs about three times faster than one large function
 mkdir -p "$build"
 verilator --binary --timing -j 4 --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --x-initial unique --x-assign unique \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+  --output-groups 4 --output-split-cfuncs 1000 \
   --top-module rme_top_tb --Mdir "$objects" -o bench \
   "${design[@]}" "${bench[@]}" > "$build/build.log" 2>&1
 status=$?

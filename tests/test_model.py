@@ -266,10 +266,14 @@ def test_age_limit_drops_candidate():
 def test_virus_switches_every_slot():
     image = CASES["virus"].image
     for group in range(8):
+        members = {}
+        for value in range(256):
+            members.setdefault(image.class_rows[value] >> (4 * group) & 15, []).append(value)
+        assert sorted(members) == list(range(8))
         context = Flow(image, group, group)
         previous = None
         for number in range(64):
-            value = (7 * number + 3 * group) & 0xFF
+            value = members[(3 * number + group) % 8][number % len(members[(3 * number + group) % 8])]
             state = image.group_start[group] if context.state == 0 else context.state
             klass = image.class_rows[value] >> (4 * group) & 15
             row = state << 1 | klass >> 3
@@ -280,8 +284,91 @@ def test_virus_switches_every_slot():
             previous = (klass, context.state, index)
             if number >= SLOTS - 1:
                 assert context.slots == [(number - j) % 65536 for j in range(SLOTS)]
-    assert sorted(CASES["virus"].tables.used[3]) == list(range(256))
     assert all(word >> (SLOTS * FIELD_W) == 0 for word in image.opcode_rows)
+
+
+def test_virus_loads_with_few_rows():
+    tables = CASES["virus"].tables
+    assert len(set(tables.class_rows)) == 8
+    assert len(set(tables.next_rows)) == len(set(tables.opidx_rows)) == 1
+    opcodes = [tables.opcode_rows[row] for row in tables.used[3]]
+    assert len(opcodes) == len(set(opcodes)) == 8
+    assert sorted(tables.used[0]) == sorted(tables.used[1]) == sorted(tables.used[2]) == list(range(256))
+
+
+# =============================================================================
+# Slot roles
+# =============================================================================
+
+def segments(data):
+    """(offset, text) of each part of a stream up to and with its dead byte."""
+    result = []
+    base = 0
+    for part in data.decode().split(gen_cases.ROLE_DEAD)[:-1]:
+        result.append((base, part))
+        base += len(part) + 1
+    return result
+
+
+def test_slot_roles_ranks():
+    # Worked from the step rules alone: the oldest accepting slot wins, and
+    # an equal start goes to the lower new slot, which r feeds from the
+    # higher old slot.
+    case = CASES["slot_roles"]
+    expected = []
+    for base, text in segments(case.streams[0].data):
+        starts = {}
+        dropping = False
+        for position, char in enumerate(text):
+            if char == "*":
+                starts = {j: position for j in range(SLOTS)}
+            elif char == "D":
+                dropping = True
+            elif char.isdigit():
+                if dropping:
+                    starts.pop(int(char))
+                else:
+                    starts[int(char)] = position
+            elif char in "r=":
+                oldest = min(starts.values())
+                tied = [j for j, start in starts.items() if start == oldest]
+                if char == "r":
+                    rule = gen_cases.ROLE_RULE_REVERSED + SLOTS - 1 - max(tied)
+                else:
+                    rule = gen_cases.ROLE_RULE_ALL + min(tied)
+                expected.append((rule, base + oldest, base + position, 0, 0))
+    assert len(expected) == len(segments(case.streams[0].data))
+    assert brief(case.reports()[0]) == expected
+
+
+def test_slot_roles_updates():
+    # Each slot is the candidate c of every outcome of step 5, with the held
+    # match on slot h and the pending match on slot p, as listed in the
+    # generator. Starts and ends count from the segment's first byte.
+    one = gen_cases.ROLE_RULE_ONE
+    case = CASES["slot_roles"]
+    expected = []
+    parts = iter(segments(case.streams[1].data))
+    for candidate in range(SLOTS):
+        for step in (1, SLOTS - 1):
+            c, h, p = candidate, (candidate + step) % SLOTS, (candidate + 2 * step) % SLOTS
+            outcomes = [
+                [(c, 0, 2)],
+                [(c, 0, 3)],
+                [(c, 0, 4)],
+                [(h, 0, 2), (c, 4, 6)],
+                [(h, 0, 2), (c, 4, 7)],
+                [(h, 0, 2), (c, 4, 8)],
+                [(h, 0, 2, 1), (p, 4, 6)],
+                [(h, 0, 2), (c, 4, 6)],
+                [(h, 0, 7)],
+            ]
+            for reports in outcomes:
+                base, _ = next(parts)
+                for report in reports:
+                    slot, start, end, lost = (report + (0,))[:4]
+                    expected.append((one + slot, base + start, base + end, lost, 0))
+    assert brief(case.reports()[1]) == expected
 
 
 # =============================================================================

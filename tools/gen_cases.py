@@ -139,56 +139,200 @@ def random_case(name, seed, groups, flow, slots):
 # Virus tables
 # =============================================================================
 
+VIRUS_BYTES = [0x00, 0xFF, 0x55, 0xAA, 0x0F, 0xF0, 0x33, 0xCC]
+VIRUS_STATES = [0x7F, 0x01, 0x2A, 0x55, 0x33, 0x4C, 0x0F, 0x70]
+VIRUS_INDICES = [0xA5, 0x5A, 0xC3, 0x3C, 0x96, 0x69, 0xF0, 0x0F]
+
+
 def virus_case(slots):
     """Synthetic tables for the power run, with no rules and no reports.
 
-    Every state is a sliding window of the last S offsets. New slot 0 opens
-    at the current byte (FEED 0, OPEN 1) and new slot j takes old slot j-1,
-    whose start is o-j, through a FEED mask that holds bit j-1 and a random
-    set of the younger slots 0 to j-2. The oldest fed start is therefore
-    always old slot j-1, so after the first S bytes of a stream every slot
-    is valid and every slot start moves by one on every byte. No field has
-    ACCEPT, so no match is held and no slot is dropped. OPEN and RULE of
-    slots 1 to S-1 are random, because they toggle opcode bits without
-    changing the result once the feeders are valid.
+    There are 8 classes in every group. Byte VIRUS_BYTES[k] has class
+    (k + g) mod 8 in group g, and every other byte has the class of byte
+    0x00. The next state and the opcode index depend on the class alone:
+    class k leads to state VIRUS_STATES[k] with opcode index
+    VIRUS_INDICES[k] from every state, so every next-state row holds one
+    word and every opcode-index row another. Both lists hold 8 distinct
+    values, so a byte whose class differs from the class of the byte before
+    it changes the state and the opcode index as well. The bench picks every
+    byte from a class other than the last one, so all three change on every
+    byte, and each table loads with one fill and at most eight row writes.
 
-    The class of byte b in group g is (b XOR 5g) & 15, so all 16 classes are
-    used and the class changes on every byte whose low four bits differ from
-    those of the byte before it in the stream (a counter stepping by an odd
-    value, such as 7 per byte, does this on every byte). The next state is
-    1 + (s + 7c) mod 127 for state s and class c, which is never s and never
-    0, so the state changes on every byte. The opcode index is
-    16(s mod 16) + c, whose low four bits are the class, so it changes
-    whenever the class does."""
+    Every opcode word is a sliding window of the last S offsets. New slot 0
+    opens at the current byte (FEED 0, OPEN 1) and new slot j takes old
+    slot j-1, whose start is o-j, through a FEED mask that holds bit j-1
+    and a random set of the younger slots 0 to j-2. The oldest fed start is
+    therefore always old slot j-1, so after the first S bytes of a stream
+    every slot is valid and every slot start moves by one on every byte. No
+    field has ACCEPT and no next state is 0, so no match is held and no
+    slot is dropped. OPEN and RULE of slots 1 to S-1 are random, because
+    they toggle opcode bits without changing the result once the feeders
+    are valid."""
     rng = random.Random(0x5EED)
-    class_rows = [0] * 256
+    class_rows = []
     for byte in range(256):
-        for group in range(8):
-            class_rows[byte] |= ((byte ^ (5 * group)) & 15) << (4 * group)
+        k = VIRUS_BYTES.index(byte) if byte in VIRUS_BYTES else 0
+        class_rows.append(sum((k + group) % 8 << (4 * group) for group in range(8)))
 
-    next_rows = [0] * 256
-    opidx_rows = [0] * 256
-    for state in range(1, 128):
-        for klass in range(16):
-            row = state << 1 | klass >> 3
-            shift = 8 * (klass & 7)
-            next_rows[row] |= (1 + (state + 7 * klass) % 127) << shift
-            opidx_rows[row] |= ((state & 15) << 4 | klass) << shift
+    next_word = sum(state << (8 * k) for k, state in enumerate(VIRUS_STATES))
+    opidx_word = sum(index << (8 * k) for k, index in enumerate(VIRUS_INDICES))
+    next_rows = [next_word] * 256
+    opidx_rows = [opidx_word] * 256
 
-    opcode_rows = []
-    for _ in range(256):
+    opcode_rows = [0] * 256
+    for index in VIRUS_INDICES:
         fields = [(frozenset(), True, False, 0)]
         for slot in range(1, slots):
             feed = {slot - 1} | {i for i in range(slot - 1) if rng.random() < 0.5}
             fields.append((frozenset(feed), rng.random() < 0.5, False, rng.randrange(64)))
-        opcode_rows.append(rme_compile.encode_opcode(fields, slots))
+        opcode_rows[index] = rme_compile.encode_opcode(fields, slots)
 
     group_start = [1 + 16 * group for group in range(8)]
-    used = [set(range(256)), set(range(2, 256)), set(range(2, 256)),
-            set(range(256))]
+    used = [set(range(256)), set(range(256)), set(range(256)), set(VIRUS_INDICES)]
     tables = rme_compile.Tables(class_rows, next_rows, opidx_rows, opcode_rows, group_start,
-                                used, {0: 127}, 256, [16] * 8, slots)
+                                used, {0: 16}, len(VIRUS_INDICES), [8] * 8, slots)
     return Case("virus", tables)
+
+
+# =============================================================================
+# Slot roles
+# =============================================================================
+
+# Bytes of the slot-roles case. Every other byte is class 0 and leads to the
+# dead state.
+ROLE_KEEP = "k"
+ROLE_MODES = {"O": 0, "D": 1, "A": 2}
+ROLE_OPEN_ALL = "*"
+ROLE_ACCEPT_REVERSED = "r"
+ROLE_ACCEPT_ALL = "="
+ROLE_DEAD = "-"
+ROLE_RULE_REVERSED = 8
+ROLE_RULE_ALL = 16
+ROLE_RULE_ONE = 24
+
+
+def slot_roles_tables(slots):
+    """Tables in which each byte is one operation on the start slots.
+
+    The group has three states, the modes open, drop and accept, and
+    starts in open mode. Bytes O, D and A select a mode and keep every
+    slot, and so does k. Byte j (0 to S-1) opens slot j at the current
+    offset in open mode, drops it in drop mode, and in accept mode lets
+    slot j alone accept with rule 24 + j. Byte * opens every slot, byte r
+    moves old slot S-1-j to new slot j with every slot accepting with rule
+    8 + j, and byte = keeps every slot with rule 16 + j accepting. Every
+    other byte, such as -, leads to the dead state. The bench can therefore
+    set any slot to any start and make any slot the accepting one."""
+    keep = [(frozenset([j]), False, False, 0) for j in range(slots)]
+
+    def with_field(slot, field):
+        fields = list(keep)
+        fields[slot] = field
+        return rme_compile.encode_opcode(fields, slots)
+
+    words = {
+        "keep": rme_compile.encode_opcode(keep, slots),
+        "open all": rme_compile.encode_opcode([(frozenset(), True, False, 0)] * slots, slots),
+        "reversed": rme_compile.encode_opcode(
+            [(frozenset([slots - 1 - j]), False, True, ROLE_RULE_REVERSED + j) for j in range(slots)], slots),
+        "all": rme_compile.encode_opcode(
+            [(frozenset([j]), False, True, ROLE_RULE_ALL + j) for j in range(slots)], slots),
+    }
+    for j in range(slots):
+        words[f"open {j}"] = with_field(j, (frozenset(), True, False, 0))
+        words[f"drop {j}"] = with_field(j, (frozenset(), False, False, 0))
+        words[f"accept {j}"] = with_field(j, (frozenset([j]), False, True, ROLE_RULE_ONE + j))
+    index = {name: number + 1 for number, name in enumerate(words)}
+    opcode_rows = [0] * 256
+    for name, word in words.items():
+        opcode_rows[index[name]] = word
+
+    # classes: 1 keep, 2 to 4 the modes, 5 open all, 6 reversed, 7 all, 8 + j slot j
+    members = {ROLE_KEEP: 1, ROLE_OPEN_ALL: 5, ROLE_ACCEPT_REVERSED: 6, ROLE_ACCEPT_ALL: 7}
+    members.update({mode: 2 + number for mode, number in ROLE_MODES.items()})
+    members.update({str(j): 8 + j for j in range(slots)})
+    class_rows = [0] * 256
+    for text, klass in members.items():
+        class_rows[ord(text)] = klass
+
+    mode_state = [1, 2, 3]
+    slot_word = ["open", "drop", "accept"]
+    next_rows = [0] * 256
+    opidx_rows = [0] * 256
+    for mode, state in enumerate(mode_state):
+        moves = {1: (state, "keep"), 5: (state, "open all"), 6: (state, "reversed"), 7: (state, "all")}
+        moves.update({2 + target: (mode_state[target], "keep") for target in range(3)})
+        moves.update({8 + j: (state, f"{slot_word[mode]} {j}") for j in range(slots)})
+        for klass, (target, name) in moves.items():
+            row = state << 1 | klass >> 3
+            shift = 8 * (klass & 7)
+            next_rows[row] |= target << shift
+            opidx_rows[row] |= index[name] << shift
+
+    group_start = [mode_state[0]] + [0] * 7
+    rows = {state << 1 | half for state in mode_state for half in range(2)}
+    used = [{ord(text) for text in members}, rows, rows, {0} | set(index.values())]
+    return rme_compile.Tables(class_rows, next_rows, opidx_rows, opcode_rows, group_start, used,
+                              {0: len(mode_state)}, len(index) + 1, [8 + slots] + [0] * 7, slots)
+
+
+def slot_roles_case(slots):
+    """Every pair of start slots in each order of age, and every slot as the
+    candidate of each outcome of the held and pending update (specification,
+    section 4.2, steps 4, 5, 6 and 8).
+
+    Stream 0 sets two slots to starts that are equal or 1 or 2 bytes apart
+    and lets them accept together. With r the lower new slot is fed by the
+    higher old slot, so an equal start must give the rule of the lower new
+    slot and any other start the older one. Stream 1 makes each slot in
+    turn the candidate that makes, extends or replaces the held match,
+    makes, extends or replaces the pending match, is lost beyond it,
+    promotes it, or grows the held match over it. Stream 2 is random
+    operations. Every segment ends in the dead state, which reports what is
+    held."""
+    rng = random.Random(0x5107)
+    digit = [str(j) for j in range(slots)]
+
+    ranks = []
+    for first in range(slots):
+        for second in range(first + 1, slots):
+            others = "".join(digit[j] for j in range(slots) if j not in (first, second))
+            for keep in range(4):
+                ranks.append("*D" + others + ROLE_KEEP * keep + "r-")
+            ranks.append("*D" + others + ROLE_KEEP * rng.randrange(6) + "=-")
+            for older, younger in ((first, second), (second, first)):
+                for gap in (1, 2):
+                    ranks.append(digit[older] + ROLE_KEEP * (gap - 1) + digit[younger]
+                                 + ROLE_KEEP * rng.randrange(4) + "r-")
+
+    # c is the candidate's slot, h that of the held match, p that of the
+    # pending match
+    updates = []
+    for candidate in range(slots):
+        for step in (1, slots - 1):
+            c = digit[candidate]
+            h = digit[(candidate + step) % slots]
+            p = digit[(candidate + 2 * step) % slots]
+            updates += [
+                f"{c}A{c}-",
+                f"{c}A{c}{c}-",
+                f"{c}{h}A{h}{c}-",
+                f"{h}A{h}O{c}A{c}-",
+                f"{h}A{h}O{c}A{c}{c}-",
+                f"{h}A{h}O{c}{p}A{p}{c}-",
+                f"{h}A{h}O{p}A{p}O{c}A{c}-",
+                f"{h}A{h}O{c}A{c}D{h}-",
+                f"{h}A{h}O{c}A{c}{h}-",
+            ]
+
+    alphabet = ROLE_KEEP + "ODA" + ROLE_OPEN_ALL + ROLE_ACCEPT_REVERSED + ROLE_ACCEPT_ALL + "".join(digit)
+    shuffled = []
+    while sum(len(part) for part in shuffled) < 400:
+        shuffled.append("".join(rng.choice(alphabet) for _ in range(rng.randint(4, 16))) + ROLE_DEAD)
+
+    streams = [Stream(0x38 + number, 0, "".join(parts).encode())
+               for number, parts in enumerate((ranks, updates, shuffled))]
+    return Case("slot_roles", slot_roles_tables(slots), streams=streams)
 
 
 # =============================================================================
@@ -266,6 +410,7 @@ def build_cases(slots=None):
         heavy.streams.append(Stream(0x40 + number, 0, text))
     cases.append(heavy)
 
+    cases.append(slot_roles_case(slots))
     cases.append(random_case("rand1", 1, [1, 6], 0x80, slots))
     cases.append(random_case("rand2", 2, [3, 7], 0xC0, slots))
     cases.append(virus_case(slots))
