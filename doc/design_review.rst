@@ -181,5 +181,8 @@ plan against the requirements.
      - medium
      - The slot-buffer depth and the interleaving that full rate needs are
        stated (interface specification, section 3.3).
-     - bench run ``test=virus`` (round robin over 32 flows, rate printed)
-       and ``test=backpressure``
+     - bench run ``test=virus``: round robin over 32 flows (rate judged
+       against 7,800), two-beat bursts of all 32 flows in turn (7,754 bytes
+       per 1,000 cycles, printed and not judged, since no figure is
+       specified), and a seven-beat burst of one flow (five beats taken at
+       once, then one every 64 cycles, checked); ``test=backpressure``

@@ -85,11 +85,12 @@ Offsets are kept modulo 65,536 (section 5.6).
 --------------
 
 ``s_axis_tready`` is 0 while the core domain is in reset, and after a core
-reset until ``CONTROL.ENABLE`` is set. While enabled, a beat is accepted when
-its flow is resident in a lane slot or can be made resident, when that
-slot's buffer has room for the beat, and when the beat ahead of it has been
-passed on. Beats are taken strictly in arrival order, so a beat that waits
-holds every beat behind it.
+reset until ``CONTROL.ENABLE`` is set. While enabled, a beat is accepted
+while the ingress and dispatcher pipeline ahead of the slot buffers has
+room. That pipeline holds up to three beats. A beat leaves it once its flow
+is resident in a lane slot or has been made resident, and that slot's
+buffer has room for the beat. Beats are taken strictly in arrival order, so
+a beat that waits holds every beat behind it.
 
 3.3 Throughput condition
 ------------------------
@@ -100,9 +101,10 @@ full ingress beat therefore drains from a slot in 64 cycles. The block scans
 8 bytes per cycle when all 32 slots hold resident flows and every slot
 buffer is refilled before it runs empty. A source that sends one beat of
 each of 32 open flows in turn meets this condition, because each flow then
-receives a beat every 32 to 64 cycles. A burst of more than two beats of one
-flow fills that slot's buffer, and the ingress then waits about 64 cycles
-for each further beat of the burst while the other slots drain.
+receives a beat every 32 to 64 cycles. A burst of one flow on an idle block
+fills that slot's buffer with two beats and the ingress pipeline with three
+more, so five beats are taken at once. The ingress then takes one beat of
+the burst every 64 cycles while the slot drains.
 
 3.4 Flow residency
 ------------------
@@ -129,6 +131,9 @@ context store. The outcome for each kind of beat is given below.
    no start of stream, flow closed      the beat is taken as a start of stream with the
                                         rule group of its ``s_axis_tuser``;
                                         ``ERROR_COUNT`` is incremented
+   beat with ``s_axis_tkeep`` of 0      no slot is taken and no flow is evicted;
+   and ``s_axis_tlast``, flow closed    ``ERROR_COUNT`` is incremented unless the beat
+                                        has start of stream
    ``s_axis_tkeep`` not contiguous      only the run of ones from bit 0 is scanned;
                                         ``ERROR_COUNT`` is incremented
    ===================================  ================================================

@@ -2296,6 +2296,82 @@ module rme_top_tb;
   // Run: malformed beats
   // ---------------------------------------------------------------------------
 
+  // Every slot holds an idle flow, so a slot taken by an empty closing beat
+  // of a closed flow would evict one of them. Flows 201 and 203 get two such
+  // beats in a row, the second one while the first is still being decided.
+  task automatic empty_closing_beats();
+    int        holder [8][4];
+    int        closing [8] = '{200, 201, 201, 202, 203, 203, 204, 205};
+    int        errors_expected = 0;
+    longint    reports_before;
+    bit [31:0] evictions_before;
+    bit [31:0] evictions_after;
+    bit [31:0] errors_before;
+    bit [31:0] errors_after;
+    bit        ok;
+
+    // Idle resident flows in all 32 slots
+    map_slots(160, 1, "xq", holder, ok);
+    if (!ok) begin
+      return;
+    end
+    wait_cycles(64);
+    apb_read(ADDR_EVICT_COUNT, evictions_before);
+    apb_read(ADDR_ERROR_COUNT, errors_before);
+    reports_before = reports_seen;
+
+    // Empty closing beats, with start of stream on every second one
+    foreach (closing[index]) begin
+      bit start = (index % 2) == 1;
+      queue_beat(closing[index], 2, start, 1'b1, 0, 0);
+      errors_expected += start ? 0 : 1;
+    end
+    wait_ingress_empty();
+    wait_cycles(100);
+
+    apb_read(ADDR_EVICT_COUNT, evictions_after);
+    apb_read(ADDR_ERROR_COUNT, errors_after);
+    $display("empty closing beats: %0d beats, EVICT_COUNT rose by %0d, ERROR_COUNT by %0d, %0d reports",
+             $size(closing), evictions_after - evictions_before, errors_after - errors_before,
+             reports_seen - reports_before);
+    if (evictions_after != evictions_before) begin
+      fail($sformatf("empty closing beats: EVICT_COUNT rose by %0d with every slot idle",
+                     evictions_after - evictions_before));
+    end
+    if (errors_after - errors_before != 32'(errors_expected)) begin
+      fail($sformatf("empty closing beats: ERROR_COUNT rose by %0d, expected %0d", errors_after - errors_before,
+                     errors_expected));
+    end
+    if (reports_seen != reports_before) begin
+      fail($sformatf("empty closing beats: %0d reports appeared", reports_seen - reports_before));
+    end
+
+    // The resident flows scan on in their own slots
+    clear_flow_log(160, 191);
+    fill_buffer("xq");
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        queue_bytes(holder[lane][slot], 1, 1'b0, 1'b0, 0, 2, 16);
+      end
+    end
+    drain("after empty closing beats");
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        int flow = holder[lane][slot];
+        if (flow_reports[flow] != 1 || flow_lane[flow] != lane || flow_slot[flow] != slot) begin
+          fail($sformatf("after empty closing beats: flow %0d of lane %0d slot %0d made %0d reports, in lane %0d slot %0d",
+                         flow, lane, slot, flow_reports[flow], flow_lane[flow], flow_slot[flow]));
+        end
+      end
+    end
+    apb_read(ADDR_EVICT_COUNT, evictions_after);
+    if (evictions_after != evictions_before) begin
+      fail($sformatf("after empty closing beats: EVICT_COUNT rose by %0d", evictions_after - evictions_before));
+    end
+    end_open_streams();
+    drain("empty closing beats end");
+  endtask
+
   task automatic run_malformed();
     bit [31:0] data;
     bit [31:0] evictions;
@@ -2370,6 +2446,7 @@ module rme_top_tb;
 
     end_open_streams();
     drain("malformed end");
+    empty_closing_beats();
     apb_read(ADDR_ERROR_COUNT, data);
     $display("malformed: ERROR_COUNT %0d, model %0d", data, model.malformed_beats);
     check_counters("malformed", 1'b0);
