@@ -109,5 +109,132 @@ if {$kind eq "scan_enable"} {
   exit 0
 }
 
+# =============================================================================
+# Partition clock delayed ahead of its tree
+# =============================================================================
+
+# Twenty buffers between the clk port and the tree late every sink of the
+# partition by about 300 ps at SS, against the top's registers too.
+if {$kind eq "clock_delay"} {
+  set bterm  [$block findBTerm clk]
+  set net    [$bterm getNet]
+  set master [$db findMaster BUFx2_ASAP7_75t_L]
+  set core   [$block getCoreArea]
+  set pin    [$bterm getBBox]
+  set step [expr {2 * [$master getWidth]}]
+  set x [expr {max([$core xMin], min([$core xMax] - 20 * $step, [$pin xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin]))}]
+  set loads [$net getITerms]
+  set previous $net
+  for {set index 0} {$index < 20} {incr index} {
+    set buffer [odb::dbInst_create $block $master clock_delay_$index]
+    $buffer setLocation [expr {$x + $index * $step}] $y
+    $buffer setPlacementStatus PLACED
+    set next [odb::dbNet_create $block clock_delay_net_$index]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $next
+    set previous $next
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+  write_db $out
+  puts "bad_inputs: wrote $out (20 buffers ahead of [llength $loads] loads of clk)"
+  exit 0
+}
+
+# =============================================================================
+# IR runs of both levels with a partition hot spot
+# =============================================================================
+
+# Node voltages in the sign-off IR format for both levels, from the top's
+# placement (BAD_IN). The top's drop at the pins of u_cluster_2 is the
+# highest, so only that copy's hot spot exceeds 3% on VDD. VSS stays below.
+if {$kind eq "ir"} {
+  set supply 0.7
+  set um   [expr {double([$block getDbUnitsPerMicron])}]
+  set die  [$block getDieArea]
+  set copy [$block findInst u_cluster_0]
+  set width  [expr {[[$copy getBBox] getDX] / $um}]
+  set height [expr {[[$copy getBBox] getDY] / $um}]
+
+  # Drop as a fraction of the supply: a base and one round hot spot
+  proc drop_at {x y base peak hot_x hot_y} {
+    set distance2 [expr {($x - $hot_x) ** 2 + ($y - $hot_y) ** 2}]
+    return [expr {$base + $peak * exp(-$distance2 / (2 * 6.0 ** 2))}]
+  }
+  proc volts {rail drop} {
+    global supply
+    return [expr {$rail eq "VSS" ? $drop * $supply : $supply * (1 - $drop)}]
+  }
+
+  array set partition_drop {VDD {0.0025 0.012} VSS {0.0020 0.006}}
+  array set pin_drop {
+    VDD,u_cluster_0 0.009 VDD,u_cluster_1 0.008 VDD,u_cluster_2 0.013 VDD,u_cluster_3 0.008
+    VSS,u_cluster_0 0.008 VSS,u_cluster_1 0.008 VSS,u_cluster_2 0.008 VSS,u_cluster_3 0.008
+  }
+  array set top_drop {VDD {0.010 0.011} VSS {0.009 0.006}}
+  set die_x [expr {[$die xMax] / $um}]
+  set die_y [expr {[$die yMax] / $um}]
+
+  foreach rail {VDD VSS} {
+    # Partition nodes on a 2 um grid, hot spot at (30, 100) in its own frame
+    file mkdir $out/rme_cluster/ir
+    set file [open $out/rme_cluster/ir/$rail.voltage.csv w]
+    puts $file "Instance,Terminal,Layer,X location,Y location,Voltage"
+    lassign $partition_drop($rail) base peak
+    for {set x 1.0} {$x < $width} {set x [expr {$x + 2.0}]} {
+      for {set y 1.0} {$y < $height} {set y [expr {$y + 2.0}]} {
+        set drop [drop_at $x $y $base $peak 30.0 100.0]
+        puts $file [format "cell_%d_%d,%s,M1,%.4f,%.4f,%.6f" [expr {int($x)}] [expr {int($y)}] $rail $x $y [volts $rail $drop]]
+      }
+    }
+    close $file
+
+    # Top: five nodes on each copy's pins, spine cells on a 4 um grid with a
+    # hot spot at the die center
+    file mkdir $out/rme_top/ir
+    set file [open $out/rme_top/ir/$rail.voltage.csv w]
+    puts $file "Instance,Terminal,Layer,X location,Y location,Voltage"
+    set boxes {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "rme_cluster"} {
+        continue
+      }
+      set box [$inst getBBox]
+      set name [$inst getName]
+      lappend boxes [list [expr {[$box xMin] / $um}] [expr {[$box yMin] / $um}] \
+                          [expr {[$box xMax] / $um}] [expr {[$box yMax] / $um}]]
+      foreach {fx fy} {0.5 0.5 0.1 0.1 0.9 0.1 0.1 0.9 0.9 0.9} {
+        set x [expr {([$box xMin] + $fx * [$box getDX]) / $um}]
+        set y [expr {([$box yMin] + $fy * [$box getDY]) / $um}]
+        set drop [expr {$pin_drop($rail,$name) * (0.9 + 0.1 * $fx)}]
+        puts $file [format "%s,%s,M6,%.4f,%.4f,%.6f" $name $rail $x $y [volts $rail $drop]]
+      }
+    }
+    lassign $top_drop($rail) base peak
+    for {set x 2.0} {$x < $die_x} {set x [expr {$x + 4.0}]} {
+      for {set y 2.0} {$y < $die_y} {set y [expr {$y + 4.0}]} {
+        set inside 0
+        foreach box $boxes {
+          lassign $box x_min y_min x_max y_max
+          if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+            set inside 1
+          }
+        }
+        if {!$inside} {
+          set drop [drop_at $x $y $base $peak [expr {$die_x / 2}] [expr {$die_y / 2}]]
+          puts $file [format "spine_%d_%d,%s,M1,%.4f,%.4f,%.6f" [expr {int($x)}] [expr {int($y)}] $rail $x $y [volts $rail $drop]]
+        }
+      }
+    }
+    close $file
+  }
+  puts "bad_inputs: wrote $out/rme_cluster/ir and $out/rme_top/ir (hot spot at (30, 100) in each copy)"
+  exit 0
+}
+
 puts "bad_inputs: FAIL unknown BAD_KIND $kind"
 exit 1

@@ -6,10 +6,12 @@ CHECKS           := build/checks
 CHECKS_OPENROAD  := openroad -no_init -no_splash -threads 4 -exit
 CHECKS_FLOW_HOME := $(or $(FLOW_HOME),/opt/orfs/flow)
 CHECKS_SELFTEST  := $(CHECKS)/selftest
+CHECKS_STA       := sta -no_init -no_splash -threads 4 -exit
 
 CHECK_TARGETS := check-four-state check-slvt-share check-utilization check-scan-shift \
                  check-clock-tree check-flat-timing check-ir-combined
-SELFTEST_TARGETS := $(addsuffix -selftest,check-four-state check-slvt-share check-utilization check-scan-shift)
+SELFTEST_TARGETS := $(addsuffix -selftest,check-four-state check-slvt-share check-utilization check-scan-shift \
+                      check-clock-tree check-flat-timing check-ir-combined)
 
 .PHONY: checks checks-selftest $(CHECK_TARGETS) $(SELFTEST_TARGETS)
 
@@ -49,12 +51,13 @@ check-scan-shift:
 	scripts/checks/scan_shift.sh rme_top; top=$$?; \
 	exit $$((cluster | top))
 
-# These three wait for clock-tree synthesis and routing.
+# These three read the routed levels, and the last also both levels'
+# sign-off IR runs.
 check-clock-tree:
-	$(CHECKS_OPENROAD) scripts/checks/clock_tree.tcl
+	FLOW_HOME=$(CHECKS_FLOW_HOME) $(CHECKS_STA) scripts/checks/clock_tree.tcl
 
 check-flat-timing:
-	$(CHECKS_OPENROAD) scripts/checks/flat_timing.tcl
+	FLOW_HOME=$(CHECKS_FLOW_HOME) $(CHECKS_STA) scripts/checks/flat_timing.tcl
 
 check-ir-combined:
 	$(CHECKS_OPENROAD) scripts/checks/ir_combined.tcl
@@ -90,3 +93,29 @@ check-scan-shift-selftest:
 	scripts/checks/expect_fail.sh scan_shift 'scan_shift: FAIL chain [0-9]' \
 	  scripts/checks/scan_shift.sh rme_cluster --db $(CHECKS_SELFTEST)/scan_enable.odb \
 	  --out $(CHECKS_SELFTEST)/scan_shift
+
+# The partition's clock, delayed ahead of its tree, breaks its insertion
+# budget and the flat hold checks into it. Both levels are read after clock
+# tree synthesis, with estimated parasitics.
+check-clock-tree-selftest:
+	BAD_KIND=clock_delay BAD_IN=build/rme_cluster/4_cts.odb BAD_OUT=$(CHECKS_SELFTEST)/clock_delay.odb \
+	  $(CHECKS_OPENROAD) scripts/checks/bad_inputs.tcl
+	CHECK_STAGE=4_cts CHECK_CLUSTER_DB=$(CHECKS_SELFTEST)/clock_delay.odb FLOW_HOME=$(CHECKS_FLOW_HOME) \
+	  scripts/checks/expect_fail.sh clock_tree 'FAIL rme_cluster: insertion [0-9.]+ ps' \
+	  $(CHECKS_STA) scripts/checks/clock_tree.tcl
+
+check-flat-timing-selftest:
+	BAD_KIND=clock_delay BAD_IN=build/rme_cluster/4_cts.odb BAD_OUT=$(CHECKS_SELFTEST)/clock_delay.odb \
+	  $(CHECKS_OPENROAD) scripts/checks/bad_inputs.tcl
+	CHECK_STAGE=4_cts CHECK_CLUSTER_DB=$(CHECKS_SELFTEST)/clock_delay.odb FLOW_HOME=$(CHECKS_FLOW_HOME) \
+	  scripts/checks/expect_fail.sh flat_timing 'FAIL func (slow|fast): hold slack -[0-9.]+ ps into u_cluster_[0-3] ' \
+	  $(CHECKS_STA) scripts/checks/flat_timing.tcl
+
+# Synthetic IR runs in the sign-off format, on the top's placement
+check-ir-combined-selftest:
+	rm -rf $(CHECKS_SELFTEST)/ir
+	BAD_KIND=ir BAD_IN=build/rme_top/4_place.odb BAD_OUT=$(CHECKS_SELFTEST)/ir \
+	  $(CHECKS_OPENROAD) scripts/checks/bad_inputs.tcl
+	CHECK_IR_DIR=$(CHECKS_SELFTEST)/ir CHECK_TOP_DB=build/rme_top/4_place.odb \
+	  scripts/checks/expect_fail.sh ir_combined 'FAIL VDD x [0-9]+-[0-9]+ y [0-9]+-[0-9]+: 3\.[0-9]+% .*\(u_cluster_2 ' \
+	  $(CHECKS_OPENROAD) scripts/checks/ir_combined.tcl
