@@ -182,7 +182,9 @@ report_clock_latency -include_internal_latency > $build/reports/4_cts_latency.rp
 # Hold repair leaves a margin of 5 ps for the flat design, where hold inside
 # a block read 4 to 6 ps worse than alone. It may use the HB delay cells,
 # which the ban on fractional drives would bar; with buffers alone it took
-# 4,186 cells against 2,433.
+# 4,186 cells against 2,433. The top caps the hold cells at a share of its
+# instances (HOLD_BUFFER_PERCENT), because its spine overflowed in detailed
+# placement (DPL-0036) with 9,288 of them.
 set_dont_use $slvt
 repair_timing -setup -skip_vt_swap -repair_tns 100
 unset_dont_use $slvt
@@ -190,7 +192,11 @@ set_dont_use $dont_use_cells
 repair_timing -setup -repair_tns 100
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+set hold_limit {}
+if {[info exists ::env(HOLD_BUFFER_PERCENT)]} {
+  set hold_limit [list -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)]
+}
+repair_timing -hold -hold_margin 5 -allow_setup_violations {*}$hold_limit
 set_dont_use $delay_cells
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

@@ -15,9 +15,15 @@ file mkdir $build/reports
 # Fill
 # =============================================================================
 
-# Decap first, then plain fillers for what is left.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Decap first, then plain fillers for what is left, in both threshold
+# flavors, since a gap beside an SLVT cell takes an SLVT filler.
+set fill_cells {}
+foreach vt {L SL} {
+  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${fill}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
@@ -30,12 +36,7 @@ check_placement -verbose
 write_db  $build/6_final.odb
 write_def $build/6_final.def
 
-set physical {}
-foreach master {TAPCELL_ASAP7_75t_L DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-    DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} {
-  lappend physical $master
-}
-write_verilog -remove_cells $physical $build/6_final.v
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fill_cells] $build/6_final.v
 
 # =============================================================================
 # Parasitics and timing

@@ -216,18 +216,18 @@ $(TOP)/4_place.odb: $(TOP)/4_place.sha256 | $(TOP)/4_1_global.odb
 # Clock tree and repair at the slow and fast corners. The partitions are
 # clock sinks whose view gives their internal latency.
 $(TOP)/4_cts.sha256: flow-always $(TOP)/4_place.sha256
-	$(call digest,$(TOP)/4_place.sha256 $(TOP_SDC) flow/libraries.tcl flow/cts.tcl,slow fast)
+	$(call digest,$(TOP)/4_place.sha256 $(TOP_SDC) flow/libraries.tcl flow/cts.tcl,slow fast 8)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sha256 | $(TOP)/4_place.odb
-	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" \
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" HOLD_BUFFER_PERCENT=8 \
 	  $(OPENROAD) flow/cts.tcl > $(TOP)/4_cts.log 2>&1
 
 # Global route and repair
 $(TOP)/5_1_global_route.sha256: flow-always $(TOP)/4_cts.sha256
-	$(call digest,$(TOP)/4_cts.sha256 $(TOP_SDC) flow/libraries.tcl flow/global_route.tcl,slow fast M7)
+	$(call digest,$(TOP)/4_cts.sha256 $(TOP_SDC) flow/libraries.tcl flow/global_route.tcl,slow fast M7 4)
 
 $(TOP)/5_1_global_route.odb: $(TOP)/5_1_global_route.sha256 | $(TOP)/4_cts.odb
-	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 \
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 HOLD_BUFFER_PERCENT=4 \
 	  $(OPENROAD) flow/global_route.tcl > $(TOP)/5_1_global_route.log 2>&1
 
 # Detailed route
@@ -266,7 +266,7 @@ $(TOP)/rme_top.lef: $(TOP)/6_final.sha256 flow/abstract.tcl | $(TOP)/6_final.odb
 	done
 
 .PHONY: handoff
-handoff: $(TOP)/6_final.gds $(TOP)/rme_top.lef
+handoff: $(TOP)/6_final.gds $(TOP)/rme_top.lef $(TOP)/power.toml
 	mkdir -p $(HANDOFF)
 	cp $(TOP)/6_final.gds $(HANDOFF)/rme_top.gds
 	cp $(TOP)/rme_top.lef $(TOP)/rme_top_slow.lib $(TOP)/rme_top_typical.lib $(TOP)/rme_top_fast.lib $(HANDOFF)/
@@ -294,10 +294,14 @@ $(TOP)/ir_floorplan.rpt: $(TOP)/ir_floorplan.sha256 | $(TOP)/3_pdn.odb $(CLUSTER
 .PHONY: rme_top-ir-floorplan
 rme_top-ir-floorplan: $(TOP)/ir_floorplan.rpt
 
+# Bump feed points for sign-off, to be equal to the committed copy
+$(TOP)/power.toml: $(TOP)/3_pdn.sha256 scripts/power_sources.py | $(TOP)/3_pdn.odb
+	python3 scripts/power_sources.py $(TOP)/bumps.txt > $@
+
 .PHONY: rme_top-synth rme_top-floorplan rme_top-pdn rme_top-place
 rme_top-synth:     $(TOP)/1_synth.v
 rme_top-floorplan: $(TOP)/2_floorplan.odb
-rme_top-pdn:       $(TOP)/3_pdn.odb
+rme_top-pdn:       $(TOP)/3_pdn.odb $(TOP)/power.toml
 rme_top-place:     $(TOP)/4_place.odb
 
 # Both levels to GDS

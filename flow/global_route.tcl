@@ -49,7 +49,11 @@ repair_timing -setup -repair_tns 100
 # Hold repair may use the HB delay cells, as at the clock tree.
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+set hold_limit {}
+if {[info exists ::env(HOLD_BUFFER_PERCENT)]} {
+  set hold_limit [list -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)]
+}
+repair_timing -hold -hold_margin 5 -allow_setup_violations {*}$hold_limit
 set_dont_use $delay_cells
 detailed_placement
 global_connect

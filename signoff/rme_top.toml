@@ -2,7 +2,7 @@
 # rme_top.toml : sign-off configuration of the top level
 # -----------------------------------------------------------------------------
 
-include = ["signoff/rme_top.limits.toml", "signoff/rme_top.coverage.toml"]
+include = ["signoff/rme_top.limits.toml", "signoff/rme_top.coverage.toml", "signoff/rme_top.power.toml"]
 design  = "designs/rme_top.json"
 
 # -----------------------------------------------------------------------------
@@ -13,6 +13,11 @@ design  = "designs/rme_top.json"
 synth = "build/rme_top/1_synth.v"
 odb   = "build/rme_top/6_final.odb"
 gds   = "build/rme_top/6_final.gds"
+
+# The bump feed points are generated from the top's grid and committed
+[[rebuilt]]
+committed = "signoff/rme_top.power.toml"
+built     = "build/rme_top/power.toml"
 
 # -----------------------------------------------------------------------------
 # Modes
