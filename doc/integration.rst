@@ -5,12 +5,11 @@ kamacite-rme integration notes
 1 Block
 =======
 
-kamacite-rme is delivered as one hard block, ``rme_top``, of about 292 um by
-292 um, with four copies of the partition ``rme_cluster`` inside it. The
+kamacite-rme is delivered as one hard block, ``rme_top``, of 331.56 um by
+335.88 um, with four copies of the partition ``rme_cluster`` inside it. The
 ports and registers are given in the interface specification. This version
-of the notes covers the block as far as placement. Routed views, extracted
-timing and the figures of the power grid follow with the first routed
-release.
+of the notes covers the first full pass of the layout, which is not signed
+off. The open items are listed in the README and the sign-off pending list.
 
 2 Clocks and resets
 ===================
@@ -53,8 +52,7 @@ open.
 6 Hand-off views
 ================
 
-The Makefile builds the views listed below. Until the routed release only
-the synthesized netlist and the constraints are produced.
+``make handoff`` builds the views listed below into ``build/handoff``.
 
 .. table:: Hand-off views
 
@@ -65,6 +63,8 @@ the synthesized netlist and the constraints are produced.
    LEF           the abstract of ``rme_top`` and of ``rme_cluster``
    Liberty       one corner a session, from an SDC without a driving cell
    netlist       the final netlist of each level
-   SPEF          the extracted parasitics of each level and corner
-   SDC           the constraints of each mode
+   SPEF          the extracted parasitics of each level (ASAP7 has one
+                 set of extraction rules for every corner)
+   SDC           the function-mode constraints of the top as the flow
+                 read them
    ============  ====================================================

@@ -185,18 +185,30 @@ report_clock_latency -include_internal_latency > $build/reports/4_cts_latency.rp
 # 4,186 cells against 2,433. The top caps the hold cells at a share of its
 # instances (HOLD_BUFFER_PERCENT), because its spine overflowed in detailed
 # placement (DPL-0036) with 9,288 of them.
-set_dont_use $slvt
-repair_timing -setup -skip_vt_swap -repair_tns 100
-unset_dont_use $slvt
-set_dont_use $dont_use_cells
-repair_timing -setup -repair_tns 100
+# The top skips it (SKIP_SETUP_REPAIR), since its worst misses are clock
+# gating checks behind a skewed tree, on which repair ran for over half an
+# hour without a step.
+if {![info exists ::env(SKIP_SETUP_REPAIR)]} {
+  set_dont_use $slvt
+  repair_timing -setup -skip_vt_swap -repair_tns 100
+  unset_dont_use $slvt
+  set_dont_use $dont_use_cells
+  repair_timing -setup -repair_tns 100
+}
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
 set hold_limit {}
 if {[info exists ::env(HOLD_BUFFER_PERCENT)]} {
   set hold_limit [list -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)]
 }
-repair_timing -hold -hold_margin 5 -allow_setup_violations {*}$hold_limit
+# With a cap, repair stops with RSZ-0060 once it is reached, and the hold
+# cells placed until then are kept.
+if {[catch {repair_timing -hold -hold_margin 5 -allow_setup_violations {*}$hold_limit} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "cts: hold repair stopped at its cap: $message"
+}
 set_dont_use $delay_cells
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

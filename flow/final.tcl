@@ -6,7 +6,7 @@ set build    $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(FLOW_THREADS)
 
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 source $::env(PROJECT_DIR)/flow/libraries.tcl
 set block [ord::get_db_block]
 file mkdir $build/reports

@@ -115,11 +115,19 @@ $(CLUSTER)/5_2_route.odb: $(CLUSTER)/5_2_route.sha256 | $(CLUSTER)/5_1_global_ro
 	$(FLOW_ENV) BUILD_DIR=$(CLUSTER) ROUTING_TOP=M6 \
 	  $(OPENROAD) flow/detail_route.tcl > $(CLUSTER)/5_2_route.log 2>&1
 
-# Fill, netlist, parasitics and the final reports
-$(CLUSTER)/6_final.sha256: flow-always $(CLUSTER)/5_2_route.sha256
-	$(call digest,$(CLUSTER)/5_2_route.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/final.tcl,slow fast)
+# Hold repair on the routed database with extracted wires
+$(CLUSTER)/5_3_eco.sha256: flow-always $(CLUSTER)/5_2_route.sha256
+	$(call digest,$(CLUSTER)/5_2_route.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/eco.tcl,slow fast M6)
 
-$(CLUSTER)/6_final.odb: $(CLUSTER)/6_final.sha256 | $(CLUSTER)/5_2_route.odb
+$(CLUSTER)/5_3_eco.odb: $(CLUSTER)/5_3_eco.sha256 | $(CLUSTER)/5_2_route.odb
+	$(FLOW_ENV) BUILD_DIR=$(CLUSTER) SDC_FILE=$(CLUSTER_SDC) FLOW_CORNERS="slow fast" ROUTING_TOP=M6 \
+	  $(OPENROAD) flow/eco.tcl > $(CLUSTER)/5_3_eco.log 2>&1
+
+# Fill, netlist, parasitics and the final reports
+$(CLUSTER)/6_final.sha256: flow-always $(CLUSTER)/5_3_eco.sha256
+	$(call digest,$(CLUSTER)/5_3_eco.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/final.tcl,slow fast)
+
+$(CLUSTER)/6_final.odb: $(CLUSTER)/6_final.sha256 | $(CLUSTER)/5_3_eco.odb
 	$(FLOW_ENV) BUILD_DIR=$(CLUSTER) SDC_FILE=$(CLUSTER_SDC) FLOW_CORNERS="slow fast" \
 	  $(OPENROAD) flow/final.tcl > $(CLUSTER)/6_final.log 2>&1
 
@@ -216,10 +224,10 @@ $(TOP)/4_place.odb: $(TOP)/4_place.sha256 | $(TOP)/4_1_global.odb
 # Clock tree and repair at the slow and fast corners. The partitions are
 # clock sinks whose view gives their internal latency.
 $(TOP)/4_cts.sha256: flow-always $(TOP)/4_place.sha256
-	$(call digest,$(TOP)/4_place.sha256 $(TOP_SDC) flow/libraries.tcl flow/cts.tcl,slow fast 8)
+	$(call digest,$(TOP)/4_place.sha256 $(TOP_SDC) flow/libraries.tcl flow/cts.tcl,slow fast 8 skip)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sha256 | $(TOP)/4_place.odb
-	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" HOLD_BUFFER_PERCENT=8 \
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" HOLD_BUFFER_PERCENT=8 SKIP_SETUP_REPAIR=1 \
 	  $(OPENROAD) flow/cts.tcl > $(TOP)/4_cts.log 2>&1
 
 # Global route and repair
@@ -238,11 +246,19 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha256 | $(TOP)/5_1_global_route.odb
 	$(FLOW_ENV) BUILD_DIR=$(TOP) ROUTING_TOP=M7 \
 	  $(OPENROAD) flow/detail_route.tcl > $(TOP)/5_2_route.log 2>&1
 
-# Fill, netlist, parasitics and the final reports
-$(TOP)/6_final.sha256: flow-always $(TOP)/5_2_route.sha256
-	$(call digest,$(TOP)/5_2_route.sha256 $(TOP_SDC) flow/libraries.tcl flow/final.tcl,slow fast)
+# Hold repair on the routed database with extracted wires
+$(TOP)/5_3_eco.sha256: flow-always $(TOP)/5_2_route.sha256
+	$(call digest,$(TOP)/5_2_route.sha256 $(TOP_SDC) flow/libraries.tcl flow/eco.tcl,slow fast M7 skip)
 
-$(TOP)/6_final.odb: $(TOP)/6_final.sha256 | $(TOP)/5_2_route.odb
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | $(TOP)/5_2_route.odb
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 ECO_SKIP=1 \
+	  $(OPENROAD) flow/eco.tcl > $(TOP)/5_3_eco.log 2>&1
+
+# Fill, netlist, parasitics and the final reports
+$(TOP)/6_final.sha256: flow-always $(TOP)/5_3_eco.sha256
+	$(call digest,$(TOP)/5_3_eco.sha256 $(TOP_SDC) flow/libraries.tcl flow/final.tcl,slow fast)
+
+$(TOP)/6_final.odb: $(TOP)/6_final.sha256 | $(TOP)/5_3_eco.odb
 	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" \
 	  $(OPENROAD) flow/final.tcl > $(TOP)/6_final.log 2>&1
 

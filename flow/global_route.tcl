@@ -53,7 +53,14 @@ set hold_limit {}
 if {[info exists ::env(HOLD_BUFFER_PERCENT)]} {
   set hold_limit [list -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)]
 }
-repair_timing -hold -hold_margin 5 -allow_setup_violations {*}$hold_limit
+# With a cap, repair stops with RSZ-0060 once it is reached, and the hold
+# cells placed until then are kept.
+if {[catch {repair_timing -hold -hold_margin 5 -allow_setup_violations {*}$hold_limit} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "global_route: hold repair stopped at its cap: $message"
+}
 set_dont_use $delay_cells
 detailed_placement
 global_connect
