@@ -232,10 +232,10 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.sha256 | $(TOP)/4_place.odb
 
 # Global route and repair
 $(TOP)/5_1_global_route.sha256: flow-always $(TOP)/4_cts.sha256
-	$(call digest,$(TOP)/4_cts.sha256 $(TOP_SDC) flow/libraries.tcl flow/global_route.tcl,slow fast M7 4)
+	$(call digest,$(TOP)/4_cts.sha256 $(TOP_SDC) flow/libraries.tcl flow/global_route.tcl,slow fast M7 4 congestion)
 
 $(TOP)/5_1_global_route.odb: $(TOP)/5_1_global_route.sha256 | $(TOP)/4_cts.odb
-	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 HOLD_BUFFER_PERCENT=4 \
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 HOLD_BUFFER_PERCENT=4 ALLOW_CONGESTION=1 \
 	  $(OPENROAD) flow/global_route.tcl > $(TOP)/5_1_global_route.log 2>&1
 
 # Detailed route
@@ -349,13 +349,16 @@ check-floorplan: $(CLUSTER)/4_place.odb
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # Layout pictures for the run records, drawn without a display and reduced
+# Each picture is of the latest stage that this pass reached at its level.
+IMAGES := rme_cluster:6_final:final:M5,M6 rme_top:4_cts:cts:M9
+
 .PHONY: images
-images: $(CLUSTER)/4_place.odb $(TOP)/4_place.odb
+images: $(CLUSTER)/6_final.odb $(TOP)/4_cts.odb
 	mkdir -p build/flow
-	for view in rme_cluster:M5,M6 rme_top:M9; do \
-	  level=$${view%%:*}; \
-	  IMAGE_DB=build/$$level/4_place.odb IMAGE_FILE=build/flow/$${level}_place.png \
-	    IMAGE_LAYERS="$$(echo $${view#*:} | tr , ' ')" QT_QPA_PLATFORM=offscreen \
+	for view in $(IMAGES); do \
+	  IFS=: read level stage name layers <<< "$$view"; \
+	  IMAGE_DB=build/$$level/$$stage.odb IMAGE_FILE=build/flow/$${level}_$$name.png \
+	    IMAGE_LAYERS="$$(echo $$layers | tr , ' ')" QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -gui flow/images.tcl > build/flow/images_$$level.log 2>&1 || exit 1; \
-	  convert build/flow/$${level}_place.png -resize 640x -colors 48 runs/$${level}_place.png || exit 1; \
+	  convert build/flow/$${level}_$$name.png -resize 640x -colors 48 runs/$${level}_$$name.png || exit 1; \
 	done

@@ -77,9 +77,14 @@ The failures have these causes:
 
 A scripted ECO stage (``flow/eco.tcl``) runs on the routed database before
 fill. It cuts a supply strap back to 0.5 um short of any signal pin that
-it covers, which removes the four shorts, and it gives each endpoint that
-misses hold by the extracted wires (slack under 2 ps) an HB1 delay cell on
-its own load pin. ``repair_timing -hold`` was tried first. It times on its
-own wire estimates, by which those endpoints passed, and it left all 12.
-The first ECO run was stopped by the kernel's out-of-memory killer during
-its detailed route (20 GB, beside other runs), and was run again.
+it covers, which removes the four shorts and needs no new wires.
+
+A first version also gave each endpoint that missed hold by the flow's own
+timing of the extracted wires (12 scan inputs, down to -12.5 ps at FF) an
+HB1 delay cell on its own load pin, since ``repair_timing -hold`` times on
+its own wire estimates and left them all. Its incremental detailed route
+was stopped once by the kernel's out-of-memory killer (20 GB, beside other
+runs), and crashed on the second try (``checkConnectivity break`` on
+``cfg_data[15]``, then a segmentation fault). Sign-off's own timing of the
+same layout found hold met at every corner (+1.2 ps at FF), so the cells
+were left out and the stage now changes no cell.

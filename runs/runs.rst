@@ -5,10 +5,12 @@ Flow runs
 Every run that decided something is listed below, with the title of its
 own record.
 Timing is at SS with 5% derates and 33 ps of setup uncertainty, with ideal
-clocks and wire estimates from placement. The top's area holds its
-partitions, and its run 1a used partition views that were later found
-wrong. Overflow and DRC counts wait for
-global and detailed routing.
+clocks and wire estimates from placement up to placement, propagated
+clocks from the clock tree on, and extracted wires for a routed run,
+whose figures are sign-off's. The DRC column of a routed run counts the
+router's violations and sign-off's DRC markers in judged rules. The top's
+area holds its partitions, and its run 1a used partition views that were
+later found wrong.
 
 .. table:: Runs
 
@@ -29,4 +31,10 @@ global and detailed routing.
    top ir 1     floorplan    n/a        n/a        n/a        n/a       n/a    n/a                 Top IR run 1
    top ir 2     floorplan    n/a        n/a        n/a        n/a       n/a    n/a                 Top IR run 2
    top 3        placement    -16.5      -334.4     +8.2       n/a       n/a    103,682 (94%)       Top IR run 2
+   cluster 5    placement    -2.4       -25.3      +11.0      n/a       n/a    12,928 (55%)        Partition run 4
+   cluster 6    clock tree   +3.8       0          +3.8       n/a       n/a    n/a                 Partition run 4
+   cluster 7    global rt.   -5.9       -11.3      +0.5       0         n/a    13,470 (57%)        Partition run 4
+   cluster 8    routed       -4.2       -10.3      +1.2       n/a       6      13,389 (57%)        Partition run 5
+   top 4a       placement    -115.3     -3,738.9   +7.8       n/a       n/a    n/a                 Top run 4
+   top 4b       clock tree   -306.1     -29,138    -119.1     n/a       n/a    104,626 (94%)       Top run 4
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================
