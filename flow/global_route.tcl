@@ -25,8 +25,14 @@ if {[info exists ::env(ROUTING_TOP)] && $::env(ROUTING_TOP) eq "M7"} {
   set_global_routing_layer_adjustment M7 0.15
 }
 
+# The top's spine is crowded in this pass, and ALLOW_CONGESTION lets its
+# global route end with overflow so that the congestion can be read.
+set congestion {}
+if {[info exists ::env(ALLOW_CONGESTION)]} {
+  set congestion -allow_congestion
+}
 pin_access
-global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose {*}$congestion
 
 estimate_parasitics -global_routing
 puts "global_route: before repair"
@@ -64,7 +70,7 @@ if {[catch {repair_timing -hold -hold_margin 5 -allow_setup_violations {*}$hold_
 set_dont_use $delay_cells
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt {*}$congestion
 
 # =============================================================================
 # Reports
