@@ -88,3 +88,42 @@ runs), and crashed on the second try (``checkConnectivity break`` on
 ``cfg_data[15]``, then a segmentation fault). Sign-off's own timing of the
 same layout found hold met at every corner (+1.2 ps at FF), so the cells
 were left out and the stage now changes no cell.
+
+A second fault came from the same stage. It extracted parasitics before it
+wrote the database, which drops the router's patches, and the next
+sign-off run found 5,237 routing markers where the first had found 2. The
+stage now reads the routed database, cuts the straps and writes it, with
+no extraction.
+
+4 Second sign-off
+=================
+
+The full run was repeated on the layout with the strap cuts (``signoff run
+signoff/rme_cluster.toml -j 7 --record``, 16 min 28 s), which also wrote
+``runs/signoff.csv``. It ended in SIGNOFF OPEN: 22 checks pass, and the
+five that fail are all on the pending list.
+
+.. table:: Partition sign-off, second full run
+
+   =====================  =====================================  ========
+   Check                  Result                                 Verdict
+   =====================  =====================================  ========
+   lvs, routing, drc      no short, no router marker, no judged  PASS
+                          DRC marker
+   grid, placement, size  50,153 placed cells, 57.1%             PASS
+   clocks                 latency 268 ps at SS, skew 74 ps       PASS
+   slack                  setup -4.2 ps at SS (3 endpoints),     open
+                          hold +1.2 ps at FF
+   electrical             one slew of 394 ps against 320 ps      open
+   ir                     VSS 0.748% against 0.5%                open
+   gatesim                assertion armed before reset           open
+   mutants                24 of 30 (partition draw)              open
+   =====================  =====================================  ========
+
+This run read the bench as it stood in the working tree, where tests for
+the partition's mutant survivors were being added and were not yet
+committed. Its bench, coverage and mutant figures therefore belong to that
+bench, and the layout, timing, power and IR figures do not depend on it.
+The project's own clock-tree script reads the partition's tree at 201.6 to
+287.7 ps from its ``clk`` pin (SS, nominal, 7,444 sinks), and the scan
+shift simulation passes through all eight chains (1,186 shift cycles).

@@ -34,7 +34,7 @@ later found wrong.
    cluster 5    placement    -2.4       -25.3      +11.0      n/a       n/a    12,928 (55%)        Partition run 4
    cluster 6    clock tree   +3.8       0          +3.8       n/a       n/a    n/a                 Partition run 4
    cluster 7    global rt.   -5.9       -11.3      +0.5       0         n/a    13,470 (57%)        Partition run 4
-   cluster 8    routed       -4.2       -10.3      +1.2       n/a       6      13,389 (57%)        Partition run 5
+   cluster 8    routed       -4.2       -10.3      +1.2       n/a       0      13,389 (57%)        Partition run 5
    top 4a       placement    -115.3     -3,738.9   +7.8       n/a       n/a    n/a                 Top run 4
    top 4b       clock tree   -306.1     -29,138    -119.1     n/a       n/a    104,626 (94%)       Top run 4
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================
