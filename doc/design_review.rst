@@ -97,7 +97,10 @@ plan against the requirements.
      - medium
      - 300 ps in the partition and 225 ps in the top, 551 ps derated, and a
        nominal skew target of 50 ps.
-     - the insertion and skew script at SS on the routed levels
+     - the insertion and skew script (``make check-clock-tree``) on the
+       routed levels: the partition reads 201.6 to 287.7 ps from its pin
+       (partition run 5); the top and flat sessions wait for the top's
+       layout, whose tree still misses (top run 4)
    * - DR-9
      - Two SRAM columns of 140 um hold 280 of the 420 um of macro height,
        and halos do not fit a three-macro column.
