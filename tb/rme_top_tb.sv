@@ -2962,6 +2962,30 @@ module rme_top_tb;
 
   int long_running = 0;
 
+  // Bytes of the long streams, for the rules of the long case
+  function automatic bit [7:0] long_byte(int stream, int position, int length);
+    case (stream)
+      0: begin
+        if (position < 2) begin
+          return (position == 0) ? "c" : "d";
+        end
+        return (position == length - 1) ? "r" : "e";
+      end
+      1: begin
+        if (position == 0) begin
+          return "t";
+        end
+        return (position >= length - 2) ? "z" : "q";
+      end
+      default: begin
+        if (position >= length - 4) begin
+          return (position % 2 == 0) ? "a" : "b";
+        end
+        return "q";
+      end
+    endcase
+  endfunction
+
   // One long stream of 16-byte beats. Its slot scans a beat in 64 cycles and
   // buffers two, and the ingress takes a beat before it knows whether the
   // slot has room. A beat is therefore offered on a fixed 64-cycle schedule
@@ -2980,15 +3004,7 @@ module rme_top_tb;
       longint due = 0;
       byte_buffer.delete();
       for (int k = 0; k < size; k++) begin
-        int       position = sent + k;
-        bit [7:0] value = "q";
-        if (stream < 2 && position == length - 1) begin
-          value = "z";
-        end
-        if (stream == 2 && position >= length - 4) begin
-          value = (position % 2 == 0) ? "a" : "b";
-        end
-        byte_buffer.push_back(value);
+        byte_buffer.push_back(long_byte(stream, sent + k, length));
       end
 
       // The start and the first eight bytes leave the slot buffer about 45
@@ -3023,7 +3039,7 @@ module rme_top_tb;
     bit       ok;
     int       length [3] = '{65536, 65537, 70004};
     string    random_cases [$] = '{"rand1", "rand2"};
-    bit [7:0] long_bytes [4] = '{"q", "z", "a", "b"};
+    bit [7:0] long_bytes [9] = '{"c", "d", "e", "r", "t", "q", "z", "a", "b"};
     bit [7:0] long_lanes = '0;
     int       group = 0;
     longint   background_end;
@@ -3033,7 +3049,7 @@ module rme_top_tb;
       return;
     end
 
-    // The long streams send `q`, `z`, `a` and `b` only
+    // The long streams send these bytes only
     case_used[0] = '0;
     foreach (long_bytes[k]) begin
       case_used[0][long_bytes[k]] = 1'b1;
@@ -3112,6 +3128,14 @@ module rme_top_tb;
     $display("long streams: lane and slot %0d %0d, %0d %0d, %0d %0d", flow_lane[LONG_FLOW], flow_slot[LONG_FLOW],
              flow_lane[LONG_FLOW + 1], flow_slot[LONG_FLOW + 1], flow_lane[LONG_FLOW + 2], flow_slot[LONG_FLOW + 2]);
 
+    // On the idle block stream s takes the lowest free entry, which is slot 0
+    // of lane s. Streams 0 and 1 must reach the age limit in lanes 0 and 1.
+    for (int s = 0; s < 3; s++) begin
+      if (flow_lane[LONG_FLOW + s] != s || flow_slot[LONG_FLOW + s] != 0) begin
+        fail($sformatf("long stream %0d ran in lane %0d slot %0d, not in slot 0 of lane %0d", s,
+                       flow_lane[LONG_FLOW + s], flow_slot[LONG_FLOW + s], s));
+      end
+    end
     for (int s = 0; s < 3; s++) begin
       if (flow_lane[LONG_FLOW + s] < 0 || !long_lanes[flow_lane[LONG_FLOW + s]] ||
           copy_slots[4 * flow_lane[LONG_FLOW + s] + flow_slot[LONG_FLOW + s]]) begin
@@ -3119,12 +3143,12 @@ module rme_top_tb;
                        flow_lane[LONG_FLOW + s], flow_slot[LONG_FLOW + s]));
       end
     end
-    if (flow_reports[LONG_FLOW] != 1 || flow_last_word[LONG_FLOW][RPT_SAT] != 1'b0 ||
+    if (flow_reports[LONG_FLOW] != 2 || flow_last_word[LONG_FLOW][RPT_SAT] != 1'b0 ||
         flow_last_word[LONG_FLOW][15:0] != 16'hFFFF) begin
       fail($sformatf("65,536 bytes: %0d reports, last %s", flow_reports[LONG_FLOW],
                      report_text(flow_last_word[LONG_FLOW])));
     end
-    if (flow_reports[LONG_FLOW + 1] != 1 || flow_last_word[LONG_FLOW + 1][RPT_SAT] != 1'b1 ||
+    if (flow_reports[LONG_FLOW + 1] != 2 || flow_last_word[LONG_FLOW + 1][RPT_SAT] != 1'b1 ||
         flow_last_word[LONG_FLOW + 1][15:0] != 16'h0000) begin
       fail($sformatf("65,537 bytes: %0d reports, last %s", flow_reports[LONG_FLOW + 1],
                      report_text(flow_last_word[LONG_FLOW + 1])));

@@ -44,7 +44,8 @@ def brief(reports):
 EXPECTED = {
     "dr1_evil":   [[(0, 0, 3, 0, 0), (0, 4, 7, 0, 1)]],
     "dr1_aaaa":   [[(0, 0, 0, 0, 0), (0, 1, 1, 0, 0), (0, 2, 2, 0, 0), (0, 3, 3, 0, 1)]],
-    "dr1_abab":   [[(0, 0, 1, 0, 0), (0, 2, 3, 0, 1)]],
+    "dr1_abab":   [[(0, 0, 1, 0, 0), (0, 2, 3, 0, 1)],
+                   [(0, 0, 1, 0, 0), (0, 2, 3, 0, 1)]],
     "dr1_abca":   [[(0, 0, 1, 0, 0), (1, 2, 3, 0, 1)]],
     "dr1_lost":   [[(0, 0, 0, 1, 0), (1, 1, 1, 0, 0)],
                    [(0, 0, 4, 1, 1)]],
@@ -228,17 +229,35 @@ def test_offsets_across_wrap():
 # =============================================================================
 
 def test_long_streams():
+    # the bytes that the bench sends on the three long streams
     image = TableImage.of(CASES["long"].tables)
-    filler = b"."
     cases = [
-        (filler * 65535 + b"z", [(0, 65535, 65535, False, False, True)]),
-        (filler * 65536 + b"z", [(0, 0, 0, False, True, True)]),
-        (filler * 70000 + b"abab", [(1, 4464, 4465, False, True, False),
-                                    (1, 4466, 4467, False, True, True)]),
+        (b"cd" + b"e" * 65533 + b"r", [(4, 0, 0, True, False, False),
+                                       (2, 2, 65535, False, False, True)]),
+        (b"t" + b"q" * 65534 + b"zz", [(0, 65535, 65535, True, True, False),
+                                       (0, 0, 0, False, True, True)]),
+        (b"q" * 70000 + b"abab", [(1, 4464, 4465, False, True, False),
+                                  (1, 4466, 4467, False, True, True)]),
     ]
     for data, expected in cases:
         reports = scan(image, data)
         assert [(r.rule, r.start, r.end, r.lost, r.sat, r.eos) for r in reports] == expected
+
+
+def test_long_stream_slots():
+    # The start of c stays in slot 2 from the first e, and that of t in the
+    # slot that reaches the age limit without accepting.
+    image = TableImage.of(CASES["long"].tables)
+    context = Flow(image, 0, 0)
+    for value in b"cd" + b"e" * 5000:
+        context.byte(value)
+        if value == ord("e"):
+            assert context.slots[2] == 0
+    context = Flow(image, 0, 0)
+    for value in b"t" + b"q" * 65534:
+        context.byte(value)
+    assert context.slots[0] == 0 and context.held is None
+    assert context.byte(ord("z")) == [] and context.lost
 
 
 def test_age_limit_ends_held_match():

@@ -369,7 +369,10 @@ def build_cases(slots=None):
     # DR-1: matches after a held match
     cases.append(compiled("dr1_evil", {0: ["evil"]}, slots, streams_from(0x10, [(0, b"evilevil")])))
     cases.append(compiled("dr1_aaaa", {0: ["a"]}, slots, streams_from(0x14, [(0, b"aaaa")])))
-    cases.append(compiled("dr1_abab", {0: ["abc?"]}, slots, streams_from(0x18, [(0, b"abab")])))
+    # In groups 3 and 5, so that a second group start is written after the
+    # first one
+    cases.append(compiled("dr1_abab", {3: ["abc?"], 5: ["abc?"]}, slots,
+                          streams_from(0x18, [(3, b"abab"), (5, b"abab")])))
     cases.append(compiled("dr1_abca", {0: ["ab(cd)?", "ca"]}, slots, streams_from(0x1C, [(0, b"abca")])))
     cases.append(compiled("dr1_lost", {0: ["a([^n]*z)?", "b"]}, slots,
                           streams_from(0x20, [(0, b"abbn"), (0, b"abbbz")])))
@@ -399,8 +402,14 @@ def build_cases(slots=None):
         (0, FILLER * 14 + b"x" + FILLER),
     ])))
 
-    # long streams are built by the bench
-    cases.append(compiled("long", {0: ["z", "ab"]}, slots))
+    # Long streams, whose bytes the bench builds. Stream 0 is c, d, then e up
+    # to its last byte r, so that the held match c at offset 0 reaches the
+    # age limit in the byte that grows the pending match e+r. Its start stays
+    # in new slot 2 all the way. Stream 1 is t, then q up to its last two
+    # bytes z z, so that the first z is held in the byte in which the open
+    # slot of t reaches the age limit. Stream 2 is q up to its last four
+    # bytes abab.
+    cases.append(compiled("long", {0: ["z", "ab", "e+r?", "de*y", "c(d?e*x)?", "t[qz]*n"]}, slots))
 
     # report-heavy traffic
     rng = random.Random(0x4EA7)
