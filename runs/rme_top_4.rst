@@ -72,9 +72,21 @@ Neither a repair nor more hold cells can mend a tree this far apart.
 3 Global route
 ==============
 
-The global route of tree T3 found overflow in the spine and ran its extra
-iterations (see the closing table of the log). Detailed routing was not
-started, since the route has overflow and the setup slack is far from met.
+The global route of tree T3 found overflow and ran its extra iterations to
+remove it. After about 110 minutes it had run all 50 of one round and
+started another, and it was stopped unfinished at the end of the session,
+so no overflow figure or congestion map was written. Its log also shows
+38 partition pins with no pin on the routing grid, 19 in each of the
+mirrored copies ``u_cluster_2`` (MX) and ``u_cluster_3`` (R180):
+
+::
+
+   [WARNING DRT-0418] Term u_cluster_2/l1_out_data[54] has no pins on routing grid
+
+The 11.88 um channel was chosen to put the mirrored copies' M4 pins on
+tracks for the old partition height, and the new height needs that check
+again. Detailed routing was not started, since the route has overflow and
+the setup slack is far from met.
 
 4 Open
 ======
