@@ -12,8 +12,8 @@ dispatcher, context store, report path and registers, three SRAMs).
 
 The design is **not signed off**. This version is the first full pass:
 the partition is routed to GDS and has run the full sign-off, and the top
-has its clock tree and a global route, but its spine is congested, so it is
-not routed in detail and has no GDS yet.
+has its clock tree, but its global route was still removing overflow when
+it was stopped, so it is not routed in detail and has no GDS yet.
 
 ## Targets and results
 
@@ -55,7 +55,7 @@ the sign-off configuration, the flow stages from synthesis to GDS and views
 its first full sign-off, and the project's own checks.
 
 Open, each with its figure in `signoff/pending`: the partition's remaining
-sign-off misses, the top's tree balance, congestion and detailed route, the
+sign-off misses, the top's tree balance, congestion, off-grid pins of its mirrored partition copies and detailed route, the
 top's GDS and full sign-off, flat timing and combined IR (which need the
 top's layout), the sizes above the plan, and the mutant survivors. RTL
 freeze is not declared, because the top's timing and the gate-level runs
