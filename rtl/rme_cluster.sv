@@ -65,6 +65,33 @@ module rme_cluster
 
   logic                        reset_port;
   logic                        rst;
+
+  // Checks start once the reset has been high for 8 cycles in a row. At
+  // time zero every register is unknown, and in the netlist runs, which
+  // start from random or all-ones states, the reset pipeline can read high
+  // for its first few cycles (up to five in a partition) with no reset at
+  // the ports. Eight in a row come only from the reset at the ports, whose
+  // minimum length is 16 clk periods. Synthesis drops the checks, and sees
+  // no register for them.
+`ifdef SYNTHESIS
+  wire checks_on = 1'b1;
+`else
+  logic [3:0] reset_run = 4'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      reset_run <= 4'd0;
+    end
+    else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+    if (reset_run == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
+
   logic [$clog2(CLUSTERS)-1:0] cluster_port;
 
   always_ff @(posedge clk) begin
@@ -233,7 +260,7 @@ module rme_cluster
 
   // Each lane's out link reaches the pins one cycle after the lane offers
   // it, which completes the six lane cycles of the report latency.
-  a_out_port: assert property (@(posedge clk) disable iff (rst)
+  a_out_port: assert property (@(posedge clk) disable iff (rst || !checks_on)
     (l0_out_valid == $past(out_valid[0])) && (l1_out_valid == $past(out_valid[1])));
 
 endmodule

@@ -26,6 +26,32 @@ module rme_context_store
   output logic [FLOW_W-1:0]                 stored_flow
 );
 
+  // Checks start once the reset has been high for 8 cycles in a row. At
+  // time zero every register is unknown, and in the netlist runs, which
+  // start from random or all-ones states, the reset pipeline can read high
+  // for its first few cycles (up to five in a partition) with no reset at
+  // the ports. Eight in a row come only from the reset at the ports, whose
+  // minimum length is 16 clk periods. Synthesis drops the checks, and sees
+  // no register for them.
+`ifdef SYNTHESIS
+  wire checks_on = 1'b1;
+`else
+  logic [3:0] reset_run = 4'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      reset_run <= 4'd0;
+    end
+    else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+    if (reset_run == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
+
   localparam int LANE_W = $clog2(LANES);
   localparam int BEATS  = CONTEXT_W / LINK_W;
   localparam int HALF_W = CONTEXT_W / 2;
@@ -192,14 +218,14 @@ module rme_context_store
   // Assertions
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     !rd_valid || suspended[rd_flow]);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     !write || !suspended[write_flow]);
 
   for (genvar l = 0; l < LANES; l++) begin : g_beat_order
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !checks_on)
       !cb_valid[l] || !buffer_full[l] && cb_index[l] == buffer_count[l][1:0]);
   end
 

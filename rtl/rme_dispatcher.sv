@@ -44,6 +44,32 @@ module rme_dispatcher
   output logic                              idle
 );
 
+  // Checks start once the reset has been high for 8 cycles in a row. At
+  // time zero every register is unknown, and in the netlist runs, which
+  // start from random or all-ones states, the reset pipeline can read high
+  // for its first few cycles (up to five in a partition) with no reset at
+  // the ports. Eight in a row come only from the reset at the ports, whose
+  // minimum length is 16 clk periods. Synthesis drops the checks, and sees
+  // no register for them.
+`ifdef SYNTHESIS
+  wire checks_on = 1'b1;
+`else
+  logic [3:0] reset_run = 4'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      reset_run <= 4'd0;
+    end
+    else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+    if (reset_run == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
+
   // ---------------------------------------------------------------------------
   // Sizes and encodings
   // ---------------------------------------------------------------------------
@@ -693,24 +719,24 @@ module rme_dispatcher
   end
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_owner
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !checks_on)
       entry_state[e] == ENTRY_FREE || $countones(same_owner[e]) == 1);
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !checks_on)
       credit[e] <= FULL_CREDIT && credit_next[e] <= 4'(FULL_CREDIT));
   end
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     !d_valid || !d_target_valid || $countones(d_target) == 1);
 
   // A looked-up flow with a resident entry is not suspended, except in the
   // cycle of its own resume read, which clears the valid bit.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     !(in_valid && |compare_hit && ctx_query_suspended)
     || ctx_rd_valid && ctx_rd_flow == in_id);
 
   // The beat that needs a slot holds the ingress until the eviction that it
   // started is written, so no lookup meets an evicting entry.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     !any_evicting || d_valid && !d_target_valid && d_needs_slot);
 
   logic [ENTRIES-1:0] stored_match;
@@ -721,10 +747,10 @@ module rme_dispatcher
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     !ctx_stored_valid || |stored_match);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
     !ctx_rd_data_valid || d_valid && d_context_left == 3'd4 && !d_loaded);
 
 endmodule

@@ -27,6 +27,32 @@ module rme_ingress (
   output logic [3:0]   out_user
 );
 
+  // Checks start once the reset has been high for 8 cycles in a row. At
+  // time zero every register is unknown, and in the netlist runs, which
+  // start from random or all-ones states, the reset pipeline can read high
+  // for its first few cycles (up to five in a partition) with no reset at
+  // the ports. Eight in a row come only from the reset at the ports, whose
+  // minimum length is 16 clk periods. Synthesis drops the checks, and sees
+  // no register for them.
+`ifdef SYNTHESIS
+  wire checks_on = 1'b1;
+`else
+  logic [3:0] reset_run = 4'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      reset_run <= 4'd0;
+    end
+    else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+    if (reset_run == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
+
   localparam int BEAT_W = 128 + 16 + 1 + 8 + 4;
 
   logic              ready_q;
@@ -120,6 +146,6 @@ module rme_ingress (
   assign out_valid = head_valid;
   assign {out_data, out_keep, out_last, out_id, out_user} = head_beat;
 
-  assert property (@(posedge clk) disable iff (rst) !(skid_load && skid_valid));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !(skid_load && skid_valid));
 
 endmodule

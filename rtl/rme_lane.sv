@@ -36,6 +36,32 @@ module rme_lane
   output logic [31:0]              cfg_rdata
 );
 
+  // Checks start once the reset has been high for 8 cycles in a row. At
+  // time zero every register is unknown, and in the netlist runs, which
+  // start from random or all-ones states, the reset pipeline can read high
+  // for its first few cycles (up to five in a partition) with no reset at
+  // the ports. Eight in a row come only from the reset at the ports, whose
+  // minimum length is 16 clk periods. Synthesis drops the checks, and sees
+  // no register for them.
+`ifdef SYNTHESIS
+  wire checks_on = 1'b1;
+`else
+  logic [3:0] reset_run = 4'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      reset_run <= 4'd0;
+    end
+    else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+    if (reset_run == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
+
   localparam int CONTEXT_USED = CTX_ENDED + 1;
   localparam int REST_W       = CONTEXT_USED - STATE_W;
 
@@ -821,19 +847,19 @@ module rme_lane
   // ---------------------------------------------------------------------------
 
   // A slot takes at most one turn in any four cycles.
-  a_slot_turn: assert property (@(posedge clk) disable iff (rst)
+  a_slot_turn: assert property (@(posedge clk) disable iff (rst || !checks_on)
     !(f_enter && ((slot_operation(c_op.kind) && c_op.slot == f_op.slot)
                   || (slot_operation(t_op.kind) && t_op.slot == f_op.slot)
                   || (slot_operation(o_op.kind) && o_op.slot == f_op.slot))));
 
   // No earlier operation of the slot is still to write its context when C
   // reads the state, so the state is the one of the previous byte.
-  a_state_ready: assert property (@(posedge clk) disable iff (rst)
+  a_state_ready: assert property (@(posedge clk) disable iff (rst || !checks_on)
     !(c_op.kind == KIND_BYTE && ((slot_operation(t_op.kind) && t_op.slot == c_op.slot)
                                  || (slot_operation(o_op.kind) && o_op.slot == c_op.slot)
                                  || (slot_operation(m_op.kind) && m_op.slot == c_op.slot))));
 
-  a_single_credit: assert property (@(posedge clk) disable iff (rst)
+  a_single_credit: assert property (@(posedge clk) disable iff (rst || !checks_on)
     !(take_pop && load_free));
 
 endmodule

@@ -41,6 +41,32 @@ module rme_lane_report
   input  logic                     out_credit
 );
 
+  // Checks start once the reset has been high for 8 cycles in a row. At
+  // time zero every register is unknown, and in the netlist runs, which
+  // start from random or all-ones states, the reset pipeline can read high
+  // for its first few cycles (up to five in a partition) with no reset at
+  // the ports. Eight in a row come only from the reset at the ports, whose
+  // minimum length is 16 clk periods. Synthesis drops the checks, and sees
+  // no register for them.
+`ifdef SYNTHESIS
+  wire checks_on = 1'b1;
+`else
+  logic [3:0] reset_run = 4'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      reset_run <= 4'd0;
+    end
+    else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+    if (reset_run == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
+
   // Two reports for each of the five operations that can be in flight
   // between the room check in F and the buffer write in M.
   localparam int DEPTH    = 10;
@@ -248,14 +274,14 @@ module rme_lane_report
   // ---------------------------------------------------------------------------
 
   // A report made with an empty buffer and a credit leaves in the next cycle.
-  a_report_latency: assert property (@(posedge clk) disable iff (rst)
+  a_report_latency: assert property (@(posedge clk) disable iff (rst || !checks_on)
     !$past(first_valid && count == 4'd0 && credits != 3'd0)
     || (out_valid && out_type == OUT_REPORT));
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst)
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst || !checks_on)
     count <= 4'(DEPTH));
 
-  a_credit_range: assert property (@(posedge clk) disable iff (rst)
+  a_credit_range: assert property (@(posedge clk) disable iff (rst || !checks_on)
     credits <= 3'(CREDITS));
 
 endmodule

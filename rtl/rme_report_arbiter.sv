@@ -22,6 +22,32 @@ module rme_report_arbiter
   output logic                           empty
 );
 
+  // Checks start once the reset has been high for 8 cycles in a row. At
+  // time zero every register is unknown, and in the netlist runs, which
+  // start from random or all-ones states, the reset pipeline can read high
+  // for its first few cycles (up to five in a partition) with no reset at
+  // the ports. Eight in a row come only from the reset at the ports, whose
+  // minimum length is 16 clk periods. Synthesis drops the checks, and sees
+  // no register for them.
+`ifdef SYNTHESIS
+  wire checks_on = 1'b1;
+`else
+  logic [3:0] reset_run = 4'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      reset_run <= 4'd0;
+    end
+    else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+    if (reset_run == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
+
   localparam int DEPTH = 4;
 
   // Bits above EOS are zero in every report word and are neither taken
@@ -37,7 +63,7 @@ module rme_report_arbiter
   logic                                     any_request;
   logic                                     out_load;
   logic                                     out_clk;
-  logic [LANES*(DEPTH+1)-1:0][STORED_W-1:0] source;
+  logic [LANES-1:0][STORED_W-1:0]           head;
   logic [STORED_W-1:0]                      selected;
   logic [STORED_W-1:0]                      out_stored;
 
@@ -56,6 +82,7 @@ module rme_report_arbiter
     logic             pop;
     logic             bypass;
     logic [DEPTH-1:0] entry_clk;
+    logic [DEPTH-1:0][STORED_W-1:0] values;
 
     assign buffered[l] = count != 3'd0;
     assign bypass      = out_load & grant[l] & ~buffered[l];
@@ -81,7 +108,6 @@ module rme_report_arbiter
 
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
       logic [STORED_W-1:0] value;
-      logic                select;
 
       rme_clock_gate u_gate_entry (
         .clk     (clk),
@@ -94,13 +120,15 @@ module rme_report_arbiter
         value <= in_data[l];
       end
 
-      assign select                = grant[l] & buffered[l] & (read_pointer == 2'(e));
-      assign source[l*(DEPTH+1)+e] = value & {STORED_W{select}};
+      assign values[e] = value;
     end
 
-    assign source[l*(DEPTH+1)+DEPTH] = in_data[l] & {STORED_W{grant[l] & ~buffered[l]}};
+    // The head of the lane's buffer, or the arriving report when the buffer
+    // is empty, is chosen without the grant, next to the lane's entries, so
+    // that only the grant's final select is left for the die center.
+    assign head[l] = buffered[l] ? values[read_pointer] : in_data[l];
 
-    assert property (@(posedge clk) disable iff (rst) !(push && !pop && count == 3'(DEPTH)));
+    assert property (@(posedge clk) disable iff (rst || !checks_on) !(push && !pop && count == 3'(DEPTH)));
   end
 
   // ---------------------------------------------------------------------------
@@ -142,12 +170,11 @@ module rme_report_arbiter
   // Output register and credits
   // ---------------------------------------------------------------------------
 
-  // Every entry and the bypass of every lane is a source, masked by a
-  // one-hot select.
+  // The head of every lane is a source, masked by the one-hot grant.
   always_comb begin
     selected = '0;
-    for (int k = 0; k < LANES * (DEPTH + 1); k++) begin
-      selected = selected | source[k];
+    for (int l = 0; l < LANES; l++) begin
+      selected = selected | (head[l] & {STORED_W{grant[l]}});
     end
   end
 

@@ -24,6 +24,32 @@ module rme_report_queue
   output logic                empty
 );
 
+  // Checks start once the reset has been high for 8 cycles in a row. At
+  // time zero every register is unknown, and in the netlist runs, which
+  // start from random or all-ones states, the reset pipeline can read high
+  // for its first few cycles (up to five in a partition) with no reset at
+  // the ports. Eight in a row come only from the reset at the ports, whose
+  // minimum length is 16 clk periods. Synthesis drops the checks, and sees
+  // no register for them.
+`ifdef SYNTHESIS
+  wire checks_on = 1'b1;
+`else
+  logic [3:0] reset_run = 4'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      reset_run <= 4'd0;
+    end
+    else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+    if (reset_run == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
+
   localparam int QUEUE_DEPTH = 128;
 
   logic [7:0]          queue_count;
@@ -195,6 +221,6 @@ module rme_report_queue
 
   assign empty = queue_empty & ~stage_valid & (out_count == 2'd0);
 
-  assert property (@(posedge clk) disable iff (rst) !(stage_valid && out_remain == 2'd3));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !(stage_valid && out_remain == 2'd3));
 
 endmodule

@@ -44,6 +44,32 @@ module rme_slot_buffer
   output logic [2:0]         credit_count
 );
 
+  // Checks start once the reset has been high for 8 cycles in a row. At
+  // time zero every register is unknown, and in the netlist runs, which
+  // start from random or all-ones states, the reset pipeline can read high
+  // for its first few cycles (up to five in a partition) with no reset at
+  // the ports. Eight in a row come only from the reset at the ports, whose
+  // minimum length is 16 clk periods. Synthesis drops the checks, and sees
+  // no register for them.
+`ifdef SYNTHESIS
+  wire checks_on = 1'b1;
+`else
+  logic [3:0] reset_run = 4'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      reset_run <= 4'd0;
+    end
+    else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+    if (reset_run == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
+
   localparam int ENTRY_W = 2 + 3 + 1 + LINK_W;
 
   // ---------------------------------------------------------------------------
@@ -187,7 +213,7 @@ module rme_slot_buffer
   // ---------------------------------------------------------------------------
 
   // The bits of a context word above the used fields are zero.
-  a_context_format: assert property (@(posedge clk) disable iff (rst)
+  a_context_format: assert property (@(posedge clk) disable iff (rst || !checks_on)
     !(load_free && load_word[CONTEXT_W-1:CTX_ENDED+1] != '0));
 
 endmodule

@@ -53,6 +53,32 @@ module rme_top
   logic                           apb_in_reset_core;
   logic                           partition_rst;
 
+  // Checks start once the reset has been high for 8 cycles in a row. At
+  // time zero every register is unknown, and in the netlist runs, which
+  // start from random or all-ones states, the reset pipeline can read high
+  // for its first few cycles (up to five in a partition) with no reset at
+  // the ports. Eight in a row come only from the reset at the ports, whose
+  // minimum length is 16 clk periods. Synthesis drops the checks, and sees
+  // no register for them.
+`ifdef SYNTHESIS
+  wire checks_on = 1'b1;
+`else
+  logic [3:0] reset_run = 4'd0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst) begin
+      reset_run <= 4'd0;
+    end
+    else if (reset_run != 4'd8) begin
+      reset_run <= reset_run + 4'd1;
+    end
+    if (reset_run == 4'd8) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
+
   // Ingress to dispatcher
   logic                           beat_valid;
   logic                           beat_ready;
@@ -849,7 +875,7 @@ module rme_top
   // A report that is alone on the out links, with nothing ahead of it in the
   // link registers, the arbiter or the queue, leaves in exactly 5 cycles.
   for (genvar l = 0; l < LANES; l++) begin : g_latency
-    assert property (@(posedge clk) disable iff (core_rst)
+    assert property (@(posedge clk) disable iff (core_rst || !checks_on)
       !($past(pin_out_valid[l] && (pin_out_type[l] == OUT_REPORT)
               && ((pin_out_valid & ~pin_out_type) == LANES'(1 << l))
               && !(|(near_valid & ~near_type))
