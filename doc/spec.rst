@@ -453,11 +453,16 @@ cut to close it. The top's count is given with its first synthesis.
 7.1 Top
 -------
 
-The plan's top was a near-square of about 292 um by 292 um. With the
-partitions sized as section 7.2 gives, the top is 331.56 um wide and
-335.88 um tall, a near-square that is larger than the plan because the
-partitions are. The four partitions form a two-by-two array around a vertical spine about 42 um wide, with
-plain channels of 12 um between the north and south partitions. The
+The plan's top was a near-square of about 292 um by 292 um, with a spine
+about 42 um wide for about 12,000 cells of the top's own. The top is
+358.56 um wide and 335.88 um tall (an aspect ratio of 1.07). It is larger
+than the plan because the partitions are (section 7.2) and because the
+spine is 69.12 um wide: the top has about 40,000 cells of its own, 9,900 of
+them flops, and with the 42 um spine its global route overflowed by about
+87,000 edges, most of them on M2 and M3 beside the context-store SRAMs
+(top run 4). The four partitions form a two-by-two array around the
+vertical spine, with plain channels of 11.88 um between the north and
+south partitions. The
 channels carry the ingress bus from the west pins to the spine and the
 report bus from the spine to the east pins. The spine holds, from north to
 south, the link registers of the northern lanes, one context-store SRAM,
@@ -466,7 +471,9 @@ SRAM at the die center, the second context-store SRAM, the link registers
 of the southern lanes, and at the south end the APB, crossing and
 configuration logic beside the south pins. ``u_cluster_0`` is placed R0 in
 the south-west, and the other copies are mirrored (MY, MX, R180) so that
-each one's pin edge faces the spine.
+each one's pin edge faces the spine. The spine width is a whole number of
+sites and of M5 and M7 tracks, and the channel puts the mirrored copies'
+M4 pins on the top's M4 tracks.
 
 7.2 Partition
 -------------
@@ -475,11 +482,12 @@ The plan's partition was about 125 um wide and 140 um tall, from about
 3,100 um2 of cells and 6,318 um2 of macros at the starting utilization of
 54%. The first synthesis at S = 6 gives about 6,315 um2 of cells (with scan
 flops), so at the same utilization, counted as cells and macros over the
-core, the partition needs about 23,400 um2. Its height is chosen so that
-the top is square, which holds when twice the partition width plus the
-42 um spine equals twice the height plus the 12 um channel. That gives a
-partition 162.0 um tall (a whole number of 2.16 um macro steps) and
-144.72 um wide.
+core, the partition needs about 23,400 um2. Its height was chosen so that
+the top was square with the plan's 42 um spine, where twice the partition
+width plus the spine equals twice the height plus the 12 um channel. That
+gives a partition 162.0 um tall (a whole number of 2.16 um macro steps)
+and 144.72 um wide; with the wider spine of section 7.1 the top is 7%
+wider than tall.
 
 The eight SRAMs stand in a wall of three columns along the edge away from
 the spine, 62.2 um deep with the last pin channel. The columns are, from
@@ -493,7 +501,9 @@ logic because their 128-bit words feed the merge network. Macros block M1
 to M4, so the outer columns' signals cross the inner columns on M5 and M6.
 The lane logic fills the remaining 82 um by 162 um between the wall and the
 pin edge, with lane 0 in the half nearer the die center. All signal pins
-are on the spine-facing edge.
+are on the spine-facing edge, on M4: pins on M6 met that layer's supply
+straps, and in the mirrored copies their 64 nm tracks do not map onto the
+top's.
 
 7.3 Layers
 ----------
@@ -509,18 +519,40 @@ Each level's tree is built by the stock builder with BUFx4 to BUFx12
 buffers, and its wires are estimated on M5. The partition's tree must
 reach every register within 300 ps of its ``clk`` pin, and the top's tree
 must reach the partition pins within 225 ps (nominal at SS, 551 ps with
-the 5% late derate). The top's tree is balanced against the partitions'
-internal latency, which their timing views give as the clock pin's
-clock-tree path, so that the flat design meets 595 ps of insertion delay
-with derates and 100 ps of skew at every corner, with a nominal skew
-target of 50 ps.
+the 5% late derate). The flat design is to meet 595 ps of insertion delay with derates and
+100 ps of skew at every corner, with a nominal skew target of 50 ps.
+
+The top's tree is built for its own registers and clock gates alone: the
+partitions' ``clk`` pins are taken off the clock net first, since as macro
+sinks with the internal latency of their views they made the builder delay
+every register of the top by about that latency (top run 4: registers at
+497 to 721 ps). Each partition pin then gets a feed of its own from the
+``clk`` port, a chain of BUFx24 buffers every 80 um with BUFx4 pads beside
+the port. The pads are added one at a time until the pin reaches the mean
+arrival of the top's registers less the middle of the partition's internal
+latency, which the partition's slow view gives as its clock pin's minimum
+and maximum clock-tree path. Where the slowest feed cannot come that early,
+pads between the port and the first buffer of the register tree delay the
+whole register tree first.
+
+The ``clk`` port is on the south edge and each partition's ``clk`` pin on
+its spine-facing edge 72 um from its south end, so the northern copies'
+pins lie about 260 um from the port, against about 70 um for the southern
+ones. Their feeds take about 290 ps at SS, above the 225 ps that the top's
+tree is allowed to the partition pins, and the register tree is delayed to
+match them. A partition ``clk`` pin at the edge's end nearest the channel
+would put all four pins about 160 to 190 um from the port; that change of
+the partition's pins is left for the next pass.
 
 The SRAM clock pins are on the register tree. The builder would put them
 on a tree of their own with the clock gates, so they are taken off the
 clock net before the tree is built. Each SRAM then gets a BUFx4 of its own
-beside its clock pin, driven from the root net of the register tree, so
-that it is clocked a little ahead of the registers that feed it. This
-covers most of the SRAM's 50 ps hold window without hold cells.
+beside its clock pin, driven from the register tree a few levels above the
+nearest leaf (three in the partition, one in the top), so that it is
+clocked a little ahead of the registers that feed it. This covers most of
+the SRAM's 50 ps hold window without hold cells. Each such buffer keeps
+4 um from the end of its row, where the thin rails are fed from the first
+M5 strap only.
 
 8 Power and IR drop
 ===================

@@ -16,6 +16,32 @@ set block [ord::get_db_block]
 file mkdir $build/reports
 
 # =============================================================================
+# Placement of new clock buffers
+# =============================================================================
+
+# The buffer keeps 4 um from the row's end, where the thin M1 and M2 rails
+# are fed from the first M5 strap only: at the end itself the partition's
+# VSS dropped 0.75% under the virus load, against 0.5%.
+proc nearest_site {block x y} {
+  set best ""
+  set best_distance 0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < 10 * $dbu} {
+      continue
+    }
+    set row_x [expr {min(max($x, [$box xMin] + 4 * $dbu), [$box xMax] - 4 * $dbu)}]
+    set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $row_x [$box yMin]]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# =============================================================================
 # SRAM clock pins
 # =============================================================================
 
@@ -36,6 +62,12 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins set aside"
+
+# The top's register tree and partition feeds (top_clock.tcl)
+if {[info exists ::env(TOP_CLOCK)]} {
+  source $::env(PROJECT_DIR)/flow/top_clock.tcl
+  top_clock_before_tree $block
+}
 
 # =============================================================================
 # Clock tree
@@ -98,24 +130,14 @@ proc leaf_drivers {net} {
 # time. Hanging it on the leaf net itself put it 60 ps late, from up to
 # 70 um of wire, and that took thousands of hold buffers. One level ahead
 # still left it 40 ps late, and its 645 inputs took most of the hold repair.
-proc nearest_site {block x y} {
-  set best ""
-  set best_distance 0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {$y < [$box yMin] - 4000 || $y > [$box yMax] + 4000} {
-      continue
-    }
-    set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - 2000)}]
-    set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best [list $row_x [$box yMin]]
-      set best_distance $distance
-    }
-  }
-  return $best
+# In the top, whose branches hold the builder's delay buffers, three levels
+# put the SRAMs 106 ps ahead of their registers in a trial and two still
+# 81 ps, which cost the dispatcher's path into the context store 55 ps of
+# setup; there the leaf's own input net is taken (SRAM_CLOCK_LEVELS = 0).
+set sram_levels 2
+if {[info exists ::env(SRAM_CLOCK_LEVELS)]} {
+  set sram_levels $::env(SRAM_CLOCK_LEVELS)
 }
-
 set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set index 0
 foreach entry $sram_clocks {
@@ -138,7 +160,7 @@ foreach entry $sram_clocks {
     error "cts: no leaf buffer for [[$iterm getInst] getName]"
   }
   set parent [[$best findITerm A] getNet]
-  for {set level 0} {$level < 2} {incr level} {
+  for {set level 0} {$level < $sram_levels} {incr level} {
     set driver [$parent getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break
@@ -171,6 +193,9 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+if {[info exists ::env(TOP_CLOCK)]} {
+  top_clock_after_tree $block
+}
 repair_clock_nets
 detailed_placement
 

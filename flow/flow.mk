@@ -221,21 +221,22 @@ $(TOP)/4_place.odb: $(TOP)/4_place.sha256 | $(TOP)/4_1_global.odb
 	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) \
 	  $(OPENROAD) flow/place.tcl > $(TOP)/4_place.log 2>&1
 
-# Clock tree and repair at the slow and fast corners. The partitions are
-# clock sinks whose view gives their internal latency.
-$(TOP)/4_cts.sha256: flow-always $(TOP)/4_place.sha256
-	$(call digest,$(TOP)/4_place.sha256 $(TOP_SDC) flow/libraries.tcl flow/cts.tcl,slow fast 8 skip)
+# Clock tree and repair at the slow and fast corners. The partitions' clk
+# pins get feeds of their own, matched to the registers by the internal
+# latency that the partition's slow view gives (top_clock.tcl).
+$(TOP)/4_cts.sha256: flow-always $(TOP)/4_place.sha256 $(CLUSTER)/abstract.sha256
+	$(call digest,$(TOP)/4_place.sha256 $(CLUSTER)/abstract.sha256 $(TOP_SDC) flow/libraries.tcl flow/cts.tcl flow/top_clock.tcl,slow fast 8 top 0)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sha256 | $(TOP)/4_place.odb
-	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" HOLD_BUFFER_PERCENT=8 SKIP_SETUP_REPAIR=1 \
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" HOLD_BUFFER_PERCENT=8 TOP_CLOCK=1 SRAM_CLOCK_LEVELS=0 \
 	  $(OPENROAD) flow/cts.tcl > $(TOP)/4_cts.log 2>&1
 
 # Global route and repair
 $(TOP)/5_1_global_route.sha256: flow-always $(TOP)/4_cts.sha256
-	$(call digest,$(TOP)/4_cts.sha256 $(TOP_SDC) flow/libraries.tcl flow/global_route.tcl,slow fast M7 4 congestion)
+	$(call digest,$(TOP)/4_cts.sha256 $(TOP_SDC) flow/libraries.tcl flow/global_route.tcl,slow fast M7 4)
 
 $(TOP)/5_1_global_route.odb: $(TOP)/5_1_global_route.sha256 | $(TOP)/4_cts.odb
-	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 HOLD_BUFFER_PERCENT=4 ALLOW_CONGESTION=1 \
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 HOLD_BUFFER_PERCENT=4 \
 	  $(OPENROAD) flow/global_route.tcl > $(TOP)/5_1_global_route.log 2>&1
 
 # Detailed route

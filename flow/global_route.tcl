@@ -25,8 +25,8 @@ if {[info exists ::env(ROUTING_TOP)] && $::env(ROUTING_TOP) eq "M7"} {
   set_global_routing_layer_adjustment M7 0.15
 }
 
-# The top's spine is crowded in this pass, and ALLOW_CONGESTION lets its
-# global route end with overflow so that the congestion can be read.
+# ALLOW_CONGESTION lets a trial's global route end with overflow, so that
+# the congestion can be read; no stage of the flow sets it.
 set congestion {}
 if {[info exists ::env(ALLOW_CONGESTION)]} {
   set congestion -allow_congestion

@@ -153,6 +153,10 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # Every signal pin is on the east edge, which faces the spine. Each lane's
 # link pins lie beside its half of the partition, and the common pins between.
+# All of them are on M4. On M6 they met the supply straps of that layer, and
+# in the top's mirrored copies (MX, R180) their 64 nm tracks do not map onto
+# the top's, while M4's 48 nm tracks do for a partition 162 um tall across an
+# 11.88 um channel.
 set middle [expr {$height / 2.0}]
 set_io_pin_constraint -pin_names [get_ports {l0_*}] \
   -region right:[expr {$middle + 9.0}]-[expr {$height - 2.0}]
@@ -161,7 +165,7 @@ set_io_pin_constraint -pin_names [get_ports {l1_*}] \
 set_io_pin_constraint -pin_names [get_ports {clk core_rst cluster_id* cfg_* test_*}] \
   -region right:[expr {$middle - 9.0}]-[expr {$middle + 9.0}]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2 -min_distance 2 \
+place_pins -hor_layers {M4} -ver_layers {M5} -corner_avoidance 2 -min_distance 2 \
   -min_distance_in_tracks -exclude top:* -exclude bottom:* -exclude left:*
 
 # =============================================================================

@@ -39,10 +39,14 @@ proc snap {value step} {
 # across the channel that carries the ingress and report buses. The channel
 # is 44 rows (11.88 um), the widest within the 12 um limit, which also puts
 # the M4 pins of the mirrored copies on M4 tracks.
+# The spine is 69.12 um wide, a whole number of sites, of M5 and of M7
+# tracks. The plan's 42 um spine was sized for about 12,000 cells of the
+# top's own; with about 40,000 (9,900 flops) its global route overflowed by
+# 87,000 edges, most on M2 and M3 beside the context-store SRAMs (top run 4).
 set partition [$db findMaster rme_cluster]
 set partition_width  [expr {[$partition getWidth] / double($dbu)}]
 set partition_height [expr {[$partition getHeight] / double($dbu)}]
-set spine   42.12
+set spine   69.12
 set channel 11.88
 set width   [expr {2 * $partition_width + $spine}]
 set height  [expr {2 * $partition_height + $channel}]

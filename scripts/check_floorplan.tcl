@@ -35,7 +35,7 @@ set pin_channel    3.9
 set halo           2.0
 set chain_count    8
 set top_layer      M6
-set pin_layers     {M4 M6}
+set pin_layers     {M4}
 set macro_count    8
 set lane_share     0.8
 
@@ -198,7 +198,7 @@ foreach lane {0 1} {
 # Pins
 # =============================================================================
 
-# Every signal pin lies on the east edge, on M4 or M6, and each lane's link
+# Every signal pin lies on the east edge, on M4, and each lane's link
 # pins beside its own half.
 set misplaced 0
 foreach bterm [$block getBTerms] {

@@ -1,0 +1,262 @@
+# -----------------------------------------------------------------------------
+# top_clock.tcl : the top's clock tree around its partitions
+# -----------------------------------------------------------------------------
+
+# Sourced by cts.tcl when TOP_CLOCK is set (the top only). As macro sinks,
+# the partitions made the tree builder delay the whole register tree by
+# their internal latency (top run 4: registers at 497 to 721 ps, partition
+# pins at 365 to 405 ps). Here the tree is built for the top's own registers
+# alone, and each partition's clk pin then gets a feed of its own from the
+# clk port, padded so that the partition's flops, at the middle of their
+# internal latency, meet the mean of the top's registers.
+
+# Feeds use the strongest buffer at 80 um steps: BUFx12 at 50 um took
+# 37 ps a step at SS, and the northern partitions' pins lie about 260 um from
+# the port.
+set feed_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set pad_master  [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set feed_step   80.0
+
+# A buffer at the legal site nearest to a point, given in microns
+proc clock_buffer {block master name x y} {
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block $master $name]
+  lassign [nearest_site $block [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]] site_x site_y
+  $inst setLocation $site_x $site_y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# A chain of buffers from a net along an L-shaped path, first in y then in
+# x, one every feed_step um and one at the end. Returns the last net.
+proc clock_chain {block master prefix from_net x0 y0 x1 y1} {
+  global feed_step
+  set points {}
+  set dy [expr {$y1 - $y0}]
+  set dx [expr {$x1 - $x0}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set count [expr {max(1, int(ceil($length / $feed_step)))}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set d [expr {$length * $i / double($count)}]
+    if {$d <= abs($dy)} {
+      lappend points [list $x0 [expr {$y0 + ($dy < 0 ? -$d : $d)}]]
+    } else {
+      set rest [expr {$d - abs($dy)}]
+      lappend points [list [expr {$x0 + ($dx < 0 ? -$rest : $rest)}] $y1]
+    }
+  }
+  set net $from_net
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set inst [clock_buffer $block $master ${prefix}_$index $x $y]
+    set out [odb::dbNet_create $block ${prefix}_net_$index]
+    $out setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    set net $out
+    incr index
+  }
+  return $net
+}
+
+proc pin_center {box dbu} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# =============================================================================
+# Before the tree
+# =============================================================================
+
+proc top_clock_before_tree {block} {
+  global partition_clocks
+
+  # Partition clock pins are set aside.
+  set partition_clocks {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match fakeram* [$master getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend partition_clocks $iterm
+    $iterm disconnect
+  }
+  puts "top_clock: [llength $partition_clocks] partition clock pins set aside"
+
+  # Placement repair buffered some gated clock nets as long signal wires
+  # (86 ps before one gated branch in a trial), which the tree then had to
+  # match everywhere else. Buffers on the clock nets, found from the clk
+  # port through buffers and clock gates, are removed ahead of the tree.
+  set buffers {}
+  set nets [list [[$block findBTerm clk] getNet]]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      set inst [$sink getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match BUF* $name] || [string match ICG* $name]} {
+        if {[string match BUF* $name]} {
+          lappend buffers [$inst getName]
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  if {[llength $buffers] > 0} {
+    remove_buffers {*}$buffers
+  }
+  puts "top_clock: [llength $buffers] buffers removed from the clock nets"
+}
+
+# =============================================================================
+# After the tree: partition feeds, padded to the registers' mean
+# =============================================================================
+
+# The partition's internal latency at SS, from its slow view
+proc partition_latency {} {
+  set file [open $::env(BLOCK_VIEWS)/rme_cluster_slow.lib]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern "timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(.(\[0-9.\]+)"
+    if {![regexp $pattern $text -> value]} {
+      error "top_clock: no $kind in the partition's slow view"
+    }
+    lappend values $value
+  }
+  return $values
+}
+
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival < 1e6} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "top_clock: no clocked register"
+  }
+  return [lsort -real $arrivals]
+}
+
+proc register_mean {} {
+  set arrivals [register_arrivals]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc feed_arrival {name} {
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival > 1e6} {
+    error "top_clock: $name/clk gets no clock"
+  }
+  return $arrival
+}
+
+# A pad buffer goes between a net and the given input pins on it. Returns
+# the pad's input pin.
+proc insert_pad {block net sinks name x y} {
+  global pad_master
+  set pad_net [odb::dbNet_create $block ${name}_net]
+  $pad_net setSigType CLOCK
+  set pad [clock_buffer $block $pad_master $name $x $y]
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $pad_net
+  }
+  [$pad findITerm A] connect $net
+  [$pad findITerm Y] connect $pad_net
+  return [$pad findITerm A]
+}
+
+proc top_clock_after_tree {block} {
+  global feed_master pad_master partition_clocks
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [partition_latency] internal_min internal_max
+  set internal [expr {($internal_min + $internal_max) / 2.0}]
+  set arrivals [register_arrivals]
+  set mean [register_mean]
+  puts [format "top_clock: %d registers at %.1f to %.1f ps, mean %.1f ps; partition internal %.1f to %.1f ps" \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean $internal_min $internal_max]
+
+  # Each feed is: the port net, pad buffers beside the port, then a chain to
+  # the pin.
+  set bterm [$block findBTerm clk]
+  set port_net [$bterm getNet]
+  set roots [$port_net getITerms]
+  lassign [pin_center [[lindex [$bterm getBPins] 0] getBBox] $dbu] start_x start_y
+  set feeds {}
+  foreach iterm $partition_clocks {
+    set name [[$iterm getInst] getName]
+    lassign [pin_center [$iterm getBBox] $dbu] pin_x pin_y
+    set head [odb::dbNet_create $block clkfeed_${name}_head]
+    $head setSigType CLOCK
+    set pad [clock_buffer $block $pad_master clkfeed_${name}_pad_0 $start_x $start_y]
+    [$pad findITerm A] connect $port_net
+    [$pad findITerm Y] connect $head
+    set end [clock_chain $block $feed_master clkfeed_$name $head $start_x $start_y $pin_x $pin_y]
+    $iterm connect $end
+    lappend feeds [list $name $pad]
+  }
+
+  # Where the slowest feed cannot be as early as the registers call for, the
+  # register tree is delayed at its root by pads between the port and the
+  # tree's first buffer, placed beside that buffer.
+  lassign [pin_center [[lindex $roots 0] getBBox] $dbu] root_x root_y
+  set root_pads 0
+  set entry $roots
+  while {1} {
+    estimate_parasitics -placement
+    set mean [register_mean]
+    set target [expr {$mean - $internal}]
+    set latest 0.0
+    foreach feed $feeds {
+      set latest [expr {max($latest, [feed_arrival [lindex $feed 0]])}]
+    }
+    if {$latest <= $target + 8.0 || $root_pads >= 40} {
+      break
+    }
+    set entry [list [insert_pad $block $port_net $entry clkroot_pad_$root_pads $root_x $root_y]]
+    incr root_pads
+  }
+  puts [format "top_clock: registers' mean %.1f ps after %d root pads, slowest feed %.1f ps, pin target %.1f ps" \
+    $mean $root_pads $latest $target]
+
+  # Pads are added one at a time, each between the port and the pad that
+  # took its input there, until the pin reaches its target.
+  foreach feed $feeds {
+    lassign $feed name pad
+    set entry [list [$pad findITerm A]]
+    set pads 1
+    while {1} {
+      estimate_parasitics -placement
+      set arrival [feed_arrival $name]
+      if {$arrival >= $target - 8.0 || $pads >= 40} {
+        break
+      }
+      set entry [list [insert_pad $block $port_net $entry clkfeed_${name}_pad_$pads $start_x $start_y]]
+      incr pads
+    }
+    puts [format "top_clock: %s/clk at %.1f ps through %d pad buffers (target %.1f ps)" \
+      $name $arrival $pads $target]
+  }
+}
