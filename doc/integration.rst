@@ -5,7 +5,7 @@ kamacite-rme integration notes
 1 Block
 =======
 
-kamacite-rme is delivered as one hard block, ``rme_top``, of 331.56 um by
+kamacite-rme is delivered as one hard block, ``rme_top``, of 358.56 um by
 335.88 um, with four copies of the partition ``rme_cluster`` inside it. The
 ports and registers are given in the interface specification. This version
 of the notes covers the first full pass of the layout, which is not signed

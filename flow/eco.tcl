@@ -90,13 +90,85 @@ foreach bterm [$block getBTerms] {
 puts "eco: $cut_straps supply straps cut back at signal pins"
 
 # =============================================================================
-# Repair
+# Scan hold
 # =============================================================================
 
-# Hold misses by the extracted wires were mended here with an HB1 delay cell
-# on each endpoint's load pin, but the incremental detailed route then
-# crashed (checkConnectivity break on cfg_data[15], then a segmentation
-# fault). Sign-off's own timing found hold met at every corner on the same
-# layout, so this pass makes no cell change, and the strap cuts above need
-# no new wires.
+# eco_hold_list.tcl, in a session of its own with extracted wires, lists the
+# scan-input pins (SI) whose hold slack is below 5 ps. Partition run 6 left
+# hold misses of up to 6 ps at FF on such pins in sign-off, in func and
+# shift: from test_si, whose budget is the flops' mean clock arrival while
+# the first flops of the chains are clocked up to 32 ps after it, and
+# between scan neighbours. A delay cell goes ahead of each listed pin,
+# beside it, and only the nets that changed are routed again. Scan paths
+# have the whole shift period for setup. (An earlier pass put delay cells on
+# hold endpoints of every kind and its incremental detailed route crashed,
+# checkConnectivity on cfg_data[15].)
+set delay_master [[ord::get_db] findMaster HB2xp67_ASAP7_75t_L]
+set touched {}
+set index 0
+set list_file $build/5_3_eco_hold.txt
+if {![file exists $list_file]} {
+  error "eco: no hold list $list_file"
+}
+set file [open $list_file]
+set pins [split [string trim [read $file]] "\n"]
+close $file
+foreach line $pins {
+  if {$line eq ""} {
+    continue
+  }
+  lassign [split $line " "] inst_name term_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL"} {
+    error "eco: no pin $line"
+  }
+  set net [$iterm getNet]
+  set cell [odb::dbInst_create $block $delay_master eco_scan_hold_$index]
+  set delayed [odb::dbNet_create $block eco_scan_hold_net_$index]
+  $iterm disconnect
+  $iterm connect $delayed
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $delayed
+  lassign [$iterm getAvgXY] -> pin_x pin_y
+  $cell setLocation $pin_x $pin_y
+  $cell setPlacementStatus PLACED
+  lappend touched $net $delayed
+  incr index
+}
+puts "eco: $index delay cells ([$delay_master getName]) ahead of scan inputs"
+
+if {[llength $touched] > 0} {
+  source $::env(PROJECT_DIR)/flow/libraries.tcl
+  cell_choice
+  set_routing_layers -signal M2-$::env(ROUTING_TOP) -clock M2-$::env(ROUTING_TOP)
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
+
+  # The cells that were there stay where they are; only the new ones move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_scan_hold_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.3
+  set_global_routing_layer_adjustment M4-M6 0.15
+  global_route -verbose
+  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+}
 write_db $build/5_3_eco.odb

@@ -115,11 +115,14 @@ $(CLUSTER)/5_2_route.odb: $(CLUSTER)/5_2_route.sha256 | $(CLUSTER)/5_1_global_ro
 	$(FLOW_ENV) BUILD_DIR=$(CLUSTER) ROUTING_TOP=M6 \
 	  $(OPENROAD) flow/detail_route.tcl > $(CLUSTER)/5_2_route.log 2>&1
 
-# Hold repair on the routed database with extracted wires
+# Scan hold on the routed database: the scan inputs short of hold are found
+# with extracted wires in a session of their own, then get delay cells
 $(CLUSTER)/5_3_eco.sha256: flow-always $(CLUSTER)/5_2_route.sha256
-	$(call digest,$(CLUSTER)/5_2_route.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/eco.tcl,slow fast M6)
+	$(call digest,$(CLUSTER)/5_2_route.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/eco_hold_list.tcl flow/eco.tcl,slow fast M6)
 
 $(CLUSTER)/5_3_eco.odb: $(CLUSTER)/5_3_eco.sha256 | $(CLUSTER)/5_2_route.odb
+	$(FLOW_ENV) BUILD_DIR=$(CLUSTER) SDC_FILE=$(CLUSTER_SDC) FLOW_CORNERS="slow fast" \
+	  $(OPENROAD) flow/eco_hold_list.tcl > $(CLUSTER)/5_3_eco_hold.log 2>&1
 	$(FLOW_ENV) BUILD_DIR=$(CLUSTER) SDC_FILE=$(CLUSTER_SDC) FLOW_CORNERS="slow fast" ROUTING_TOP=M6 \
 	  $(OPENROAD) flow/eco.tcl > $(CLUSTER)/5_3_eco.log 2>&1
 
@@ -225,18 +228,18 @@ $(TOP)/4_place.odb: $(TOP)/4_place.sha256 | $(TOP)/4_1_global.odb
 # pins get feeds of their own, matched to the registers by the internal
 # latency that the partition's slow view gives (top_clock.tcl).
 $(TOP)/4_cts.sha256: flow-always $(TOP)/4_place.sha256 $(CLUSTER)/abstract.sha256
-	$(call digest,$(TOP)/4_place.sha256 $(CLUSTER)/abstract.sha256 $(TOP_SDC) flow/libraries.tcl flow/cts.tcl flow/top_clock.tcl,slow fast 8 top 0)
+	$(call digest,$(TOP)/4_place.sha256 $(CLUSTER)/abstract.sha256 $(TOP_SDC) flow/libraries.tcl flow/cts.tcl flow/top_clock.tcl,slow fast 8 keep top 0)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sha256 | $(TOP)/4_place.odb
-	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" HOLD_BUFFER_PERCENT=8 TOP_CLOCK=1 SRAM_CLOCK_LEVELS=0 \
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" HOLD_BUFFER_PERCENT=8 HOLD_KEEP_SETUP=1 TOP_CLOCK=1 SRAM_CLOCK_LEVELS=0 \
 	  $(OPENROAD) flow/cts.tcl > $(TOP)/4_cts.log 2>&1
 
 # Global route and repair
 $(TOP)/5_1_global_route.sha256: flow-always $(TOP)/4_cts.sha256
-	$(call digest,$(TOP)/4_cts.sha256 $(TOP_SDC) flow/libraries.tcl flow/global_route.tcl,slow fast M7 4)
+	$(call digest,$(TOP)/4_cts.sha256 $(TOP_SDC) flow/libraries.tcl flow/global_route.tcl,slow fast M7 4 keep)
 
 $(TOP)/5_1_global_route.odb: $(TOP)/5_1_global_route.sha256 | $(TOP)/4_cts.odb
-	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 HOLD_BUFFER_PERCENT=4 \
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 HOLD_BUFFER_PERCENT=4 HOLD_KEEP_SETUP=1 \
 	  $(OPENROAD) flow/global_route.tcl > $(TOP)/5_1_global_route.log 2>&1
 
 # Detailed route
@@ -351,10 +354,10 @@ check-floorplan: $(CLUSTER)/4_place.odb
 
 # Layout pictures for the run records, drawn without a display and reduced
 # Each picture is of the latest stage that this pass reached at its level.
-IMAGES := rme_cluster:6_final:final:M5,M6 rme_top:4_cts:cts:M9
+IMAGES := rme_cluster:6_final:final:M5,M6 rme_top:6_final:final:M9
 
 .PHONY: images
-images: $(CLUSTER)/6_final.odb $(TOP)/4_cts.odb
+images: $(CLUSTER)/6_final.odb $(TOP)/6_final.odb
 	mkdir -p build/flow
 	for view in $(IMAGES); do \
 	  IFS=: read level stage name layers <<< "$$view"; \

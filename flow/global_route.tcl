@@ -61,7 +61,15 @@ if {[info exists ::env(HOLD_BUFFER_PERCENT)]} {
 }
 # With a cap, repair stops with RSZ-0060 once it is reached, and the hold
 # cells placed until then are kept.
-if {[catch {repair_timing -hold -hold_margin 5 -allow_setup_violations {*}$hold_limit} message]} {
+# The top keeps setup while it repairs hold (HOLD_KEEP_SETUP): there,
+# three HB4 cells landed on the dispatcher's path into a context-store
+# SRAM's write data, which has short paths too, and took it from met to
+# -153 ps (top run 5).
+set hold_setup -allow_setup_violations
+if {[info exists ::env(HOLD_KEEP_SETUP)]} {
+  set hold_setup {}
+}
+if {[catch {repair_timing -hold -hold_margin 5 {*}$hold_setup {*}$hold_limit} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }

@@ -1,0 +1,45 @@
+# -----------------------------------------------------------------------------
+# eco_hold_list.tcl : hold endpoints of the routed database, for eco.tcl
+# -----------------------------------------------------------------------------
+
+# The routed database is extracted here, in a session of its own, because
+# a database written after extraction loses the router's patches. The scan
+# inputs (SI) whose hold slack lies below the margin at any loaded corner
+# are written, one pin a line as its instance and terminal, to 5_3_eco_hold.txt, which eco.tcl reads.
+# Other endpoints are left to the earlier stages' repair, which weighs
+# their setup.
+
+set build    $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(FLOW_THREADS)
+
+read_db $build/5_2_route.odb
+source $::env(PROJECT_DIR)/flow/libraries.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# A margin of 5 ps, as the hold repair of the earlier stages keeps
+set margin 5.0
+set lines {}
+foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                -slack_max $margin -sort_by_slack] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  if {![string match */SI $name]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set line "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+  if {[lsearch -exact $lines $line] < 0} {
+    lappend lines $line
+    puts [format "eco_hold_list: %s %.1f ps" $name [get_property $path slack]]
+  }
+}
+set file [open $build/5_3_eco_hold.txt w]
+foreach line $lines {
+  puts $file $line
+}
+close $file
+puts "eco_hold_list: [llength $lines] scan inputs below $margin ps of hold slack"

@@ -1,0 +1,85 @@
+=============================================================
+Top run 5: wider spine, register tree with partition feeds
+=============================================================
+
+1 What changed
+==============
+
+* RTL: the report arbiter picks each lane's head (buffered entry or
+  arriving report) without the grant, so that only the one-hot select of
+  eight heads follows the grant; the assertions are armed after 8 reset
+  cycles.
+* Floorplan: the spine is 69.12 um wide (was 42.12 um), so the die is
+  358.56 um by 335.88 um. The partitions (partition run 6) have their pins
+  on M4, whose tracks map onto the top's in the mirrored copies.
+* Clock tree (``top_clock.tcl``): the partitions' ``clk`` pins are set
+  aside, the builder makes the tree of the top's registers and clock gates
+  alone, and each partition pin gets a feed of its own from the port,
+  padded to the registers' mean less the middle of the partition's
+  internal latency. The SRAMs hang one level above their nearest leaf
+  (``SRAM_CLOCK_LEVELS = 0``).
+* Hold repair keeps setup in the top (``HOLD_KEEP_SETUP``): with setup
+  violations allowed, three HB4 cells landed on the dispatcher's path into
+  a context-store SRAM's write data and took it from met to -152.8 ps.
+
+2 Trials that decided it
+========================
+
+Each trial ran on a placement of its own in a folder outside the build,
+with 4 threads; figures are nominal at SS with placement wires.
+
+.. table:: Trials
+
+   ===================================  ==============================  =====================================
+   Trial                                Outcome                         Decision
+   ===================================  ==============================  =====================================
+   Global route, 42 um spine (run 4     87,045 overflow edges, most     spine widened
+   placement, 2 extra iterations)       on M2 (27,762) and M3 (36,095)
+   Global route, 69 um spine, new       5 overflow edges, 8 s           adopted
+   arbiter (placement only)
+   Tree of the top's registers alone,   512 to 693 ps; the builder      partitions set aside
+   run 4 placement                      pads every branch to the        from the tree
+                                        deepest gated branch (78 delay
+                                        buffers)
+   Buffered trunk from the port to      mean 861 ps (159 delay          dropped
+   the die center                       buffers)
+   Clock gates held in place (FIRM)     taken as macro sinks, no gain   dropped
+   Tree of the registers alone, new     375 to 452 ps, mean 423 ps      adopted
+   placement
+   Feeds of BUFx12 every 50 um          north pins 320 and 360 ps       BUFx24 every 80 um
+   Feeds of BUFx24 every 80 um          slowest 293 ps                  adopted, with 5 root pads
+   SRAM clock three and two levels      SRAMs 106 and 81 ps ahead of    one level
+   above the leaf                       their registers
+   ===================================  ==============================  =====================================
+
+3 Stages
+========
+
+.. table:: Stage figures (SS, the flow's own timing)
+
+   ==================  ===========  ==========  ==========  ========  ======================
+   Stage               WNS (ps)     TNS (ps)    Hold (ps)   Overflow  Area (um2)
+   ==================  ===========  ==========  ==========  ========  ======================
+   placement           -12.6        -25.0       +11.1       n/a       103,667 (86%)
+   clock tree          +7.3         0           -10.7       n/a       104,330 (87%)
+   global route        -28.2        -196.2      -15.1       0         104,480 (87%)
+   ==================  ===========  ==========  ==========  ========  ======================
+
+The area holds the four partitions. At global route the top has 46,843
+cells of its own (9,853 flops, 120 clock gates, 4,959 hold cells) and
+4,664 tap cells. The clock tree put the top's registers at 391 to 470 ps
+before the root pads (mean 423 ps); the partition's view gives 209.0 to
+290.5 ps of internal latency, so the pin target was 305 ps, and the
+feeds reached 305.4, 318.7, 305.5 and 318.7 ps at ``u_cluster_0`` to
+``u_cluster_3``, with 8, 7, 3 and 2 pads. The hold repair at the tree
+stopped at its cap of 8% with 3,709 cells.
+
+Every setup miss at global route is one path, from
+``u_dispatcher/ctx_rd_valid`` through the context store's write-data
+select into the write data of a context-store SRAM, about 1 ns of logic:
+
+::
+
+   -28.2 u_dispatcher/ctx_rd_valid$_SDFF_PP0_ u_context_store/u_store_hi/u_sram
+   -22.0 u_dispatcher/ctx_rd_valid$_SDFF_PP0_ u_context_store/u_store_hi/u_sram
+   -19.4 u_dispatcher/ctx_rd_valid$_SDFF_PP0_ u_context_store/u_store_lo/u_sram
