@@ -99,8 +99,11 @@ plan against the requirements.
        nominal skew target of 50 ps.
      - the insertion and skew script (``make check-clock-tree``) on the
        routed levels: the partition reads 201.6 to 287.7 ps from its pin
-       (partition run 5); the top and flat sessions wait for the top's
-       layout, whose tree still misses (top run 4)
+       (partition run 5); sign-off reads 267 ps of latency and 70 ps of
+       skew in partition run 6. The top's tree reaches the partition pins
+       at 305 to 319 ps with placement wires (top run 5), above the 225 ps,
+       because the northern pins lie 260 um from the south clk port; the
+       flat sessions wait for the top's routed layout (open)
    * - DR-9
      - Two SRAM columns of 140 um hold 280 of the 420 um of macro height,
        and halos do not fit a three-macro column.

@@ -37,4 +37,12 @@ later found wrong.
    cluster 8    routed       -4.2       -10.3      +1.2       n/a       0      13,389 (57%)        Partition run 5
    top 4a       placement    -115.3     -3,738.9   +7.8       n/a       n/a    n/a                 Top run 4
    top 4b       clock tree   -306.1     -29,138    -119.1     n/a       n/a    104,626 (94%)       Top run 4
+   cluster 9    placement    -1.2       -1.2       +11.1      n/a       n/a    12,932 (55%)        Partition run 6
+   cluster 10   clock tree   +4.0       0          +1.9       n/a       n/a    13,336 (57%)        Partition run 6
+   cluster 11   global rt.   -8.2       -40.6      -3.7       0         n/a    13,366 (57%)        Partition run 6
+   cluster 12   routed       +7.1       0          -6.0       n/a       0      13,365 (57%)        Partition run 6
+   cluster 13   routed, ECO  +7.4       0          -0.3       n/a       0      13,377 (57%)        Partition run 6
+   top 5a       placement    -12.6      -25.0      +11.1      n/a       n/a    103,667 (86%)       Top run 5
+   top 5b       clock tree   +7.3       0          -10.7      n/a       n/a    104,330 (87%)       Top run 5
+   top 5c       global rt.   -28.2      -196.2     -15.1      0         n/a    104,480 (87%)       Top run 5
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================

@@ -7,15 +7,15 @@ rme_cluster,bench_scan_bytes_per_kcycle_burst,7754
 rme_cluster,bench_scan_bytes_per_kcycle_heavy,3220
 rme_cluster,bench_virus_end_ns,10262.9
 rme_cluster,bench_virus_start_ns,7985.31
-rme_cluster,cell_area_um2,7007.31
+rme_cluster,cell_area_um2,6996.53
 rme_cluster,core_area_um2,23444.6
 rme_cluster,die_area_um2,23444.6
 rme_cluster,excepted_endpoints,0
 rme_cluster,exceptions,4
-rme_cluster,hold_slack_ns,0.001164
+rme_cluster,hold_slack_ns,-0.000253
 rme_cluster,period_ns,1.111
-rme_cluster,power_mw,59.6459
-rme_cluster,setup_slack_ns,-0.004161
-rme_cluster,synth_cells,45333
+rme_cluster,power_mw,59.7013
+rme_cluster,setup_slack_ns,0.007406
+rme_cluster,synth_cells,45235
 rme_cluster,timed_endpoints,31586
-rme_cluster,wire_length_um,361428
+rme_cluster,wire_length_um,360646
