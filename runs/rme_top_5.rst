@@ -83,3 +83,25 @@ select into the write data of a context-store SRAM, about 1 ns of logic:
    -28.2 u_dispatcher/ctx_rd_valid$_SDFF_PP0_ u_context_store/u_store_hi/u_sram
    -22.0 u_dispatcher/ctx_rd_valid$_SDFF_PP0_ u_context_store/u_store_hi/u_sram
    -19.4 u_dispatcher/ctx_rd_valid$_SDFF_PP0_ u_context_store/u_store_lo/u_sram
+
+4 Detailed route
+================
+
+The detailed route was started from the global route (``detail_route.tcl``,
+M2 to M7, 64 iterations at most, 8 threads) at about 19:46 of the
+session. Its violation counts after each iteration were:
+
+::
+
+   18414 3047 2307 257 145 129 120 111 111 111 107 105 104 102 102 102 102
+   170 98 97 96 96 88 88 88 156 105 97 96 96 90 211 112
+
+From the fourth iteration on the count stayed near 100, on M5 and M6:
+shorts, metal spacing and end-of-line keep-out on M5, shorts and spacing
+on M6, and cut spacing on V4 and V5. Where they lie was not read, since
+the router writes its markers only at its end. The partition's signal pins
+stand two M4 tracks (96 nm) apart, so the top reaches neighbouring pins
+through V4 cuts and M5 stubs side by side, which is the first suspect; a
+wider pin pitch in the partition is the next pass's change. The route was
+still running when this record was written, so no final database, GDS,
+views or sign-off of the top exist in this record.

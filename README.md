@@ -14,8 +14,10 @@ The design is **not signed off**. This version is the first full pass:
 the partition is routed to GDS and its full sign-off is SIGNOFF OPEN (25
 checks pass; design, mutants and slack are open, each in
 `signoff/pending`), and the top is placed, clocked and globally routed
-with no overflow on a 69.12 um spine; its detailed route, GDS and full
-sign-off are described below and in the run records.
+with no overflow on a 69.12 um spine. Its detailed route was still
+removing about 100 violations on M5 and M6 after 33 iterations when this
+README was written, so the top has no GDS and no full sign-off yet (runs:
+top 5, section 4).
 
 ## Targets and results
 
@@ -33,6 +35,7 @@ from `signoff run --only lock,design,bench,coverage,mutants` on
 | Partition clock tree from its pin | 300 ps | 267 ps at SS (sign-off), skew 70 ps | runs: cluster 13 |
 | Top tree to the partition pins | 225 ps | not met: 305 to 319 ps at SS with placement wires, since the northern pins lie 260 um from the south clk port | runs: top 5b |
 | Flat insertion, flat skew | 595 ps, 100 ps | not measured on a routed top yet | open |
+| Top detailed route | no violation | about 100 on M5 and M6 after 33 iterations, unfinished | runs: top 5 |
 | Scan rate, power-virus run | 7,800 bytes per 1,000 cycles | 8,000 (7,754 with two-beat bursts) | bench `test=virus` |
 | Report latency, uncontended | 13 cycles | 12 | bench `test=latency` |
 | Partition size | about 25,000 instances, ceiling 50,000 | 49,958 placed cells (sign-off size check passed) | runs: cluster 13 |
