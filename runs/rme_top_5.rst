@@ -105,3 +105,28 @@ through V4 cuts and M5 stubs side by side, which is the first suspect; a
 wider pin pitch in the partition is the next pass's change. The route was
 still running when this record was written, so no final database, GDS,
 views or sign-off of the top exist in this record.
+
+5 Flat clock tree at global route
+=================================
+
+The project's clock-tree script was run on the top's global-route database
+and the partition's final database, each with parasitics estimated from
+placement (``CHECK_STAGE=5_1_global_route
+CHECK_CLUSTER_DB=build/rme_cluster/6_final.odb make check-clock-tree``).
+These are not routed figures:
+
+::
+
+   clock_tree: rme_top slow nominal: partition pins u_cluster_0 275.7, u_cluster_1 300.8, u_cluster_2 317.4, u_cluster_3 337.8 ps, limit 225 ps
+   clock_tree: rme_top slow nominal: 9765 own sinks, 270.6 to 635.3 ps, not judged alone
+   clock_tree: flat slow    derated: 39537 sinks, insertion 688.3 ps (limit 595), skew 227.7 ps (limit 100)
+   clock_tree: flat slow    nominal: insertion 655.5 ps, skew 170.7 ps against the 50 ps target, not met
+   clock_tree: flat fast    derated: 39537 sinks, insertion 481.3 ps (limit 595), skew 190.8 ps (limit 100)
+   clock_tree: FAIL 5, 5 of 5 sessions run
+
+The top's own sinks spread over 365 ps here, against 79 ps (391 to
+470 ps) after the tree and before the root pads, so the repairs after
+the tree (hold cells, clock-net repair, legalization) or the estimate
+from global-route wires widened the spread; which of them was not read.
+The earliest sinks are registers of the dispatcher, the latest are flops
+of the north-east partition.
