@@ -103,8 +103,66 @@ the router writes its markers only at its end. The partition's signal pins
 stand two M4 tracks (96 nm) apart, so the top reaches neighbouring pins
 through V4 cuts and M5 stubs side by side, which is the first suspect; a
 wider pin pitch in the partition is the next pass's change. The route was
-still running when this record was written, so no final database, GDS,
-views or sign-off of the top exist in this record.
+still running when the first version of this record was written. It
+ended after all 64 iterations, in 3 h 37 min, with 33 violations. Every
+one of them lies at the top's own M6 pins on the west and east die edges
+(``s_axis_tdata`` and ``m_axis_tdata``), where those pins meet the top's
+M6 supply straps: the top's pins are placed on M4 and M6, and the ECO that
+cuts straps back at signal pins is skipped in the top (``ECO_SKIP``). The
+partition pins were not the cause. The final database, GDS and the
+top's views were then built from this route.
+
+::
+
+   violation type: Short
+           srcs: net:VSS net:s_axis_tdata[57]
+           bbox = (0.0000, 167.7690) - (0.0830, 167.7760) on Layer M6
+
+6 Sign-off
+==========
+
+The first full run of ``signoff/rme_top.toml`` on a layout took about 27
+minutes on 10 cores. Its verdict was SIGNOFF FAIL with 7 checks passed
+(lock, size, bench, coverage, mutants, gatesim, goals); 11 checks failed
+only because their pending rows, written for the missing layout, had
+nothing left to cover, and those rows are removed. Its IR was read with
+the bump list of the narrower die of run 4 (the [[rebuilt]] check failed
+on it); the list was regenerated and IR run again alone.
+
+.. table:: Top sign-off figures
+
+   ================================  =====================================
+   Figure                            Top run 5
+   ================================  =====================================
+   Setup slack, SS                   -80.6 ps, 130 of 20,985 endpoints
+   Hold slack, TT / FF               -9.4 ps (20) / -22.9 ps (176)
+   Clock latency, skew, port skew    519 ps, 105 ps, 32 ps
+   Clock slew                        99.8 ps (88 pins over 60 ps)
+   Cells of the top's own            46,843 (86.8% over the die with the
+                                     partitions)
+   Power                             268.8 mW
+   IR drop                           3.75% VDD, 3.17% VSS (regenerated
+                                     bumps; 4.22% with the old list)
+   Router violations, DRC markers    33, 9
+   Coverage                          100% lines, 99.6% branches
+   Mutants                           28 of 30, 18 of 20
+   ================================  =====================================
+
+::
+
+   OPEN  slack        31 of 36 items passed, 87 s
+           fail setup/func/SS: -0.080589 ns (at least 0), u_dispatcher/ctx_rd_valid$_SDFF_PP0_/QN to u_context_store/u_store_hi/u_sram/wd_in[5]; 130 of 20985 endpoints miss
+   OPEN  ir           0 of 2 items passed, 322 s
+           fail drop/VDD: 3.7521 % (at most 1.9), 26.3 mV at u_cluster_2 (72.36, 256.683)
+   PASS  gatesim      22 of 22 items passed, 441 s
+   PASS  mutants      2 of 2 items passed, 1333 s
+
+Setup at SS lost 52 ps from global route on the same path family; the
+flow's own report at the final stage, with slow and fast loaded together,
+reads +203 ps, so the flow and sign-off disagree on the SRAM write-data
+paths, whose SRAM views are typical only. A second full run, with
+``--record`` and the rewritten pending rows, was started after this one.
+
 
 5 Flat clock tree at global route
 =================================

@@ -45,4 +45,5 @@ later found wrong.
    top 5a       placement    -12.6      -25.0      +11.1      n/a       n/a    103,667 (86%)       Top run 5
    top 5b       clock tree   +7.3       0          -10.7      n/a       n/a    104,330 (87%)       Top run 5
    top 5c       global rt.   -28.2      -196.2     -15.1      0         n/a    104,480 (87%)       Top run 5
+   top 5d       routed       -80.6      n/a        -22.9      n/a       33, 9  n/a                 Top run 5
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================

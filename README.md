@@ -10,14 +10,14 @@ dispatcher, context store, report path and registers, three SRAMs).
 
 ![Routed partition, SRAM wall on the west, lane logic on the east](runs/rme_cluster_final.png)
 
+![Routed top, M9 straps over the four partitions and the spine](runs/rme_top_final.png)
+
 The design is **not signed off**. This version is the first full pass:
 the partition is routed to GDS and its full sign-off is SIGNOFF OPEN (25
 checks pass; design, mutants and slack are open, each in
-`signoff/pending`), and the top is placed, clocked and globally routed
-with no overflow on a 69.12 um spine. Its detailed route was still
-removing about 100 violations on M5 and M6 after 33 iterations when this
-README was written, so the top has no GDS and no full sign-off yet (runs:
-top 5, section 4).
+`signoff/pending`). The top is routed to GDS on a 69.12 um spine and has
+run its first full sign-off: SIGNOFF FAIL with 7 checks passed before its
+pending rows were rewritten; every miss now has a row (runs: top 5).
 
 ## Targets and results
 
@@ -31,11 +31,11 @@ from `signoff run --only lock,design,bench,coverage,mutants` on
 |---|---|---|---|
 | Setup at SS with OCV, partition routed | >= 0 at 1.111 ns | +7.4 ps | runs: cluster 13 |
 | Hold, partition routed, every corner | >= 0 | -0.25 ps at FF on 3 of 15,608 endpoints (scan inputs); +5.7 ps TT, +13.2 ps SS | runs: cluster 13 |
-| Setup at SS, top at global route | >= 0 | -28.2 ps (one path, dispatcher to context-store SRAM write data), hold -15.1 ps | runs: top 5c |
+| Setup at SS, top routed | >= 0 | -80.6 ps on 130 of 20,985 endpoints (dispatcher into the context-store SRAMs' write data); hold -22.9 ps at FF | runs: top 5d |
 | Partition clock tree from its pin | 300 ps | 267 ps at SS (sign-off), skew 70 ps | runs: cluster 13 |
 | Top tree to the partition pins | 225 ps | not met: 305 to 319 ps at SS with placement wires, since the northern pins lie 260 um from the south clk port | runs: top 5b |
-| Flat insertion, flat skew | 595 ps, 100 ps | not measured on a routed top yet | open |
-| Top detailed route | no violation | about 100 on M5 and M6 after 33 iterations, unfinished | runs: top 5 |
+| Flat insertion, flat skew | 595 ps, 100 ps | not met: 688 ps and 228 ps derated at SS, estimated at the top's global route (not routed figures) | runs: top 5, section 5 |
+| Top detailed route | no violation | 33 after 64 iterations, all at the top's own M6 edge pins against its M6 straps | runs: top 5d |
 | Scan rate, power-virus run | 7,800 bytes per 1,000 cycles | 8,000 (7,754 with two-beat bursts) | bench `test=virus` |
 | Report latency, uncontended | 13 cycles | 12 | bench `test=latency` |
 | Partition size | about 25,000 instances, ceiling 50,000 | 49,958 placed cells (sign-off size check passed) | runs: cluster 13 |
@@ -45,7 +45,8 @@ from `signoff run --only lock,design,bench,coverage,mutants` on
 | Plain channels | 12 um at most | 11.88 um | `make check-utilization` |
 | SLVT share | 28% at most | 0.03% partition, 0.04% top (its clock-tree database), 0.03% flat | `make check-slvt-share` |
 | Static IR inside the partition, virus power | 0.5% per rail | 0.361% (59.7 mW) | runs: cluster 13 |
-| Static IR at 1.25 times virus power, both levels | 3% per rail | not measured, no top layout | open |
+| Static IR in the top, virus power | 1.9% per rail | 3.75% VDD, 3.17% VSS (268.8 mW) | runs: top 5d |
+| Static IR at 1.25 times virus power, both levels | 3% per rail | not run in this pass | open |
 | Coverage | 90% of lines and branches | 100% lines, 99.5% branches (top draw) | signoff `coverage` in CI |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw); 24 of 30 (partition draw; bar 26) | signoff `mutants` |
 | Bench time | 12 runs under 40 s | 14.4 s for 11 runs | signoff `bench` |
@@ -65,12 +66,14 @@ the project's own checks.
 
 Open, each with its figure in `signoff/pending`: the RTL's assertion
 arming in an `ifdef SYNTHESIS` branch (sign-off's design check), the
-partition's last three hold misses and its mutant draw, the top's one
-failing setup path, its tree to the partition pins, its detailed route,
-GDS and full sign-off, flat timing and combined IR, the sizes above the
-plan, and the mutant survivors. RTL freeze is not declared, because the
-assertion arming and the dispatcher's path into the context store still
-call for RTL changes (runs: cluster 13 and top 5c).
+partition's last three hold misses and its mutant draw, and at the top:
+setup on the dispatcher's path into the context store, hold, slew, clock
+slew, IR, the shorts at its own M6 edge pins, equivalence on the
+partitions' scan inputs, two unlisted reset crossings, the tree to the
+partition pins and the flat insertion and skew; flat timing and combined
+IR were not run; the sizes are above the plan. RTL freeze is not declared,
+because the assertion arming and the dispatcher's path into the context
+store still call for RTL changes (runs: cluster 13 and top 5d).
 
 ## Use
 
