@@ -160,8 +160,18 @@ on it); the list was regenerated and IR run again alone.
 Setup at SS lost 52 ps from global route on the same path family; the
 flow's own report at the final stage, with slow and fast loaded together,
 reads +203 ps, so the flow and sign-off disagree on the SRAM write-data
-paths, whose SRAM views are typical only. A second full run, with
-``--record`` and the rewritten pending rows, was started after this one.
+paths, whose SRAM views are typical only.
+
+A second full run, with ``--record`` and the rewritten pending rows, wrote
+the top's figures to ``runs/signoff.csv``. Its verdict:
+
+::
+
+   SIGNOFF FAIL rme_top (not signed off): 18 passed; failed: record; open: design, equiv, rtl, crossings, routing, ir, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, faults
+
+It failed only on the pending row ``rme_top:record``, which the record
+itself closed, and that row is removed; every other miss is open under its
+row.
 
 
 5 Flat clock tree at global route

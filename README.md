@@ -16,8 +16,8 @@ The design is **not signed off**. This version is the first full pass:
 the partition is routed to GDS and its full sign-off is SIGNOFF OPEN (25
 checks pass; design, mutants and slack are open, each in
 `signoff/pending`). The top is routed to GDS on a 69.12 um spine and has
-run its first full sign-off: SIGNOFF FAIL with 7 checks passed before its
-pending rows were rewritten; every miss now has a row (runs: top 5).
+run its full sign-off twice: the recorded run passes 18 checks and leaves
+12 open, each with its row in `signoff/pending` (runs: top 5d).
 
 ## Targets and results
 
