@@ -50,7 +50,7 @@ from `signoff run --only lock,design,bench,coverage,mutants` on
 | Coverage | 90% of lines and branches | 100% lines, 99.5% branches (top draw) | signoff `coverage` in CI |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw); 24 of 30 (partition draw; bar 26) | signoff `mutants` |
 | Bench time | 12 runs under 40 s | 14.4 s for 11 runs | signoff `bench` |
-| CI time | about 20 minutes | 9 min 36 s in a clean clone, 5 jobs, beside two flow runs | `.ci/run` |
+| CI time | about 20 minutes | 8 min 10 s in a clean clone of commit 21e2d48, 5 jobs | `.ci/run` |
 
 ## State
 
