@@ -94,7 +94,7 @@ puts "eco: $cut_straps supply straps cut back at signal pins"
 # =============================================================================
 
 # eco_hold_list.tcl, in a session of its own with extracted wires, lists the
-# scan-input pins (SI) whose hold slack is below 5 ps. Partition run 6 left
+# scan-input pins (SI) whose hold slack is below 12 ps. Partition run 6 left
 # hold misses of up to 6 ps at FF on such pins in sign-off, in func and
 # shift: from test_si, whose budget is the flops' mean clock arrival while
 # the first flops of the chains are clocked up to 32 ps after it, and

@@ -20,8 +20,10 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
-# A margin of 5 ps, as the hold repair of the earlier stages keeps
-set margin 5.0
+# A margin of 12 ps. The flow's extraction, one rule set for every corner,
+# read 3 scan inputs of partition run 6 above 5 ps that sign-off, with its own
+# parasitics for each corner, put 0.25 ps below zero at FF.
+set margin 12.0
 set lines {}
 foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
                 -slack_max $margin -sort_by_slack] {

@@ -162,8 +162,17 @@ set_io_pin_constraint -pin_names [get_ports {l0_*}] \
   -region right:[expr {$middle + 9.0}]-[expr {$height - 2.0}]
 set_io_pin_constraint -pin_names [get_ports {l1_*}] \
   -region right:2.0-[expr {$middle - 9.0}]
-set_io_pin_constraint -pin_names [get_ports {clk core_rst cluster_id* cfg_* test_*}] \
+set_io_pin_constraint -pin_names [get_ports {core_rst cluster_id* cfg_* test_*}] \
   -region right:[expr {$middle - 9.0}]-[expr {$middle + 9.0}]
+
+# The clk pin lies 30 um from the middle, toward the partition's end at the
+# channel in every copy. In the top, the northern copies' pins were about
+# 260 um from the clk port on the south edge (top run 5: feeds of 305 to
+# 319 ps against 225 ps); here they come 40 um nearer in the northern copies,
+# while the southern copies' pins move 40 um further (still the nearer
+# ones). Inside, the farthest flop is about 20 um further from the pin.
+set_io_pin_constraint -pin_names [get_ports clk] \
+  -region right:[expr {$middle + 30.0}]-[expr {$middle + 32.0}]
 
 place_pins -hor_layers {M4} -ver_layers {M5} -corner_avoidance 2 -min_distance 2 \
   -min_distance_in_tracks -exclude top:* -exclude bottom:* -exclude left:*

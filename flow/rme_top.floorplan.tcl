@@ -139,7 +139,11 @@ set_io_pin_constraint -pin_names [get_ports m_axis_*] -region right:$channel_low
 set_io_pin_constraint -pin_names [get_ports {apb_* clk rst_n pclk presetn test_*}] \
   -region bottom:$spine_low-$spine_high
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 1 -min_distance 1 \
+# The west and east pins are on M4 alone, one track apart (159 ingress
+# pins on 205 tracks of the channel). On M6 they met the top's M6 supply
+# straps, which run to the die edges: top run 5 ended its detailed route
+# with 33 violations there, 22 of them shorts.
+place_pins -hor_layers {M4} -ver_layers {M5 M7} -corner_avoidance 1 -min_distance 1 \
   -min_distance_in_tracks -exclude top:*
 
 # =============================================================================

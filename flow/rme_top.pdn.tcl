@@ -23,19 +23,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top grid
 # =============================================================================
 
-# M8 and M9 carry 11% of their width for each rail, which gives the sheet
-# resistance that the drop share of the top needs over the whole die. M6 and
-# M8 both run east to west, so sparse M7 straps (about 5% a rail) join the
-# partitions' M6 pins and the spine's M6 straps to M8, and leave the rest of
-# M7 to signals.
+# M8 and M9 carry no signals, and give 28% of their width to each rail:
+# 2 um straps (the layers' widest) at a 7.2 um pitch, so that two or three
+# straps of a rail lie under each 16 um bump. With 1.6 um straps at 14.4 um,
+# one strap took a bump's whole current, and sign-off read 3.75% of drop at
+# the partitions (top run 5). M6 and M8 both run east to west, so sparse M7
+# straps (about 5% a rail) join the partitions' M6 pins and the spine's M6
+# straps to M8, and leave the rest of M7 to signals.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 5.6   -pitch 14.4 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 5.6   -pitch 14.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 1.6   -pitch 7.2  -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0   -spacing 1.6   -pitch 7.2  -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -48,37 +50,26 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # =============================================================================
 
 # The base grid alone dropped 2.7% in the spine, where the rows lie farthest
-# from the bumps of one rail and the SRAM halos cut the rows short. Extra
-# straps go over the spine and the channels only, and the M6 band over the
-# partitions' SRAM walls gets none.
+# from the bumps of one rail and the SRAM halos cut the rows short (with the
+# earlier M8 and M9 straps). Extra M7 and M5 straps go over the spine and the
+# channels only, and the M6 band over the partitions' SRAM walls gets none.
 set spine_low    [expr {[[[$block findInst u_cluster_0] getBBox] xMax] / $um}]
 set spine_high   [expr {[[[$block findInst u_cluster_1] getBBox] xMin] / $um}]
-set channel_low  [expr {[[[$block findInst u_cluster_0] getBBox] yMax] / $um}]
-set channel_high [expr {[[[$block findInst u_cluster_2] getBBox] yMin] / $um}]
 set die_east     [expr {[$die xMax] / $um}]
 
-# A set of both rails halfway between the base straps of a layer, with every
-# pair whose power strap lies between low and high. The power center is that
-# of one strap of the set: the base power straps stand at 9.2 um (M8, M9) and
-# 6.4 um (M7) plus whole pitches, so the set sits half a rail step beyond.
-proc add_repair_straps {layer width pitch power_center low high} {
-  set first [expr {$power_center + $pitch * ceil(($low + $width / 2 - $power_center) / $pitch)}]
-  set count [expr {int(floor(($high - $width / 2 - $first) / $pitch)) + 1}]
-  add_pdn_stripe -grid top -layer $layer -width $width -spacing [expr {$pitch / 2 - $width}] \
-    -pitch $pitch -offset $first -number_of_straps $count -starts_with POWER
-  puts [format "pdn: %d %s repair pairs from %.3f um" $count $layer $first]
-}
-
-# M9 over the spine and M8 along the channel nearly double the top layers'
-# share where the spine SRAMs and the channel ends sit between bumps. pdngen drew
-# none of a second M9 set 1.6 um or wider, so these straps are 1.4 um.
-add_repair_straps M9 1.4 14.4 12.8 $spine_low $spine_high
-add_repair_straps M8 1.4 14.4 12.8 $channel_low $channel_high
-
-# Each strip of rows beside the SRAM column had one M7 strap a rail. The
-# extra set halves that step, and the ground strap of its last pair falls on
-# the east partition's edge, where it joins the partition's M6 pins.
-add_repair_straps M7 0.544 10.8 9.1 $spine_low $spine_high
+# Each strip of rows beside the SRAM column had one M7 strap a rail. An
+# extra set of pairs halfway between the base straps (power at 6.4 um plus
+# whole pitches) halves that step over the spine. The ground strap of its
+# last pair falls on the east partition's edge, where it joins the
+# partition's M6 pins.
+set m7_pitch  10.8
+set m7_width  0.544
+set m7_center 9.1
+set m7_first  [expr {$m7_center + $m7_pitch * ceil(($spine_low + $m7_width / 2 - $m7_center) / $m7_pitch)}]
+set m7_count  [expr {int(floor(($spine_high - $m7_width / 2 - $m7_first) / $m7_pitch)) + 1}]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+  -pitch $m7_pitch -offset $m7_first -number_of_straps $m7_count -starts_with POWER
+puts [format "pdn: %d M7 repair pairs from %.3f um" $m7_count $m7_first]
 
 # About 1% of the spine's drop lay in its own path from M7 down to the M1
 # rails, most of it between the M5 pairs, so M5 gets a second set at the

@@ -28,7 +28,9 @@ proc clock_buffer {block master name x y} {
 }
 
 # A chain of buffers from a net along an L-shaped path, first in y then in
-# x, one every feed_step um and one at the end. Returns the last net.
+# x: one at the start, one every feed_step um and one at the end. Returns
+# the last net. The buffer at the start keeps the pad beside the port off
+# the first long wire (top run 5 began the chain a step away).
 proc clock_chain {block master prefix from_net x0 y0 x1 y1} {
   global feed_step
   set points {}
@@ -36,7 +38,7 @@ proc clock_chain {block master prefix from_net x0 y0 x1 y1} {
   set dx [expr {$x1 - $x0}]
   set length [expr {abs($dx) + abs($dy)}]
   set count [expr {max(1, int(ceil($length / $feed_step)))}]
-  for {set i 1} {$i <= $count} {incr i} {
+  for {set i 0} {$i <= $count} {incr i} {
     set d [expr {$length * $i / double($count)}]
     if {$d <= abs($dy)} {
       lappend points [list $x0 [expr {$y0 + ($dy < 0 ? -$d : $d)}]]

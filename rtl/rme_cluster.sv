@@ -71,11 +71,8 @@ module rme_cluster
   // start from random or all-ones states, the reset pipeline can read high
   // for its first few cycles (up to five in a partition) with no reset at
   // the ports. Eight in a row come only from the reset at the ports, whose
-  // minimum length is 16 clk periods. Synthesis drops the checks, and sees
-  // no register for them.
-`ifdef SYNTHESIS
-  wire checks_on = 1'b1;
-`else
+  // minimum length is 16 clk periods. The counter drives the checks alone, so
+  // synthesis, which ignores assertions, removes it.
   logic [3:0] reset_run = 4'd0;
   logic       checks_on = 1'b0;
 
@@ -90,7 +87,6 @@ module rme_cluster
       checks_on <= 1'b1;
     end
   end
-`endif
 
   logic [$clog2(CLUSTERS)-1:0] cluster_port;
 

@@ -31,11 +31,8 @@ module rme_context_store
   // start from random or all-ones states, the reset pipeline can read high
   // for its first few cycles (up to five in a partition) with no reset at
   // the ports. Eight in a row come only from the reset at the ports, whose
-  // minimum length is 16 clk periods. Synthesis drops the checks, and sees
-  // no register for them.
-`ifdef SYNTHESIS
-  wire checks_on = 1'b1;
-`else
+  // minimum length is 16 clk periods. The counter drives the checks alone, so
+  // synthesis, which ignores assertions, removes it.
   logic [3:0] reset_run = 4'd0;
   logic       checks_on = 1'b0;
 
@@ -50,7 +47,6 @@ module rme_context_store
       checks_on <= 1'b1;
     end
   end
-`endif
 
   localparam int LANE_W = $clog2(LANES);
   localparam int BEATS  = CONTEXT_W / LINK_W;
@@ -99,8 +95,14 @@ module rme_context_store
   logic              write;
   logic [FLOW_W-1:0] write_flow;
 
-  assign request = buffer_full & {LANES{~rd_valid}};
-  assign write   = |request;
+  // The grant is chosen from the full buffers alone, and a read in the same
+  // cycle only holds the write back. The read request comes from the
+  // dispatcher, across the spine, and so it stays off the grant's select of
+  // the 256 write-data bits (top run 5: -28.2 ps at global route on that
+  // path). In a cycle with a read, the grant still selects write data, but
+  // the macros are not written and their address is the read's.
+  assign request = buffer_full;
+  assign write   = (|request) & ~rd_valid;
 
   always_comb begin
     grant = next_lane;

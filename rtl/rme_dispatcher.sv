@@ -49,11 +49,8 @@ module rme_dispatcher
   // start from random or all-ones states, the reset pipeline can read high
   // for its first few cycles (up to five in a partition) with no reset at
   // the ports. Eight in a row come only from the reset at the ports, whose
-  // minimum length is 16 clk periods. Synthesis drops the checks, and sees
-  // no register for them.
-`ifdef SYNTHESIS
-  wire checks_on = 1'b1;
-`else
+  // minimum length is 16 clk periods. The counter drives the checks alone, so
+  // synthesis, which ignores assertions, removes it.
   logic [3:0] reset_run = 4'd0;
   logic       checks_on = 1'b0;
 
@@ -68,7 +65,6 @@ module rme_dispatcher
       checks_on <= 1'b1;
     end
   end
-`endif
 
   // ---------------------------------------------------------------------------
   // Sizes and encodings
@@ -151,7 +147,7 @@ module rme_dispatcher
   logic                             d_control_left;
   logic                             d_closes;
   logic                             d_opens;
-  logic [1:0]                       d_payload_beats;
+  logic                             d_two_beats;
   logic [1:0]                       d_payload_left;
   logic                             d_loaded;
   logic [CONTEXT_W-1:0]             resume_data;
@@ -303,7 +299,7 @@ module rme_dispatcher
       logic [1:0] index;
       logic       part;
       index = 2'(3'd4 - step_context[k]);
-      part  = (d_payload_beats == 2'd2) & (step_payload[k] == 2'd1);
+      part  = d_two_beats & (step_payload[k] == 2'd1);
 
       step_context[k+1] = step_context[k];
       step_control[k+1] = step_control[k];
@@ -445,7 +441,10 @@ module rme_dispatcher
       d_target        <= hit_entry;
       d_closes        <= ~closed & (in_start | in_beats == 2'd0 & in_last);
       d_opens         <= (in_start | closed) & (in_beats != 2'd0 | ~in_last);
-      d_payload_beats <= in_beats;
+      // Only the two-beat case is read. A two-bit copy of in_beats left a
+      // low bit that synthesis removed, since in_beats is never 3, and the
+      // sign-off comparison with the RTL then found no partner for it.
+      d_two_beats     <= in_beats == 2'd2;
     end
     else if (allocate) begin
       d_target <= pick;

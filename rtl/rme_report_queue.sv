@@ -29,11 +29,8 @@ module rme_report_queue
   // start from random or all-ones states, the reset pipeline can read high
   // for its first few cycles (up to five in a partition) with no reset at
   // the ports. Eight in a row come only from the reset at the ports, whose
-  // minimum length is 16 clk periods. Synthesis drops the checks, and sees
-  // no register for them.
-`ifdef SYNTHESIS
-  wire checks_on = 1'b1;
-`else
+  // minimum length is 16 clk periods. The counter drives the checks alone, so
+  // synthesis, which ignores assertions, removes it.
   logic [3:0] reset_run = 4'd0;
   logic       checks_on = 1'b0;
 
@@ -48,7 +45,6 @@ module rme_report_queue
       checks_on <= 1'b1;
     end
   end
-`endif
 
   localparam int QUEUE_DEPTH = 128;
 

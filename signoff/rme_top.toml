@@ -148,10 +148,14 @@ scheme = "reset"
 from   = ["rst_n", "presetn"]
 reason = "each raw reset is sampled only by the two-stage synchronizer of its own domain"
 
+# Each domain's synchronized reset (the last stage of its reset synchronizer,
+# named q in the netlist) is passed into the other domain through a
+# two-stage synchronizer, u_core_reset_to_apb and u_apb_reset_to_core. The
+# check classes these as reset crossings.
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_core_reset_sync.u_sync.stage_2", "u_apb_reset_sync.u_sync.stage_2"]
-reason = "each synchronized reset is passed into the other domain through a two-stage synchronizer"
+scheme = "reset"
+from   = ["u_core_reset_sync.u_sync.q", "u_apb_reset_sync.u_sync.q"]
+reason = "each synchronized reset is passed into the other domain only through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
