@@ -535,14 +535,15 @@ and maximum clock-tree path. Where the slowest feed cannot come that early,
 pads between the port and the first buffer of the register tree delay the
 whole register tree first.
 
-The ``clk`` port is on the south edge and each partition's ``clk`` pin on
-its spine-facing edge 72 um from its south end, so the northern copies'
-pins lie about 260 um from the port, against about 70 um for the southern
-ones. Their feeds take about 290 ps at SS, above the 225 ps that the top's
-tree is allowed to the partition pins, and the register tree is delayed to
-match them. A partition ``clk`` pin at the edge's end nearest the channel
-would put all four pins about 160 to 190 um from the port; that change of
-the partition's pins is left for the next pass.
+The ``clk`` port is on the south edge under the spine. Each partition's
+``clk`` pin is on its spine-facing edge 112 um from the partition's outer
+end, that is 50 um from its end at the channel, so the northern copies'
+pins lie about 225 um from the port and the southern ones about 110 um.
+With the pin 72 um from the outer end (top run 5), the northern pins lay
+about 260 um away and their feeds took about 290 ps at SS. Inside the
+partition, the farthest register is then about 20 um further from the pin
+than with the pin at the middle of the edge. Each feed chain starts with a
+BUFx24 beside the port, so that the pads drive no long wire.
 
 The SRAM clock pins are on the register tree. The builder would put them
 on a tree of their own with the clock gates, so they are taken off the
@@ -566,14 +567,17 @@ from its M6 pins and 1.9% in the top from the bumps to the partition pins
 and spine cells.
 
 The virus power is estimated at about 250 mW, or about 2.9 W/mm2, with
-116 mW of it in the SRAMs at the specification's figures. At that density
-the top drop needs an effective sheet resistance of about 3.7 ohm/sq per
-rail, which is about 11% of both M8 and M9 for each rail over the whole
-die. The whole top grid is sized to that before any local repair. The hot
-spots are the SRAM walls and merge networks of all four partitions. They
-are cleared locally by extra M8 and M9 straps and vias, denser M5 and M6
-straps in the partitions, and spreading of clock buffers, with insertion
-delay still within its cap.
+116 mW of it in the SRAMs at the specification's figures. M8 and M9 carry
+no signals, so each gives 28% of its width to each rail: straps 2 um wide
+(the widest that the layers allow) at a 7.2 um pitch, so that two or three
+straps of each rail lie under every bump. With 1.6 um straps at 14.4 um
+(11% a rail), one M9 strap carried a bump's whole current over its first
+microns, and sign-off read 3.75% of drop at the partitions (top run 5). The
+same layout with the wider straps read 1.49% (VDD) and 1.42% (VSS) in an
+analysis of the sign-off kind. Sparse M7 straps (about 5% a rail) join the
+partitions' M6 pins and the spine's M6 straps to M8, with a second set over
+the spine. Denser M5 straps in the spine and the partitions carry the
+current down to the rows.
 
 9 Test
 ======

@@ -11,13 +11,6 @@ set_thread_count $::env(FLOW_THREADS)
 read_db $build/5_2_route.odb
 set block [ord::get_db_block]
 
-# The top passes its routed database on unchanged (ECO_SKIP) in this pass.
-if {[info exists ::env(ECO_SKIP)]} {
-  puts "eco: skipped, the routed database is passed on unchanged"
-  write_db $build/5_3_eco.odb
-  exit
-}
-
 # =============================================================================
 # Supply straps at the signal pins
 # =============================================================================
@@ -94,17 +87,23 @@ puts "eco: $cut_straps supply straps cut back at signal pins"
 # =============================================================================
 
 # eco_hold_list.tcl, in a session of its own with extracted wires, lists the
-# scan-input pins (SI) whose hold slack is below 12 ps. Partition run 6 left
-# hold misses of up to 6 ps at FF on such pins in sign-off, in func and
-# shift: from test_si, whose budget is the flops' mean clock arrival while
-# the first flops of the chains are clocked up to 32 ps after it, and
-# between scan neighbours. A delay cell goes ahead of each listed pin,
-# beside it, and only the nets that changed are routed again. Scan paths
-# have the whole shift period for setup. (An earlier pass put delay cells on
-# hold endpoints of every kind and its incremental detailed route crashed,
-# checkConnectivity on cfg_data[15].)
-set delay_master [[ord::get_db] findMaster HB2xp67_ASAP7_75t_L]
+# scan-input pins (SI) whose hold slack is below 12 ps, with the slack.
+# Partition run 6 left hold misses of up to 6 ps at FF on such pins in
+# sign-off, in func and shift: from test_si, whose budget is the flops' mean
+# clock arrival while the first flops of the chains are clocked up to 32 ps
+# after it, and between scan neighbours. The top's missed by up to 28 ps
+# (top run 5). Delay cells go ahead of each listed pin, beside it, enough of
+# them to reach the margin at their FF delays into a light load (HB2 15 ps,
+# HB3 21 ps, HB4 28 ps). Only the nets that changed are routed again. Scan
+# paths have the whole shift period for setup. (An earlier pass put delay
+# cells on hold endpoints of every kind and its incremental detailed route
+# crashed, checkConnectivity on cfg_data[15].)
+set delay_masters {}
+foreach {name delay} {HB2xp67_ASAP7_75t_L 15.0 HB3xp67_ASAP7_75t_L 21.0 HB4xp67_ASAP7_75t_L 28.0} {
+  lappend delay_masters [list [[ord::get_db] findMaster $name] $delay]
+}
 set touched {}
+set cells 0
 set index 0
 set list_file $build/5_3_eco_hold.txt
 if {![file exists $list_file]} {
@@ -117,25 +116,40 @@ foreach line $pins {
   if {$line eq ""} {
     continue
   }
-  lassign [split $line " "] inst_name term_name
+  lassign [split $line " "] inst_name term_name slack
   set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL"} {
-    error "eco: no pin $line"
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL"
+      || ![string is double -strict $slack]} {
+    error "eco: no pin or slack in '$line'"
   }
-  set net [$iterm getNet]
-  set cell [odb::dbInst_create $block $delay_master eco_scan_hold_$index]
-  set delayed [odb::dbNet_create $block eco_scan_hold_net_$index]
-  $iterm disconnect
-  $iterm connect $delayed
-  [$cell findITerm A] connect $net
-  [$cell findITerm Y] connect $delayed
   lassign [$iterm getAvgXY] -> pin_x pin_y
-  $cell setLocation $pin_x $pin_y
-  $cell setPlacementStatus PLACED
-  lappend touched $net $delayed
+  lappend touched [$iterm getNet]
+  set needed [expr {12.0 - $slack}]
+  while {$needed > 0.0} {
+    set choice [lindex $delay_masters end]
+    foreach master $delay_masters {
+      if {[lindex $master 1] >= $needed} {
+        set choice $master
+        break
+      }
+    }
+    lassign $choice delay_master delay
+    set net [$iterm getNet]
+    set cell [odb::dbInst_create $block $delay_master eco_scan_hold_$cells]
+    set delayed [odb::dbNet_create $block eco_scan_hold_net_$cells]
+    $iterm disconnect
+    $iterm connect $delayed
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $delayed
+    $cell setLocation $pin_x $pin_y
+    $cell setPlacementStatus PLACED
+    lappend touched $delayed
+    set needed [expr {$needed - $delay}]
+    incr cells
+  }
   incr index
 }
-puts "eco: $index delay cells ([$delay_master getName]) ahead of scan inputs"
+puts "eco: $cells delay cells ahead of $index scan inputs"
 
 if {[llength $touched] > 0} {
   source $::env(PROJECT_DIR)/flow/libraries.tcl

@@ -5,7 +5,8 @@
 # The routed database is extracted here, in a session of its own, because
 # a database written after extraction loses the router's patches. The scan
 # inputs (SI) whose hold slack lies below the margin at any loaded corner
-# are written, one pin a line as its instance and terminal, to 5_3_eco_hold.txt, which eco.tcl reads.
+# are written, one pin a line as its instance, terminal and slack in ps, to
+# 5_3_eco_hold.txt, which eco.tcl reads.
 # Other endpoints are left to the earlier stages' repair, which weighs
 # their setup.
 
@@ -24,6 +25,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 # read 3 scan inputs of partition run 6 above 5 ps that sign-off, with its own
 # parasitics for each corner, put 0.25 ps below zero at FF.
 set margin 12.0
+set keys  {}
 set lines {}
 foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
                 -slack_max $margin -sort_by_slack] {
@@ -33,10 +35,12 @@ foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
-  set line "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
-  if {[lsearch -exact $lines $line] < 0} {
-    lappend lines $line
-    puts [format "eco_hold_list: %s %.1f ps" $name [get_property $path slack]]
+  set pin_key "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+  if {[lsearch -exact $keys $pin_key] < 0} {
+    set slack [get_property $path slack]
+    lappend keys $pin_key
+    lappend lines [format "%s %.1f" $pin_key $slack]
+    puts [format "eco_hold_list: %s %.1f ps" $name $slack]
   }
 }
 set file [open $build/5_3_eco_hold.txt w]

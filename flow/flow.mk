@@ -250,12 +250,15 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha256 | $(TOP)/5_1_global_route.odb
 	$(FLOW_ENV) BUILD_DIR=$(TOP) ROUTING_TOP=M7 \
 	  $(OPENROAD) flow/detail_route.tcl > $(TOP)/5_2_route.log 2>&1
 
-# Hold repair on the routed database with extracted wires
+# Scan hold on the routed database, as in the partition (top run 5 missed
+# hold at FF on 176 endpoints, most of them scan inputs)
 $(TOP)/5_3_eco.sha256: flow-always $(TOP)/5_2_route.sha256
-	$(call digest,$(TOP)/5_2_route.sha256 $(TOP_SDC) flow/libraries.tcl flow/eco.tcl,slow fast M7 skip)
+	$(call digest,$(TOP)/5_2_route.sha256 $(TOP_SDC) flow/libraries.tcl flow/eco_hold_list.tcl flow/eco.tcl,slow fast M7)
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | $(TOP)/5_2_route.odb
-	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 ECO_SKIP=1 \
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" \
+	  $(OPENROAD) flow/eco_hold_list.tcl > $(TOP)/5_3_eco_hold.log 2>&1
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 \
 	  $(OPENROAD) flow/eco.tcl > $(TOP)/5_3_eco.log 2>&1
 
 # Fill, netlist, parasitics and the final reports
