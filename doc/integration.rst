@@ -5,7 +5,7 @@ kamacite-rme integration notes
 1 Block
 =======
 
-kamacite-rme is delivered as one hard block, ``rme_top``, of 358.56 um by
+kamacite-rme is delivered as one hard block, ``rme_top``, of 357.696 um by
 335.88 um, with four copies of the partition ``rme_cluster`` inside it. The
 ports and registers are given in the interface specification. This version
 of the notes covers the first full pass of the layout, which is not signed
@@ -37,8 +37,9 @@ port registers. APB ports are budgeted at 4.5 ns against ``pclk``.
 4 Pins and floorplan
 ====================
 
-Ingress pins are on the west edge, report pins on the east edge, and APB,
-clock, reset and test pins on the south edge. Signals route on M1 to M7
+Ingress pins are on the west edge and report pins on the east edge, all on
+M4 and within the 11.88 um channel between the partitions. APB, clock,
+reset and test pins are on the south edge, on M5 and M7. Signals route on M1 to M7
 inside the block. The block's power grid ends on M8 and M9 straps, which
 the bumps feed on a 50 um pitch over the whole block.
 

@@ -89,27 +89,60 @@ module rme_context_store
   // Write arbitration, round robin in cycles without a read
   // ---------------------------------------------------------------------------
 
-  logic [LANES-1:0]  request;
-  logic [LANE_W-1:0] next_lane;
-  logic [LANE_W-1:0] grant;
-  logic              write;
-  logic [FLOW_W-1:0] write_flow;
+  logic [LANE_W-1:0]       next_lane;
+  logic [LANE_W-1:0]       grant;
+  logic                    write;
+  logic [FLOW_W-1:0]       write_flow;
+  logic [LANES-1:0][2:0]   count_next;
+  logic [LANES-1:0]        full_next;
+  logic [LANE_W-1:0]       lane_next;
+  logic [LANE_W-1:0]       grant_next;
 
-  // The grant is chosen from the full buffers alone, and a read in the same
-  // cycle only holds the write back. The read request comes from the
-  // dispatcher, across the spine, and so it stays off the grant's select of
-  // the 256 write-data bits (top run 5: -28.2 ps at global route on that
-  // path). In a cycle with a read, the grant still selects write data, but
-  // the macros are not written and their address is the read's.
-  assign request = buffer_full;
-  assign write   = (|request) & ~rd_valid;
+  // First full buffer at or after a lane, else that lane
+  function automatic logic [LANE_W-1:0] first_full(input logic [LANES-1:0] full,
+                                                   input logic [LANE_W-1:0] first);
+    first_full = first;
+    for (int i = LANES-1; i >= 0; i--) begin
+      if (full[LANE_W'(32'(first) + i)]) begin
+        first_full = LANE_W'(32'(first) + i);
+      end
+    end
+  endfunction
+
+  // The grant is a register, chosen a cycle ahead from the buffers' and the
+  // pointer's next states, so that the 256-bit write-data select starts at
+  // a flip-flop. Chosen in the same cycle from the buffer counts, the select
+  // and its hold cells missed setup into the macros by up to 168 ps at the
+  // top's global route (top run 6 trial). A read in the cycle of a write
+  // only holds the write back; the grant still selects write data, but the
+  // macros are not written and their address is the read's.
+  assign write = (|buffer_full) & ~rd_valid;
 
   always_comb begin
-    grant = next_lane;
-    for (int i = LANES-1; i >= 0; i--) begin
-      if (request[LANE_W'(32'(next_lane) + i)]) begin
-        grant = LANE_W'(32'(next_lane) + i);
+    for (int l = 0; l < LANES; l++) begin
+      count_next[l] = buffer_count[l];
+      if (write && grant == LANE_W'(l)) begin
+        count_next[l] = 3'd0;
       end
+      else if (cb_valid[l]) begin
+        count_next[l] = buffer_count[l] + 3'd1;
+      end
+      full_next[l] = count_next[l] == 3'(BEATS);
+    end
+    lane_next  = write ? grant + LANE_W'(1) : next_lane;
+    grant_next = first_full(full_next, lane_next);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_count <= '0;
+      next_lane    <= '0;
+      grant        <= '0;
+    end
+    else begin
+      buffer_count <= count_next;
+      next_lane    <= lane_next;
+      grant        <= grant_next;
     end
   end
 
@@ -117,29 +150,6 @@ module rme_context_store
 
   assign granted    = buffer_data[grant];
   assign write_flow = granted[CTX_FLOW +: FLOW_W];
-
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      if (rst) begin
-        buffer_count[l] <= 3'd0;
-      end
-      else if (write && grant == LANE_W'(l)) begin
-        buffer_count[l] <= 3'd0;
-      end
-      else if (cb_valid[l]) begin
-        buffer_count[l] <= buffer_count[l] + 3'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      next_lane <= '0;
-    end
-    else if (write) begin
-      next_lane <= grant + LANE_W'(1);
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Store macros, read and written together
@@ -225,6 +235,9 @@ module rme_context_store
 
   assert property (@(posedge clk) disable iff (rst || !checks_on)
     !write || !suspended[write_flow]);
+
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+    grant == first_full(buffer_full, next_lane));
 
   for (genvar l = 0; l < LANES; l++) begin : g_beat_order
     assert property (@(posedge clk) disable iff (rst || !checks_on)
