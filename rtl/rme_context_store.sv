@@ -97,6 +97,7 @@ module rme_context_store
   logic [LANES-1:0]        full_next;
   logic [LANE_W-1:0]       lane_next;
   logic [LANE_W-1:0]       grant_next;
+  logic [LANES-1:0]        grant_select;
 
   // First full buffer at or after a lane, else that lane
   function automatic logic [LANE_W-1:0] first_full(input logic [LANES-1:0] full,
@@ -111,10 +112,12 @@ module rme_context_store
 
   // The grant is a register, chosen a cycle ahead from the buffers' and the
   // pointer's next states, so that the 256-bit write-data select starts at
-  // a flip-flop. Chosen in the same cycle from the buffer counts, the select
-  // and its hold cells missed setup into the macros by up to 168 ps at the
-  // top's global route (top run 6 trial). A read in the cycle of a write
-  // only holds the write back; the grant still selects write data, but the
+  // flip-flops, and it is kept one-hot as well (grant_select) for that
+  // select. Chosen in the same cycle from the buffer counts, the select and
+  // its hold cells missed setup into the macros by up to 168 ps at the top's
+  // global route, and with a binary grant register its fanout tree still
+  // missed by 69 ps (top run 6 trials). A read in the cycle of a write only
+  // holds the write back; the grant still selects write data, but the
   // macros are not written and their address is the read's.
   assign write = (|buffer_full) & ~rd_valid;
 
@@ -138,17 +141,25 @@ module rme_context_store
       buffer_count <= '0;
       next_lane    <= '0;
       grant        <= '0;
+      grant_select <= LANES'(1);
     end
     else begin
       buffer_count <= count_next;
       next_lane    <= lane_next;
       grant        <= grant_next;
+      grant_select <= LANES'(1) << grant_next;
     end
   end
 
   logic [CONTEXT_W-1:0] granted;
 
-  assign granted    = buffer_data[grant];
+  always_comb begin
+    granted = '0;
+    for (int l = 0; l < LANES; l++) begin
+      granted = granted | (buffer_data[l] & {CONTEXT_W{grant_select[l]}});
+    end
+  end
+
   assign write_flow = granted[CTX_FLOW +: FLOW_W];
 
   // ---------------------------------------------------------------------------
@@ -238,6 +249,9 @@ module rme_context_store
 
   assert property (@(posedge clk) disable iff (rst || !checks_on)
     grant == first_full(buffer_full, next_lane));
+
+  assert property (@(posedge clk) disable iff (rst || !checks_on)
+    grant_select == LANES'(1) << grant);
 
   for (genvar l = 0; l < LANES; l++) begin : g_beat_order
     assert property (@(posedge clk) disable iff (rst || !checks_on)
