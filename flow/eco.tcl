@@ -87,7 +87,7 @@ puts "eco: $cut_straps supply straps cut back at signal pins"
 # =============================================================================
 
 # eco_hold_list.tcl, in a session of its own with extracted wires, lists the
-# scan-input pins (SI) whose hold slack is below 12 ps, with the slack.
+# scan-input pins (SI) whose hold slack is below 8 ps, with the slack.
 # Partition run 6 left hold misses of up to 6 ps at FF on such pins in
 # sign-off, in func and shift: from test_si, whose budget is the flops' mean
 # clock arrival while the first flops of the chains are clocked up to 32 ps
@@ -124,7 +124,7 @@ foreach line $pins {
   }
   lassign [$iterm getAvgXY] -> pin_x pin_y
   lappend touched [$iterm getNet]
-  set needed [expr {12.0 - $slack}]
+  set needed [expr {8.0 - $slack}]
   while {$needed > 0.0} {
     set choice [lindex $delay_masters end]
     foreach master $delay_masters {
@@ -172,6 +172,55 @@ if {[llength $touched] > 0} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+
+  # A cell placed beside a pin can take that pin's access point, and the
+  # router then stops with DRT-1231 on a net that was not touched
+  # (partition run 7, 1,906 cells). The signal nets of every cell in the
+  # same or a next row that comes within 1 um of a new cell are routed
+  # again too; clock nets keep their wires.
+  set dbu    [$block getDbUnitsPerMicron]
+  set reach  [expr {round(1.0 * $dbu)}]
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set spans  [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match eco_scan_hold_* [$inst getName]]} {
+      set box [$inst getBBox]
+      dict lappend spans [expr {[$box yMin] / $height}] \
+        [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+    }
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    set box  [$inst getBBox]
+    set row  [expr {[$box yMin] / $height}]
+    set near 0
+    foreach next [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+      if {![dict exists $spans $next]} {
+        continue
+      }
+      foreach span [dict get $spans $next] {
+        if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend touched $net
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  puts "eco: [llength $touched] nets routed again, around $neighbours cells"
 
   foreach net $touched {
     set wire [$net getWire]

@@ -21,10 +21,11 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
-# A margin of 12 ps. The flow's extraction, one rule set for every corner,
+# A margin of 8 ps. The flow's extraction, one rule set for every corner,
 # read 3 scan inputs of partition run 6 above 5 ps that sign-off, with its own
-# parasitics for each corner, put 0.25 ps below zero at FF.
-set margin 12.0
+# parasitics for each corner, put 0.25 ps below zero at FF. At 12 ps the
+# list held 1,904 pins in partition run 7, against 598 at 8 ps.
+set margin 8.0
 set keys  {}
 set lines {}
 foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \

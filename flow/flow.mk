@@ -5,10 +5,12 @@
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-# Every run uses the same thread count, so that placement repeats exactly.
+# Every stage has a fixed thread count, so that it repeats exactly: 8, and
+# 14 for the top's detailed route and ECO, which run alone on the machine
+# (top run 5 took 3 h 37 min to route on 8).
 FLOW_THREADS := 8
 
-OPENROAD     := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+OPENROAD      = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_ENV      = PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS)
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on make's command
@@ -243,6 +245,8 @@ $(TOP)/5_1_global_route.odb: $(TOP)/5_1_global_route.sha256 | $(TOP)/4_cts.odb
 	  $(OPENROAD) flow/global_route.tcl > $(TOP)/5_1_global_route.log 2>&1
 
 # Detailed route
+$(TOP)/5_2_route.odb $(TOP)/5_3_eco.odb: private FLOW_THREADS := 14
+
 $(TOP)/5_2_route.sha256: flow-always $(TOP)/5_1_global_route.sha256
 	$(call digest,$(TOP)/5_1_global_route.sha256 flow/detail_route.tcl,M7)
 
