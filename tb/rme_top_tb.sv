@@ -36,8 +36,9 @@ module rme_top_tb;
 
   localparam int        TABLE_WORDS [4]   = '{1, 2, 2, 4};
 
-  // Flows 253 to 255 carry the long streams
-  localparam int        LONG_FLOW         = 253;
+  // Flows 251 to 255 carry the long streams
+  localparam int        LONG_FLOW         = 251;
+  localparam int        LONG_STREAMS      = 5;
 
   // ---------------------------------------------------------------------------
   // Run settings
@@ -230,6 +231,7 @@ module rme_top_tb;
   bit        judging        = 1'b0;
   longint    reports_seen   = 0;
   longint    reports_total  = 0;
+  longint    lane_reports   [8];
   longint    lost_seen      = 0;
   longint    last_progress  = 0;
   bit [7:0]  flow_lanes     [FLOWS];
@@ -263,6 +265,7 @@ module rme_top_tb;
 
     reports_seen++;
     reports_total++;
+    lane_reports[lane]++;
     last_progress = cycle;
     if (word[RPT_LOST]) begin
       lost_seen++;
@@ -325,7 +328,7 @@ module rme_top_tb;
   longint  flow_accepted_at [FLOWS];
   longint  presented_at     = 0;
   int      recent_flows     [$];
-  int      long_lateness    [3];
+  int      long_lateness    [LONG_STREAMS];
   longint  urgent_waits     = 0;
   longint  other_waits      = 0;
 
@@ -1039,6 +1042,9 @@ module rme_top_tb;
         urgent_queue.delete();
         reports_seen = 0;
         lost_seen    = 0;
+        foreach (lane_reports[lane]) begin
+          lane_reports[lane] = 0;
+        end
         forget_core_state();
         -> core_reset_taken;
       end
@@ -1565,7 +1571,7 @@ module rme_top_tb;
   endfunction
 
   // Slots that reported for the copies of a case beside the long streams.
-  // Once 29 are known, the other three hold the long streams.
+  // Once 27 are known, the other five hold the long streams.
   bit [31:0] copy_slots = '0;
 
   // Rows that a moved case may take when it runs beside the long streams
@@ -1637,7 +1643,7 @@ module rme_top_tb;
 
   // Each stream runs on as many flows as there are free slots, all open
   // together, so that every lane scans it. Beside the long streams there are
-  // 29 copies, which leave flows 253 to 255 to them.
+  // 27 copies, which leave flows 251 to 255 to them.
   task automatic run_case_on_every_lane(string name, int copies);
     bit ok;
     prepare_case(name, ok);
@@ -1706,7 +1712,7 @@ module rme_top_tb;
       $display("case %s stream %0d: %0d reports from %0d flows, lanes %08b, at cycle %0d", name, s, reports,
                copies, lanes, cycle);
     end
-    settle_flows(0, 252);
+    settle_flows(0, LONG_FLOW - 1);
   endtask
 
   // The streams of a case interleaved beat by beat, once each
@@ -1717,8 +1723,8 @@ module rme_top_tb;
       return;
     end
     case_traffic(name, beside_group >= 0);
-    wait_flows(name, 0, 252);
-    settle_flows(0, 252);
+    wait_flows(name, 0, LONG_FLOW - 1);
+    settle_flows(0, LONG_FLOW - 1);
     $display("case %s: %0d streams at cycle %0d", name, stream_flow.size(), cycle);
   endtask
 
@@ -1731,9 +1737,10 @@ module rme_top_tb;
 
   // The slot-roles streams make about one report in eight bytes, so they
   // run on fewer copies to stay under the report rate of the queue, which
-  // would otherwise hold back the lanes of the long streams as well.
+  // would otherwise hold back the lanes of the long streams as well. The
+  // lowest 13 free slots are the first that reach every lane.
   function automatic int beside_copies(string name);
-    return (name == "slot_roles") ? 12 : 29;
+    return (name == "slot_roles") ? 13 : 32 - LONG_STREAMS;
   endfunction
 
   task automatic run_directed();
@@ -2289,7 +2296,79 @@ module rme_top_tb;
     wait_ingress_empty();
     end_open_streams();
     drain("back-pressure");
+    full_report_buffers();
     check_counters("back-pressure");
+  endtask
+
+  // The report buffer of a lane fills to all ten entries behind a full
+  // report path, with each entry in turn at its head. A count of nine lets
+  // no byte in, so only a byte that reports a held and a pending match at
+  // once fills the last two entries: `n` in `abcn` for the rules of case
+  // c2_pending. The reports that leave the lane before it stops are the
+  // same number each round, so the singles `an` sent before a round move
+  // the head by one, and one single at its start sets the parity of the
+  // count. Of the 20 rounds of each lane, the 10 of the right parity fill
+  // it. Lanes 0 and 1 form the partition that sign-off also judges alone.
+  localparam int FULL_ROUND_BEATS = 6;
+
+  task automatic full_report_buffers();
+    int holder [8][4];
+    bit ok;
+
+    read_case("c2_pending", ok);
+    if (!ok) begin
+      return;
+    end
+    load_image();
+    map_slots(0, 0, "abcn", holder, ok);
+    if (!ok) begin
+      return;
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int round = 0; round < 20; round++) begin
+        int singles = int'((round % 10 + 10 - lane_reports[lane] % 10) % 10);
+        longint reports_before;
+
+        if (singles != 0) begin
+          byte_buffer.delete();
+          for (int k = 0; k < singles; k++) begin
+            byte_buffer.push_back("a");
+            byte_buffer.push_back("n");
+          end
+          queue_bytes(holder[lane][0], 0, 1'b0, 1'b0, 0, 2 * singles, 16);
+          wait_flows("report buffer singles", 0, 31);
+        end
+
+        reports_before = lane_reports[lane];
+        ready_mode = READY_LOW;
+        if (round >= 10) begin
+          fill_buffer("an");
+          queue_bytes(holder[lane][1], 0, 1'b0, 1'b0, 0, 2, 16);
+        end
+        fill_buffer("abcnabcnabcnabcn");
+        for (int beat = 0; beat < FULL_ROUND_BEATS; beat++) begin
+          for (int slot = 0; slot < 4; slot++) begin
+            queue_bytes(holder[lane][slot], 0, 1'b0, 1'b0, 0, 16, 16);
+          end
+        end
+
+        // Once the report path is full the lane scans ever slower, and beats
+        // can wait more than 100 cycles before it stops, so the round waits
+        // for 256 cycles without a beat
+        last_progress = cycle;
+        while (cycle - last_progress < 256) begin
+          @(posedge clk);
+        end
+        ready_mode = READY_ALWAYS;
+        wait_flows($sformatf("full report buffer, lane %0d round %0d", lane, round), 0, 31);
+        if (round == 0) begin
+          $display("full report buffer: lane %0d, %0d reports in a round, cycle %0d", lane,
+                   lane_reports[lane] - reports_before, cycle);
+        end
+      end
+    end
+    end_open_streams();
+    drain("full report buffers");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2962,6 +3041,12 @@ module rme_top_tb;
 
   int long_running = 0;
 
+  // Streams 3 and 4 are stream 0 after this many bytes q. The held match c
+  // then ends at an offset with its low eight bits set, and is still held
+  // while the age of that end comes within 256 of the age limit. An end bit
+  // read as 0 there makes that age wrap and drops the pending match e+.
+  localparam int WRAP_LEAD = 255;
+
   // Bytes of the long streams, for the rules of the long case
   function automatic bit [7:0] long_byte(int stream, int position, int length);
     case (stream)
@@ -2976,6 +3061,15 @@ module rme_top_tb;
           return "t";
         end
         return (position >= length - 2) ? "z" : "q";
+      end
+      3, 4: begin
+        if (position < WRAP_LEAD) begin
+          return "q";
+        end
+        if (position < WRAP_LEAD + 2) begin
+          return (position == WRAP_LEAD) ? "c" : "d";
+        end
+        return (position == length - 1) ? "r" : "e";
       end
       default: begin
         if (position >= length - 4) begin
@@ -3031,13 +3125,68 @@ module rme_top_tb;
     long_running--;
   endtask
 
+  // Streams 3 and 4 run in slot 1 of lanes 0 and 1, the two lanes of the
+  // partition that sign-off also judges on its own. Idle flows hold every
+  // other free slot while the two streams start, so that their slots are
+  // the only free ones. The idle flows then end.
+  task automatic start_second_streams(int group, int length [LONG_STREAMS]);
+    int fillers = 32 - 3;
+    int closing [$];
+    int kept [$];
+
+    while (flow_beats[LONG_FLOW + 2] == 0) begin
+      @(posedge clk);
+    end
+    clear_flow_log(0, fillers - 1);
+    fill_buffer("zq");
+    for (int flow = 0; flow < fillers; flow++) begin
+      queue_bytes(flow, group, 1'b1, 1'b0, 0, 2, 16);
+    end
+    wait_flows("slot map beside the long streams", 0, fillers - 1);
+    for (int flow = 0; flow < fillers; flow++) begin
+      if (flow_lane[flow] < 2 && flow_slot[flow] == 1) begin
+        closing.push_back(flow);
+      end
+      else begin
+        kept.push_back(flow);
+      end
+    end
+    if (closing.size() != 2) begin
+      fail($sformatf("slot map beside the long streams: %0d flows in slot 1 of lanes 0 and 1", closing.size()));
+      return;
+    end
+
+    // Both slots must be free before the first beats of the streams arrive
+    foreach (closing[index]) begin
+      queue_beat(closing[index], group, 1'b0, 1'b1, 0, 0);
+    end
+    wait_flows("slots for the second long streams", 0, fillers - 1);
+    wait_cycles(32);
+    long_running += 2;
+    for (int s = 3; s < LONG_STREAMS; s++) begin
+      automatic int stream = s;
+      fork
+        feed_long(stream, LONG_FLOW + stream, group, length[stream]);
+      join_none
+      wait_cycles(21);
+    end
+    while (flow_beats[LONG_FLOW + 3] == 0 || flow_beats[LONG_FLOW + 4] == 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(32);
+    foreach (kept[index]) begin
+      queue_beat(kept[index], group, 1'b0, 1'b1, 0, 0);
+    end
+    wait_flows("idle flows beside the long streams", 0, fillers - 1);
+  endtask
+
   // Most named cases on every lane, the random cases and the register checks
-  // run on the other 29 slots while the long streams scan. The cases are
+  // run on the other 27 slots while the long streams scan. The cases are
   // moved to states, opcode words and groups that the long case does not
   // use.
   task automatic run_longstream();
     bit       ok;
-    int       length [3] = '{65536, 65537, 70004};
+    int       length [LONG_STREAMS] = '{65536, 65537, 70004, WRAP_LEAD + 65536, WRAP_LEAD + 65536};
     string    random_cases [$] = '{"rand1", "rand2"};
     bit [7:0] long_bytes [9] = '{"c", "d", "e", "r", "t", "q", "z", "a", "b"};
     bit [7:0] long_lanes = '0;
@@ -3063,7 +3212,7 @@ module rme_top_tb;
     end
     clear_flow_log();
 
-    // The three streams start 21 cycles apart, so that their beats do not
+    // Streams 0 to 2 start 21 cycles apart, so that their beats do not
     // meet at the ingress
     long_running = 3;
     for (int s = 0; s < 3; s++) begin
@@ -3073,6 +3222,7 @@ module rme_top_tb;
       join_none
       wait_cycles(21);
     end
+    start_second_streams(group, length);
 
     case_extent(beside_states, beside_indices);
     beside_group = group;
@@ -3096,8 +3246,9 @@ module rme_top_tb;
     // FILL of every table in the lanes without a long stream. The long
     // streams hold the slots that no copy of a case reported from, and they
     // never leave them, because a slot stays free for every other flow.
-    if ($countones(copy_slots) != 29) begin
-      fail($sformatf("the copies of the cases reported from %0d slots, not 29", $countones(copy_slots)));
+    if ($countones(copy_slots) != 32 - LONG_STREAMS) begin
+      fail($sformatf("the copies of the cases reported from %0d slots, not %0d", $countones(copy_slots),
+                     32 - LONG_STREAMS));
     end
     else begin
       for (int slot = 0; slot < 32; slot++) begin
@@ -3122,11 +3273,14 @@ module rme_top_tb;
     end
     $display("long streams: the work beside them ended at cycle %0d, the streams were sent by cycle %0d",
              background_end, cycle);
-    $display("long streams: the ingress waited %0d cycles on long-stream beats and %0d on others, lateness %0d %0d %0d",
-             urgent_waits, other_waits, long_lateness[0], long_lateness[1], long_lateness[2]);
+    $display("long streams: the ingress waited %0d cycles on long-stream beats and %0d on others, lateness %0d %0d %0d %0d %0d",
+             urgent_waits, other_waits, long_lateness[0], long_lateness[1], long_lateness[2], long_lateness[3],
+             long_lateness[4]);
     drain("long streams");
-    $display("long streams: lane and slot %0d %0d, %0d %0d, %0d %0d", flow_lane[LONG_FLOW], flow_slot[LONG_FLOW],
-             flow_lane[LONG_FLOW + 1], flow_slot[LONG_FLOW + 1], flow_lane[LONG_FLOW + 2], flow_slot[LONG_FLOW + 2]);
+    for (int s = 0; s < LONG_STREAMS; s++) begin
+      $display("long streams: stream %0d ran in lane %0d slot %0d", s, flow_lane[LONG_FLOW + s],
+               flow_slot[LONG_FLOW + s]);
+    end
 
     // On the idle block stream s takes the lowest free entry, which is slot 0
     // of lane s. Streams 0 and 1 must reach the age limit in lanes 0 and 1.
@@ -3136,7 +3290,14 @@ module rme_top_tb;
                        flow_lane[LONG_FLOW + s], flow_slot[LONG_FLOW + s], s));
       end
     end
-    for (int s = 0; s < 3; s++) begin
+    if (flow_slot[LONG_FLOW + 3] != 1 || flow_slot[LONG_FLOW + 4] != 1 ||
+        flow_lane[LONG_FLOW + 3] + flow_lane[LONG_FLOW + 4] != 1 || flow_lane[LONG_FLOW + 3] < 0 ||
+        flow_lane[LONG_FLOW + 4] < 0) begin
+      fail($sformatf("long streams 3 and 4 ran in lane %0d slot %0d and lane %0d slot %0d, not in slot 1 of lanes 0 and 1",
+                     flow_lane[LONG_FLOW + 3], flow_slot[LONG_FLOW + 3], flow_lane[LONG_FLOW + 4],
+                     flow_slot[LONG_FLOW + 4]));
+    end
+    for (int s = 0; s < LONG_STREAMS; s++) begin
       if (flow_lane[LONG_FLOW + s] < 0 || !long_lanes[flow_lane[LONG_FLOW + s]] ||
           copy_slots[4 * flow_lane[LONG_FLOW + s] + flow_slot[LONG_FLOW + s]]) begin
         fail($sformatf("long stream %0d ran in lane %0d slot %0d, not in a slot left by the copies", s,
@@ -3157,6 +3318,13 @@ module rme_top_tb;
         flow_last_word[LONG_FLOW + 2][15:0] != 16'(70003)) begin
       fail($sformatf("70,004 bytes: %0d reports, last %s", flow_reports[LONG_FLOW + 2],
                      report_text(flow_last_word[LONG_FLOW + 2])));
+    end
+    for (int s = 3; s < LONG_STREAMS; s++) begin
+      if (flow_reports[LONG_FLOW + s] != 2 || flow_last_word[LONG_FLOW + s][RPT_SAT] != 1'b1 ||
+          flow_last_word[LONG_FLOW + s][15:0] != 16'(length[s] - 1)) begin
+        fail($sformatf("%0d bytes after a match held at %0d: %0d reports, last %s", length[s], WRAP_LEAD,
+                       flow_reports[LONG_FLOW + s], report_text(flow_last_word[LONG_FLOW + s])));
+      end
     end
     check_counters("long streams");
   endtask
@@ -3437,6 +3605,9 @@ module rme_top_tb;
       flow_beats[flow]       = 0;
       flow_accepted_at[flow] = 0;
     end
+    foreach (lane_reports[lane]) begin
+      lane_reports[lane] = 0;
+    end
     for (int t = 0; t < 4; t++) begin
       for (int row = 0; row < 256; row++) begin
         dut_image[t][row]   = '0;
@@ -3450,7 +3621,7 @@ module rme_top_tb;
       "directed":     watchdog_cycles = 20000;
       "random":       watchdog_cycles = 40000;
       "flows":        watchdog_cycles = 100000;
-      "backpressure": watchdog_cycles = 50000;
+      "backpressure": watchdog_cycles = 100000;
       "malformed":    watchdog_cycles = 20000;
       "tables":       watchdog_cycles = 50000;
       "resets":       watchdog_cycles = 100000;
