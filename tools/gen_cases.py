@@ -408,7 +408,8 @@ def build_cases(slots=None):
     # in new slot 2 all the way. Stream 1 is t, then q up to its last two
     # bytes z z, so that the first z is held in the byte in which the open
     # slot of t reaches the age limit. Stream 2 is q up to its last four
-    # bytes abab.
+    # bytes abab. Streams 3 and 4 are stream 0 after 255 bytes q, in slot 1
+    # of lanes 0 and 1, so that the held end lies at an offset with bit 6 set.
     cases.append(compiled("long", {0: ["z", "ab", "e+r?", "de*y", "c(d?e*x)?", "t[qz]*n"]}, slots))
 
     # report-heavy traffic
