@@ -98,6 +98,10 @@ puts "eco: $cut_straps supply straps cut back at signal pins"
 # paths have the whole shift period for setup. (An earlier pass put delay
 # cells on hold endpoints of every kind and its incremental detailed route
 # crashed, checkConnectivity on cfg_data[15].)
+set margin 8.0
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set margin $::env(ECO_HOLD_MARGIN)
+}
 set delay_masters {}
 foreach {name delay} {HB2xp67_ASAP7_75t_L 15.0 HB3xp67_ASAP7_75t_L 21.0 HB4xp67_ASAP7_75t_L 28.0} {
   lappend delay_masters [list [[ord::get_db] findMaster $name] $delay]
@@ -124,7 +128,7 @@ foreach line $pins {
   }
   lassign [$iterm getAvgXY] -> pin_x pin_y
   lappend touched [$iterm getNet]
-  set needed [expr {8.0 - $slack}]
+  set needed [expr {$margin - $slack}]
   while {$needed > 0.0} {
     set choice [lindex $delay_masters end]
     foreach master $delay_masters {
@@ -177,7 +181,8 @@ if {[llength $touched] > 0} {
   # router then stops with DRT-1231 on a net that was not touched
   # (partition run 7, 1,906 cells). The signal nets of every cell in the
   # same or a next row that comes within 1 um of a new cell are routed
-  # again too; clock nets keep their wires.
+  # again too. Clock nets keep their wires, and so do nets of more than 24
+  # pins: with test_se among them, the first pass had 13,592 violations.
   set dbu    [$block getDbUnitsPerMicron]
   set reach  [expr {round(1.0 * $dbu)}]
   set height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -214,7 +219,7 @@ if {[llength $touched] > 0} {
     incr neighbours
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] <= 24} {
         lappend touched $net
       }
     }
@@ -231,6 +236,7 @@ if {[llength $touched] > 0} {
   set_global_routing_layer_adjustment M2 0.5
   set_global_routing_layer_adjustment M3 0.3
   set_global_routing_layer_adjustment M4-M6 0.15
+  pin_access
   global_route -verbose
   detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
 }

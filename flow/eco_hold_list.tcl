@@ -25,7 +25,11 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 # read 3 scan inputs of partition run 6 above 5 ps that sign-off, with its own
 # parasitics for each corner, put 0.25 ps below zero at FF. At 12 ps the
 # list held 1,904 pins in partition run 7, against 598 at 8 ps.
+# ECO_HOLD_MARGIN replaces it for a level.
 set margin 8.0
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set margin $::env(ECO_HOLD_MARGIN)
+}
 set keys  {}
 set lines {}
 foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
