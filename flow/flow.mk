@@ -260,14 +260,19 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha256 | $(TOP)/5_1_global_route.odb
 	  $(OPENROAD) flow/detail_route.tcl > $(TOP)/5_2_route.log 2>&1
 
 # Scan hold on the routed database, as in the partition (top run 5 missed
-# hold at FF on 176 endpoints, most of them scan inputs)
+# hold at FF on 176 endpoints, most of them scan inputs). It lists no pin
+# in this pass, as in the partition: top run 6 left hold misses of up to
+# 87 ps at global route on thousands of scan inputs, more than an
+# incremental route that already failed on the partition could take.
+TOP_ECO_MARGIN := -1000
+
 $(TOP)/5_3_eco.sha256: flow-always $(TOP)/5_2_route.sha256
-	$(call digest,$(TOP)/5_2_route.sha256 $(TOP_SDC) flow/libraries.tcl flow/eco_hold_list.tcl flow/eco.tcl,slow fast M7)
+	$(call digest,$(TOP)/5_2_route.sha256 $(TOP_SDC) flow/libraries.tcl flow/eco_hold_list.tcl flow/eco.tcl,slow fast M7 $(TOP_ECO_MARGIN))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | $(TOP)/5_2_route.odb
-	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" \
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ECO_HOLD_MARGIN=$(TOP_ECO_MARGIN) \
 	  $(OPENROAD) flow/eco_hold_list.tcl > $(TOP)/5_3_eco_hold.log 2>&1
-	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 \
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 ECO_HOLD_MARGIN=$(TOP_ECO_MARGIN) \
 	  $(OPENROAD) flow/eco.tcl > $(TOP)/5_3_eco.log 2>&1
 
 # Fill, netlist, parasitics and the final reports

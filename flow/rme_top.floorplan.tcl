@@ -56,11 +56,7 @@ puts [format "floorplan: die %.3f x %.3f um, partitions %.3f x %.3f um" \
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
   -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
-
-# Clock nets are routed on M4 to M7. With M2 and M3 open to them, the
-# global route gave single clock nets 100 to 120 ps of wire delay at FF
-# (top run 6 trial), far above the M5 wires that the tree was built for.
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M2-M7
 
 # =============================================================================
 # Partitions
