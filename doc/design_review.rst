@@ -83,14 +83,16 @@ plan against the requirements.
      - About 250 mW on 0.085 mm2 gives about 4.5% drop with the stock
        grid, against the top's share of 1.9%.
      - medium
-     - The whole top grid is sized to about 3.7 ohm/sq per rail (about 11%
-       of M8 and M9 each), bumps are modelled as points on the straps
-       under each pad, and the drop is split 0.5% in a partition and 1.9%
-       in the top at the virus power.
+     - The top grid gives M8 and M9 28% of their width for each rail
+       (2 um straps at 7.2 um), bumps are modelled as points on every strap
+       of their rail under each pad, and the drop is split 0.5% in a
+       partition and 1.9% in the top at the virus power.
      - static IR on the top floorplan with its grid before placement (run
-       record "Top IR run 1": 2.65% VDD and 2.71% VSS, above the 1.9% share,
-       open), then the sign-off IR check at both levels and the combined
-       script
+       record "Top IR run 1": 2.65% VDD and 2.71% VSS), then the sign-off IR
+       check: 0.361% in partition run 7; 3.75% in top run 5 with 1.6 um
+       straps at 14.4 um, and 1.49% with the present straps on that layout
+       in a trial (run record "Top run 6"); the top's sign-off on its new
+       grid and the combined script are not run (open)
    * - DR-8
      - With the 5% late derate at SS, 330 ps in the partition and 230 ps in
        the top read 588 ps, leaving 7 ps under the 595 ps cap.
@@ -99,11 +101,11 @@ plan against the requirements.
        nominal skew target of 50 ps.
      - the insertion and skew script (``make check-clock-tree``) on the
        routed levels: the partition reads 201.6 to 287.7 ps from its pin
-       (partition run 5); sign-off reads 267 ps of latency and 70 ps of
-       skew in partition run 6. The top's tree reaches the partition pins
-       at 305 to 319 ps with placement wires (top run 5), above the 225 ps,
-       because the northern pins lie 260 um from the south clk port; the
-       flat sessions wait for the top's routed layout (open)
+       (partition run 5); sign-off reads 268 ps of latency and 73 ps of
+       skew in partition run 7. The top's tree reaches the partition pins
+       at 282 to 295 ps with placement wires (top run 6, with the partition
+       pins 40 um nearer the port in the northern copies), above the 225 ps;
+       the flat sessions wait for the top's routed layout (open)
    * - DR-9
      - Two SRAM columns of 140 um hold 280 of the 420 um of macro height,
        and halos do not fit a three-macro column.

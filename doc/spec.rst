@@ -591,7 +591,16 @@ is needed. Clock gates use a wrapper around the ASAP7 ``ICG`` cell with its
 SE pin on ``test_se``. The chain ports are given in the interface
 specification.
 
-10 Open points
+10 RTL freeze
+=============
+
+The RTL is frozen at commit 7f36766. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, and the commit that
+makes it names that reason. The last changes before the freeze were the
+context store's registered write grant with its one-hot select, the
+dispatcher's two-beat flag, and the assertion arming written as plain RTL.
+
+11 Open points
 ==============
 
 The open points of this version are listed below. Each also stands in the
@@ -602,8 +611,11 @@ sign-off pending list or in the README with its figure.
    ==================================  ================================================
    Point                               State
    ==================================  ================================================
-   partition size                      45,341 placed cells against 25,000 planned
-   top size                            36,668 own cells against 12,000 planned
-   clock tree, routing, GDS            first full pass, with the misses listed in the
-                                       sign-off pending list
+   partition size                      49,627 placed cells against 25,000 planned
+   top size                            46,843 own cells against 12,000 planned
+   partition mutants                   25 of 30 caught against a bar of 26
+   top layout                          top run 6 not routed; top run 5's sign-off
+                                       misses stand in the pending list
+   clock trees                         feeds to the partition pins 282 to 295 ps
+                                       against 225 ps; flat insertion and skew not met
    ==================================  ================================================

@@ -46,4 +46,11 @@ later found wrong.
    top 5b       clock tree   +7.3       0          -10.7      n/a       n/a    104,330 (87%)       Top run 5
    top 5c       global rt.   -28.2      -196.2     -15.1      0         n/a    104,480 (87%)       Top run 5
    top 5d       routed       -80.6      n/a        -22.9      n/a       33, 9  n/a                 Top run 5
+   cluster 14   placement    -1.6       -2.0       +11.1      n/a       n/a    12,910 (55%)        Partition run 7
+   cluster 15   clock tree   +3.9       0          +3.4       n/a       n/a    13,304 (57%)        Partition run 7
+   cluster 16   global rt.   -8.5       -58.5      -0.6       0         n/a    13,343 (57%)        Partition run 7
+   cluster 17   routed       +1.1       0          +1.2       n/a       0, 0   13,343 (57%)        Partition run 7
+   top 6t1      global rt.   -168.3     n/a        -32.7      0         n/a    n/a                 Top run 6
+   top 6t2      global rt.   -68.9      n/a        -25.0      0         n/a    n/a                 Top run 6
+   top 6t3      global rt.   -82.8      n/a        -135.8     0         n/a    n/a                 Top run 6
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================

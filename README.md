@@ -12,68 +12,73 @@ dispatcher, context store, report path and registers, three SRAMs).
 
 ![Routed top, M9 straps over the four partitions and the spine](runs/rme_top_final.png)
 
-The design is **not signed off**. This version is the first full pass:
-the partition is routed to GDS and its full sign-off is SIGNOFF OPEN (25
-checks pass; design, mutants and slack are open, each in
-`signoff/pending`). The top is routed to GDS on a 69.12 um spine and has
-run its full sign-off twice: the recorded run passes 18 checks and leaves
-12 open, each with its row in `signoff/pending` (runs: top 5d).
+The design is **not signed off**. The partition is routed to GDS and its
+full sign-off is SIGNOFF OPEN with 27 checks passed and only the mutant
+draw open (25 of 30 caught against a bar of 26; runs: cluster 17). The
+top's last routed layout is top run 5, whose full sign-off passed 18
+checks and left 12 open (runs: top 5d). Top run 6, which carries the RTL,
+pin, power-grid and crossing fixes for most of those, reached global
+route in this pass and is not routed.
 
 ## Targets and results
 
 Figures are from the runs named beside them (records under `runs/`). The
 partition's sign-off figures are from `signoff run signoff/rme_cluster.toml`
-(runs: cluster 13, partition run 6 after its scan-hold ECO); bench figures
-from `signoff run --only lock,design,bench,coverage,mutants` on
-`signoff/rme_top.toml`.
+on partition run 7 (runs: cluster 17); bench figures from `signoff run
+--only lock,design,bench,coverage,mutants` on `signoff/rme_top.toml`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Setup at SS with OCV, partition routed | >= 0 at 1.111 ns | +7.4 ps | runs: cluster 13 |
-| Hold, partition routed, every corner | >= 0 | -0.25 ps at FF on 3 of 15,608 endpoints (scan inputs); +5.7 ps TT, +13.2 ps SS | runs: cluster 13 |
-| Setup at SS, top routed | >= 0 | -80.6 ps on 130 of 20,985 endpoints (dispatcher into the context-store SRAMs' write data); hold -22.9 ps at FF | runs: top 5d |
-| Partition clock tree from its pin | 300 ps | 267 ps at SS (sign-off), skew 70 ps | runs: cluster 13 |
-| Top tree to the partition pins | 225 ps | not met: 305 to 319 ps at SS with placement wires, since the northern pins lie 260 um from the south clk port | runs: top 5b |
-| Flat insertion, flat skew | 595 ps, 100 ps | not met: 688 ps and 228 ps derated at SS, estimated at the top's global route (not routed figures) | runs: top 5, section 5 |
-| Top detailed route | no violation | 33 after 64 iterations, all at the top's own M6 edge pins against its M6 straps | runs: top 5d |
+| Setup at SS with OCV, partition routed | >= 0 at 1.111 ns | +1.1 ps | runs: cluster 17 |
+| Hold, partition routed, every corner | >= 0 | +1.2 ps FF, +7.3 ps TT, +11.1 ps SS | runs: cluster 17 |
+| Setup at SS, top routed | >= 0 | -80.6 ps on 130 of 20,985 endpoints on the context-store path (top run 5); that path is registered in top run 6, which is not routed | runs: top 5d, top 6 |
+| Partition clock tree from its pin | 300 ps | 268 ps at SS (sign-off), skew 73 ps | runs: cluster 17 |
+| Top tree to the partition pins | 225 ps | not met: 282 to 295 ps at SS with placement wires | runs: top 6, clock tree |
+| Flat insertion, flat skew | 595 ps, 100 ps | not met: 688 ps and 228 ps derated at SS, estimated at top run 5's global route; not measured on a routed top | runs: top 5 |
+| Flat timing, every mode and corner | >= 0 | FAIL on top run 5 with partition run 6: setup -80.6 ps at SS, hold -22.9 ps at FF, -12.2 ps into a partition | `make check-flat-timing`, runs: top 6 |
+| Top detailed route | no violation | 33 after 64 iterations at the M6 edge pins (top run 5); top run 6 has those pins on M4 and is not routed | runs: top 5d |
 | Scan rate, power-virus run | 7,800 bytes per 1,000 cycles | 8,000 (7,754 with two-beat bursts) | bench `test=virus` |
 | Report latency, uncontended | 13 cycles | 12 | bench `test=latency` |
-| Partition size | about 25,000 instances, ceiling 50,000 | 49,958 placed cells (sign-off size check passed) | runs: cluster 13 |
+| Partition size | about 25,000 instances, ceiling 50,000 | 49,627 placed cells (sign-off size check passed) | runs: cluster 17 |
 | Top size | about 12,000 own instances | 46,843 cells at global route, 4,959 of them hold cells | runs: top 5c |
-| Top outline | near-square | 358.56 x 335.88 um (aspect 1.07) | runs: top 5a |
+| Top outline | near-square | 357.696 x 335.88 um (aspect 1.07) | runs: top 6 |
 | Partition starting utilization | 54% | 53.9% (cells and macros over the core) | `make check-utilization` |
 | Plain channels | 12 um at most | 11.88 um | `make check-utilization` |
 | SLVT share | 28% at most | 0.03% partition, 0.04% top (its clock-tree database), 0.03% flat | `make check-slvt-share` |
-| Static IR inside the partition, virus power | 0.5% per rail | 0.361% (59.7 mW) | runs: cluster 13 |
-| Static IR in the top, virus power | 1.9% per rail | 3.75% VDD, 3.17% VSS (268.8 mW) | runs: top 5d |
+| Static IR inside the partition, virus power | 0.5% per rail | 0.361% VDD, 0.301% VSS (59.7 mW) | runs: cluster 17 |
+| Static IR in the top, virus power | 1.9% per rail | 3.75% VDD, 3.17% VSS (top run 5); 1.49% and 1.42% on that layout with top run 6's M8 and M9 straps, in a trial | runs: top 5d, top 6 |
 | Static IR at 1.25 times virus power, both levels | 3% per rail | not run in this pass | open |
-| Coverage | 90% of lines and branches | 100% lines, 99.5% branches (top draw) | signoff `coverage` in CI |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw); 24 of 30 (partition draw; bar 26) | signoff `mutants` |
-| Bench time | 12 runs under 40 s | 14.4 s for 11 runs | signoff `bench` |
+| Coverage | 90% of lines and branches | 100% lines, 98.7% branches (partition draw); 100% lines, 99.5% branches (top configuration, CI of commit 21e2d48) | signoff `coverage` in CI |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw); 25 of 30, 17 of 20 (partition draw; bar 26) | signoff `mutants` |
+| Bench time | 12 runs under 40 s | 15.6 s for 11 runs | signoff `bench` |
 | CI time | about 20 minutes | 8 min 10 s in a clean clone of commit 21e2d48, 5 jobs | `.ci/run` |
 
 ## State
 
+RTL freeze is declared at commit 7f36766: later RTL changes need a reason
+from a report, a review or a failing test, named in the commit. The last
+changes before it came from the reports of top run 5 (the context-store
+write grant as a register with a one-hot select, the dispatcher's
+two-beat flag) and from sign-off's design check (the assertion arming as
+plain RTL).
+
 Closed, from the commit that carries this README: the specification,
 interface and review table (`doc/`), the reference model and rule
 compiler, the Murphi models of flow ownership (`make model`), the full RTL,
-the bench (11 runs, all pass, 14.4 s; also from a random start,
+the bench (11 runs, all pass, 15.6 s; also from a random start,
 `tb/run_bench.sh --random-start`), coverage, the constraints by mode, the
 sign-off configuration, the flow stages from synthesis to GDS and views
 (`make flow`, `make handoff`, `make signoff`), the partition's layout with
-its full sign-off, the top's floorplan, clock tree and global route, and
-the project's own checks.
+its full sign-off, and the project's own checks.
 
-Open, each with its figure in `signoff/pending`: the RTL's assertion
-arming in an `ifdef SYNTHESIS` branch (sign-off's design check), the
-partition's last three hold misses and its mutant draw, and at the top:
-setup on the dispatcher's path into the context store, hold, slew, clock
-slew, IR, the shorts at its own M6 edge pins, equivalence on the
-partitions' scan inputs, two unlisted reset crossings, the tree to the
-partition pins and the flat insertion and skew; flat timing and combined
-IR were not run; the sizes are above the plan. RTL freeze is not declared,
-because the assertion arming and the dispatcher's path into the context
-store still call for RTL changes (runs: cluster 13 and top 5d).
+Open, each with its figure in `signoff/pending`: the partition's mutant
+draw (its five survivors change nothing at the top's ports); the top run
+6 layout, which has not been routed (its global route stalls after
+repair), and with it every top sign-off row of top run 5; the tree to the
+partition pins, the flat insertion, skew and timing, and combined IR. The
+scan-hold ECO lists no pin at either level in this pass, because its
+incremental route stopped with DRT-1231 on the partition. The sizes are
+above the plan.
 
 ## Use
 
