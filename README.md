@@ -8,9 +8,9 @@ are loaded over APB. The block is four copies of the hardened partition
 `rme_cluster` (two lanes, eight SRAMs each) around the top `rme_top` (the
 dispatcher, context store, report path and registers, three SRAMs).
 
-![Routed partition, SRAM wall on the west, lane logic on the east](runs/rme_cluster_final.png)
+![Routed partition (partition run 7), SRAM wall on the west, lane logic on the east](runs/rme_cluster_final.png)
 
-![Routed top, M9 straps over the four partitions and the spine](runs/rme_top_final.png)
+![Routed top (top run 5), M9 straps over the four partitions and the spine](runs/rme_top_final.png)
 
 The design is **not signed off**. The partition is routed to GDS and its
 full sign-off is SIGNOFF OPEN with 27 checks passed and only the mutant
