@@ -104,8 +104,8 @@ views, showed it. The cause is not yet known, so top run 6 has no routed
 layout, no GDS and no sign-off, and the pending rows of the top stay
 those of top run 5.
 
-4 Flat timing of top run 5
-==========================
+4 Flat timing and combined IR of top run 5
+==========================================
 
 ``make check-flat-timing`` ran for the first time, on the routed top of
 top run 5 with the netlist and SPEF of partition run 6 in each copy, and
@@ -121,6 +121,12 @@ The flat setup and hold inside the top equal its own sign-off's. Across
 the partition boundary, hold at FF reads down to -11.9 ps out of and
 -12.2 ps into a partition, where the top alone and the partition alone
 each met it.
+
+``make check-ir-combined`` ran on the sign-off IR of top run 5 and of
+partition run 7 and failed: 5.14% (VDD) and 4.34% (VSS) at 1.25 times the
+virus power, against 3% per rail, with 216 and 226 tiles of 20 um above
+2.5%, all of them over the partitions, where the top's own drop reads
+3.26 to 3.75%. The grid of top run 6 is aimed at that share.
 
 5 Bench
 =======
