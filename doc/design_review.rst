@@ -104,8 +104,9 @@ plan against the requirements.
        (partition run 5); sign-off reads 268 ps of latency and 73 ps of
        skew in partition run 7. The top's tree reaches the partition pins
        at 282 to 295 ps with placement wires (top run 6, with the partition
-       pins 40 um nearer the port in the northern copies), above the 225 ps;
-       the flat sessions wait for the top's routed layout (open)
+       pins 40 um nearer the port in the northern copies), above the 225 ps.
+       On top run 5 with partition run 6, routed, the script reads 629.9 ps
+       of flat insertion and 204.8 ps of skew derated at SS (open)
    * - DR-9
      - Two SRAM columns of 140 um hold 280 of the 420 um of macro height,
        and halos do not fit a three-macro column.

@@ -104,8 +104,8 @@ views, showed it. The cause is not yet known, so top run 6 has no routed
 layout, no GDS and no sign-off, and the pending rows of the top stay
 those of top run 5.
 
-4 Flat timing and combined IR of top run 5
-==========================================
+4 Flat checks of top run 5
+==========================
 
 ``make check-flat-timing`` ran for the first time, on the routed top of
 top run 5 with the netlist and SPEF of partition run 6 in each copy, and
@@ -121,6 +121,20 @@ The flat setup and hold inside the top equal its own sign-off's. Across
 the partition boundary, hold at FF reads down to -11.9 ps out of and
 -12.2 ps into a partition, where the top alone and the partition alone
 each met it.
+
+``make check-clock-tree`` on the same pair failed in 4 of its 5
+sessions. The partition passed (209 to 290 ps from its pin). The top's
+feeds reached the partition pins at 259 to 306 ps against 225 ps, and the
+flat design read::
+
+    clock_tree: FAIL flat slow: insertion 629.9 ps at u_cluster_3/u_lane_1/u_slot_buffer/g_slot[0].g_entry[0].stored[63]$_DFF_P_/CLK, limit 595 ps
+    clock_tree: FAIL flat slow: skew 204.8 ps from u_context_store/g_lane[7].g_beat[1].beat[46]$_DFF_P_/CLK to u_cluster_3/u_lane_1/u_slot_buffer/g_slot[0].g_entry[0].stored[63]$_DFF_P_/CLK
+    clock_tree: FAIL flat typical: skew 167.0 ps
+    clock_tree: FAIL flat fast: skew 144.9 ps
+
+The earliest sinks are the context store's beat registers, behind their
+clock gates, and the latest the partitions' flops, so the skew lies
+mostly between the top's gated branches and the partitions.
 
 ``make check-ir-combined`` ran on the sign-off IR of top run 5 and of
 partition run 7 and failed: 5.14% (VDD) and 4.34% (VSS) at 1.25 times the
