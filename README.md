@@ -48,10 +48,10 @@ on partition run 7 (runs: cluster 17); bench figures from `signoff run
 | Static IR inside the partition, virus power | 0.5% per rail | 0.361% VDD, 0.301% VSS (59.7 mW) | runs: cluster 17 |
 | Static IR in the top, virus power | 1.9% per rail | 3.75% VDD, 3.17% VSS (top run 5); 1.49% and 1.42% on that layout with top run 6's M8 and M9 straps, in a trial | runs: top 5d, top 6 |
 | Static IR at 1.25 times virus power, both levels | 3% per rail | FAIL: 5.14% VDD, 4.34% VSS (top run 5 with partition run 7) | `make check-ir-combined`, runs: top 6 |
-| Coverage | 90% of lines and branches | 100% lines, 98.7% branches (partition draw); 100% lines, 99.5% branches (top configuration, CI of commit 21e2d48) | signoff `coverage` in CI |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration, CI of commit 8dccd3e); 100% lines, 98.7% branches (partition configuration) | signoff `coverage` in CI |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw); 25 of 30, 17 of 20 (partition draw; bar 26) | signoff `mutants` |
 | Bench time | 12 runs under 40 s | 15.6 s for 11 runs | signoff `bench` |
-| CI time | about 20 minutes | 8 min 10 s in a clean clone of commit 21e2d48, 5 jobs | `.ci/run` |
+| CI time | about 20 minutes | 8 min 17 s in a clean clone of commit 8dccd3e, 5 jobs | `.ci/run` |
 
 ## State
 
