@@ -109,7 +109,10 @@ those of top run 5.
 
 ``make check-flat-timing`` ran for the first time, on the routed top of
 top run 5 with the netlist and SPEF of partition run 6 in each copy, and
-failed in 3 of its 4 sessions::
+failed in 3 of its 4 sessions at the slow and fast corners. The script
+then gained the typical corner, and the second run failed in 5 of 6
+sessions (hold -9.4 ps at TT on a scan input, as in the top's own
+sign-off). The first run's lines::
 
     flat_timing: FAIL func slow: setup slack -80.6 ps (TNS -2834.8 ps) from u_dispatcher/ctx_rd_valid$_SDFF_PP0_/QN to u_context_store/u_store_hi/u_sram/wd_in[5]
     flat_timing: FAIL func fast: hold slack -22.9 ps (TNS -1461.3 ps) from u_context_store/rd_data_valid$_SDFF_PP0_/QN to u_context_store/g_lane[3].g_beat[2].beat[55]$_DFF_P_/SI

@@ -10,7 +10,7 @@
 source scripts/checks/flat_design.tcl
 
 set modes   {func shift}
-set corners {slow fast}
+set corners {slow typical fast}
 set failures 0
 proc fail {message} {
   global failures
@@ -173,5 +173,5 @@ if {$failures > 0} {
   puts "flat_timing: FAIL $failures of [expr {[llength $modes] * [llength $corners]}] sessions"
   exit 1
 }
-puts "flat_timing: PASS setup and hold met in every mode at slow and fast"
+puts "flat_timing: PASS setup and hold met in every mode at every corner"
 exit 0

@@ -35,7 +35,7 @@ on partition run 7 (runs: cluster 17); bench figures from `signoff run
 | Partition clock tree from its pin | 300 ps | 268 ps at SS (sign-off), skew 73 ps | runs: cluster 17 |
 | Top tree to the partition pins | 225 ps | FAIL: 259 to 306 ps at SS, routed (top run 5); 282 to 295 ps with placement wires in top run 6 | `make check-clock-tree`, runs: top 6 |
 | Flat insertion, flat skew | 595 ps, 100 ps | FAIL: 629.9 ps and 204.8 ps derated at SS (skew 167.0 ps at TT, 144.9 ps at FF), top run 5 with partition run 6 | `make check-clock-tree`, runs: top 6 |
-| Flat timing, every mode and corner | >= 0 | FAIL on top run 5 with partition run 6: setup -80.6 ps at SS, hold -22.9 ps at FF, -12.2 ps into a partition | `make check-flat-timing`, runs: top 6 |
+| Flat timing, every mode and corner | >= 0 | FAIL in 5 of 6 sessions on top run 5 with partition run 6: setup -80.6 ps at SS, hold -22.9 ps at FF and -9.4 ps at TT, -12.2 ps into a partition | `make check-flat-timing`, runs: top 6 |
 | Top detailed route | no violation | 33 after 64 iterations at the M6 edge pins (top run 5); top run 6 has those pins on M4 and is not routed | runs: top 5d |
 | Scan rate, power-virus run | 7,800 bytes per 1,000 cycles | 8,000 (7,754 with two-beat bursts) | bench `test=virus` |
 | Report latency, uncontended | 13 cycles | 12 | bench `test=latency` |
