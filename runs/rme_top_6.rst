@@ -100,7 +100,28 @@ congestion)``) and had not ended when this pass landed. The first attempt,
 with clock nets on M4 to M7, stalled at the same point for 35 minutes,
 after a repair that stopped at the hold cap (1,930 cells, -87.1 ps), and
 was stopped. None of the trials, which used the partition's clock-tree
-views, showed it. The cause is not yet known, so top run 6 has no routed
+views, showed it. The second attempt was stopped after 60 minutes as
+well, and a backtrace showed it in FastRoute's maze routing of the dirty
+nets (``GlobalRouter::endIncremental``, ``updateDirtyRoutes``).
+
+A trial from the same clock-tree database with a full global route after
+the repair, in place of the incremental one, ended its 50 extra
+iterations with 257 overflow edges, all horizontal (M2 59, M4 91, M6
+102), and every congested tile of its report lies at the mouth of the
+west channel (x 7 to 9 um, y 163 to 174 um)::
+
+    violation type: Horizontal congestion
+      srcs: ... net:u_ingress/_0079_ ... net:s_axis_tdata[45] ... net:net2363 ...
+      comment: capacity:19 usage:35 overflow:16
+      bbox = (7.9800, 169.8600) - (8.5500, 170.4300) on Layer -
+
+There the 159 ingress pins, now all on M4, meet the ingress's first cells,
+which the placer pulled to the pins, and the buffers and hold cells that
+the repair added on those nets. Before the repair the route had no
+overflow. A trial with the hold cap at 2% (964 cells) stalled at the
+same point. The fix belongs to the next pass: keep the channel's mouth
+free of logic with a placement blockage, or give the ingress pins M6
+tracks between the straps again. Top run 6 therefore has no routed
 layout, no GDS and no sign-off, and the pending rows of the top stay
 those of top run 5.
 

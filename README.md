@@ -73,8 +73,10 @@ its full sign-off, and the project's own checks.
 
 Open, each with its figure in `signoff/pending`: the partition's mutant
 draw (its five survivors change nothing at the top's ports); the top run
-6 layout, which has not been routed (its global route stalls after
-repair), and with it every top sign-off row of top run 5; the tree to the
+6 layout, which has not been routed (after repair, its global route
+overflows at the mouth of the west channel, where the ingress pins meet
+the ingress's first cells), and with it every top sign-off row of top
+run 5; the tree to the
 partition pins, the flat insertion, skew and timing, and combined IR (both
 run on top run 5 and failed). The
 scan-hold ECO lists no pin at either level in this pass, because its
