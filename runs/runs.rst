@@ -7,7 +7,9 @@ own record.
 Timing is at SS with 5% derates and 33 ps of setup uncertainty, with ideal
 clocks and wire estimates from placement up to placement, propagated
 clocks from the clock tree on, and extracted wires for a routed run,
-whose figures are sign-off's. The DRC column of a routed run counts the
+whose figures are sign-off's. Rows top 6t1 to 6t3 are trials on partition
+views from the clock-tree database, and row top 6c gives global route
+before repair, with the overflow of a full route after repair. The DRC column of a routed run counts the
 router's violations and sign-off's DRC markers in judged rules. The top's
 area holds its partitions, and its run 1a used partition views that were
 later found wrong.
@@ -53,4 +55,7 @@ later found wrong.
    top 6t1      global rt.   -168.3     n/a        -32.7      0         n/a    n/a                 Top run 6
    top 6t2      global rt.   -68.9      n/a        -25.0      0         n/a    n/a                 Top run 6
    top 6t3      global rt.   -82.8      n/a        -135.8     0         n/a    n/a                 Top run 6
+   top 6a       placement    +28.5      0          +11.0      n/a       n/a    103,274 (86%)       Top run 6
+   top 6b       clock tree   +9.4       0          +3.6       n/a       n/a    103,902 (86%)       Top run 6
+   top 6c       global rt.   -68.2      -513.6     -82.5      0, 257    n/a    n/a                 Top run 6
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================
