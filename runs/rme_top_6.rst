@@ -119,9 +119,14 @@ There the 159 ingress pins, now all on M4, meet the ingress's first cells,
 which the placer pulled to the pins, and the buffers and hold cells that
 the repair added on those nets. Before the repair the route had no
 overflow. A trial with the hold cap at 2% (964 cells) stalled at the
-same point. The fix belongs to the next pass: keep the channel's mouth
-free of logic with a placement blockage, or give the ingress pins M6
-tracks between the straps again. Top run 6 therefore has no routed
+same point. A last trial put hard placement blockages (``odb::dbBlockage_create``)
+over both channels but their 12 um next to the spine. The global placer
+still placed cells there, and detailed placement then failed on 420 of
+them (``DPL-0036``, among them ``u_ingress/skid_beat`` registers), which
+lay farther than its 500-site reach from a legal site. The fix belongs to
+the next pass: rows taken out of the channels' outer parts, so that no
+cell can stand there, or the ingress pins given M6 tracks between the
+straps again. Top run 6 therefore has no routed
 layout, no GDS and no sign-off, and the pending rows of the top stay
 those of top run 5.
 
