@@ -260,11 +260,10 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha256 | $(TOP)/5_1_global_route.odb
 	  $(OPENROAD) flow/detail_route.tcl > $(TOP)/5_2_route.log 2>&1
 
 # Scan hold on the routed database, as in the partition (top run 5 missed
-# hold at FF on 176 endpoints, most of them scan inputs). It lists no pin
-# in this pass, as in the partition: top run 6 left hold misses of up to
-# 87 ps at global route on thousands of scan inputs, more than an
-# incremental route that already failed on the partition could take.
-TOP_ECO_MARGIN := -1000
+# hold at FF on 176 endpoints, most of them scan inputs). Top run 7's
+# trials left scan-input hold misses of up to 60 ps after the incremental
+# global route, in one gated branch of the context store.
+TOP_ECO_MARGIN := 8
 
 $(TOP)/5_3_eco.sha256: flow-always $(TOP)/5_2_route.sha256
 	$(call digest,$(TOP)/5_2_route.sha256 $(TOP_SDC) flow/libraries.tcl flow/eco_hold_list.tcl flow/eco.tcl,slow fast M7 $(TOP_ECO_MARGIN))

@@ -56,7 +56,12 @@ puts [format "floorplan: die %.3f x %.3f um, partitions %.3f x %.3f um" \
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
   -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
-set_routing_layers -signal M2-M7 -clock M2-M7
+# Clock nets stay on M4 to M7, near the M5 wires that the tree is built
+# for. On M2 to M7 the global route put two thirds of their length on M2
+# and M3, the registers' clocks came out about 150 ps later than the tree
+# had them (576 to 690 ps at SS), and the incremental route after repair
+# did not end (top run 6, and a trial of top run 7).
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # =============================================================================
 # Partitions
@@ -118,6 +123,42 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
   }
 }
+
+# The channels' rows stop short of the die edges. In top run 6 the placer
+# pulled the ingress's port registers onto the pins, and the repair's
+# buffers and hold cells stacked up beside them, so that the channel's
+# mouth overflowed at global route (257 edges at x 7 to 9 um). The mouth
+# now carries only the pins' own wires, and the port registers stand just
+# inside it.
+set mouth      15.12
+set channel_y0 [expr {round($partition_height * $dbu)}]
+set channel_y1 [expr {round(($partition_height + $channel) * $dbu)}]
+set mouth_x0   [expr {round($mouth * $dbu)}]
+set mouth_x1   [expr {round(($width - $mouth) * $dbu)}]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $channel_y0 || [$box yMax] > $channel_y1} {
+    continue
+  }
+  if {[$box xMin] >= $mouth_x0 && [$box xMax] <= $mouth_x1} {
+    continue
+  }
+  set site   [$row getSite]
+  set step   [$row getSpacing]
+  set name   [$row getName]
+  set orient [$row getOrient]
+  set x0 [expr {max([$box xMin], $mouth_x0)}]
+  set x1 [expr {min([$box xMax], $mouth_x1)}]
+  set x0 [expr {$x0 + ($step - ($x0 - [$box xMin]) % $step) % $step}]
+  set y  [lindex [$row getOrigin] 1]
+  odb::dbRow_destroy $row
+  incr cut
+  if {$x1 - $x0 >= $step} {
+    odb::dbRow_create $block $name $site $x0 $y $orient HORIZONTAL [expr {($x1 - $x0) / $step}] $step
+  }
+}
+puts "floorplan: $cut channel rows cut back from the die edges"
 
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 

@@ -27,10 +27,14 @@ proc clock_buffer {block master name x y} {
   return $inst
 }
 
-# A chain of buffers from a net along an L-shaped path, first in y then in
-# x: one at the start, one every feed_step um and one at the end. Returns
+# A chain of buffers from a net along an L-shaped path, first in x then in
+# y: one at the start, one every feed_step um and one at the end. Returns
 # the last net. The buffer at the start keeps the pad beside the port off
-# the first long wire (top run 5 began the chain a step away).
+# the first long wire (top run 5 began the chain a step away). The x leg
+# runs along the south edge, since one that crossed the spine at the pin's
+# height passed over the north context-store SRAM, and the global route
+# made that 57 um net 27 ps long (top run 7 trials, u_cluster_3 at 331 ps
+# against 269 ps from placement wires).
 proc clock_chain {block master prefix from_net x0 y0 x1 y1} {
   global feed_step
   set points {}
@@ -40,11 +44,11 @@ proc clock_chain {block master prefix from_net x0 y0 x1 y1} {
   set count [expr {max(1, int(ceil($length / $feed_step)))}]
   for {set i 0} {$i <= $count} {incr i} {
     set d [expr {$length * $i / double($count)}]
-    if {$d <= abs($dy)} {
-      lappend points [list $x0 [expr {$y0 + ($dy < 0 ? -$d : $d)}]]
+    if {$d <= abs($dx)} {
+      lappend points [list [expr {$x0 + ($dx < 0 ? -$d : $d)}] $y0]
     } else {
-      set rest [expr {$d - abs($dy)}]
-      lappend points [list [expr {$x0 + ($dx < 0 ? -$rest : $rest)}] $y1]
+      set rest [expr {$d - abs($dx)}]
+      lappend points [list $x1 [expr {$y0 + ($dy < 0 ? -$rest : $rest)}]]
     }
   }
   set net $from_net
