@@ -260,10 +260,12 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha256 | $(TOP)/5_1_global_route.odb
 	  $(OPENROAD) flow/detail_route.tcl > $(TOP)/5_2_route.log 2>&1
 
 # Scan hold on the routed database, as in the partition (top run 5 missed
-# hold at FF on 176 endpoints, most of them scan inputs). Top run 7's
-# trials left scan-input hold misses of up to 60 ps after the incremental
-# global route, in one gated branch of the context store.
-TOP_ECO_MARGIN := 8
+# hold at FF on 176 endpoints, most of them scan inputs). It lists no pin
+# in this pass: in top run 7 its incremental detailed route, with 405
+# delay cells ahead of 398 scan inputs, stopped in its third pass with
+# DRT-1231 on u_context_store/suspended[118]/SE, a pin of the scan enable
+# net, which the ECO leaves routed.
+TOP_ECO_MARGIN := -1000
 
 $(TOP)/5_3_eco.sha256: flow-always $(TOP)/5_2_route.sha256
 	$(call digest,$(TOP)/5_2_route.sha256 $(TOP_SDC) flow/libraries.tcl flow/eco_hold_list.tcl flow/eco.tcl,slow fast M7 $(TOP_ECO_MARGIN))
