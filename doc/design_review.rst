@@ -90,9 +90,9 @@ plan against the requirements.
      - static IR on the top floorplan with its grid before placement (run
        record "Top IR run 1": 2.65% VDD and 2.71% VSS), then the sign-off IR
        check: 0.361% in partition run 7; 3.75% in top run 5 with 1.6 um
-       straps at 14.4 um, and 1.49% with the present straps on that layout
-       in a trial (run record "Top run 6"); the top's sign-off on its new
-       grid and the combined script are not run (open)
+       straps at 14.4 um, and 1.45% (VDD) and 1.39% (VSS) with the present
+       straps in top run 7; the combined script reads 2.26% and 2.11% at
+       1.25 times the virus power on top run 7 with partition run 7
    * - DR-8
      - With the 5% late derate at SS, 330 ps in the partition and 230 ps in
        the top read 588 ps, leaving 7 ps under the 595 ps cap.
@@ -102,11 +102,11 @@ plan against the requirements.
      - the insertion and skew script (``make check-clock-tree``) on the
        routed levels: the partition reads 201.6 to 287.7 ps from its pin
        (partition run 5); sign-off reads 268 ps of latency and 73 ps of
-       skew in partition run 7. The top's tree reaches the partition pins
-       at 282 to 295 ps with placement wires (top run 6, with the partition
-       pins 40 um nearer the port in the northern copies), above the 225 ps.
-       On top run 5 with partition run 6, routed, the script reads 629.9 ps
-       of flat insertion and 204.8 ps of skew derated at SS (open)
+       skew in partition run 7. On top run 7 with partition run 7, both
+       routed, the top's tree reaches the partition pins at 214.2 to
+       245.1 ps, three of them above the 225 ps, and the flat design reads
+       561.3 ps through both trees (limit 551 ps) and 187.6 ps of skew
+       derated at SS (open)
    * - DR-9
      - Two SRAM columns of 140 um hold 280 of the 420 um of macro height,
        and halos do not fit a three-macro column.

@@ -6,8 +6,7 @@ kamacite-rme integration notes
 =======
 
 kamacite-rme is delivered as one hard block, ``rme_top``, of 357.696 um by
-335.88 um (top run 6; the last routed layout, top run 5, is 358.56 um
-wide), with four copies of the partition ``rme_cluster`` inside it. The
+335.88 um (top run 7), with four copies of the partition ``rme_cluster`` inside it. The
 ports and registers are given in the interface specification. This version
 of the notes covers the first full pass of the layout, which is not signed
 off. The open items are listed in the README and the sign-off pending list.

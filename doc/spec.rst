@@ -545,7 +545,11 @@ With the pin 72 um from the outer end (top run 5), the northern pins lay
 about 260 um away and their feeds took about 290 ps at SS. Inside the
 partition, the farthest register is then about 20 um further from the pin
 than with the pin at the middle of the edge. Each feed chain starts with a
-BUFx24 beside the port, so that the pads drive no long wire.
+BUFx24 beside the port, so that the pads drive no long wire. A chain runs
+first along the south edge and then up the spine's edge beside its
+partition, since a chain that crossed the spine at the pin's height ran
+over the north context-store SRAM, and its global route came out 62 ps
+later than the placement estimate.
 
 The SRAM clock pins are on the register tree. The builder would put them
 on a tree of their own with the clock gates, so they are taken off the
@@ -574,9 +578,10 @@ no signals, so each gives 28% of its width to each rail: straps 2 um wide
 (the widest that the layers allow) at a 7.2 um pitch, so that two or three
 straps of each rail lie under every bump. With 1.6 um straps at 14.4 um
 (11% a rail), one M9 strap carried a bump's whole current over its first
-microns, and sign-off read 3.75% of drop at the partitions (top run 5). The
-same layout with the wider straps read 1.49% (VDD) and 1.42% (VSS) in an
-analysis of the sign-off kind. Sparse M7 straps (about 5% a rail) join the
+microns, and sign-off read 3.75% of drop at the partitions (top run 5).
+With the wider straps, sign-off reads 1.45% (VDD) and 1.39% (VSS) in top
+run 7, and both levels together come to 2.26% and 2.11% at 1.25 times the
+virus power. Sparse M7 straps (about 5% a rail) join the
 partitions' M6 pins and the spine's M6 straps to M8, with a second set over
 the spine. Denser M5 straps in the spine and the partitions carry the
 current down to the rows.
@@ -612,10 +617,11 @@ sign-off pending list or in the README with its figure.
    Point                               State
    ==================================  ================================================
    partition size                      49,627 placed cells against 25,000 planned
-   top size                            46,843 own cells against 12,000 planned
+   top size                            45,101 own cells against 12,000 planned
    partition mutants                   25 of 30 caught against a bar of 26
-   top layout                          top run 6 not routed; top run 5's sign-off
-                                       misses stand in the pending list
-   clock trees                         feeds to the partition pins 282 to 295 ps
-                                       against 225 ps; flat insertion and skew not met
+   top timing                          setup -91.7 ps at SS, hold -24.5 ps at FF,
+                                       slew and clock slew misses (top run 7)
+   top scan chain 9                    ends on a synchronizer's first stage
+   clock trees                         feeds to the partition pins 214 to 245 ps
+                                       against 225 ps; flat skew 187.6 ps derated
    ==================================  ================================================

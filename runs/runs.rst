@@ -9,7 +9,10 @@ clocks and wire estimates from placement up to placement, propagated
 clocks from the clock tree on, and extracted wires for a routed run,
 whose figures are sign-off's. Rows top 6t1 to 6t3 are trials on partition
 views from the clock-tree database, and row top 6c gives global route
-before repair, with the overflow of a full route after repair. The DRC column of a routed run counts the
+before repair, with the overflow of a full route after repair. Rows top
+7t1 to 7t4 are trials on the final partition views, 7t1 before repair
+(its incremental route after repair did not end), the others, like top
+7c, after the repair and its incremental route. The DRC column of a routed run counts the
 router's violations and sign-off's DRC markers in judged rules. The top's
 area holds its partitions, and its run 1a used partition views that were
 later found wrong.
@@ -58,4 +61,12 @@ later found wrong.
    top 6a       placement    +28.5      0          +11.0      n/a       n/a    103,274 (86%)       Top run 6
    top 6b       clock tree   +9.4       0          +3.6       n/a       n/a    103,902 (86%)       Top run 6
    top 6c       global rt.   -68.2      -513.6     -82.5      0, 257    n/a    n/a                 Top run 6
+   top 7t1      global rt.   -101.4     -371.7     -94.2      0         n/a    n/a                 Top run 7
+   top 7t2      global rt.   -4.4       -4.4       -41.5      0         n/a    n/a                 Top run 7
+   top 7t3      global rt.   -64.7      -133.6     -59.7      0         n/a    n/a                 Top run 7
+   top 7t4      global rt.   -61.7      -295.9     -23.5      0         n/a    n/a                 Top run 7
+   top 7a       placement    +5.8       0          +10.8      n/a       n/a    103,270 (86%)       Top run 7
+   top 7b       clock tree   +13.6      0          +0.9       n/a       n/a    103,895 (86%)       Top run 7
+   top 7c       global rt.   -98.3      -150.5     -31.0      0         n/a    104,108 (87%)       Top run 7
+   top 7d       routed       -91.7      -360.4     -24.5      n/a       0, 0   n/a                 Top run 7
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================
