@@ -20,16 +20,16 @@ port's name, so the written netlist gave each scan output two drivers.
 
 .. table:: Placement before and after the new outline
 
-   =========================  ==================  ==================
+   =========================  ===================  ===================
    Figure                     Run 3 (166.75 wide)  Run 4 (144.72 wide)
-   =========================  ==================  ==================
-   Placed cells               45,341              46,523
-   Worst setup slack          -3.5 ps             -2.4 ps
-   Total negative slack       -23.6 ps            -25.3 ps
-   Worst hold (ideal clocks)  +11.2 ps            +11.0 ps
-   Global-route overflow      0                   0
-   M6 use at global route     15.9%               12.8%
-   =========================  ==================  ==================
+   =========================  ===================  ===================
+   Placed cells               45,341               46,523
+   Worst setup slack          -3.5 ps              -2.4 ps
+   Total negative slack       -23.6 ps             -25.3 ps
+   Worst hold (ideal clocks)  +11.2 ps             +11.0 ps
+   Global-route overflow      0                    0
+   M6 use at global route     15.9%                12.8%
+   =========================  ===================  ===================
 
 2 Clock tree
 ============

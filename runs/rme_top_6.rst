@@ -79,13 +79,13 @@ final views of partition run 7 (internal latency 200 to 286 ps at SS).
 
 .. table:: Stage figures (SS, the flow's own timing)
 
-   ==========================  ===========  ==========  ==========  ========  ======================
-   Stage                       WNS (ps)     TNS (ps)    Hold (ps)   Overflow  Area (um2)
-   ==========================  ===========  ==========  ==========  ========  ======================
-   placement                   +28.5        0           +11.0       n/a       103,274 (86%)
-   clock tree                  +9.4         0           +3.6        n/a       103,902 (86%)
-   global route, before repair -68.2        -513.6      -82.5       0         n/a
-   ==========================  ===========  ==========  ==========  ========  ======================
+   ============================  ===========  ==========  ==========  ========  ======================
+   Stage                         WNS (ps)     TNS (ps)    Hold (ps)   Overflow  Area (um2)
+   ============================  ===========  ==========  ==========  ========  ======================
+   placement                     +28.5        0           +11.0       n/a       103,274 (86%)
+   clock tree                    +9.4         0           +3.6        n/a       103,902 (86%)
+   global route, before repair   -68.2        -513.6      -82.5       0         n/a
+   ============================  ===========  ==========  ==========  ========  ======================
 
 At the clock tree, the registers lay at 378 to 465 ps (mean 422 ps), and
 four root pads brought their mean to 528 ps, so that the partitions'

@@ -37,8 +37,7 @@ run 6's netlist. All global routes below ended without overflow.
    Rows out of the mouths (15.12 um)         -101.4 ps, -94.2 ps         did not end in 17 min       adopted
    Same, clock nets on M4 to M7              -109.9 ps, -94.3 ps         -4.4 ps, -41.5 ps           adopted
    Same, feeds along the south edge          -49.6 ps, -66.1 ps          -64.7 ps, -59.7 ps          adopted
-   Same, clock drivers held in place         -49.6 ps, -66.1 ps          -61.7 ps, -23.5 ps          next run
-   (``FIRM``) from the tree on
+   Same, clock drivers held (``FIRM``)       -49.6 ps, -66.1 ps          -61.7 ps, -23.5 ps          next run
    ========================================  ==========================  ==========================  ===============
 
 With all the outer channels' rows gone, the placer still set 531 cells in
@@ -81,14 +80,14 @@ equals that of the trials to the cell.
 
 .. table:: Stage figures (SS, the flow's own timing)
 
-   ==========================  ===========  ==========  ==========  ========  ======================
-   Stage                       WNS (ps)     TNS (ps)    Hold (ps)   Overflow  Area (um2)
-   ==========================  ===========  ==========  ==========  ========  ======================
-   placement                   +5.8         0           +10.8       n/a       103,270 (86%)
-   clock tree                  +13.6        0           +0.9        n/a       103,895 (86%)
-   global route, before repair -103.7       -299.2      -79.4       0         n/a
-   global route, after repair  -98.3        -150.5      -31.0       0         104,108 (87%)
-   ==========================  ===========  ==========  ==========  ========  ======================
+   ============================  ===========  ==========  ==========  ========  ======================
+   Stage                         WNS (ps)     TNS (ps)    Hold (ps)   Overflow  Area (um2)
+   ============================  ===========  ==========  ==========  ========  ======================
+   placement                     +5.8         0           +10.8       n/a       103,270 (86%)
+   clock tree                    +13.6        0           +0.9        n/a       103,895 (86%)
+   global route, before repair   -103.7       -299.2      -79.4       0         n/a
+   global route, after repair    -98.3        -150.5      -31.0       0         104,108 (87%)
+   ============================  ===========  ==========  ==========  ========  ======================
 
 The tree put the registers at 377.7 to 464.6 ps (mean 421.5 ps), and four
 root pads brought their mean to 518.6 ps. The feeds reach the partition
