@@ -183,9 +183,18 @@ at 531.2 ps), and the latest sink is a partition flop.
 * Clock drivers held in place after the tree (the trial above), so that
   the hold repair at global route keeps the tree it was computed on.
 * Scan stitching that moves a chain's end past every synchronizer first
-  stage, not only past the last flop.
-* A post-route repair of slew and capacitance, and a scan-hold ECO whose
-  route recovers from DRT-1231 by routing the named pin's net again.
+  stage, not only past the last flop. A copy of the stitching that moves
+  the last flop that is no first stage to the chain's end, run on this
+  run's power-grid database outside the build, ended chain 9 on
+  ``u_cdc_handshake/access_strb[3]``. The script is shared with the
+  partition, so the change waits for a run of both levels.
+* A post-route repair of slew and capacitance, and a scan-hold ECO that
+  keeps its delay cells off their neighbours' pin access. A copy of the
+  ECO with one site of placement padding on each side of every new cell
+  (``set_placement_padding -instances``), run on this run's routed
+  database outside the build, went through the third pass of its route,
+  where the stage had stopped, with 1,316 violations left; it had not
+  ended when this record was written.
 * The top's own register tree spreads over 122 ps at global route, most of
   the flat skew, and the feeds of the northern partitions need about
   20 ps more speed to meet 225 ps.
