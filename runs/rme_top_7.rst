@@ -193,8 +193,9 @@ at 531.2 ps), and the latest sink is a partition flop.
   ECO with one site of placement padding on each side of every new cell
   (``set_placement_padding -instances``), run on this run's routed
   database outside the build, went through the third pass of its route,
-  where the stage had stopped, with 1,316 violations left; it had not
-  ended when this record was written.
+  where the stage had stopped, with 1,316 violations left, and ended
+  with 0 violations after 7 passes (58 minutes on 12 threads). Its
+  timing was not measured.
 * The top's own register tree spreads over 122 ps at global route, most of
   the flat skew, and the feeds of the northern partitions need about
   20 ps more speed to meet 225 ps.
