@@ -199,3 +199,19 @@ at 531.2 ps), and the latest sink is a partition flop.
 * The top's own register tree spreads over 122 ps at global route, most of
   the flat skew, and the feeds of the northern partitions need about
   20 ps more speed to meet 225 ps.
+
+7 Equivalence with the partitions' scan inputs held
+===================================================
+
+The 32 ``test_si`` inputs of the four partition copies are tied low in the
+RTL and in the synthesized netlist, and the scan stitching drives them
+from the top's chains in the layout. With ``u_cluster_*/test_si*`` held
+at 0 in the ``[[inserted]]`` entry of ``signoff/rme_top.toml``, beside
+``test_se`` and ``test_mode``, a run of ``--only equiv,rtl`` on this
+run's layout (separate output folder) passed both checks but for their
+own pending rows, which are removed::
+
+    note: compared only with test_se = 0, test_mode = 0, u_cluster_*/test_si* = 0
+    note: not a full proof: 7 of 30921 compare points rest on 20000 random cycles (u_report_queue.bypass_data[57], u_report_queue.bypass_data[58], u_report_queue.bypass_data[59] and 4 more)
+
+The rtl check's seven points resting on random cycles are not a proof.

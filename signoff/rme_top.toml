@@ -177,7 +177,7 @@ reason = "response word, loaded before the acknowledge rises, and taken by the A
 # -----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { test_se = 0, test_mode = 0 }
+hold   = { test_se = 0, test_mode = 0, "u_cluster_*/test_si*" = 0 }
 ports  = ["test_si*", "test_so*"]
 stage  = "layout"
-reason = "the flow swaps in scan flip-flops and stitches the chains after synthesis"
+reason = "the flow swaps in scan flip-flops and stitches the chains after synthesis, through the partitions' scan inputs, which synthesis ties low"
