@@ -480,9 +480,11 @@ The config link carries one command per cycle at most. Data words are
 staged in each addressed lane until a table write. A table write or read
 is applied in a rotation bubble within a fixed time, so the link has no
 flow control, but the top leaves at least four cycles between table
-commands to one lane. A read returns word ``cfg_word`` of the row on
-``cfg_rdata`` with ``cfg_rvalid``. Register 0 to 7 hold the start states of
-rule groups 0 to 7.
+commands to one lane, data words included: a data word one or two cycles
+after a table write can change the row being written. A read returns word
+``cfg_word`` of the row on ``cfg_rdata`` with ``cfg_rvalid``, which rises
+six cycles after the edge that samples the read. Register 0 to 7 hold the
+start states of rule groups 0 to 7.
 
 8 Test port
 ===========

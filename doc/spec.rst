@@ -65,9 +65,9 @@ its own domain, so that both its assertion and its release are synchronous.
 A domain is in reset from the clock edge at which its synchronized reset
 asserts. Each synchronized reset is also passed through a two-stage
 synchronizer into the other domain. The core reset reaches each partition
-as the registered input ``core_rst`` and is registered once more inside it,
-so the partitions enter and leave reset two cycles after the top's core
-domain.
+from a register of the top as the input ``core_rst``, which the partition
+registers at its pin and once more, so the partitions enter and leave
+reset three cycles after the top's core domain.
 
 A core reset alone clears the lanes, the dispatcher, the report path and
 every register. The context store SRAMs keep their words, but their valid
@@ -87,7 +87,7 @@ pipeline.
    ===========  ====================================  ==========================================
    Reset        Minimum low time                      Reason
    ===========  ====================================  ==========================================
-   ``rst_n``    4 ``pclk`` periods and 16 ``clk``     two core stages, two partition stages and
+   ``rst_n``    4 ``pclk`` periods and 16 ``clk``     two core stages, three partition stages and
                 periods, both clocks running          the clear of the lane pipeline; the APB
                                                       side must see the core reset, through two
                                                       ``pclk`` stages, to end its access
@@ -521,21 +521,55 @@ Each level's tree is built by the stock builder with BUFx4 to BUFx12
 buffers, and its wires are estimated on M5. The partition's tree must
 reach every register within 300 ps of its ``clk`` pin, and the top's tree
 must reach the partition pins within 225 ps (nominal at SS, 551 ps with
-the 5% late derate). The flat design is to meet 595 ps of insertion delay with derates and
-100 ps of skew at every corner, with a nominal skew target of 50 ps.
+the 5% late derate). The flat design is to meet 595 ps of insertion delay
+with derates and 100 ps of skew at every corner, with a nominal skew
+target of 50 ps.
+
+The builder balances the branches behind clock gates coarsely. In
+partition run 7 the flops of single gates were reached between 233 and
+307 ps, a spread that no placement of the top could hide. Once the tree is
+built, its leaves are therefore evened out. A leaf is a cell whose output
+drives sinks only (a leaf buffer, a clock gate that drives its flops
+directly, or an SRAM's own buffer). Its arrival is that of its latest
+sink at SS, read on placement wires. The target is the 98th percentile
+of the flops' leaves, and every earlier leaf gets a chain of BUFx2 cells
+ahead of its clock input, about 17 to 19 ps each, until it lies within
+one step below the target or 5 ps above it. SRAM leaves aim 20 ps ahead
+of the target, since the flops that feed an SRAM must cover its 50 ps
+hold time. In the top, leaves whose sinks see a slower edge than 35 ps on
+placement wires are first sized up one drive at a time, because top
+run 7's context-store beat flops read 120 ps of clock slew at TT against
+60 ps. The partition's leaves are not sized: larger leaves load the net
+above them, and a trial's latest leaf came 7 ps later.
 
 The top's tree is built for its own registers and clock gates alone: the
 partitions' ``clk`` pins are taken off the clock net first, since as macro
 sinks with the internal latency of their views they made the builder delay
 every register of the top by about that latency (top run 4: registers at
 497 to 721 ps). Each partition pin then gets a feed of its own from the
-``clk`` port, a chain of BUFx24 buffers every 80 um with BUFx4 pads beside
-the port. The pads are added one at a time until the pin reaches the mean
-arrival of the top's registers less the middle of the partition's internal
-latency, which the partition's slow view gives as its clock pin's minimum
-and maximum clock-tree path. Where the slowest feed cannot come that early,
-pads between the port and the first buffer of the register tree delay the
-whole register tree first.
+``clk`` port, a chain of BUFx24 buffers every 80 um. The top's leaves are
+evened out to a target that the slowest feed can meet with the partition's
+latest flops behind it, the maximum clock-tree path of the partition's
+slow view less 8 ps, with the 5% late derate that the top's arrivals
+carry. Where the registers are earlier than that, BUFx4 pads between the
+port and the first buffer of the register tree delay the whole register
+tree first. A clock gate with a tree below it reaches its own clock pin
+well ahead of its flops, and the path into its enable loses that lead, so
+where every leaf below a gate falls short of the target, the shortest of
+those shortfalls goes ahead of the gate's clock pin, in whole steps,
+before the leaves are evened out. On top run 7's placement this kept the
+setup slack of the ingress's gate at 29.8 ps on placement wires after the
+tree (33.6 ps in top run 7), where evening out the leaves alone left
+4.4 ps, and it halved the balancing cells. Each faster feed then gets BUFx4 pads beside the port, one at
+a time, until its pin comes within half a pad (about 12 ps) of the target.
+The slowest feed takes no pad, since it sets the target; with a pad at the
+head of every feed, the pins of top run 7 reached 214 to 245 ps.
+
+Clock cells are held in place (FIRM) once the tree and its repairs are
+done. Moved by the legalizer of later repairs, they shifted the tree that
+the hold repair had been computed on: in a top trial, hold after the
+incremental global route read -59.7 ps with the cells free and -23.5 ps
+with them held.
 
 The ``clk`` port is on the south edge under the spine. Each partition's
 ``clk`` pin is on its spine-facing edge 112 um from the partition's outer
@@ -556,8 +590,9 @@ on a tree of their own with the clock gates, so they are taken off the
 clock net before the tree is built. Each SRAM then gets a BUFx4 of its own
 beside its clock pin, driven from the register tree a few levels above the
 nearest leaf (three in the partition, one in the top), so that it is
-clocked a little ahead of the registers that feed it. This covers most of
-the SRAM's 50 ps hold window without hold cells. Each such buffer keeps
+clocked ahead of the registers that feed it, and the leaf balancing then
+puts it 20 ps ahead of the flops' target. This covers part of the SRAM's
+50 ps hold window without hold cells. Each such buffer keeps
 4 um from the end of its row, where the thin rails are fed from the first
 M5 strap only.
 

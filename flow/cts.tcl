@@ -41,6 +41,8 @@ proc nearest_site {block x y} {
   return $best
 }
 
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+
 # =============================================================================
 # SRAM clock pins
 # =============================================================================
@@ -193,10 +195,17 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# Leaves are evened out once the tree's wires are repaired. SRAM leaves
+# aim 20 ps ahead of the flops' target.
+set sram_lead 20.0
 if {[info exists ::env(TOP_CLOCK)]} {
   top_clock_after_tree $block
+} else {
+  clock_balance $block 0 $sram_lead 5.0
 }
-repair_clock_nets
 detailed_placement
 
 estimate_parasitics -placement
@@ -251,6 +260,25 @@ global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Clock cells stay where they are from here on. Moved by the legalizer of
+# later repairs, they shifted the tree's arrivals, and a top trial lost
+# 36 ps of hold after its incremental global route (-59.7 against -23.5 ps
+# with the cells held).
+set held 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+  }
+}
+puts "cts: $held clock cells held in place"
 
 # =============================================================================
 # Reports

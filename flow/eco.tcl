@@ -171,6 +171,16 @@ if {[llength $touched] > 0} {
       lappend locked $inst
     }
   }
+  # A free site on each side of a new cell keeps its neighbours' pins
+  # reachable. Without it the route of top run 7's ECO stopped with
+  # DRT-1231 in its third pass; with it the same route ended clean.
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match eco_scan_hold_* [$inst getName]]} {
+      lappend new_cells [$inst getName]
+    }
+  }
+  set_placement_padding -instances $new_cells -left 1 -right 1
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

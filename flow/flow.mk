@@ -95,7 +95,7 @@ $(CLUSTER)/4_place.odb: $(CLUSTER)/4_place.sha256 | $(CLUSTER)/4_1_global.odb
 
 # Clock tree and repair at the slow and fast corners
 $(CLUSTER)/4_cts.sha256: flow-always $(CLUSTER)/4_place.sha256
-	$(call digest,$(CLUSTER)/4_place.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/cts.tcl,slow fast)
+	$(call digest,$(CLUSTER)/4_place.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/cts.tcl flow/clock_balance.tcl,slow fast)
 
 $(CLUSTER)/4_cts.odb: $(CLUSTER)/4_cts.sha256 | $(CLUSTER)/4_place.odb
 	$(FLOW_ENV) BUILD_DIR=$(CLUSTER) SDC_FILE=$(CLUSTER_SDC) FLOW_CORNERS="slow fast" \
@@ -109,7 +109,9 @@ $(CLUSTER)/5_1_global_route.odb: $(CLUSTER)/5_1_global_route.sha256 | $(CLUSTER)
 	$(FLOW_ENV) BUILD_DIR=$(CLUSTER) SDC_FILE=$(CLUSTER_SDC) FLOW_CORNERS="slow fast" \
 	  $(OPENROAD) flow/global_route.tcl > $(CLUSTER)/5_1_global_route.log 2>&1
 
-# Detailed route
+# Detailed route, with the thread count pinned as at the top
+$(CLUSTER)/5_2_route.odb: private FLOW_THREADS := 14
+
 $(CLUSTER)/5_2_route.sha256: flow-always $(CLUSTER)/5_1_global_route.sha256
 	$(call digest,$(CLUSTER)/5_1_global_route.sha256 flow/detail_route.tcl,M6)
 
@@ -122,10 +124,11 @@ $(CLUSTER)/5_2_route.odb: $(CLUSTER)/5_2_route.sha256 | $(CLUSTER)/5_1_global_ro
 $(CLUSTER)/5_3_eco.sha256: flow-always $(CLUSTER)/5_2_route.sha256
 	$(call digest,$(CLUSTER)/5_2_route.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/eco_hold_list.tcl flow/eco.tcl,slow fast M6 $(CLUSTER_ECO_MARGIN))
 
-# The partition's ECO lists no pin in this pass (a margin far below any
-# slack): its incremental route stopped twice with DRT-1231 on an untouched
-# scan input (partition run 7).
-CLUSTER_ECO_MARGIN := -1000
+# Partition run 7's ECO at 8 ps, 600 delay cells, stopped twice in its
+# route with DRT-1231 on an untouched scan input. Sign-off of partition
+# run 8 missed hold by 2.4 ps on one scan input, which the ECO's own
+# extraction reads at -4.2 ps; 36 scan inputs lie below 2 ps there.
+CLUSTER_ECO_MARGIN := 2
 
 $(CLUSTER)/5_3_eco.odb: $(CLUSTER)/5_3_eco.sha256 | $(CLUSTER)/5_2_route.odb
 	$(FLOW_ENV) BUILD_DIR=$(CLUSTER) SDC_FILE=$(CLUSTER_SDC) FLOW_CORNERS="slow fast" ECO_HOLD_MARGIN=$(CLUSTER_ECO_MARGIN) \
@@ -235,7 +238,7 @@ $(TOP)/4_place.odb: $(TOP)/4_place.sha256 | $(TOP)/4_1_global.odb
 # pins get feeds of their own, matched to the registers by the internal
 # latency that the partition's slow view gives (top_clock.tcl).
 $(TOP)/4_cts.sha256: flow-always $(TOP)/4_place.sha256 $(CLUSTER)/abstract.sha256
-	$(call digest,$(TOP)/4_place.sha256 $(CLUSTER)/abstract.sha256 $(TOP_SDC) flow/libraries.tcl flow/cts.tcl flow/top_clock.tcl,slow fast 8 keep top 0)
+	$(call digest,$(TOP)/4_place.sha256 $(CLUSTER)/abstract.sha256 $(TOP_SDC) flow/libraries.tcl flow/cts.tcl flow/clock_balance.tcl flow/top_clock.tcl,slow fast 8 keep top 0)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sha256 | $(TOP)/4_place.odb
 	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" HOLD_BUFFER_PERCENT=8 HOLD_KEEP_SETUP=1 TOP_CLOCK=1 SRAM_CLOCK_LEVELS=0 \
@@ -260,11 +263,12 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha256 | $(TOP)/5_1_global_route.odb
 	  $(OPENROAD) flow/detail_route.tcl > $(TOP)/5_2_route.log 2>&1
 
 # Scan hold on the routed database, as in the partition (top run 5 missed
-# hold at FF on 176 endpoints, most of them scan inputs). It lists no pin
-# in this pass: in top run 7 its incremental detailed route, with 405
-# delay cells ahead of 398 scan inputs, stopped in its third pass with
-# DRT-1231 on u_context_store/suspended[118]/SE, a pin of the scan enable
-# net, which the ECO leaves routed.
+# hold at FF on 176 endpoints, most of them scan inputs). In top run 7 the
+# incremental route of 405 delay cells ahead of 398 scan inputs stopped
+# with DRT-1231 on an untouched pin; with a free site beside each new cell
+# (eco.tcl) it ended clean in a trial, after 58 minutes. Top run 8 lists no
+# pin (a margin far below any slack), which leaves that hour of routing out
+# of the run; the hold it misses stays open.
 TOP_ECO_MARGIN := -1000
 
 $(TOP)/5_3_eco.sha256: flow-always $(TOP)/5_2_route.sha256

@@ -206,12 +206,18 @@ if {[llength $partitions] == 0} {
     stitch $k [concat [lrange $core_flops [expr {$k * $share}] [expr {($k + 1) * $share - 1}]] $through]
   }
 
-  # A chain must not end on the first stage of a synchronizer, so such a
-  # flop trades places with the flop before it.
+  # A chain must not end on the first stage of a synchronizer, so the last
+  # flop that is none moves to the chain's end. Two first stages can lie
+  # last (top run 7, chain 9).
   foreach {k flops} [list 8 [lrange $core_flops [expr {8 * $share}] end] 9 [snake $apb_flops]] {
-    if {[string match */stage_1* [[lindex $flops end] getName]]} {
-      set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
+    set last [expr {[llength $flops] - 1}]
+    while {$last >= 0 && [string match */stage_1* [[lindex $flops $last] getName]]} {
+      incr last -1
     }
+    if {$last < 0} {
+      error "scan: chain $k holds only synchronizer first stages"
+    }
+    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
     stitch $k $flops
   }
 }

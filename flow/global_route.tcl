@@ -76,6 +76,11 @@ if {[catch {repair_timing -hold -hold_margin 5 {*}$hold_setup {*}$hold_limit} me
   puts "global_route: hold repair stopped at its cap: $message"
 }
 set_dont_use $delay_cells
+
+# Hold cells and setup moves leave weak drivers on long nets behind: top
+# run 7 left this stage with 188 slew misses, the worst on a flop 91 um
+# from its inverter.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt {*}$congestion

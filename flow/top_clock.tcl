@@ -6,9 +6,9 @@
 # the partitions made the tree builder delay the whole register tree by
 # their internal latency (top run 4: registers at 497 to 721 ps, partition
 # pins at 365 to 405 ps). Here the tree is built for the top's own registers
-# alone, and each partition's clk pin then gets a feed of its own from the
-# clk port, padded so that the partition's flops, at the middle of their
-# internal latency, meet the mean of the top's registers.
+# alone, its leaves are evened out (clock_balance.tcl), and each partition's
+# clk pin then gets a feed of its own from the clk port, padded so that the
+# partition's latest flops meet the top's registers.
 
 # Feeds use the strongest buffer at 80 um steps: BUFx12 at 50 um took
 # 37 ps a step at SS, and the northern partitions' pins lie about 260 um from
@@ -165,11 +165,6 @@ proc register_arrivals {} {
   return [lsort -real $arrivals]
 }
 
-proc register_mean {} {
-  set arrivals [register_arrivals]
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
 proc feed_arrival {name} {
   set arrival [get_property [get_pins $name/clk] arrival_max_rise]
   if {![string is double -strict $arrival] || $arrival > 1e6} {
@@ -194,18 +189,98 @@ proc insert_pad {block net sinks name x y} {
   return [$pad findITerm A]
 }
 
+# A clock gate with a tree below it reaches its own clock pin well ahead of
+# the flops, and the path into its enable loses that lead (top run 7: the
+# ingress's gate at 320 ps, the core reset's flop at 484 ps, -91.7 ps of
+# setup). Where every leaf below a gate is short of its goal, the shortest
+# of those shortfalls goes ahead of the gate's clock pin, in whole steps,
+# before the leaves are evened out.
+proc hoist_gate_delays {block target lead_ps} {
+  global balance_step_master
+  estimate_parasitics -placement
+  set leaves [balance_leaves $block]
+  set hoisted 0
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [pure_leaf $inst]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set shortest ""
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set cell [$load getInst]
+        set key [$cell getName]
+        if {[dict exists $leaves $key]} {
+          lassign [dict get $leaves $key] leaf kind arrival
+          set goal [expr {$kind eq "sram" ? $target - $lead_ps : $target}]
+          set need [expr {$goal - $arrival}]
+          if {$shortest eq "" || $need < $shortest} {
+            set shortest $need
+          }
+        } elseif {[string match BUF* [[$cell getMaster] getName]]} {
+          foreach output [$cell getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    if {$shortest eq ""} {
+      continue
+    }
+    set steps [expr {int(floor($shortest / 19.0))}]
+    if {$steps <= 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set step 0} {$step < $steps} {incr step} {
+      set net [$clock getNet]
+      set name "clkbal_gate_${hoisted}"
+      set buffer [odb::dbInst_create $block $balance_step_master $name]
+      set out [odb::dbNet_create $block ${name}_net]
+      $out setSigType CLOCK
+      $clock disconnect
+      $clock connect $out
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+      lassign [nearest_site $block [$box xMin] [$box yMin]] site_x site_y
+      $buffer setLocation $site_x $site_y
+      $buffer setPlacementStatus PLACED
+      incr hoisted
+    }
+    incr gates
+  }
+  detailed_placement
+  puts "top_clock: $hoisted buffers ahead of $gates clock gates"
+}
+
 proc top_clock_after_tree {block} {
   global feed_master pad_master partition_clocks
   set dbu [$block getDbUnitsPerMicron]
   lassign [partition_latency] internal_min internal_max
-  set internal [expr {($internal_min + $internal_max) / 2.0}]
   set arrivals [register_arrivals]
-  set mean [register_mean]
-  puts [format "top_clock: %d registers at %.1f to %.1f ps, mean %.1f ps; partition internal %.1f to %.1f ps" \
-    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean $internal_min $internal_max]
+  puts [format "top_clock: %d registers at %.1f to %.1f ps; partition internal %.1f to %.1f ps" \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $internal_min $internal_max]
 
-  # Each feed is: the port net, pad buffers beside the port, then a chain to
-  # the pin.
+  # Each feed is: the port net, pad buffers beside the port where the feed
+  # is early, then a chain to the pin. The slowest feed takes no pad, since
+  # it sets the pin target: with a pad on every feed, the pins of top run 7
+  # came out at 214 to 245 ps against 225 ps.
   set bterm [$block findBTerm clk]
   set port_net [$bterm getNet]
   set roots [$port_net getITerms]
@@ -214,49 +289,63 @@ proc top_clock_after_tree {block} {
   foreach iterm $partition_clocks {
     set name [[$iterm getInst] getName]
     lassign [pin_center [$iterm getBBox] $dbu] pin_x pin_y
-    set head [odb::dbNet_create $block clkfeed_${name}_head]
-    $head setSigType CLOCK
-    set pad [clock_buffer $block $pad_master clkfeed_${name}_pad_0 $start_x $start_y]
-    [$pad findITerm A] connect $port_net
-    [$pad findITerm Y] connect $head
-    set end [clock_chain $block $feed_master clkfeed_$name $head $start_x $start_y $pin_x $pin_y]
+    set end [clock_chain $block $feed_master clkfeed_$name $port_net $start_x $start_y $pin_x $pin_y]
     $iterm connect $end
-    lappend feeds [list $name $pad]
+    lappend feeds [list $name [$block findInst clkfeed_${name}_0]]
   }
 
-  # Where the slowest feed cannot be as early as the registers call for, the
-  # register tree is delayed at its root by pads between the port and the
-  # tree's first buffer, placed beside that buffer.
+  # The registers' leaves are evened out to a target that the slowest feed
+  # can meet with the partition's latest flops behind it. Where the
+  # registers are earlier than that, the whole register tree is delayed at
+  # its root first, by pads between the port and the tree's first buffer,
+  # placed beside that buffer. Arrivals here carry the 5% late derate, and
+  # the view's latency does not.
+  set derate 1.05
+  set behind [expr {$derate * ($internal_max - 8.0)}]
   lassign [pin_center [[lindex $roots 0] getBBox] $dbu] root_x root_y
   set root_pads 0
   set entry $roots
   while {1} {
     estimate_parasitics -placement
-    set mean [register_mean]
-    set target [expr {$mean - $internal}]
     set latest 0.0
     foreach feed $feeds {
       set latest [expr {max($latest, [feed_arrival [lindex $feed 0]])}]
     }
-    if {$latest <= $target + 8.0 || $root_pads >= 40} {
+    set leaf_arrivals {}
+    dict for {key value} [balance_leaves $block] {
+      if {[lindex $value 1] eq "flop"} {
+        lappend leaf_arrivals [lindex $value 2]
+      }
+    }
+    set level [percentile $leaf_arrivals 0.98]
+    if {$level >= $latest + $behind - 10.0 || $root_pads >= 40} {
       break
     }
     set entry [list [insert_pad $block $port_net $entry clkroot_pad_$root_pads $root_x $root_y]]
     incr root_pads
   }
-  puts [format "top_clock: registers' mean %.1f ps after %d root pads, slowest feed %.1f ps, pin target %.1f ps" \
-    $mean $root_pads $latest $target]
+  # The SRAM leaves aim at the flops' target itself. In partition run 8,
+  # routed, they came 13 to 41 ps earlier than their placement estimate,
+  # and the flops about 7 ps earlier, so the lead that the partition's 20 ps
+  # aimed at came out twice as large.
+  set level [expr {max($level, $latest + $behind)}]
+  hoist_gate_delays $block $level 0.0
+  set level [clock_balance $block $level 0.0 5.0 35.0]
+  set target [expr {$level - $behind}]
+  puts [format "top_clock: registers' leaves at %.1f ps after %d root pads, slowest feed %.1f ps, pin target %.1f ps" \
+    $level $root_pads $latest $target]
 
-  # Pads are added one at a time, each between the port and the pad that
-  # took its input there, until the pin reaches its target.
+  # Pads are added one at a time, each between the port and the cell that
+  # took its input there, until the pin comes within half a pad (about
+  # 12 ps) of its target.
   foreach feed $feeds {
-    lassign $feed name pad
-    set entry [list [$pad findITerm A]]
-    set pads 1
+    lassign $feed name first
+    set entry [list [$first findITerm A]]
+    set pads 0
     while {1} {
       estimate_parasitics -placement
       set arrival [feed_arrival $name]
-      if {$arrival >= $target - 8.0 || $pads >= 40} {
+      if {$arrival >= $target - 12.0 || $pads >= 40} {
         break
       }
       set entry [list [insert_pad $block $port_net $entry clkfeed_${name}_pad_$pads $start_x $start_y]]

@@ -69,4 +69,7 @@ later found wrong.
    top 7b       clock tree   +13.6      0          +0.9       n/a       n/a    103,895 (86%)       Top run 7
    top 7c       global rt.   -98.3      -150.5     -31.0      0         n/a    104,108 (87%)       Top run 7
    top 7d       routed       -91.7      -360.4     -24.5      n/a       0, 0   n/a                 Top run 7
+   cluster 18   clock tree   +2.2       0          +2.2       n/a       n/a    13,431 (57%)        Partition run 8
+   cluster 19   global rt.   -4.8       -18.2      +2.2       0         n/a    13,460 (58%)        Partition run 8
+   cluster 20   routed, ECO  +0.5       0          -0.15      n/a       0, 0   13,460 (58%)        Partition run 8
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================

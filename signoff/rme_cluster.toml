@@ -160,3 +160,14 @@ hold   = { test_se = 0, test_mode = 0 }
 ports  = ["test_si*", "test_so*"]
 stage  = "layout"
 reason = "the flow swaps in scan flip-flops and stitches the chains after synthesis"
+
+# -----------------------------------------------------------------------------
+# Benches
+# -----------------------------------------------------------------------------
+
+# Partition link and config ports
+[[extra_bench]]
+top       = "rme_cluster_link_tb"
+files     = ["tests/rme_cluster_link_tb.sv"]
+plusargs  = ["+test=link", "+test=config"]
+timescale = "1ns/1ps"
