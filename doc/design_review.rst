@@ -101,12 +101,12 @@ plan against the requirements.
        nominal skew target of 50 ps.
      - the insertion and skew script (``make check-clock-tree``) on the
        routed levels: the partition reads 201.6 to 287.7 ps from its pin
-       (partition run 5); sign-off reads 268 ps of latency and 73 ps of
-       skew in partition run 7. On top run 7 with partition run 7, both
-       routed, the top's tree reaches the partition pins at 214.2 to
-       245.1 ps, three of them above the 225 ps, and the flat design reads
-       561.3 ps through both trees (limit 551 ps) and 187.6 ps of skew
-       derated at SS (open)
+       (partition run 5), and 225.8 to 292.9 ps once its leaves are evened
+       out (partition run 8, sign-off skew 34 ps against 73 ps in partition
+       run 7). On top run 8 with partition run 8, both routed, the top's
+       tree reaches three partition pins at 203.2 to 208.3 ps and the
+       fourth at 263.1 ps, and the flat design reads 588.6 ps through both
+       trees (limit 551 ps) and 207.1 ps of skew derated at SS (open)
    * - DR-9
      - Two SRAM columns of 140 um hold 280 of the 420 um of macro height,
        and halos do not fit a three-macro column.

@@ -6,7 +6,7 @@ kamacite-rme integration notes
 =======
 
 kamacite-rme is delivered as one hard block, ``rme_top``, of 357.696 um by
-335.88 um (top run 7), with four copies of the partition ``rme_cluster`` inside it. The
+335.88 um (top runs 7 and 8), with four copies of the partition ``rme_cluster`` inside it. The
 ports and registers are given in the interface specification. This version
 of the notes covers the first full pass of the layout, which is not signed
 off. The open items are listed in the README and the sign-off pending list.

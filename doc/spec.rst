@@ -651,12 +651,16 @@ sign-off pending list or in the README with its figure.
    ==================================  ================================================
    Point                               State
    ==================================  ================================================
-   partition size                      49,627 placed cells against 25,000 planned
-   top size                            45,101 own cells against 12,000 planned
-   partition mutants                   25 of 30 caught against a bar of 26
-   top timing                          setup -91.7 ps at SS, hold -24.5 ps at FF,
-                                       slew and clock slew misses (top run 7)
-   top scan chain 9                    ends on a synchronizer's first stage
-   clock trees                         feeds to the partition pins 214 to 245 ps
-                                       against 225 ps; flat skew 187.6 ps derated
+   partition size                      51,021 placed cells against 25,000 planned
+   top size                            46,206 own cells against 12,000 planned
+   partition hold                      -0.15 ps at FF on one scan input (partition
+                                       run 8)
+   partition mutants                   29 of 30 with the partition-level extra bench,
+                                       25 of 30 by the design's own bench, which
+                                       binds at a release (bar 26)
+   top timing                          setup -58.9 ps at SS, hold -58.9 ps at FF,
+                                       slew and clock slew misses (top run 8)
+   clock trees                         the feed of u_cluster_2 at 263.1 ps against
+                                       225 ps; flat skew 207.1 ps derated at SS
+                                       (top run 8)
    ==================================  ================================================

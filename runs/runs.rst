@@ -72,4 +72,8 @@ later found wrong.
    cluster 18   clock tree   +2.2       0          +2.2       n/a       n/a    13,431 (57%)        Partition run 8
    cluster 19   global rt.   -4.8       -18.2      +2.2       0         n/a    13,460 (58%)        Partition run 8
    cluster 20   routed, ECO  +0.5       0          -0.15      n/a       0, 0   13,460 (58%)        Partition run 8
+   top 8a       placement    +19.0      0          +10.9      n/a       n/a    103,274 (86%)       Top run 8
+   top 8b       clock tree   +4.5       0          -5.1       n/a       n/a    104,013 (87%)       Top run 8
+   top 8c       global rt.   -26.9      -35.8      -64.0      0         n/a    104,217 (87%)       Top run 8
+   top 8d       routed       -58.9      -245.9     -58.9      n/a       0, 0   n/a                 Top run 8
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================

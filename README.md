@@ -8,50 +8,53 @@ are loaded over APB. The block is four copies of the hardened partition
 `rme_cluster` (two lanes, eight SRAMs each) around the top `rme_top` (the
 dispatcher, context store, report path and registers, three SRAMs).
 
-![Routed partition (partition run 7), SRAM wall on the west, lane logic on the east](runs/rme_cluster_final.png)
+![Routed partition (partition run 8), SRAM wall on the west, lane logic on the east](runs/rme_cluster_final.png)
 
-![Routed top (top run 7), M9 straps over the four partitions and the spine](runs/rme_top_final.png)
+![Routed top (top run 8), M9 straps over the four partitions and the spine](runs/rme_top_final.png)
 
-The design is **not signed off**. The partition is routed to GDS and its
-full sign-off is SIGNOFF OPEN with 27 checks passed and only the mutant
-draw open (25 of 30 caught against a bar of 26; runs: cluster 17). The
-top (top run 7, on the frozen RTL) is routed to GDS with no router
-violation, and its full sign-off is SIGNOFF OPEN with 23 checks passed,
-among them drc, lvs, routing and IR, and 7 open: slack, electrical,
-clocks, crossings, equiv, rtl and levels (runs: top 7d).
+The design is **not signed off**. The partition (partition run 8) is
+routed to GDS and its full sign-off is SIGNOFF OPEN with 26 checks passed
+and only slack open, a hold miss of 0.15 ps at FF on one scan input (runs:
+cluster 20). Its mutant draw passes only with the partition-level extra
+bench, which a release does not count. The top (top run 8, on the frozen
+RTL) is routed to GDS with no router violation, and its full sign-off is
+SIGNOFF OPEN with 26 checks passed, among them crossings, equiv, rtl,
+drc, lvs, routing and IR, and 4 open: slack, clocks, electrical and
+levels (runs: top 8d).
 
 ## Targets and results
 
 Figures are from the runs named beside them (records under `runs/`). The
 partition's sign-off figures are from `signoff run signoff/rme_cluster.toml`
-on partition run 7 (runs: cluster 17); bench figures from `signoff run
---only lock,design,bench,coverage,mutants` on `signoff/rme_top.toml`.
+on partition run 8 (runs: cluster 20), the top's from `signoff run
+signoff/rme_top.toml` on top run 8 (runs: top 8d), and the own checks
+from `make checks` targets on both routed levels of those runs.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Setup at SS with OCV, partition routed | >= 0 at 1.111 ns | +1.1 ps | runs: cluster 17 |
-| Hold, partition routed, every corner | >= 0 | +1.2 ps FF, +7.3 ps TT, +11.1 ps SS | runs: cluster 17 |
-| Setup at SS, top routed | >= 0 | -91.7 ps on 11 of 21,007 endpoints, the core reset into the ingress's clock-gate enables | runs: top 7d |
-| Hold, top routed, every corner | >= 0 | -24.5 ps FF on 128 endpoints, -15.9 ps TT, -5.6 ps SS | runs: top 7d |
-| Partition clock tree from its pin | 300 ps | 268 ps at SS (sign-off), skew 73 ps | runs: cluster 17 |
-| Top tree to the partition pins | 225 ps | FAIL: 214.2 to 245.1 ps at SS, three of four pins over (top run 7) | `make check-clock-tree`, runs: top 7 |
-| Flat insertion, flat skew | 595 ps (551 ps through both trees), 100 ps | FAIL: insertion 561.3 ps derated at SS, met against 595 ps and 10.3 ps over 551 ps through both trees; skew 187.6 ps derated at SS, 159.0 ps at TT, 142.4 ps at FF (top run 7 with partition run 7) | `make check-clock-tree`, runs: top 7 |
-| Flat timing, every mode and corner | >= 0 | FAIL in 6 of 6 sessions on top run 7 with partition run 7: setup -91.7 ps at SS, hold -24.5 ps at FF, -15.9 ps at TT, -5.6 ps at SS, -15.8 ps into a partition at FF | `make check-flat-timing`, runs: top 7 |
-| Top detailed route | no violation | 0 after 52 iterations (58 min on 14 threads); sign-off routing, drc and lvs pass | runs: top 7c, top 7d |
+| Setup at SS with OCV, partition routed | >= 0 at 1.111 ns | +0.5 ps | runs: cluster 20 |
+| Hold, partition routed, every corner | >= 0 | FAIL: -0.15 ps FF on 1 scan input; +2.5 ps TT, +9.9 ps SS | runs: cluster 20 |
+| Setup at SS, top routed | >= 0 | -58.9 ps on 12 of 21,007 endpoints, in the dispatcher | runs: top 8d |
+| Hold, top routed, every corner | >= 0 | -58.9 ps FF on 151 endpoints, -48.4 ps TT on 41, -27.5 ps SS on 17 | runs: top 8d |
+| Partition clock tree from its pin | 300 ps | 292 ps at SS (sign-off), skew 34 ps; 225.8 to 292.9 ps over all sinks | runs: cluster 20, `make check-clock-tree` |
+| Top tree to the partition pins | 225 ps | FAIL: 203.2 to 263.1 ps at SS, u_cluster_2 over (top run 8) | `make check-clock-tree`, runs: top 8 |
+| Flat insertion, flat skew | 595 ps (551 ps through both trees), 100 ps | FAIL: insertion 612.9 ps derated at SS, 588.6 ps through both trees; skew 207.1 ps derated at SS, 172.6 ps at TT, 152.1 ps at FF (top run 8 with partition run 8) | `make check-clock-tree`, runs: top 8 |
+| Flat timing, every mode and corner | >= 0 | FAIL in 6 of 6 sessions on top run 8 with partition run 8: setup -58.9 ps at SS, hold -58.9 ps at FF, -48.4 ps at TT, -27.5 ps at SS, -24.2 ps into a partition at FF | `make check-flat-timing`, runs: top 8 |
+| Top detailed route | no violation | 0 (57 min on 14 threads); sign-off routing, drc and lvs pass | runs: top 8d |
 | Scan rate, power-virus run | 7,800 bytes per 1,000 cycles | 8,000 (7,754 with two-beat bursts) | bench `test=virus` |
 | Report latency, uncontended | 13 cycles | 12 | bench `test=latency` |
-| Partition size | about 25,000 instances, ceiling 50,000 | 49,627 placed cells (sign-off size check passed) | runs: cluster 17 |
-| Top size | about 12,000 own instances | 45,101 cells in the routed layout, 4,053 of them hold cells (taps and fill left out) | runs: top 7 |
+| Partition size | about 25,000 instances, ceiling 50,000 | 51,021 placed cells, 40,601 counted by sign-off's size check (passed) | runs: cluster 20 |
+| Top size | about 12,000 own instances | 46,206 placed cells, 4,409 of them hold cells (taps and fill left out) | runs: top 8 |
 | Top outline | near-square | 357.696 x 335.88 um (aspect 1.07) | runs: top 7 |
-| Partition starting utilization | 54% | 53.9% (cells and macros over the core) | `make check-utilization` |
+| Partition starting utilization | 54% | 54.0% (cells and macros over the core, with scan flops) | `make check-utilization` |
 | Plain channels | 12 um at most | 11.88 um | `make check-utilization` |
-| SLVT share | 28% at most | 0.04% partition, 0.19% top, 0.06% flat (routed layouts of partition run 7 and top run 7) | `make check-slvt-share` |
-| Static IR inside the partition, virus power | 0.5% per rail | 0.361% VDD, 0.301% VSS (59.7 mW) | runs: cluster 17 |
-| Static IR in the top, virus power | 1.9% per rail | 1.45% VDD, 1.39% VSS (sign-off passes) | runs: top 7d |
-| Static IR at 1.25 times virus power, both levels | 3% per rail | 2.26% VDD, 2.11% VSS, no 20 um region above 2.5% (top run 7 with partition run 7) | `make check-ir-combined`, runs: top 7 |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration, CI of commit 8dccd3e); 100% lines, 98.7% branches (partition configuration) | signoff `coverage` in CI |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw); 25 of 30, 17 of 20 (partition draw; bar 26) | signoff `mutants` |
-| Bench time | 12 runs under 40 s | 15.6 s for 11 runs | signoff `bench` |
+| SLVT share | 28% at most | 0.04% partition, 0.19% top, 0.06% flat (routed layouts of partition run 8 and top run 8) | `make check-slvt-share` |
+| Static IR inside the partition, virus power | 0.5% per rail | 0.361% VDD, 0.300% VSS (60.0 mW) | runs: cluster 20 |
+| Static IR in the top, virus power | 1.9% per rail | 1.46% VDD, 1.40% VSS (sign-off passes) | runs: top 8d |
+| Static IR at 1.25 times virus power, both levels | 3% per rail | 2.27% VDD, 2.12% VSS, no 20 um region above 2.5% (top run 8 with partition run 8) | `make check-ir-combined`, runs: top 8 |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration); 100% lines, 100% branches (partition configuration, with its extra bench) | signoff `coverage`, runs: top 8d, cluster 20 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw); 29 of 30, 17 of 20 (partition draw with its extra bench; 25 of 30 by the design's own bench, which binds at a release) | signoff `mutants`, runs: top 8d, cluster 20 |
+| Bench time | 12 runs under 40 s | 18.5 s for the top's 11 runs; 16.9 s for the partition's 13 (its 11 and the extra bench's 2) | signoff `bench`, runs: top 8d, cluster 20 |
 | CI time | about 20 minutes | 8 min 17 s in a clean clone of commit 8dccd3e, 5 jobs | `.ci/run` |
 
 ## State
@@ -66,22 +69,28 @@ plain RTL).
 Closed, from the commit that carries this README: the specification,
 interface and review table (`doc/`), the reference model and rule
 compiler, the Murphi models of flow ownership (`make model`), the full RTL,
-the bench (11 runs, all pass, 15.6 s; also from a random start,
-`tb/run_bench.sh --random-start`), coverage, the constraints by mode, the
+the bench (11 runs, all pass, 18.5 s in top run 8's sign-off; also from a random start,
+`tb/run_bench.sh --random-start`), the partition-level bench
+`tests/rme_cluster_link_tb.sv` (2 runs, an extra bench of the partition's
+sign-off), coverage, the constraints by mode, the
 sign-off configuration, the flow stages from synthesis to GDS and views
 (`make flow`, `make handoff`, `make signoff`), the layouts of both levels
 with their full sign-off runs, the top's power grid (IR inside the limit
 alone and with the partitions), and the project's own checks.
 
-Open, each with its figure in `signoff/pending`: the partition's mutant
-draw (its five survivors change nothing at the top's ports); the top's
-timing (setup at SS on the core reset into the ingress's clock gates, hold
-at FF and TT, slew and clock slew), its scan chain 9, which ends on a
-synchronizer's first stage, and its equivalence on the partitions'
-scan inputs; the tree to the partition pins, the flat skew, and flat
-timing. The scan-hold ECO lists no pin at either level, because its
-incremental route stopped with DRT-1231 at both levels. The sizes are
-above the plan.
+Open, each with its figure in `signoff/pending`: the partition's hold
+miss of 0.15 ps on one scan input, and its mutant draw at a release (the
+design's own bench catches 25 of 30, and the partition-level extra bench
+`tests/rme_cluster_link_tb.sv` the four more that the top's ports cannot
+show); the top's timing (setup at SS in the dispatcher, hold at every
+corner, with no scan-hold ECO in top run 8), slew and clock slew; the tree
+to the partition pins (the feed of `u_cluster_2`), the flat insertion and
+skew, and flat timing. The sizes are above the plan. Since top run 8 the
+clock trees' leaves are evened out after the tree (specification,
+section 7.4), which took the partition's sign-off skew from 73 ps to
+34 ps; the top's flat skew grew, from its context-store beat groups and
+one partition feed, whose routed clocks came out far later than their
+placement estimates (run record "Top run 8").
 
 ## Use
 
