@@ -55,7 +55,7 @@ from `make checks` targets on both routed levels of those runs.
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration); 100% lines, 100% branches (partition configuration, with its extra bench) | signoff `coverage`, runs: top 8d, cluster 20 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw); 29 of 30, 17 of 20 (partition draw with its extra bench; 25 of 30 by the design's own bench, which binds at a release) | signoff `mutants`, runs: top 8d, cluster 20 |
 | Bench time | 12 runs under 40 s | 18.5 s for the top's 11 runs; 16.9 s for the partition's 13 (its 11 and the extra bench's 2) | signoff `bench`, runs: top 8d, cluster 20 |
-| CI time | about 20 minutes | 8 min 17 s in a clean clone of commit 8dccd3e, 5 jobs | `.ci/run` |
+| CI time | about 20 minutes | about 8 min 30 s in a clean clone of commit 7a401a5, 5 jobs | `.ci/run` |
 
 ## State
 
@@ -85,7 +85,7 @@ design's own bench catches 25 of 30, and the partition-level extra bench
 show); the top's timing (setup at SS in the dispatcher, hold at every
 corner, with no scan-hold ECO in top run 8), slew and clock slew; the tree
 to the partition pins (the feed of `u_cluster_2`), the flat insertion and
-skew, and flat timing. The sizes are above the plan. Since top run 8 the
+skew, and flat timing. The sizes are above the plan. Since partition run 8 the
 clock trees' leaves are evened out after the tree (specification,
 section 7.4), which took the partition's sign-off skew from 73 ps to
 34 ps; the top's flat skew grew, from its context-store beat groups and
