@@ -144,8 +144,13 @@ jobs, close to the 20 minutes after which its script stops it and fails.
 =====================
 
 * The feed of ``u_cluster_2``, 55 ps slower routed than its estimate in
-  this run and the slowest in top run 7 too: its route and layers are to
-  be read.
+  this run and the slowest in top run 7 too. Its wires, read from the
+  routed database after sign-off, show the cause: the two upper legs of
+  its climb up the spine's west edge, about 75 um each, were routed
+  94 um and 127 um long, with jogs on M4 and M6 and stretches on M7,
+  where every leg of the other three feeds runs straight on M5 (51 to
+  73 um). The M5 track along that leg between the two northern quarters
+  is to be kept free, or the leg moved.
 * The clock nets of the context-store beat groups, whose routed slew
   (up to 229 ps at SS) puts their flops about 50 ps behind the other
   registers; the leaf sizing on placement wires did not reach them.
