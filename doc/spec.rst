@@ -534,13 +534,40 @@ directly, or an SRAM's own buffer). Its arrival is that of its latest
 sink at SS, read on placement wires. The target is the 98th percentile
 of the flops' leaves, and every earlier leaf gets a chain of BUFx2 cells
 ahead of its clock input, about 17 to 19 ps each, until it lies within
-one step below the target or 5 ps above it. SRAM leaves aim 20 ps ahead
-of the target, since the flops that feed an SRAM must cover its 50 ps
-hold time. In the top, leaves whose sinks see a slower edge than 35 ps on
+one step below the target or 5 ps above it. SRAM leaves aim at the
+target itself. Partition run 8 aimed them 20 ps ahead, to cover part of
+the SRAM's 50 ps hold time, and routed they came about 40 ps ahead
+(228.5 to 258.0 ps against flops at 252.7 to 292.3 ps), since their
+placement estimate is about 20 ps slower than the flops'; the SRAM inputs
+kept 65.8 ps of hold slack there. In the top, leaves whose sinks see a slower edge than 35 ps on
 placement wires are first sized up one drive at a time, because top
 run 7's context-store beat flops read 120 ps of clock slew at TT against
-60 ps. The partition's leaves are not sized: larger leaves load the net
+60 ps. A leaf that the legalizer then moves more than 4 um is put back at
+its old size and place. The partition's leaves are not sized: larger leaves load the net
 above them, and a trial's latest leaf came 7 ps later.
+
+The builder left some of the top's leaf buffers far from their flops: in
+top run 8 the context-store beat groups' leaves stood 40 to 50 um from the
+centre of the flops they drive, were sized up to BUFx24 for their slow
+edges, and still reached 229 ps of clock slew routed, about 50 ps behind
+the other registers. Before the top's leaves are evened out, each leaf
+buffer that stands more than 10 um from the centre of its flops is moved
+there (140 leaves in a trial on top run 8's placement, after which no leaf
+stood more than 15.2 um from its flops' centre).
+
+The leaves are evened out once more at the top's global route, on its
+wires, after the incremental route that ends the repair there. On top run
+8's tree the routed sinks followed 0.635 times the first global route's
+arrival (correlation 0.86, 7.4 ps left over), where the placement
+estimate that the tree stage uses explained far less (correlation 0.55,
+12.0 ps left over). A leaf's distance from the target is therefore read
+at 0.64 times its distance on the global route's wires, and the target is
+the median of the flops' leaves, so that about as many leaves lose steps
+as gain them. Early leaves take steps; late leaves lose their own
+balancing steps, then those ahead of their clock gate, whose other leaves
+then take steps of their own. The feeds keep their pads, since their
+global route read 28 to 60 ps later than routed in top run 8, too uneven
+a spread to move a pad on.
 
 The top's tree is built for its own registers and clock gates alone: the
 partitions' ``clk`` pins are taken off the clock net first, since as macro
@@ -591,8 +618,7 @@ clock net before the tree is built. Each SRAM then gets a BUFx4 of its own
 beside its clock pin, driven from the register tree a few levels above the
 nearest leaf (three in the partition, one in the top), so that it is
 clocked ahead of the registers that feed it, and the leaf balancing then
-puts it 20 ps ahead of the flops' target. This covers part of the SRAM's
-50 ps hold window without hold cells. Each such buffer keeps
+puts it at the flops' target. Each such buffer keeps
 4 um from the end of its row, where the thin rails are fed from the first
 M5 strap only.
 

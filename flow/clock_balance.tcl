@@ -12,6 +12,28 @@
 
 set balance_step_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
+# The buffer keeps 4 um from the row's end, where the thin M1 and M2 rails
+# are fed from the first M5 strap only: at the end itself the partition's
+# VSS dropped 0.75% under the virus load, against 0.5%.
+proc nearest_site {block x y} {
+  set best ""
+  set best_distance 0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < 10 * $dbu} {
+      continue
+    }
+    set row_x [expr {min(max($x, [$box xMin] + 4 * $dbu), [$box xMax] - 4 * $dbu)}]
+    set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $row_x [$box yMin]]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 proc balance_leaves {block} {
   set leaves [dict create]
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
@@ -100,8 +122,14 @@ set leaf_sizes {
   {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 }
 
+# A leaf that the legalizer moves away from its sinks to make room for its
+# larger size is put back at its old size and place: in top run 8 the
+# leaves sized to BUFx24 ended a median of 43 um from their sinks' centre,
+# against 2 um for BUFx12, and their routed clock slew reached 229 ps.
 proc size_leaves {block limit_ps} {
   global leaf_sizes
+  set dbu [$block getDbUnitsPerMicron]
+  set before [dict create]
   for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set slews [dict create]
@@ -131,6 +159,9 @@ proc size_leaves {block limit_ps} {
       foreach sizes $leaf_sizes {
         set index [lsearch -exact $sizes $name]
         if {$index >= 0 && $index < [llength $sizes] - 1} {
+          if {![dict exists $before $key]} {
+            dict set before $key [list $leaf [$leaf getMaster] [$leaf getLocation]]
+          }
           $leaf swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
           incr resized
         }
@@ -141,6 +172,22 @@ proc size_leaves {block limit_ps} {
       break
     }
   }
+  detailed_placement
+  set restored 0
+  dict for {key entry} $before {
+    lassign $entry leaf master location
+    lassign $location old_x old_y
+    lassign [$leaf getLocation] new_x new_y
+    if {abs($new_x - $old_x) + abs($new_y - $old_y) > 4 * $dbu} {
+      $leaf swapMaster $master
+      $leaf setLocation $old_x $old_y
+      incr restored
+    }
+  }
+  if {$restored > 0} {
+    detailed_placement
+  }
+  puts "clock_balance: [expr {[dict size $before] - $restored}] leaves sized up, $restored put back where the legalizer moved them over 4 um"
 }
 
 proc percentile {values fraction} {

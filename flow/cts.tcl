@@ -15,32 +15,7 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 file mkdir $build/reports
 
-# =============================================================================
-# Placement of new clock buffers
-# =============================================================================
-
-# The buffer keeps 4 um from the row's end, where the thin M1 and M2 rails
-# are fed from the first M5 strap only: at the end itself the partition's
-# VSS dropped 0.75% under the virus load, against 0.5%.
-proc nearest_site {block x y} {
-  set best ""
-  set best_distance 0
-  set dbu [$block getDbUnitsPerMicron]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMax] - [$box xMin] < 10 * $dbu} {
-      continue
-    }
-    set row_x [expr {min(max($x, [$box xMin] + 4 * $dbu), [$box xMax] - 4 * $dbu)}]
-    set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best [list $row_x [$box yMin]]
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
+# Leaf balancing, and the placement of new clock buffers
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 
 # =============================================================================
@@ -199,8 +174,12 @@ repair_clock_nets
 detailed_placement
 
 # Leaves are evened out once the tree's wires are repaired. SRAM leaves
-# aim 20 ps ahead of the flops' target.
-set sram_lead 20.0
+# aim at the flops' target itself: partition run 8 aimed them 20 ps ahead,
+# and routed they came about 40 ps ahead (228.5 to 258.0 ps against flops at
+# 252.7 to 292.3 ps), since their placement estimate is about 20 ps slower
+# than the flops'. The partition's SRAM inputs kept 65.8 ps of hold slack
+# there, without derates.
+set sram_lead 0.0
 if {[info exists ::env(TOP_CLOCK)]} {
   top_clock_after_tree $block
 } else {

@@ -82,6 +82,57 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $cut_straps supply straps cut back at signal pins"
 
+# The signal nets of every cell in the same or a next row that comes
+# within reach of one of the named cells, clock nets and nets of more than
+# 24 pins left out
+proc nets_near_cells {block names reach height} {
+  set spans [dict create]
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    dict lappend spans [expr {[$box yMin] / $height}] \
+      [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+  }
+  set nets {}
+  foreach inst [$block getInsts] {
+    set box  [$inst getBBox]
+    set row  [expr {[$box yMin] / $height}]
+    set near 0
+    foreach next [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+      if {![dict exists $spans $next]} {
+        continue
+      }
+      foreach span [dict get $spans $next] {
+        if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] <= 24} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 # =============================================================================
 # Scan hold
 # =============================================================================
@@ -194,60 +245,91 @@ if {[llength $touched] > 0} {
   # again too. Clock nets keep their wires, and so do nets of more than 24
   # pins: with test_se among them, the first pass had 13,592 violations.
   set dbu    [$block getDbUnitsPerMicron]
-  set reach  [expr {round(1.0 * $dbu)}]
   set height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set spans  [dict create]
-  foreach inst [$block getInsts] {
-    if {[string match eco_scan_hold_* [$inst getName]]} {
-      set box [$inst getBBox]
-      dict lappend spans [expr {[$box yMin] / $height}] \
-        [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-    }
-  }
-  set neighbours 0
-  foreach inst [$block getInsts] {
-    set box  [$inst getBBox]
-    set row  [expr {[$box yMin] / $height}]
-    set near 0
-    foreach next [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-      if {![dict exists $spans $next]} {
-        continue
-      }
-      foreach span [dict get $spans $next] {
-        if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
-          set near 1
-          break
-        }
-      }
-      if {$near} {
-        break
-      }
-    }
-    if {!$near} {
-      continue
-    }
-    incr neighbours
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] <= 24} {
-        lappend touched $net
-      }
-    }
-  }
+  set touched [concat $touched [nets_near_cells $block [lsort -unique $new_cells] [expr {round(1.0 * $dbu)}] $height]]
   set touched [lsort -unique $touched]
-  puts "eco: [llength $touched] nets routed again, around $neighbours cells"
+  puts "eco: [llength $touched] nets routed again"
+  destroy_wires $touched
 
-  foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
   set_global_routing_layer_adjustment M2 0.5
   set_global_routing_layer_adjustment M3 0.3
   set_global_routing_layer_adjustment M4-M6 0.15
-  pin_access
-  global_route -verbose
-  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+
+  # Even so, partition run 9's route of 71 cells stopped with DRT-1231 on
+  # the scan input of a flop beside a new cell, whose net had been routed
+  # again. Where the router names such a pin, the new cells within 2 um of
+  # its instance move away with 8 free sites on each side, the nets around
+  # their old and new places lose their wires, and the route runs again, up
+  # to three times.
+  set log_file $build/5_3_eco.log
+  for {set attempt 0} {1} {incr attempt} {
+    pin_access
+    global_route -verbose
+    if {![catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1} message]} {
+      break
+    }
+    if {![string match *DRT-1231* $message] || $attempt >= 3} {
+      error $message
+    }
+    set failed ""
+    if {[file exists $log_file]} {
+      set fh [open $log_file]
+      set text [read $fh]
+      close $fh
+      foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        set failed $pin
+      }
+    }
+    # Without the pin's name in the log, every new cell moves.
+    set moved {}
+    set again {}
+    set inst "NULL"
+    if {$failed ne ""} {
+      set inst [$block findInst [string range $failed 0 [expr {[string last / $failed] - 1}]]]
+    }
+    if {$inst ne "NULL"} {
+      set box [$inst getBBox]
+      set reach [expr {round(2.0 * $dbu)}]
+      foreach name $new_cells {
+        set cell_box [[$block findInst $name] getBBox]
+        if {[$cell_box xMax] >= [$box xMin] - $reach && [$cell_box xMin] <= [$box xMax] + $reach &&
+            [$cell_box yMax] >= [$box yMin] - $height && [$cell_box yMin] <= [$box yMax] + $height} {
+          lappend moved $name
+        }
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend again [$iterm getNet]
+        }
+      }
+    }
+    if {[llength $moved] == 0} {
+      set moved $new_cells
+    }
+    puts "eco: route attempt [expr {$attempt + 1}] stopped with DRT-1231 at '$failed'; [llength $moved] new cells move"
+    set again [concat $again [nets_near_cells $block $moved [expr {round(1.0 * $dbu)}] $height]]
+    set locked {}
+    foreach other [$block getInsts] {
+      if {[$other getPlacementStatus] eq "PLACED" && [lsearch -exact $moved [$other getName]] < 0} {
+        $other setPlacementStatus LOCKED
+        lappend locked $other
+      }
+    }
+    set_placement_padding -instances $moved -left 8 -right 8
+    detailed_placement
+    foreach other $locked {
+      $other setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set again [concat $again [nets_near_cells $block $moved [expr {round(1.0 * $dbu)}] $height]]
+    foreach name $moved {
+      foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend again [$iterm getNet]
+        }
+      }
+    }
+    destroy_wires [lsort -unique $again]
+  }
 }
 write_db $build/5_3_eco.odb

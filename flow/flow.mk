@@ -127,8 +127,10 @@ $(CLUSTER)/5_3_eco.sha256: flow-always $(CLUSTER)/5_2_route.sha256
 # Partition run 7's ECO at 8 ps, 600 delay cells, stopped twice in its
 # route with DRT-1231 on an untouched scan input. Sign-off of partition
 # run 8 missed hold by 2.4 ps on one scan input, which the ECO's own
-# extraction reads at -4.2 ps; 36 scan inputs lie below 2 ps there.
-CLUSTER_ECO_MARGIN := 2
+# extraction reads at -4.2 ps; 36 scan inputs lie below 2 ps there. With
+# 2 ps its ECO mended those 37, and one scan input above the margin then
+# missed by 0.15 ps in sign-off; 70 scan inputs lay below 4 ps.
+CLUSTER_ECO_MARGIN := 4
 
 $(CLUSTER)/5_3_eco.odb: $(CLUSTER)/5_3_eco.sha256 | $(CLUSTER)/5_2_route.odb
 	$(FLOW_ENV) BUILD_DIR=$(CLUSTER) SDC_FILE=$(CLUSTER_SDC) FLOW_CORNERS="slow fast" ECO_HOLD_MARGIN=$(CLUSTER_ECO_MARGIN) \
@@ -246,10 +248,10 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.sha256 | $(TOP)/4_place.odb
 
 # Global route and repair
 $(TOP)/5_1_global_route.sha256: flow-always $(TOP)/4_cts.sha256
-	$(call digest,$(TOP)/4_cts.sha256 $(TOP_SDC) flow/libraries.tcl flow/global_route.tcl,slow fast M7 4 keep)
+	$(call digest,$(TOP)/4_cts.sha256 $(TOP_SDC) flow/libraries.tcl flow/global_route.tcl flow/clock_balance.tcl flow/top_clock.tcl,slow fast M7 4 keep top)
 
 $(TOP)/5_1_global_route.odb: $(TOP)/5_1_global_route.sha256 | $(TOP)/4_cts.odb
-	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 HOLD_BUFFER_PERCENT=4 HOLD_KEEP_SETUP=1 \
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 HOLD_BUFFER_PERCENT=4 HOLD_KEEP_SETUP=1 TOP_CLOCK=1 \
 	  $(OPENROAD) flow/global_route.tcl > $(TOP)/5_1_global_route.log 2>&1
 
 # Detailed route
@@ -266,9 +268,11 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha256 | $(TOP)/5_1_global_route.odb
 # hold at FF on 176 endpoints, most of them scan inputs). In top run 7 the
 # incremental route of 405 delay cells ahead of 398 scan inputs stopped
 # with DRT-1231 on an untouched pin; with a free site beside each new cell
-# (eco.tcl) it ended clean in a trial, after 58 minutes. Top run 8 lists no
-# pin (a margin far below any slack), which leaves that hour of routing out
-# of the run; the hold it misses stays open.
+# (eco.tcl) it ended clean in a trial, after 58 minutes. Top runs 8 and 9
+# list no pin (a margin far below any slack), which leaves that hour of
+# routing out of the run; top run 9 repairs hold again on the wires of each
+# incremental global route instead (global_route.tcl), and the hold that it
+# misses stays open.
 TOP_ECO_MARGIN := -1000
 
 $(TOP)/5_3_eco.sha256: flow-always $(TOP)/5_2_route.sha256

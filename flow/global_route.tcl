@@ -85,6 +85,46 @@ detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt {*}$congestion
 
+# The top evens out its clock leaves and partition feeds once more, on the
+# wires of the route that ended the repair (top_clock.tcl): in top run 8
+# that route took a context-store leaf net, whose first global route had
+# read 52 ps of slew at its sinks, onto 132 um of M3, and it came out at
+# 229 ps routed.
+if {[info exists ::env(TOP_CLOCK)]} {
+  source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+  source $::env(PROJECT_DIR)/flow/top_clock.tcl
+  global_route -start_incremental
+  top_clock_after_global_route [ord::get_db_block]
+  global_connect
+  global_route -end_incremental {*}$congestion
+}
+
+# The incremental route that ends the repair moves wires that the hold
+# repair was computed on: in top run 8 hold read +5.0 ps after the repair
+# and -64.0 ps once the route had ended. Up to two more rounds repair hold
+# on the new wires while any endpoint misses it.
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -global_routing
+  set hold [sta::worst_slack -min]
+  puts [format "global_route: hold %.1f ps before round %d" $hold [expr {$round + 1}]]
+  if {$hold >= 0.0} {
+    break
+  }
+  global_route -start_incremental
+  unset_dont_use $delay_cells
+  if {[catch {repair_timing -hold -hold_margin 5 {*}$hold_setup {*}$hold_limit} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "global_route: hold repair stopped at its cap: $message"
+  }
+  set_dont_use $delay_cells
+  repair_design -slew_margin 10 -cap_margin 10
+  detailed_placement
+  global_connect
+  global_route -end_incremental {*}$congestion
+}
+
 # =============================================================================
 # Reports
 # =============================================================================

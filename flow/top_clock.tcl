@@ -269,9 +269,73 @@ proc hoist_gate_delays {block target lead_ps} {
   puts "top_clock: $hoisted buffers ahead of $gates clock gates"
 }
 
+# The tree builder left some leaf buffers far from the flops they drive:
+# in top run 8 the context-store beat groups' leaves stood 40 to 50 um from
+# their flops' centre, were sized up to BUFx24 for their slow edges, and
+# still reached 229 ps of clock slew routed. A leaf buffer that stands more
+# than limit_um from the centre of its flops is moved to that centre.
+proc center_leaves {block limit_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set distances {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set leaf [$driver getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]] || [$leaf getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set flops 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {![string match *DF* [[$sink getMaster] getName]]} {
+        set flops 0
+        break
+      }
+      set box [$sink getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+    if {!$flops || $count == 0} {
+      continue
+    }
+    set box [$leaf getBBox]
+    set center_x [expr {$sum_x / $count}]
+    set center_y [expr {$sum_y / $count}]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $center_x) + \
+                         abs(([$box yMin] + [$box yMax]) / 2.0 - $center_y)) / $dbu}]
+    if {$distance <= $limit_um} {
+      continue
+    }
+    lappend distances $distance
+    set x [expr {round($center_x - ([$box xMax] - [$box xMin]) / 2.0)}]
+    set y [expr {round($center_y - ([$box yMax] - [$box yMin]) / 2.0)}]
+    lassign [nearest_site $block $x $y] site_x site_y
+    $leaf setLocation $site_x $site_y
+    incr moved
+  }
+  detailed_placement
+  set distances [lsort -real $distances]
+  puts [format "top_clock: %d leaf buffers moved to their flops' centre, from %s um away" \
+    $moved [expr {$moved > 0 ? "[format %.1f [lindex $distances 0]] to [format %.1f [lindex $distances end]]" : "no more than $limit_um"}]]
+}
+
 proc top_clock_after_tree {block} {
   global feed_master pad_master partition_clocks
   set dbu [$block getDbUnitsPerMicron]
+  center_leaves $block 10.0
   lassign [partition_latency] internal_min internal_max
   set arrivals [register_arrivals]
   puts [format "top_clock: %d registers at %.1f to %.1f ps; partition internal %.1f to %.1f ps" \
@@ -354,4 +418,213 @@ proc top_clock_after_tree {block} {
     puts [format "top_clock: %s/clk at %.1f ps through %d pad buffers (target %.1f ps)" \
       $name $arrival $pads $target]
   }
+}
+
+# =============================================================================
+# After global route: leaves and feeds on the global route's wires
+# =============================================================================
+
+# The leaves and feeds above were evened out on placement wires. Routed, the
+# spine's clock nets came out far from that estimate: in top run 8 the top's
+# sinks lay at 455.8 to 583.7 ps nominal at SS (1st to 99th percentile
+# 463.1 to 532.6 ps), and the feed of u_cluster_2 55 ps behind its estimate.
+# Here, in the global route's incremental session, the leaves are evened
+# out again on the global route's wires: steps go ahead of early leaves,
+# and late leaves lose balancing steps, their own first and then those
+# ahead of their clock gate, whose other leaves then take steps of their
+# own.
+
+# Steps are taken out and put in through the resizer (remove_buffers,
+# insert_buffer), which keeps the wire estimates of the incremental
+# global route in step: a step destroyed in the database directly left
+# the next hold repair of a trial stopped with EST-0104 (inconsistent
+# parasitics state).
+
+# The buffers named by a pattern that stand in a chain directly ahead of a
+# cell's clock input, nearest first, each driving the next alone
+proc steps_ahead {cell pattern} {
+  set steps {}
+  set input [leaf_input $cell]
+  if {$input eq ""} {
+    return {}
+  }
+  set net [$input getNet]
+  while {[llength [$net getITerms]] == 2} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match $pattern [$inst getName]]} {
+      break
+    }
+    lappend steps $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $steps
+}
+
+# The pure leaves below a clock gate, through buffers
+proc gate_leaves {gate leaves} {
+  set below {}
+  set nets {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set cell [$load getInst]
+      if {[dict exists $leaves [$cell getName]]} {
+        lappend below [$cell getName]
+      } elseif {[string match BUF* [[$cell getMaster] getName]]} {
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $below]
+}
+
+# The global route's estimate overstates the spread of the routed
+# arrivals: on top run 8's tree, the routed sinks followed 0.635 times the
+# first global route's arrival (correlation 0.86, 7.4 ps left over), where
+# the placement estimate explained far less (correlation 0.55, 12.0 ps
+# left over). A leaf's distance from the target is therefore read at
+# gr_scale times its distance on the global route's wires. The target is
+# the median of the flops' leaves, so that about as many leaves lose steps
+# as gain them, and the insertion delay does not grow.
+set gr_scale 0.64
+
+proc top_clock_after_global_route {block} {
+  global balance_step_master pad_master gr_scale
+  set step_ps 19.0
+  set tolerance 5.0
+  estimate_parasitics -global_routing
+  lassign [partition_latency] internal_min internal_max
+  set behind [expr {1.05 * ($internal_max - 8.0)}]
+  set leaves [balance_leaves $block]
+  set flop_arrivals {}
+  dict for {key entry} $leaves {
+    if {[lindex $entry 1] eq "flop"} {
+      lappend flop_arrivals [lindex $entry 2]
+    }
+  }
+  set level [percentile $flop_arrivals 0.5]
+  set sorted [lsort -real $flop_arrivals]
+  puts [format "top_clock: on global route wires, %d leaves, flops' leaves at %.1f to %.1f ps (98th percentile %.1f ps), target %.1f ps" \
+    [dict size $leaves] [lindex $sorted 0] [lindex $sorted end] [percentile $flop_arrivals 0.98] $level]
+
+  # Each leaf's expected arrival, as steps come out
+  set expected [dict create]
+  dict for {key entry} $leaves {
+    dict set expected $key [lindex $entry 2]
+  }
+  # The feeds keep the pads that they took at the tree stage. Their global
+  # route read 28 to 60 ps later than routed in top run 8, a spread that
+  # gives no ground to move a pad; their arrivals are printed.
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+      puts [format "top_clock: %s/clk at %.1f ps on global route wires" [$inst getName] [feed_arrival [$inst getName]]]
+    }
+  }
+
+  set removed {}
+  set still_late 0
+  dict for {key entry} $leaves {
+    lassign $entry leaf kind arrival
+    set late [expr {$gr_scale * ($arrival - $level)}]
+    if {$late <= $tolerance} {
+      continue
+    }
+    set own [steps_ahead $leaf "clkbal_\[0-9\]*"]
+    set count [expr {min([llength $own], int(ceil(($late - $tolerance) / $step_ps)))}]
+    foreach step [lrange $own 0 [expr {$count - 1}]] {
+      lappend removed [$step getName]
+    }
+    dict set expected $key [expr {$arrival - $count * $step_ps / $gr_scale}]
+    if {$late - $count * $step_ps > $tolerance} {
+      incr still_late
+    }
+  }
+  set gate_removed 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [dict exists $leaves [$gate getName]]} {
+      continue
+    }
+    set below [gate_leaves $gate $leaves]
+    if {[llength $below] == 0} {
+      continue
+    }
+    set latest ""
+    foreach key $below {
+      set value [dict get $expected $key]
+      if {$latest eq "" || $value > $latest} {
+        set latest $value
+      }
+    }
+    set late [expr {$gr_scale * ($latest - $level)}]
+    if {$late <= $tolerance} {
+      continue
+    }
+    set hoisted [steps_ahead $gate "clkbal_gate_*"]
+    set count [expr {min([llength $hoisted], int(ceil(($late - $tolerance) / $step_ps)))}]
+    if {$count == 0} {
+      continue
+    }
+    foreach step [lrange $hoisted 0 [expr {$count - 1}]] {
+      lappend removed [$step getName]
+      incr gate_removed
+    }
+    foreach key $below {
+      dict set expected $key [expr {[dict get $expected $key] - $count * $step_ps / $gr_scale}]
+    }
+  }
+
+  # New steps go ahead of the leaves' clock inputs, each at the leaf.
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  dict for {key entry} $leaves {
+    lassign $entry leaf kind arrival
+    set steps [expr {int(floor(($gr_scale * ($level - [dict get $expected $key]) + $tolerance) / $step_ps))}]
+    if {$steps <= 0} {
+      continue
+    }
+    set input [leaf_input $leaf]
+    if {$input eq ""} {
+      continue
+    }
+    set pin [sta::find_pin "[$leaf getName]/[[$input getMTerm] getName]"]
+    set box [$leaf getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    for {set step 0} {$step < $steps} {incr step} {
+      insert_buffer -buffer_cell [$balance_step_master getName] -load_pins [list $pin] \
+        -location $location -buffer_name clkbal_gr_$added -net_name clkbal_gr_${added}_net
+      incr added
+    }
+  }
+  set leaf_removed [expr {[llength $removed] - $gate_removed}]
+  if {[llength $removed] > 0} {
+    remove_buffers {*}$removed
+  }
+  puts "top_clock: $leaf_removed leaf steps and $gate_removed gate steps taken out, $added steps added; $still_late leaves late beyond their own steps"
+
+  detailed_placement
+  set held 0
+  foreach cell [$block getInsts] {
+    if {[string match clkbal_gr_* [$cell getName]] && [$cell getPlacementStatus] eq "PLACED"} {
+      $cell setPlacementStatus FIRM
+      incr held
+    }
+  }
+  puts "top_clock: $held new steps held in place"
 }

@@ -76,4 +76,7 @@ later found wrong.
    top 8b       clock tree   +4.5       0          -5.1       n/a       n/a    104,013 (87%)       Top run 8
    top 8c       global rt.   -26.9      -35.8      -64.0      0         n/a    104,217 (87%)       Top run 8
    top 8d       routed       -58.9      -245.9     -58.9      n/a       0, 0   n/a                 Top run 8
+   cluster 21   clock tree   +2.3       0          +2.2       n/a       n/a    13,454 (58%)        Partition run 9
+   cluster 22   global rt.   -6.5       -15.1      +0.04      0         n/a    13,481 (58%)        Partition run 9
+   cluster 23   routed, ECO  +6.9       0          +1.1       n/a       0, 0   13,486 (58%)        Partition run 9
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================
