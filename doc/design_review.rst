@@ -103,10 +103,12 @@ plan against the requirements.
        routed levels: the partition reads 201.6 to 287.7 ps from its pin
        (partition run 5), and 225.8 to 292.9 ps once its leaves are evened
        out (partition run 8, sign-off skew 34 ps against 73 ps in partition
-       run 7). On top run 8 with partition run 8, both routed, the top's
-       tree reaches three partition pins at 203.2 to 208.3 ps and the
-       fourth at 263.1 ps, and the flat design reads 588.6 ps through both
-       trees (limit 551 ps) and 207.1 ps of skew derated at SS (open)
+       run 7). On top run 9 with partition run 9, both routed, the
+       partition reads 241.5 to 290.8 ps, the top's tree reaches three
+       partition pins at 202.1 to 211.5 ps and the fourth at 245.7 ps, and
+       the flat design reads 568.4 ps of insertion (passes), 568.4 ps
+       through both trees (limit 551 ps) and 156.6 ps of skew derated at
+       SS (open)
    * - DR-9
      - Two SRAM columns of 140 um hold 280 of the 420 um of macro height,
        and halos do not fit a three-macro column.

@@ -677,16 +677,15 @@ sign-off pending list or in the README with its figure.
    ==================================  ================================================
    Point                               State
    ==================================  ================================================
-   partition size                      51,021 placed cells against 25,000 planned
-   top size                            46,206 own cells against 12,000 planned
-   partition hold                      -0.15 ps at FF on one scan input (partition
-                                       run 8)
+   partition size                      51,263 placed cells against 25,000 planned
+   top size                            45,968 own cells against 12,000 planned
    partition mutants                   29 of 30 with the partition-level extra bench,
                                        25 of 30 by the design's own bench, which
                                        binds at a release (bar 26)
-   top timing                          setup -58.9 ps at SS, hold -58.9 ps at FF,
-                                       slew and clock slew misses (top run 8)
-   clock trees                         the feed of u_cluster_2 at 263.1 ps against
-                                       225 ps; flat skew 207.1 ps derated at SS
-                                       (top run 8)
+   top timing                          setup -63.4 ps at SS in the dispatcher, hold
+                                       -6.2 ps at FF into u_cluster_2, 26 slew
+                                       misses at SS (top run 9)
+   clock trees                         the feed of u_cluster_2 at 245.7 ps against
+                                       225 ps; flat skew 156.6 ps derated at SS
+                                       (top run 9)
    ==================================  ================================================

@@ -12,7 +12,9 @@ views from the clock-tree database, and row top 6c gives global route
 before repair, with the overflow of a full route after repair. Rows top
 7t1 to 7t4 are trials on the final partition views, 7t1 before repair
 (its incremental route after repair did not end), the others, like top
-7c, after the repair and its incremental route. The DRC column of a routed run counts the
+7c, after the repair and its incremental route. Row top 9t1 is a trial of
+top run 9's tree and global-route steps on top run 8's placement and
+partition run 8's views, after the repair and its rounds. The DRC column of a routed run counts the
 router's violations and sign-off's DRC markers in judged rules. The top's
 area holds its partitions, and its run 1a used partition views that were
 later found wrong.
@@ -79,4 +81,8 @@ later found wrong.
    cluster 21   clock tree   +2.3       0          +2.2       n/a       n/a    13,454 (58%)        Partition run 9
    cluster 22   global rt.   -6.5       -15.1      +0.04      0         n/a    13,481 (58%)        Partition run 9
    cluster 23   routed, ECO  +6.9       0          +1.1       n/a       0, 0   13,486 (58%)        Partition run 9
+   top 9t1      global rt.   -30.3      -54.2      +0.07      0         n/a    104,153 (87%)       Top run 9
+   top 9a       clock tree   +4.4       0          -4.2       n/a       n/a    103,999 (87%)       Top run 9
+   top 9b       global rt.   -19.1      -21.7      +5.0       0         n/a    104,192 (87%)       Top run 9
+   top 9c       routed       -63.4      -303.7     -6.2       n/a       0, 0   n/a                 Top run 9
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================

@@ -8,53 +8,53 @@ are loaded over APB. The block is four copies of the hardened partition
 `rme_cluster` (two lanes, eight SRAMs each) around the top `rme_top` (the
 dispatcher, context store, report path and registers, three SRAMs).
 
-![Routed partition (partition run 8), SRAM wall on the west, lane logic on the east](runs/rme_cluster_final.png)
+![Routed partition (partition run 9), SRAM wall on the west, lane logic on the east](runs/rme_cluster_final.png)
 
-![Routed top (top run 8), M9 straps over the four partitions and the spine](runs/rme_top_final.png)
+![Routed top (top run 9), M9 straps over the four partitions and the spine](runs/rme_top_final.png)
 
 The design is **not signed off**: the top is open. The partition
 (partition run 9) is routed to GDS and signed off, SIGNOFF PASS with 27
 checks passed (runs: cluster 23). Its mutant draw passes only with the
-partition-level extra bench, which a release does not count. The top (top run 8, on the frozen
+partition-level extra bench, which a release does not count. The top (top run 9, on the frozen
 RTL) is routed to GDS with no router violation, and its full sign-off is
-SIGNOFF OPEN with 26 checks passed, among them crossings, equiv, rtl,
-drc, lvs, routing and IR, and 4 open: slack, clocks, electrical and
-levels (runs: top 8d).
+SIGNOFF OPEN with 28 checks passed, among them clocks, levels, crossings,
+equiv, rtl, drc, lvs, routing and IR, and 2 open: slack and electrical
+(runs: top 9c).
 
 ## Targets and results
 
 Figures are from the runs named beside them (records under `runs/`). The
 partition's sign-off figures are from `signoff run signoff/rme_cluster.toml`
 on partition run 9 (runs: cluster 23), the top's from `signoff run
-signoff/rme_top.toml` on top run 8 (runs: top 8d), and the own checks
+signoff/rme_top.toml` on top run 9 (runs: top 9c), and the own checks
 from `make checks` targets on both routed levels of those runs.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Setup at SS with OCV, partition routed | >= 0 at 1.111 ns | +6.9 ps | runs: cluster 23 |
 | Hold, partition routed, every corner | >= 0 | +1.1 ps FF, +7.0 ps TT, +15.6 ps SS | runs: cluster 23 |
-| Setup at SS, top routed | >= 0 | -58.9 ps on 12 of 21,007 endpoints, in the dispatcher | runs: top 8d |
-| Hold, top routed, every corner | >= 0 | -58.9 ps FF on 151 endpoints, -48.4 ps TT on 41, -27.5 ps SS on 17 | runs: top 8d |
+| Setup at SS, top routed | >= 0 | FAIL: -63.4 ps on 7 of 21,007 endpoints, in the dispatcher | runs: top 9c |
+| Hold, top routed, every corner | >= 0 | FAIL: -6.2 ps FF on 48 endpoints (into u_cluster_2); +3.3 ps TT, +7.4 ps SS | runs: top 9c |
 | Partition clock tree from its pin | 300 ps | 291 ps at SS (sign-off), skew 32 ps | runs: cluster 23 |
-| Top tree to the partition pins | 225 ps | FAIL: 203.2 to 263.1 ps at SS, u_cluster_2 over (top run 8) | `make check-clock-tree`, runs: top 8 |
-| Flat insertion, flat skew | 595 ps (551 ps through both trees), 100 ps | FAIL: insertion 612.9 ps derated at SS, 588.6 ps through both trees; skew 207.1 ps derated at SS, 172.6 ps at TT, 152.1 ps at FF (top run 8 with partition run 8) | `make check-clock-tree`, runs: top 8 |
-| Flat timing, every mode and corner | >= 0 | FAIL in 6 of 6 sessions on top run 8 with partition run 8: setup -58.9 ps at SS, hold -58.9 ps at FF, -48.4 ps at TT, -27.5 ps at SS, -24.2 ps into a partition at FF | `make check-flat-timing`, runs: top 8 |
-| Top detailed route | no violation | 0 (57 min on 14 threads); sign-off routing, drc and lvs pass | runs: top 8d |
+| Top tree to the partition pins | 225 ps | FAIL: 202.1 to 245.7 ps at SS, u_cluster_2 over (top run 9) | `make check-clock-tree`, runs: top 9 |
+| Flat insertion, flat skew | 595 ps (551 ps through both trees), 100 ps | FAIL: insertion 568.4 ps derated at SS (passes), but 568.4 ps through both trees; skew 156.6 ps derated at SS, 129.2 ps at TT, 114.9 ps at FF (top run 9 with partition run 9) | `make check-clock-tree`, runs: top 9 |
+| Flat timing, every mode and corner | >= 0 | FAIL in 3 of 6 sessions on top run 9 with partition run 9: setup -63.4 ps at SS, hold -19.0 ps at FF into u_cluster_2; TT passes, hold at SS +4.7 ps | `make check-flat-timing`, runs: top 9 |
+| Top detailed route | no violation | 0 (62.7 min on 14 threads); sign-off routing, drc and lvs pass | runs: top 9c |
 | Scan rate, power-virus run | 7,800 bytes per 1,000 cycles | 8,000 (7,754 with two-beat bursts) | bench `test=virus` |
 | Report latency, uncontended | 13 cycles | 12 | bench `test=latency` |
 | Partition size | about 25,000 instances, ceiling 50,000 | 51,263 placed cells (sign-off's size check passes) | runs: cluster 23 |
-| Top size | about 12,000 own instances | 46,206 placed cells, 4,409 of them hold cells (taps and fill left out) | runs: top 8 |
+| Top size | about 12,000 own instances | 45,968 placed cells, 4,067 of them hold cells (taps and fill left out) | runs: top 9 |
 | Top outline | near-square | 357.696 x 335.88 um (aspect 1.07) | runs: top 7 |
 | Partition starting utilization | 54% | 54.0% (cells and macros over the core, with scan flops) | `make check-utilization` |
 | Plain channels | 12 um at most | 11.88 um | `make check-utilization` |
-| SLVT share | 28% at most | 0.04% partition, 0.19% top, 0.06% flat (routed layouts of partition run 8 and top run 8) | `make check-slvt-share` |
+| SLVT share | 28% at most | 0.03% partition, 0.19% top, 0.06% flat (routed layouts of partition run 9 and top run 9) | `make check-slvt-share` |
 | Static IR inside the partition, virus power | 0.5% per rail | 0.360% VDD, 0.299% VSS (60.0 mW) | runs: cluster 23 |
-| Static IR in the top, virus power | 1.9% per rail | 1.46% VDD, 1.40% VSS (sign-off passes) | runs: top 8d |
-| Static IR at 1.25 times virus power, both levels | 3% per rail | 2.27% VDD, 2.12% VSS, no 20 um region above 2.5% (top run 8 with partition run 8) | `make check-ir-combined`, runs: top 8 |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration); 100% lines, 100% branches (partition configuration, with its extra bench; 98.7% of branches by the design's own bench) | signoff `coverage`, runs: top 8d, cluster 23 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw); 29 of 30, 17 of 20 (partition draw with its extra bench; 25 of 30 by the design's own bench, which binds at a release) | signoff `mutants`, runs: top 8d, cluster 23 |
+| Static IR in the top, virus power | 1.9% per rail | 1.46% VDD, 1.40% VSS (sign-off passes) | runs: top 9c |
+| Static IR at 1.25 times virus power, both levels | 3% per rail | 2.27% VDD, 2.12% VSS, no 20 um region above 2.5% (top run 9 with partition run 9) | `make check-ir-combined`, runs: top 9 |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration); 100% lines, 100% branches (partition configuration, with its extra bench; 98.7% of branches by the design's own bench) | signoff `coverage`, runs: top 9c, cluster 23 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw); 29 of 30, 17 of 20 (partition draw with its extra bench; 25 of 30 by the design's own bench, which binds at a release) | signoff `mutants`, runs: top 9c, cluster 23 |
 | Bench time | 12 runs under 40 s | 18.5 s for the top's 11 runs; 16.9 s for the partition's 13 (its 11 and the extra bench's 2) | signoff `bench`, runs: top 8d, cluster 20 |
-| CI time | about 20 minutes | about 8 min 30 s in a clean clone of commit 7a401a5, 5 jobs | `.ci/run` |
+| CI time | about 20 minutes | about 8 min 30 s in a clean clone of commit 7a401a5, 5 jobs, alone on the machine; 27 min 30 s for commit f155535 at the lowest priority beside the top's detailed route on 14 threads (5 jobs passed) | `.ci/run` |
 
 ## State
 
@@ -77,19 +77,20 @@ sign-off configuration, the flow stages from synthesis to GDS and views
 with their full sign-off runs, the top's power grid (IR inside the limit
 alone and with the partitions), and the project's own checks.
 
-Open, each with its figure in `signoff/pending`: the partition's hold
-miss of 0.15 ps on one scan input, and its mutant draw at a release (the
-design's own bench catches 25 of 30, and the partition-level extra bench
-`tests/rme_cluster_link_tb.sv` the four more that the top's ports cannot
-show); the top's timing (setup at SS in the dispatcher, hold at every
-corner, with no scan-hold ECO in top run 8), slew and clock slew; the tree
-to the partition pins (the feed of `u_cluster_2`), the flat insertion and
-skew, and flat timing. The sizes are above the plan. Since partition run 8 the
-clock trees' leaves are evened out after the tree (specification,
-section 7.4), which took the partition's sign-off skew from 73 ps to
-34 ps; the top's flat skew grew, from its context-store beat groups and
-one partition feed, whose routed clocks came out far later than their
-placement estimates (run record "Top run 8").
+Open, each with its figure in `signoff/pending`: the partition's mutant
+draw at a release (the design's own bench catches 25 of 30, and the
+partition-level extra bench `tests/rme_cluster_link_tb.sv` the four more
+that the top's ports cannot show); the top's timing (setup at SS in the
+dispatcher, hold at FF into `u_cluster_2`, with no scan-hold ECO at the
+top) and 26 slew misses at SS; the tree to the partition pins (the feed of
+`u_cluster_2`, 34 ps behind the other three), the flat insertion through
+both trees and the flat skew, and flat timing. The sizes are above the
+plan. Since top run 9 the top's leaf buffers stand at their flops and the
+leaves are evened out once more on the global route's wires
+(specification, section 7.4): the top's own sinks lie within 60.6 ps
+routed (128 ps in top run 8), their clock slew within 46.2 ps (229 ps),
+and the flat skew at SS fell from 207.1 to 156.6 ps, the rest of it from
+the one late feed (run record "Top run 9").
 
 ## Use
 
