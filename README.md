@@ -54,7 +54,7 @@ from `make checks` targets on both routed levels of those runs.
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration); 100% lines, 100% branches (partition configuration, with its extra bench; 98.7% of branches by the design's own bench) | signoff `coverage`, runs: top 9c, cluster 23 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw); 29 of 30, 17 of 20 (partition draw with its extra bench; 25 of 30 by the design's own bench, which binds at a release) | signoff `mutants`, runs: top 9c, cluster 23 |
 | Bench time | 12 runs under 40 s | 18.5 s for the top's 11 runs; 16.9 s for the partition's 13 (its 11 and the extra bench's 2) | signoff `bench`, runs: top 8d, cluster 20 |
-| CI time | about 20 minutes | about 8 min 30 s in a clean clone of commit 7a401a5, 5 jobs, alone on the machine; 27 min 30 s for commit f155535 at the lowest priority beside the top's detailed route on 14 threads (5 jobs passed) | `.ci/run` |
+| CI time | about 20 minutes | 8 min 37 s in a clean clone of commit 3438fc8, 5 jobs passed, alone on the machine (27 min 30 s for commit f155535 at the lowest priority beside the top's detailed route on 14 threads) | `.ci/run` |
 
 ## State
 
