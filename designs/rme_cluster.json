@@ -51,7 +51,8 @@
       "+test=resets",
       "+test=longstream",
       "+test=latency",
-      "+test=virus"
+      "+test=virus",
+      "+test=config"
     ],
     "timescale": "1ns/1ps"
   },

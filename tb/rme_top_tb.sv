@@ -3036,6 +3036,140 @@ module rme_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: config
+  // ---------------------------------------------------------------------------
+
+  // Every register but ID at its reset value of 0
+  task automatic check_reset_values(string where);
+    $display("config: %s at cycle %0d", where, cycle);
+    apb_expect(ADDR_ID, ID_VALUE, '1, where);
+    apb_expect(ADDR_CONTROL, 32'h0, '1, where);
+    for (int i = 0; i < 5; i++) begin
+      apb_expect(ADDR_BYTE_COUNT + 12'(4*i), 32'h0, '1, where);
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      apb_expect(ADDR_GROUP_START + 12'(4*group), 32'h0, '1, where);
+    end
+    apb_expect(ADDR_TABLE_CMD, 32'h0, '1, where);
+    for (int w = 0; w < 4; w++) begin
+      apb_expect(ADDR_TABLE_WDATA + 12'(4*w), 32'h0, '1, where);
+      apb_expect(ADDR_TABLE_RDATA + 12'(4*w), 32'h0, '1, where);
+    end
+    wait_cycles(20);
+    apb_expect(ADDR_STATUS, 32'h1, '1, where);
+  endtask
+
+  // A read of the row on one lane, with all four words of TABLE_RDATA
+  task automatic check_row_words(int table_number, int row, int lane, bit [127:0] expected, string what,
+                                 bit check_command = 1'b0);
+    bit [31:0]  data;
+    bit [127:0] word = '0;
+    bit [31:0]  command = table_command(row, table_number, 1'b0, 1'b0, lane, 8'h00);
+
+    apb_write(ADDR_TABLE_CMD, command);
+    if (check_command) begin
+      apb_expect(ADDR_TABLE_CMD, command, '1, $sformatf("%s, TABLE_CMD", what));
+    end
+    for (int w = 0; w < 4; w++) begin
+      apb_read(ADDR_TABLE_RDATA + 12'(4*w), data);
+      word[32*w +: 32] = data;
+    end
+    expected = expected & table_mask(table_number);
+    if (word != expected) begin
+      fail($sformatf("%s: table %0d row %0d lane %0d reads %032h, expected %032h", what, table_number, row, lane,
+                     word, expected));
+    end
+  endtask
+
+  // One word per lane in one row of each table on the lanes of two
+  // partitions, each read back after reads of other tables on that lane,
+  // so that no word staged for one table or lane shows in another
+  task automatic lane_words_by_table();
+    bit [127:0] words [4][4];
+    int         rows  [4];
+
+    $display("config: lane words at cycle %0d", cycle);
+    for (int t = 0; t < 4; t++) begin
+      rows[t] = random_range(224, 255);
+      for (int lane = 0; lane < 4; lane++) begin
+        words[t][lane] = random_table_word(t);
+        table_write(t, rows[t], words[t][lane], 8'(1 << lane));
+      end
+      apb_expect(ADDR_TABLE_CMD, table_command(rows[t], t, 1'b1, 1'b0, 0, 8'h08), '1, "TABLE_CMD after a write");
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int n = 0; n < 4; n++) begin
+        int t = (lane + 3 * n) % 4;
+        check_row_words(t, rows[t], lane, words[t][lane], "lane words", n == 0);
+      end
+    end
+
+    // A narrow write on a lane whose last read was the whole opcode word
+    for (int lane = 0; lane < 2; lane++) begin
+      words[lane][lane] = random_table_word(lane);
+      check_row_words(3, rows[3], lane, words[3][lane], "opcode before a write");
+      table_write(lane, rows[lane], words[lane][lane], 8'(1 << lane));
+      check_row_words(lane, rows[lane], lane, words[lane][lane], "written after an opcode read");
+      check_row_words(3, rows[3], lane, words[3][lane], "opcode after a narrow write");
+    end
+  endtask
+
+  // Rows in use rewritten with their own words, and read back, while flows
+  // scan on every lane. The bytes see the same word on either side of each
+  // bubble, so every report is as the model gives it.
+  task automatic rewrite_rows_in_use();
+    int rows_written = 0;
+
+    $display("config: rows rewritten in use at cycle %0d", cycle);
+    fork
+      random_traffic(16, 0, 64, 1000000, 8, 48, 1, 0, 1);
+    join_none
+    wait_cycles(200);
+    for (int t = 0; t < 4; t++) begin
+      for (int row = 0; row < 256; row++) begin
+        if (case_used[t][row]) begin
+          table_write(t, row, case_word(t, row));
+          rows_written++;
+          if (rows_written % 2 == 0) begin
+            check_row_words(t, row, random_range(0, 7), case_word(t, row), "row in use");
+          end
+        end
+      end
+    end
+    write_group_start(0, case_start[0][6:0]);
+    stop_traffic();
+    end_open_streams();
+    drain("rows rewritten in use");
+    check_counters("rows rewritten in use");
+  endtask
+
+  task automatic run_config();
+    bit [127:0] word;
+    int         row;
+
+    check_reset_values("reset values");
+    lane_words_by_table();
+
+    // A core reset clears TABLE_RDATA and the other registers, and the next
+    // read fills TABLE_RDATA again
+    row  = random_range(224, 255);
+    word = random_table_word(3) | 128'h1;
+    table_write(3, row, word);
+    apb_write(ADDR_GROUP_START + 12'h18, 32'h55);
+    check_row_words(3, row, 1, word, "before the core reset");
+    pulse_core_reset(RST_N_MIN_NS);
+    forget_core_state();
+    wait_core_out_of_reset();
+    check_reset_values("after a core reset");
+    table_write(3, row, word);
+    check_row_words(3, row, 1, word, "after the core reset");
+
+    setup_bench_tables();
+    rewrite_rows_in_use();
+    check_function("after the rewrites");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run: long streams
   // ---------------------------------------------------------------------------
 
@@ -3628,6 +3762,7 @@ module rme_top_tb;
       "longstream":   watchdog_cycles = 340000;
       "latency":      watchdog_cycles = 20000;
       "virus":        watchdog_cycles = 40000;
+      "config":       watchdog_cycles = 40000;
       default:        watchdog_cycles = 1000;
     endcase
 
@@ -3649,6 +3784,7 @@ module rme_top_tb;
       "longstream":   run_longstream();
       "latency":      run_latency();
       "virus":        run_virus();
+      "config":       run_config();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
