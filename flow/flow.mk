@@ -5,9 +5,10 @@
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-# Every stage has a fixed thread count, so that it repeats exactly: 8, and
-# 14 for the top's detailed route and ECO, which run alone on the machine
-# (top run 5 took 3 h 37 min to route on 8).
+# Every stage has a fixed thread count, so that it repeats exactly: 8, 14
+# for the top's detailed route, which runs alone on the machine (top run 5
+# took 3 h 37 min to route on 8), and 12 for the top's ECO, which leaves
+# room for short jobs beside it.
 FLOW_THREADS := 8
 
 OPENROAD      = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
@@ -255,7 +256,8 @@ $(TOP)/5_1_global_route.odb: $(TOP)/5_1_global_route.sha256 | $(TOP)/4_cts.odb
 	  $(OPENROAD) flow/global_route.tcl > $(TOP)/5_1_global_route.log 2>&1
 
 # Detailed route
-$(TOP)/5_2_route.odb $(TOP)/5_3_eco.odb: private FLOW_THREADS := 14
+$(TOP)/5_2_route.odb: private FLOW_THREADS := 14
+$(TOP)/5_3_eco.odb:   private FLOW_THREADS := 12
 
 $(TOP)/5_2_route.sha256: flow-always $(TOP)/5_1_global_route.sha256
 	$(call digest,$(TOP)/5_1_global_route.sha256 flow/detail_route.tcl,M7)
@@ -264,25 +266,18 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha256 | $(TOP)/5_1_global_route.odb
 	$(FLOW_ENV) BUILD_DIR=$(TOP) ROUTING_TOP=M7 \
 	  $(OPENROAD) flow/detail_route.tcl > $(TOP)/5_2_route.log 2>&1
 
-# Scan hold on the routed database, as in the partition (top run 5 missed
-# hold at FF on 176 endpoints, most of them scan inputs). In top run 7 the
-# incremental route of 405 delay cells ahead of 398 scan inputs stopped
-# with DRT-1231 on an untouched pin; with a free site beside each new cell
-# (eco.tcl) it ended clean in a trial, after 58 minutes. Top runs 8 and 9
-# list no pin (a margin far below any slack), which leaves that hour of
-# routing out of the run; top run 9 repairs hold again on the wires of each
-# incremental global route instead (global_route.tcl), and the hold that it
-# misses stays open.
-TOP_ECO_MARGIN := -1000
-
+# Fixes on the routed database (rme_top.eco.tcl): the partition feeds
+# evened out, then slew, setup and hold repaired on the extracted wires,
+# scan inputs among the rest, and the whole top routed again from its
+# guides (about an hour).
 $(TOP)/5_3_eco.sha256: flow-always $(TOP)/5_2_route.sha256
-	$(call digest,$(TOP)/5_2_route.sha256 $(TOP_SDC) flow/libraries.tcl flow/eco_hold_list.tcl flow/eco.tcl,slow fast M7 $(TOP_ECO_MARGIN))
+	$(call digest,$(TOP)/5_2_route.sha256 $(TOP_SDC) flow/libraries.tcl flow/rme_top.eco.tcl,slow fast M7)
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | $(TOP)/5_2_route.odb
-	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ECO_HOLD_MARGIN=$(TOP_ECO_MARGIN) \
-	  $(OPENROAD) flow/eco_hold_list.tcl > $(TOP)/5_3_eco_hold.log 2>&1
-	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 ECO_HOLD_MARGIN=$(TOP_ECO_MARGIN) \
-	  $(OPENROAD) flow/eco.tcl > $(TOP)/5_3_eco.log 2>&1
+	$(FLOW_ENV) BUILD_DIR=$(TOP) ECO_STEP=extract FLOW_CORNERS="slow fast" BLOCK_VIEWS=$(CLUSTER) \
+	  $(OPENROAD) flow/rme_top.eco.tcl > $(TOP)/5_3_eco_extract.log 2>&1
+	$(FLOW_ENV) BUILD_DIR=$(TOP) ECO_STEP=repair SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 \
+	  $(OPENROAD) flow/rme_top.eco.tcl > $(TOP)/5_3_eco.log 2>&1
 
 # Fill, netlist, parasitics and the final reports
 $(TOP)/6_final.sha256: flow-always $(TOP)/5_3_eco.sha256
