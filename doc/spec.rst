@@ -592,6 +592,14 @@ a time, until its pin comes within half a pad (about 12 ps) of the target.
 The slowest feed takes no pad, since it sets the target; with a pad at the
 head of every feed, the pins of top run 7 reached 214 to 245 ps.
 
+Once the top is routed, its feeds are read again on the extracted wires,
+and a feed that reaches its pin later than the median of the four by more
+than half of its first pad loses that pad, the one beside the port. In top
+run 9 the global route took one leg of the feed of ``u_cluster_2`` off the
+spine's west edge, where the dispatcher's and the context store's wires
+fill M5 and M7, across the report queue SRAM and back (142 um of wire for
+a 75 um leg), and the pin was reached 36 ps after the median of the four.
+
 Clock cells are held in place (FIRM) once the tree and its repairs are
 done. Moved by the legalizer of later repairs, they shifted the tree that
 the hold repair had been computed on: in a top trial, hold after the
@@ -678,14 +686,15 @@ sign-off pending list or in the README with its figure.
    Point                               State
    ==================================  ================================================
    partition size                      51,263 placed cells against 25,000 planned
-   top size                            45,968 own cells against 12,000 planned
+   top size                            46,414 own cells against 12,000 planned
    partition mutants                   29 of 30 with the partition-level extra bench,
                                        25 of 30 by the design's own bench, which
-                                       binds at a release (bar 26)
-   top timing                          setup -63.4 ps at SS in the dispatcher, hold
-                                       -6.2 ps at FF into u_cluster_2, 26 slew
-                                       misses at SS (top run 9)
-   clock trees                         the feed of u_cluster_2 at 245.7 ps against
-                                       225 ps; flat skew 156.6 ps derated at SS
-                                       (top run 9)
+                                       binds at a release (bar 26); the four that
+                                       only the extra bench catches show only in
+                                       cycles that the top never produces
+   top timing                          setup -24.7 ps at SS in the dispatcher, hold
+                                       -0.7 ps at FF on one scan input, 2 slew
+                                       misses (top run 10)
+   clock trees                         flat skew 132.7 ps derated at SS and
+                                       110.2 ps at TT (top run 10)
    ==================================  ================================================

@@ -14,7 +14,8 @@ before repair, with the overflow of a full route after repair. Rows top
 (its incremental route after repair did not end), the others, like top
 7c, after the repair and its incremental route. Row top 9t1 is a trial of
 top run 9's tree and global-route steps on top run 8's placement and
-partition run 8's views, after the repair and its rounds. The DRC column of a routed run counts the
+partition run 8's views, after the repair and its rounds. Row top 10a
+is top run 9's routed database after the ECO stage and its full route. The DRC column of a routed run counts the
 router's violations and sign-off's DRC markers in judged rules. The top's
 area holds its partitions, and its run 1a used partition views that were
 later found wrong.
@@ -85,4 +86,5 @@ later found wrong.
    top 9a       clock tree   +4.4       0          -4.2       n/a       n/a    103,999 (87%)       Top run 9
    top 9b       global rt.   -19.1      -21.7      +5.0       0         n/a    104,192 (87%)       Top run 9
    top 9c       routed       -63.4      -303.7     -6.2       n/a       0, 0   n/a                 Top run 9
+   top 10a      routed, ECO  -24.7      -60.5      -0.7       n/a       0, 0   104,246 (87%)       Top run 10
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================
