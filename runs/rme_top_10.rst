@@ -156,7 +156,11 @@ run); coverage (100% of lines, 99.6% of branches) and the mutant draw
   read setup +13.0 ps and hold +5.0 ps after its repair with 85 new
   cells, but its slew repair left these two pins as they were, and its
   route, which kept the wires of untouched nets, stopped again with
-  DRT-1231 on ``u_ingress/skid_beat[15]/SE`` in its first pass.
+  DRT-1231 on ``u_ingress/skid_beat[15]/SE`` in its first pass. It
+  stopped there too when the wires of every signal net of the 1,687 cells
+  within 2 um of a changed cell came off (3,196 nets), so the pin's own
+  net losing its wire, with other nets' wires kept around the pin, is
+  the likelier cause.
 * The flat skew, 132.7 ps derated at SS: the pin of ``u_cluster_2`` is
   still about 10 ps behind the other three, and the top's earliest
   context-store flops lie ahead of the partitions' latest.
