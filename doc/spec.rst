@@ -630,6 +630,20 @@ puts it at the flops' target. Each such buffer keeps
 4 um from the end of its row, where the thin rails are fed from the first
 M5 strap only.
 
+7.5 Repair on the routed top
+----------------------------
+
+Once the top is routed, its misses are repaired on its extracted wires
+and the top is routed again from its guides. The repair takes margins of
+15 ps on slew, 10 ps on setup and 5 ps on hold. The flow's extraction
+read the same slew and setup as sign-off on top run 9, and hold 3.7 ps
+lower.
+The partitions' hold times are read 10% longer in that repair. A
+partition's view gives the hold time at an input without the 5% late
+derate that flat timing puts on the partition's own clock path, about
+240 to 290 ps at SS, and flat timing of top run 9 read hold into the
+partitions' inputs 13 ps lower at FF than the top did on the views.
+
 8 Power and IR drop
 ===================
 

@@ -56,7 +56,7 @@ from `make checks` targets on both routed levels of those runs.
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration); 100% lines, 100% branches (partition configuration, with its extra bench; 98.7% of branches by the design's own bench) | signoff `coverage`, runs: top 10a, cluster 23 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw); 29 of 30, 17 of 20 (partition draw with its extra bench; 25 of 30 by the design's own bench, which binds at a release) | signoff `mutants`, runs: top 10a, cluster 23 |
 | Bench time | 12 runs under 40 s | 25.5 s for the top's 12 runs and 21.4 s for the partition's 12, each in a sign-off run beside other jobs; the extra bench's 2 runs take about a second | signoff `bench`, runs: top 10a, cluster 23 |
-| CI time | about 20 minutes | 17 min 48 s in a clean clone of commit 6d44f74, 5 jobs passed, at the lowest priority beside the top's ECO route on 12 threads (8 min 37 s for commit 3438fc8 alone on the machine) | `.ci/run` |
+| CI time | about 20 minutes | 9 min 41 s in a clean clone of commit 5ec19af, 5 jobs passed, its first 5 minutes beside a 10-thread layout trial (17 min 48 s for commit 6d44f74 at the lowest priority beside the top's ECO route on 12 threads) | `.ci/run` |
 
 ## State
 
@@ -90,7 +90,7 @@ the scan-enable pins of two clock gates; the flat skew (132.7 ps derated
 at SS, 110.2 ps at TT) and flat timing. The sizes are above the plan.
 
 Top run 10 takes top run 9's routed layout through the top's ECO stage
-(`flow/rme_top.eco.tcl`, specification section 7.4): the partition feeds
+(`flow/rme_top.eco.tcl`, specification sections 7.4 and 7.5): the partition feeds
 are read again on the extracted wires, and the late feed of `u_cluster_2`
 loses a pad, so all four partition pins now meet 225 ps (201.8 to
 221.3 ps) and the flat insertion through both trees meets 551 ps
