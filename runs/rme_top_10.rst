@@ -158,9 +158,10 @@ run); coverage (100% of lines, 99.6% of branches) and the mutant draw
   route, which kept the wires of untouched nets, stopped again with
   DRT-1231 on ``u_ingress/skid_beat[15]/SE`` in its first pass. It
   stopped there too when the wires of every signal net of the 1,687 cells
-  within 2 um of a changed cell came off (3,196 nets), so the pin's own
-  net losing its wire, with other nets' wires kept around the pin, is
-  the likelier cause.
+  within 2 um of a changed cell came off (3,196 nets), and again when
+  those of the 6,220 cells within 2 um of any cell on the 127 nets that
+  the incremental route had stripped came off (9,523 nets). Wires kept
+  near the pin are therefore not the cause, which is still not found.
 * The flat skew, 132.7 ps derated at SS: the pin of ``u_cluster_2`` is
   still about 10 ps behind the other three, and the top's earliest
   context-store flops lie ahead of the partitions' latest.
