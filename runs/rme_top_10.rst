@@ -162,6 +162,10 @@ run); coverage (100% of lines, 99.6% of branches) and the mutant draw
   those of the 6,220 cells within 2 um of any cell on the 127 nets that
   the incremental route had stripped came off (9,523 nets). Wires kept
   near the pin are therefore not the cause, which is still not found.
+* A second round of the stage with its full route, run on this run's
+  database in its own folder and not part of this run, read setup
+  -11.0 ps on one endpoint, hold -0.6 ps on the same scan input and one
+  slew pin (322.7 ps) by the flow's extraction with its SPEF read back.
 * The flat skew, 132.7 ps derated at SS: the pin of ``u_cluster_2`` is
   still about 10 ps behind the other three, and the top's earliest
   context-store flops lie ahead of the partitions' latest.
