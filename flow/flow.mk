@@ -266,18 +266,45 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha256 | $(TOP)/5_1_global_route.odb
 	$(FLOW_ENV) BUILD_DIR=$(TOP) ROUTING_TOP=M7 \
 	  $(OPENROAD) flow/detail_route.tcl > $(TOP)/5_2_route.log 2>&1
 
-# Fixes on the routed database (rme_top.eco.tcl): the partition feeds
-# evened out, then slew, setup and hold repaired on the extracted wires,
-# scan inputs among the rest, and the whole top routed again from its
-# guides (78.7 minutes on 12 threads in top run 10).
-$(TOP)/5_3_eco.sha256: flow-always $(TOP)/5_2_route.sha256
-	$(call digest,$(TOP)/5_2_route.sha256 $(TOP_SDC) flow/libraries.tcl flow/rme_top.eco.tcl,slow fast M7)
+# ECO rounds on the routed database (rme_top.eco.tcl), each in a folder of
+# its own, since the script reads 5_2_route.odb and writes 5_3_eco.odb where
+# it runs: the partition feeds evened out, then slew, setup and hold
+# repaired on the extracted wires, scan inputs among the rest, and the whole
+# top routed again from its guides (78.7 minutes on 12 threads in top run
+# 10). The second round starts from the first one's result.
+ECO_ROUND_ENV = $(FLOW_ENV) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7
 
-$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | $(TOP)/5_2_route.odb
-	$(FLOW_ENV) BUILD_DIR=$(TOP) ECO_STEP=extract FLOW_CORNERS="slow fast" BLOCK_VIEWS=$(CLUSTER) \
-	  $(OPENROAD) flow/rme_top.eco.tcl > $(TOP)/5_3_eco_extract.log 2>&1
-	$(FLOW_ENV) BUILD_DIR=$(TOP) ECO_STEP=repair SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 \
-	  $(OPENROAD) flow/rme_top.eco.tcl > $(TOP)/5_3_eco.log 2>&1
+define eco_round
+$(TOP)/eco_$(1)/5_3_eco.sha256: flow-always $(2).sha256
+	$$(call digest,$(2).sha256 $$(TOP_SDC) flow/libraries.tcl flow/rme_top.eco.tcl,slow fast M7)
+
+$(TOP)/eco_$(1)/5_3_eco.odb: private FLOW_THREADS := 12
+$(TOP)/eco_$(1)/5_3_eco.odb: $(TOP)/eco_$(1)/5_3_eco.sha256 | $(2).odb
+	ln -sfn $(CURDIR)/$(2).odb $(TOP)/eco_$(1)/5_2_route.odb
+	$$(ECO_ROUND_ENV) BUILD_DIR=$(TOP)/eco_$(1) ECO_STEP=extract \
+	  $$(OPENROAD) flow/rme_top.eco.tcl > $(TOP)/eco_$(1)/5_3_eco_extract.log 2>&1
+	$$(ECO_ROUND_ENV) BUILD_DIR=$(TOP)/eco_$(1) ECO_STEP=repair \
+	  $$(OPENROAD) flow/rme_top.eco.tcl > $(TOP)/eco_$(1)/5_3_eco.log 2>&1
+endef
+$(eval $(call eco_round,1,$(TOP)/5_2_route))
+$(eval $(call eco_round,2,$(TOP)/eco_1/5_3_eco))
+
+# Last fixes on the second round's result (rme_top.fix.tcl): slew on the
+# routed wires, setup and hold, and a route of the changed nets alone, with
+# the full route of the top from its guides after a DRT-1231 stop (exit
+# code 3); the result is extracted and reported in a session of its own.
+FIX_ENV = $(ECO_ROUND_ENV) BUILD_DIR=$(TOP) FIX_SOURCE=$(TOP)/eco_2/5_3_eco.odb
+
+$(TOP)/5_3_eco.sha256: flow-always $(TOP)/eco_2/5_3_eco.sha256
+	$(call digest,$(TOP)/eco_2/5_3_eco.sha256 $(TOP_SDC) flow/rme_top.limits.sdc flow/libraries.tcl flow/rme_top.fix.tcl,slow fast M7)
+
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | $(TOP)/eco_2/5_3_eco.odb
+	$(FIX_ENV) ECO_STEP=extract $(OPENROAD) flow/rme_top.fix.tcl > $(TOP)/5_3_fix_extract.log 2>&1
+	$(FIX_ENV) ECO_STEP=repair $(OPENROAD) flow/rme_top.fix.tcl > $(TOP)/5_3_fix.log 2>&1; rc=$$?; \
+	if [ $$rc -eq 3 ]; then \
+	  $(FIX_ENV) ECO_STEP=fullroute $(OPENROAD) flow/rme_top.fix.tcl > $(TOP)/5_3_fix_fullroute.log 2>&1 || exit 1; \
+	elif [ $$rc -ne 0 ]; then exit $$rc; fi
+	$(FIX_ENV) ECO_STEP=check $(OPENROAD) flow/rme_top.fix.tcl > $(TOP)/5_3_fix_check.log 2>&1
 
 # Fill, netlist, parasitics and the final reports
 $(TOP)/6_final.sha256: flow-always $(TOP)/5_3_eco.sha256
