@@ -633,16 +633,37 @@ M5 strap only.
 7.5 Repair on the routed top
 ----------------------------
 
-Once the top is routed, its misses are repaired on its extracted wires
-and the top is routed again from its guides. The repair takes margins of
-15 ps on slew, 10 ps on setup and 5 ps on hold. The flow's extraction
-read the same slew and setup as sign-off on top run 9, and hold 3.7 ps
-lower.
+Once the top is routed, two ECO rounds repair its misses on its extracted
+wires, and each routes the whole top again from its guides. Each round
+takes margins of 15 ps on slew, 10 ps on setup and 5 ps on hold. The
+flow's extraction read the same slew and setup as sign-off on top run 9,
+and hold 3.7 ps lower.
 The partitions' hold times are read 10% longer in that repair. A
 partition's view gives the hold time at an input without the 5% late
 derate that flat timing puts on the partition's own clock path, about
 240 to 290 ps at SS, and flat timing of top run 9 read hold into the
 partitions' inputs 13 ps lower at FF than the top did on the views.
+
+A full route moves the wires of long nets that the repair was computed
+on: the first round read setup +17.8 ps before its route and -24.7 ps
+after it, the second +13.0 ps and -11.0 ps. A last stage therefore
+repairs the second round's result on its extracted wires, with the SPEF
+read once for each corner, and routes only the nets that changed,
+keeping every other wire. Should that route stop for want of an access
+point (DRT-1231, seen in four trials of a kept-wire route after the
+rounds), the stage routes the whole top again from its guides.
+
+The slew limit of 320 ps, Liberty's for the kit's cells, stands on every
+pin of the top, the partitions' pins among them. The partitions' timing
+views carry no limit of their own, so the nets into the partitions and
+between them went unchecked until top run 11: a scan net from
+``u_cluster_0`` to ``u_cluster_2`` read 682 ps at its partition pin at
+SS in top run 10 (62 fF of wire behind the partition's port buffer), and
+31 pins were over. The last stage repairs slew with the case analysis on
+``test_mode`` and ``test_se`` lifted, since the repair leaves constant
+nets alone. A long net whose routed slew the repair's placement
+estimate misses, as the context store's scan-enable net of 33 clock
+gates, gets a buffer for its farther half of loads.
 
 8 Power and IR drop
 ===================

@@ -324,7 +324,9 @@ $(TOP)/6_final.gds: $(TOP)/6_final.sha256 flow/gds.sh $(CLUSTER)/6_final.gds | $
 	  flow/gds.sh $(TOP) rme_top "$(TOP_LEFS)" "$(TOP_GDS)" > $(TOP)/6_gds.log 2>&1
 
 # Hand-off views of the top: GDS, LEF, Liberty a corner a session, netlist,
-# parasitics and constraints
+# parasitics and constraints; the constraints written by the final stage
+# are followed by the slew limit on every pin, which sign-off reads from a
+# file of its own (rme_top.limits.sdc)
 HANDOFF := build/handoff
 
 $(TOP)/rme_top.lef: $(TOP)/6_final.sha256 flow/abstract.tcl | $(TOP)/6_final.odb
@@ -340,7 +342,7 @@ handoff: $(TOP)/6_final.gds $(TOP)/rme_top.lef $(TOP)/power.toml
 	cp $(TOP)/rme_top.lef $(TOP)/rme_top_slow.lib $(TOP)/rme_top_typical.lib $(TOP)/rme_top_fast.lib $(HANDOFF)/
 	cp $(TOP)/6_final.v $(HANDOFF)/rme_top.v
 	cp $(TOP)/6_final.spef $(HANDOFF)/rme_top.spef
-	cp $(TOP)/6_final.sdc $(HANDOFF)/rme_top.sdc
+	cat $(TOP)/6_final.sdc flow/rme_top.limits.sdc > $(HANDOFF)/rme_top.sdc
 	cp $(CLUSTER)/6_final.v $(HANDOFF)/rme_cluster.v
 	cp $(CLUSTER)/6_final.spef $(HANDOFF)/rme_cluster.spef
 
