@@ -721,15 +721,20 @@ sign-off pending list or in the README with its figure.
    Point                               State
    ==================================  ================================================
    partition size                      51,263 placed cells against 25,000 planned
-   top size                            46,414 own cells against 12,000 planned
+   top size                            46,557 own cells against 12,000 planned
    partition mutants                   29 of 30 with the partition-level extra bench,
                                        25 of 30 by the design's own bench, which
                                        binds at a release (bar 26); the four that
                                        only the extra bench catches show only in
                                        cycles that the top never produces
-   top timing                          setup -24.7 ps at SS in the dispatcher, hold
-                                       -0.7 ps at FF on one scan input, 2 slew
-                                       misses (top run 10)
-   clock trees                         flat skew 132.7 ps derated at SS and
-                                       110.2 ps at TT (top run 10)
+   top timing                          hold -0.07 ps at FF on one scan input, which
+                                       every repair read at +5.0 ps or more; setup
+                                       and slew pass (top run 11)
+   clock trees                         flat skew 132.8 ps derated at SS and
+                                       109.8 ps at TT (top run 11); the partition's
+                                       own spread of 49 ps nominal comes to about
+                                       96 to 98 ps derated at its latency alone
+   top constraints                     the slew limit on every pin stands in a file
+                                       of its own until the next run of the top
+                                       from synthesis
    ==================================  ================================================

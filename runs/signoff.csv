@@ -27,16 +27,16 @@ rme_top,bench_scan_bytes_per_kcycle_burst,7754
 rme_top,bench_scan_bytes_per_kcycle_heavy,3220
 rme_top,bench_virus_end_ns,10262.9
 rme_top,bench_virus_start_ns,7985.31
-rme_top,cell_area_um2,7441.24
+rme_top,cell_area_um2,7461.84
 rme_top,core_area_um2,120143
 rme_top,die_area_um2,120143
 rme_top,excepted_endpoints,2364
 rme_top,exceptions,16
-rme_top,hold_slack_ns,-0.000725
+rme_top,hold_slack_ns,-7.3e-05
 rme_top,max_delays_ns,1
 rme_top,period_ns,1.111
-rme_top,power_mw,271.134
-rme_top,setup_slack_ns,-0.024661
+rme_top,power_mw,271.143
+rme_top,setup_slack_ns,0.010146
 rme_top,synth_cells,36354
 rme_top,timed_endpoints,42231
-rme_top,wire_length_um,516718
+rme_top,wire_length_um,515539
