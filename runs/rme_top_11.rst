@@ -161,14 +161,20 @@ Bench, coverage (100% of lines, 99.6% of branches) and the mutant draw
                                        +7.8 ps or more
    ``check-slvt-share``        PASS    0.03% partition, 0.27% top, 0.07% flat
    ``check-utilization``       PASS    as in top run 9
-   ``check-scan-shift``        FAIL    partition 8 chains, 1,186 shift cycles, pass; the
-                                       top's simulation ran into the check's 1,200 s
-                                       time-out, beside the sign-off run and again
-                                       alone (top run 10's had passed, both levels
-                                       in 18 min 15 s)
+   ``check-scan-shift``        PASS    partition 8 chains, 1,186 shift cycles; top 10
+                                       chains, 4,649 shift cycles; 22 min 48 s for both,
+                                       after the time-out was raised (below)
    ``check-four-state``        PASS    RTL and netlist, every control output known
    ``check-ir-combined``       PASS    2.27% VDD, 2.12% VSS, no region above 2.5%
    ==========================  ======  =====================================================
+
+The top's scan-shift simulation first ran into the check's time-out of
+1,200 s twice, beside the sign-off run and then beside the flat-timing
+and IR checks, where top run 10's had passed (both levels in 18 min
+15 s). Run by hand with a limit of 3,000 s, the same compiled simulation
+passed all 10 chains in 20 min 46 s. The check now allows 2,400 s, and
+``make check-scan-shift``, with no other job of the project on the
+machine, then passed as above.
 
 The flat skew is not the top's to close. The partition's sinks lie 241.5
 to 290.8 ps from its pin at SS nominal. With the 5% late derate on the

@@ -107,7 +107,10 @@ if ! iverilog -g2012 -gno-assertions -o "$out/scan_shift.vvp" -s scan_shift_tb "
   exit 1
 fi
 
-timeout 1200 vvp -n "$out/scan_shift.vvp" +chains="$table" > "$out/sim.log" 2>&1
+# The time-out guards against a hang. The top's simulation of top run 11
+# took 20 min 46 s in one run on this machine (both levels of top run 10
+# took 18 min 15 s), over the 20 minutes first allowed, so it has 40.
+timeout 2400 vvp -n "$out/scan_shift.vvp" +chains="$table" > "$out/sim.log" 2>&1
 status=$?
 grep 'scan_shift:' "$out/sim.log"
 if [ $status -ne 0 ]; then

@@ -88,9 +88,9 @@ first cycles out of reset and configuration words that the top's engine
 never sends); the top's hold at one scan input (-0.07 ps at FF), which
 every repair read at +5.0 ps or more; the flat skew (132.8 ps derated at
 SS, 109.8 ps at TT), which needs a tighter partition tree, since the
-partition's own spread comes to 96 to 98 ps derated; flat timing; the top's scan-shift simulation, which ran into its
-20-minute time-out; and the slew limit on every pin, which stands in `flow/rme_top.limits.sdc` until
-the next run of the top from synthesis. The sizes are above the plan.
+partition's own spread comes to 96 to 98 ps derated; flat timing; and
+the slew limit on every pin, which stands in `flow/rme_top.limits.sdc`
+until the next run of the top from synthesis. The sizes are above the plan.
 
 Top run 11 takes top run 9's routed layout through two rounds of the
 top's ECO stage (`flow/rme_top.eco.tcl`) and a last-fix stage
@@ -98,8 +98,9 @@ top's ECO stage (`flow/rme_top.eco.tcl`) and a last-fix stage
 top run 10's; the second left setup -11.0 ps and one slew pin. The last
 stage reads the extracted wires once for each corner, repairs slew to the
 limit on every pin (with the case analysis on `test_mode` and `test_se`
-lifted, since the repair leaves constant nets alone; 31 partition pins
-had been over the limit unchecked, up to 681.8 ps), splits the
+lifted, since the repair leaves constant nets alone; 31 pins on the nets
+into and between the partitions had been over it unchecked, up to
+681.8 ps), splits the
 context store's long scan-enable net, repairs setup and hold, and routes
 again. Its route that kept the other wires stopped with DRT-1231 in its
 third pass, and the stage's full route from the guides ended clean; it
