@@ -257,7 +257,6 @@ $(TOP)/5_1_global_route.odb: $(TOP)/5_1_global_route.sha256 | $(TOP)/4_cts.odb
 
 # Detailed route
 $(TOP)/5_2_route.odb: private FLOW_THREADS := 14
-$(TOP)/5_3_eco.odb:   private FLOW_THREADS := 12
 
 $(TOP)/5_2_route.sha256: flow-always $(TOP)/5_1_global_route.sha256
 	$(call digest,$(TOP)/5_1_global_route.sha256 flow/detail_route.tcl,M7)
@@ -289,22 +288,35 @@ endef
 $(eval $(call eco_round,1,$(TOP)/5_2_route))
 $(eval $(call eco_round,2,$(TOP)/eco_1/5_3_eco))
 
-# Last fixes on the second round's result (rme_top.fix.tcl): slew on the
-# routed wires, setup and hold, and a route of the changed nets alone, with
-# the full route of the top from its guides after a DRT-1231 stop (exit
-# code 3); the result is extracted and reported in a session of its own.
-FIX_ENV = $(ECO_ROUND_ENV) BUILD_DIR=$(TOP) FIX_SOURCE=$(TOP)/eco_2/5_3_eco.odb
+# Last fixes on the second round's result (rme_top.fix.tcl), in a folder of
+# their own: slew on the routed wires, setup and hold, and a route of the
+# changed nets alone, with the full route of the top from its guides after a
+# DRT-1231 stop (exit code 3); the result is extracted and reported in a
+# session of its own.
+FIX_ENV = $(ECO_ROUND_ENV) BUILD_DIR=$(TOP)/fix FIX_SOURCE=$(TOP)/eco_2/5_3_eco.odb
 
-$(TOP)/5_3_eco.sha256: flow-always $(TOP)/eco_2/5_3_eco.sha256
+$(TOP)/fix/5_3_eco.sha256: flow-always $(TOP)/eco_2/5_3_eco.sha256
 	$(call digest,$(TOP)/eco_2/5_3_eco.sha256 $(TOP_SDC) flow/rme_top.limits.sdc flow/libraries.tcl flow/rme_top.fix.tcl,slow fast M7)
 
-$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | $(TOP)/eco_2/5_3_eco.odb
-	$(FIX_ENV) ECO_STEP=extract $(OPENROAD) flow/rme_top.fix.tcl > $(TOP)/5_3_fix_extract.log 2>&1
-	$(FIX_ENV) ECO_STEP=repair $(OPENROAD) flow/rme_top.fix.tcl > $(TOP)/5_3_fix.log 2>&1; rc=$$?; \
+$(TOP)/fix/5_3_eco.odb: private FLOW_THREADS := 12
+$(TOP)/fix/5_3_eco.odb: $(TOP)/fix/5_3_eco.sha256 | $(TOP)/eco_2/5_3_eco.odb
+	$(FIX_ENV) ECO_STEP=extract $(OPENROAD) flow/rme_top.fix.tcl > $(TOP)/fix/5_3_fix_extract.log 2>&1
+	$(FIX_ENV) ECO_STEP=repair $(OPENROAD) flow/rme_top.fix.tcl > $(TOP)/fix/5_3_fix.log 2>&1; rc=$$?; \
 	if [ $$rc -eq 3 ]; then \
-	  $(FIX_ENV) ECO_STEP=fullroute $(OPENROAD) flow/rme_top.fix.tcl > $(TOP)/5_3_fix_fullroute.log 2>&1 || exit 1; \
+	  $(FIX_ENV) ECO_STEP=fullroute $(OPENROAD) flow/rme_top.fix.tcl > $(TOP)/fix/5_3_fix_fullroute.log 2>&1 || exit 1; \
 	elif [ $$rc -ne 0 ]; then exit $$rc; fi
-	$(FIX_ENV) ECO_STEP=check $(OPENROAD) flow/rme_top.fix.tcl > $(TOP)/5_3_fix_check.log 2>&1
+	$(FIX_ENV) ECO_STEP=check $(OPENROAD) flow/rme_top.fix.tcl > $(TOP)/fix/5_3_fix_check.log 2>&1
+
+# Hold misses left on the extracted wires of the last fixes, mended by
+# moving the capturing flop's clock earlier with SLVT twins of its clock
+# cells (rme_top.swap.tcl), which changes no wire
+$(TOP)/5_3_eco.sha256: flow-always $(TOP)/fix/5_3_eco.sha256
+	$(call digest,$(TOP)/fix/5_3_eco.sha256 $(TOP_SDC) flow/rme_top.limits.sdc flow/libraries.tcl flow/rme_top.swap.tcl,slow fast)
+
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | $(TOP)/fix/5_3_eco.odb
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" \
+	  SWAP_SOURCE=$(TOP)/fix/5_3_eco.odb SWAP_SPEF=$(TOP)/fix/5_3_fix_check.spef \
+	  $(OPENROAD) flow/rme_top.swap.tcl > $(TOP)/5_3_swap.log 2>&1
 
 # Fill, netlist, parasitics and the final reports
 $(TOP)/6_final.sha256: flow-always $(TOP)/5_3_eco.sha256
