@@ -665,6 +665,18 @@ nets alone. A long net whose routed slew the repair's placement
 estimate misses, as the context store's scan-enable net of 33 clock
 gates, gets a buffer for its farther half of loads.
 
+Each route after a repair has so far brought back a hold miss of under
+1 ps that the repair had read as met. The stage after the last fixes
+therefore changes no wire: for each endpoint under 5 ps of hold on the
+routed wires, the cells of the capturing flop's clock path below the
+point that it shares with the launching flop's clock are swapped for
+their SLVT twins, which have the same footprint and pins, from the leaf
+up until the endpoint reaches 5 ps. A swap stands only where the
+endpoint gains, the design's worst hold does not fall and setup stays
+above 15 ps or where it was. A slower flavour of the launching flop
+would serve as well, but the flow loads no RVT cells, and its filler
+placement then stops for want of RVT fillers (DPL-0050).
+
 8 Power and IR drop
 ===================
 
@@ -727,11 +739,8 @@ sign-off pending list or in the README with its figure.
                                        binds at a release (bar 26); the four that
                                        only the extra bench catches show only in
                                        cycles that the top never produces
-   top timing                          hold -0.07 ps at FF on one scan input, which
-                                       every repair read at +5.0 ps or more; setup
-                                       and slew pass (top run 11)
    clock trees                         flat skew 132.8 ps derated at SS and
-                                       109.8 ps at TT (top run 11); the partition's
+                                       109.8 ps at TT (top run 12); the partition's
                                        own spread of 49 ps nominal comes to about
                                        96 to 98 ps derated at its latency alone
    top constraints                     the slew limit on every pin stands in a file

@@ -17,7 +17,8 @@ top run 9's tree and global-route steps on top run 8's placement and
 partition run 8's views, after the repair and its rounds. Row top 10a
 is top run 9's routed database after the ECO stage and its full route,
 row top 11a the same database after two ECO rounds and the last-fix
-stage, whose route ended as a full route. The DRC column of a routed run counts the
+stage, whose route ended as a full route, and row top 12a that result
+after the clock-cell swap, which changes no wire. The DRC column of a routed run counts the
 router's violations and sign-off's DRC markers in judged rules. The top's
 area holds its partitions, and its run 1a used partition views that were
 later found wrong.
@@ -90,4 +91,5 @@ later found wrong.
    top 9c       routed       -63.4      -303.7     -6.2       n/a       0, 0   n/a                 Top run 9
    top 10a      routed, ECO  -24.7      -60.5      -0.7       n/a       0, 0   104,246 (87%)       Top run 10
    top 11a      routed, fix  +10.1      0          -0.07      n/a       0, 0   104,267 (87%)       Top run 11
+   top 12a      swapped      +10.1      0          +3.6       n/a       0, 0   104,267 (87%)       Top run 12
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================

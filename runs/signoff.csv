@@ -32,10 +32,10 @@ rme_top,core_area_um2,120143
 rme_top,die_area_um2,120143
 rme_top,excepted_endpoints,2364
 rme_top,exceptions,16
-rme_top,hold_slack_ns,-7.3e-05
+rme_top,hold_slack_ns,0.003634
 rme_top,max_delays_ns,1
 rme_top,period_ns,1.111
-rme_top,power_mw,271.143
+rme_top,power_mw,271.146
 rme_top,setup_slack_ns,0.010146
 rme_top,synth_cells,36354
 rme_top,timed_endpoints,42231

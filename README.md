@@ -10,52 +10,53 @@ dispatcher, context store, report path and registers, three SRAMs).
 
 ![Routed partition (partition run 9), SRAM wall on the west, lane logic on the east](runs/rme_cluster_final.png)
 
-![Routed top (top run 11), M9 straps over the four partitions and the spine](runs/rme_top_final.png)
+![Routed top (top run 11, whose wires and placement top run 12 keeps), M9 straps over the four partitions and the spine](runs/rme_top_final.png)
 
-The design is **not signed off**: the top is open. The partition
-(partition run 9) is routed to GDS and signed off, SIGNOFF PASS with 27
-checks passed (runs: cluster 23, repeated with the bench's config test).
-Its mutant draw passes only with the partition-level extra bench, which a
-release does not count. The top (top run 11: top run 9's routed layout
-after two ECO rounds and a last-fix stage, on the frozen RTL) is routed to
-GDS with no router violation, and its full sign-off is SIGNOFF OPEN with
-29 checks passed, among them electrical (with the slew limit now on every
-pin, the partitions' pins among them), clocks, levels, crossings, equiv,
-rtl, drc, lvs, routing and IR, and 1 open: slack, for hold -0.07 ps at FF
-on one scan input of the top; setup passes at +10.1 ps (runs: top 11a).
+The design is **not signed off**: both levels pass the sign-off command,
+but the project's own clock-tree check fails on the flat skew. The
+partition (partition run 9) is routed to GDS and signed off, SIGNOFF PASS
+with 27 checks passed (runs: cluster 23, repeated with the bench's config
+test). Its mutant draw passes only with the partition-level extra bench,
+which a release does not count. The top (top run 12: top run 9's routed
+layout after two ECO rounds, a last-fix stage and a clock-cell swap, on
+the frozen RTL) is routed to GDS with no router violation and signed off,
+SIGNOFF PASS with 30 checks passed; setup passes at +10.1 ps at SS and
+hold at +3.6 ps at FF (runs: top 12a). Flat timing of both levels passes
+in every mode and corner; the flat skew reads 132.8 ps derated at SS
+against 100 ps, which needs a tighter partition tree.
 
 ## Targets and results
 
 Figures are from the runs named beside them (records under `runs/`). The
 partition's sign-off figures are from `signoff run signoff/rme_cluster.toml`
 on partition run 9 (runs: cluster 23), the top's from `signoff run
-signoff/rme_top.toml` on top run 11 (runs: top 11a), and the own checks
+signoff/rme_top.toml` on top run 12 (runs: top 12a), and the own checks
 from `make checks` targets on both routed levels of those runs.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Setup at SS with OCV, partition routed | >= 0 at 1.111 ns | +6.9 ps | runs: cluster 23 |
 | Hold, partition routed, every corner | >= 0 | +1.1 ps FF, +7.0 ps TT, +15.6 ps SS | runs: cluster 23 |
-| Setup at SS, top routed | >= 0 | +10.1 ps (func; shift +371.9 ps) | runs: top 11a |
-| Hold, top routed, every corner | >= 0 | FAIL: -0.07 ps FF on 1 of 20,999 endpoints (a scan input of the top, in func and shift); +9.4 ps TT, +15.2 ps SS | runs: top 11a |
+| Setup at SS, top routed | >= 0 | +10.1 ps (func; shift +371.9 ps) | runs: top 12a |
+| Hold, top routed, every corner | >= 0 | +3.6 ps FF, +8.0 ps TT, +14.5 ps SS (func and shift) | runs: top 12a |
 | Partition clock tree from its pin | 300 ps | 291 ps at SS (sign-off), skew 32 ps | runs: cluster 23 |
-| Top tree to the partition pins | 225 ps | 201.9 to 221.0 ps at SS (top run 11) | `make check-clock-tree`, runs: top 11a |
-| Flat insertion, flat skew | 595 ps (551 ps through both trees), 100 ps | FAIL: insertion 542.2 ps derated at SS, also through both trees (passes); skew 132.8 ps derated at SS and 109.8 ps at TT (fail), 99.4 ps at FF (passes); the partition's own spread, 241.5 to 290.8 ps from its pin, alone comes to 96 to 98 ps derated (top run 11 with partition run 9) | `make check-clock-tree`, runs: top 11a |
-| Flat timing, every mode and corner | >= 0 | FAIL in 2 of 6 sessions on top run 11 with partition run 9: hold -0.1 ps at FF in func and shift on one scan input of the top, as at the top; setup passes; hold into the partitions at FF +7.8 ps or more | `make check-flat-timing`, runs: top 11a |
-| Top detailed route | no violation | 0 (the last-fix stage's full route, 97.0 min on 12 threads); sign-off routing, drc and lvs pass | runs: top 11a |
+| Top tree to the partition pins | 225 ps | 201.9 to 221.0 ps at SS (top run 12) | `make check-clock-tree`, runs: top 12a |
+| Flat insertion, flat skew | 595 ps (551 ps through both trees), 100 ps | FAIL: insertion 542.2 ps derated at SS, also through both trees (passes); skew 132.8 ps derated at SS and 109.8 ps at TT (fail), 99.4 ps at FF (passes); the partition's own spread, 241.5 to 290.8 ps from its pin, alone comes to 96 to 98 ps derated (top run 12 with partition run 9, as in top run 11) | `make check-clock-tree`, runs: top 12a |
+| Flat timing, every mode and corner | >= 0 | passes in all 6 sessions on top run 12 with partition run 9 | `make check-flat-timing`, runs: top 12a |
+| Top detailed route | no violation | 0 (the last-fix stage's full route of top run 11, 97.0 min on 12 threads, unchanged in top run 12); sign-off routing, drc and lvs pass | runs: top 12a |
 | Scan rate, power-virus run | 7,800 bytes per 1,000 cycles | 8,000 (7,754 with two-beat bursts) | bench `test=virus` |
 | Report latency, uncontended | 13 cycles | 12 | bench `test=latency` |
 | Partition size | about 25,000 instances, ceiling 50,000 | 51,263 placed cells (sign-off's size check passes) | runs: cluster 23 |
-| Top size | about 12,000 own instances | 46,557 placed cells (taps and fill left out) | runs: top 11a |
+| Top size | about 12,000 own instances | 46,557 placed cells (taps and fill left out) | runs: top 12a |
 | Top outline | near-square | 357.696 x 335.88 um (aspect 1.07) | runs: top 7 |
 | Partition starting utilization | 54% | 54.0% (cells and macros over the core, with scan flops) | `make check-utilization` |
 | Plain channels | 12 um at most | 11.88 um | `make check-utilization` |
-| SLVT share | 28% at most | 0.03% partition, 0.27% top, 0.07% flat (routed layouts of partition run 9 and top run 11) | `make check-slvt-share` |
+| SLVT share | 28% at most | 0.03% partition, 0.29% top, 0.08% flat (routed layouts of partition run 9 and top run 12) | `make check-slvt-share` |
 | Static IR inside the partition, virus power | 0.5% per rail | 0.360% VDD, 0.299% VSS (60.0 mW) | runs: cluster 23 |
-| Static IR in the top, virus power | 1.9% per rail | 1.46% VDD, 1.40% VSS (sign-off passes, 271.1 mW) | runs: top 11a |
-| Static IR at 1.25 times virus power, both levels | 3% per rail | 2.27% VDD, 2.12% VSS, no 20 um region above 2.5% (top run 11 with partition run 9) | `make check-ir-combined`, runs: top 11a |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration, top run 11's sign-off); 100% lines, 100% branches (partition configuration, with its extra bench; 98.7% of branches by the design's own bench) | signoff `coverage`, runs: top 11a, cluster 23 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw, top run 11's sign-off); 29 of 30, 17 of 20 (partition draw with its extra bench; 25 of 30 by the design's own bench, which binds at a release) | signoff `mutants`, runs: top 11a, cluster 23 |
+| Static IR in the top, virus power | 1.9% per rail | 1.46% at worst (sign-off passes, 271.1 mW) | runs: top 12a |
+| Static IR at 1.25 times virus power, both levels | 3% per rail | 2.27% VDD, 2.12% VSS, no 20 um region above 2.5% (top run 12 with partition run 9) | `make check-ir-combined`, runs: top 12a |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration, top run 12's sign-off); 100% lines, 100% branches (partition configuration, with its extra bench; 98.7% of branches by the design's own bench) | signoff `coverage`, runs: top 12a, cluster 23 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw, top run 12's sign-off); 29 of 30, 17 of 20 (partition draw with its extra bench; 25 of 30 by the design's own bench, which binds at a release) | signoff `mutants`, runs: top 12a, cluster 23 |
 | Bench time | 12 runs under 40 s | 25.5 s for the top's 12 runs and 21.4 s for the partition's 12, each in a sign-off run beside other jobs; the extra bench's 2 runs take about a second | signoff `bench`, runs: top 10a, cluster 23 |
 | CI time | about 20 minutes | 10 min 4 s in a clean clone of commit 8bfd603, 5 jobs passed, alone on the machine (19 min 3 s for commit 29fc2a9 at the lowest priority beside the top's detailed route on 12 threads) | `.ci/run` |
 
@@ -71,7 +72,7 @@ plain RTL).
 Closed, from the commit that carries this README: the specification,
 interface and review table (`doc/`), the reference model and rule
 compiler, the Murphi models of flow ownership (`make model`), the full RTL,
-the bench (12 runs, all pass, 25.5 s in top run 10's sign-off, and passing in top run 11's; also from a random start,
+the bench (12 runs, all pass, 25.5 s in top run 10's sign-off, and passing in top run 12's; also from a random start,
 `tb/run_bench.sh --random-start`), the partition-level bench
 `tests/rme_cluster_link_tb.sv` (2 runs, an extra bench of the partition's
 sign-off), coverage, the constraints by mode, the
@@ -85,27 +86,23 @@ draw at a release (the design's own bench catches 25 of 30, and the
 partition-level extra bench `tests/rme_cluster_link_tb.sv` the four more,
 which show only in cycles that the top never produces: the partition's
 first cycles out of reset and configuration words that the top's engine
-never sends); the top's hold at one scan input (-0.07 ps at FF), which
-every repair read at +5.0 ps or more; the flat skew (132.8 ps derated at
-SS, 109.8 ps at TT), which needs a tighter partition tree, since the
-partition's own spread comes to 96 to 98 ps derated; flat timing; and
-the slew limit on every pin, which stands in `flow/rme_top.limits.sdc`
-until the next run of the top from synthesis. The sizes are above the plan.
+never sends); the flat skew (132.8 ps derated at SS, 109.8 ps at TT),
+which needs a tighter partition tree, since the partition's own spread
+comes to 96 to 98 ps derated; and the slew limit on every pin, which
+stands in `flow/rme_top.limits.sdc` until the next run of the top from
+synthesis. The sizes are above the plan.
 
-Top run 11 takes top run 9's routed layout through two rounds of the
+Top run 11 took top run 9's routed layout through two rounds of the
 top's ECO stage (`flow/rme_top.eco.tcl`) and a last-fix stage
-(`flow/rme_top.fix.tcl`, specification section 7.5). The first round is
-top run 10's; the second left setup -11.0 ps and one slew pin. The last
-stage reads the extracted wires once for each corner, repairs slew to the
-limit on every pin (with the case analysis on `test_mode` and `test_se`
-lifted, since the repair leaves constant nets alone; 31 pins on the nets
-into and between the partitions had been over it unchecked, up to
-681.8 ps), splits the
-context store's long scan-enable net, repairs setup and hold, and routes
-again. Its route that kept the other wires stopped with DRT-1231 in its
-third pass, and the stage's full route from the guides ended clean; it
-moved setup from +16.8 to +10.1 ps and brought the hold at that scan
-input back to -0.07 ps (run record "Top run 11").
+(`flow/rme_top.fix.tcl`, specification section 7.5), which repairs slew
+to the limit on every pin, setup and hold on the extracted wires, and
+routes again. Each route after a repair brought back a hold miss at one
+scan input (-0.07 ps at FF) that the repair had read as met. Top run 12
+adds a stage that changes no wire (`flow/rme_top.swap.tcl`): the cells of
+the capturing flop's clock path below the point shared with the launch
+are swapped for their SLVT twins, which have the same footprint, where
+that gains hold without losing it elsewhere. Eight clock cells took that
+miss to +4.65 ps and the worst hold to +3.6 ps (run record "Top run 12").
 
 ## Use
 
