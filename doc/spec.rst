@@ -738,7 +738,9 @@ sign-off pending list or in the README with its figure.
                                        25 of 30 by the design's own bench, which
                                        binds at a release (bar 26); the four that
                                        only the extra bench catches show only in
-                                       cycles that the top never produces
+                                       cycles that the top never produces, or at
+                                       the partition's ports, which the top's
+                                       bench may not reach
    clock trees                         flat skew 132.8 ps derated at SS and
                                        109.8 ps at TT (top run 12); the partition's
                                        own spread of 49 ps nominal comes to about

@@ -86,7 +86,9 @@ draw at a release (the design's own bench catches 25 of 30, and the
 partition-level extra bench `tests/rme_cluster_link_tb.sv` the four more,
 which show only in cycles that the top never produces: the partition's
 first cycles out of reset and configuration words that the top's engine
-never sends); the flat skew (132.8 ps derated at SS, 109.8 ps at TT),
+never sends; a checker of the partition ports bound inside the top's bench
+caught two of them, but sign-off's design check bars a bench that reaches
+inside the design); the flat skew (132.8 ps derated at SS, 109.8 ps at TT),
 which needs a tighter partition tree, since the partition's own spread
 comes to 96 to 98 ps derated; and the slew limit on every pin, which
 stands in `flow/rme_top.limits.sdc` until the next run of the top from
