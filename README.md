@@ -58,7 +58,7 @@ from `make checks` targets on both routed levels of those runs.
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration, top run 12's sign-off); 100% lines, 100% branches (partition configuration, with its extra bench; 98.7% of branches by the design's own bench) | signoff `coverage`, runs: top 12a, cluster 23 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw, top run 12's sign-off); 29 of 30, 17 of 20 (partition draw with its extra bench; 25 of 30 by the design's own bench, which binds at a release) | signoff `mutants`, runs: top 12a, cluster 23 |
 | Bench time | 12 runs under 40 s | 25.5 s for the top's 12 runs and 21.4 s for the partition's 12, each in a sign-off run beside other jobs; the extra bench's 2 runs take about a second | signoff `bench`, runs: top 10a, cluster 23 |
-| CI time | about 20 minutes | 10 min 0 s in a clean clone of commit 5749cfb, 5 jobs passed, beside two studies of 4 threads each (10 min 4 s for commit 8bfd603 alone on the machine) | `.ci/run` |
+| CI time | about 20 minutes | 8 min 36 s in a clean clone of commit 023f61b, 5 jobs passed, beside one study on 4 threads (10 min 4 s for commit 8bfd603 alone on the machine) | `.ci/run` |
 
 ## State
 
