@@ -744,7 +744,9 @@ sign-off pending list or in the README with its figure.
    clock trees                         flat skew 132.8 ps derated at SS and
                                        109.8 ps at TT (top run 12); the partition's
                                        own spread of 49 ps nominal comes to about
-                                       96 to 98 ps derated at its latency alone
+                                       96 to 98 ps derated at its latency alone,
+                                       and the top's own sinks span 122.7 ps
+                                       derated at SS
    top constraints                     the slew limit on every pin stands in a file
                                        of its own until the next run of the top
                                        from synthesis

@@ -18,7 +18,8 @@ partition run 8's views, after the repair and its rounds. Row top 10a
 is top run 9's routed database after the ECO stage and its full route,
 row top 11a the same database after two ECO rounds and the last-fix
 stage, whose route ended as a full route, and row top 12a that result
-after the clock-cell swap, which changes no wire. The DRC column of a routed run counts the
+after the clock-cell swap, which changes no wire. Row cluster 24t is the
+routed candidate of a clock-tree study, without its scan-hold ECO. The DRC column of a routed run counts the
 router's violations and sign-off's DRC markers in judged rules. The top's
 area holds its partitions, and its run 1a used partition views that were
 later found wrong.
@@ -92,4 +93,5 @@ later found wrong.
    top 10a      routed, ECO  -24.7      -60.5      -0.7       n/a       0, 0   104,246 (87%)       Top run 10
    top 11a      routed, fix  +10.1      0          -0.07      n/a       0, 0   104,267 (87%)       Top run 11
    top 12a      swapped      +10.1      0          +3.6       n/a       0, 0   104,267 (87%)       Top run 12
+   cluster 24t  routed       +0.8       n/a        -3.8       n/a       0      n/a                 Clock-tree study 1
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================

@@ -23,7 +23,7 @@ the frozen RTL) is routed to GDS with no router violation and signed off,
 SIGNOFF PASS with 30 checks passed; setup passes at +10.1 ps at SS and
 hold at +3.6 ps at FF (runs: top 12a). Flat timing of both levels passes
 in every mode and corner; the flat skew reads 132.8 ps derated at SS
-against 100 ps, which needs a tighter partition tree.
+against 100 ps, which needs tighter clock trees at both levels.
 
 ## Targets and results
 
@@ -41,7 +41,7 @@ from `make checks` targets on both routed levels of those runs.
 | Hold, top routed, every corner | >= 0 | +3.6 ps FF, +8.0 ps TT, +14.5 ps SS (func and shift) | runs: top 12a |
 | Partition clock tree from its pin | 300 ps | 291 ps at SS (sign-off), skew 32 ps | runs: cluster 23 |
 | Top tree to the partition pins | 225 ps | 201.9 to 221.0 ps at SS (top run 12) | `make check-clock-tree`, runs: top 12a |
-| Flat insertion, flat skew | 595 ps (551 ps through both trees), 100 ps | FAIL: insertion 542.2 ps derated at SS, also through both trees (passes); skew 132.8 ps derated at SS and 109.8 ps at TT (fail), 99.4 ps at FF (passes); the partition's own spread, 241.5 to 290.8 ps from its pin, alone comes to 96 to 98 ps derated (top run 12 with partition run 9, as in top run 11) | `make check-clock-tree`, runs: top 12a |
+| Flat insertion, flat skew | 595 ps (551 ps through both trees), 100 ps | FAIL: insertion 542.2 ps derated at SS, also through both trees (passes); skew 132.8 ps derated at SS and 109.8 ps at TT (fail), 99.4 ps at FF (passes); the partition's own spread, 241.5 to 290.8 ps from its pin, alone comes to 96 to 98 ps derated, and the top's own sinks span 122.7 ps derated at SS (top run 12 with partition run 9, as in top run 11; Clock-tree study 1) | `make check-clock-tree`, runs: top 12a |
 | Flat timing, every mode and corner | >= 0 | passes in all 6 sessions on top run 12 with partition run 9 | `make check-flat-timing`, runs: top 12a |
 | Top detailed route | no violation | 0 (the last-fix stage's full route of top run 11, 97.0 min on 12 threads, unchanged in top run 12); sign-off routing, drc and lvs pass | runs: top 12a |
 | Scan rate, power-virus run | 7,800 bytes per 1,000 cycles | 8,000 (7,754 with two-beat bursts) | bench `test=virus` |
@@ -89,8 +89,9 @@ first cycles out of reset and configuration words that the top's engine
 never sends; a checker of the partition ports bound inside the top's bench
 caught two of them, but sign-off's design check bars a bench that reaches
 inside the design); the flat skew (132.8 ps derated at SS, 109.8 ps at TT),
-which needs a tighter partition tree, since the partition's own spread
-comes to 96 to 98 ps derated; and the slew limit on every pin, which
+which needs tighter trees at both levels, since the partition's own spread
+comes to 96 to 98 ps derated and the top's own sinks span 122.7 ps derated
+at SS (run record "Clock-tree study 1"); and the slew limit on every pin, which
 stands in `flow/rme_top.limits.sdc` until the next run of the top from
 synthesis. The sizes are above the plan.
 
