@@ -169,6 +169,43 @@ $(CLUSTER)/rme_cluster.lef: $(CLUSTER)/abstract.sha256 | $(CLUSTER)/$(ABSTRACT_S
 	    $(OPENROAD) flow/abstract.tcl > $(CLUSTER)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 
+# Clock trim on the routed database (clock_trim.tcl), in a folder of its
+# own: the latest sinks are brought in by SLVT twins of their clock cells,
+# which changes no wire, then fill, layout and views as above. The top is
+# built on the views from before the trim, and its own trim stage reads
+# these. Hold may fall to 1 ps and setup to 5 ps where they were higher.
+CLUSTER_TRIM := $(CLUSTER)/trim
+TRIM_MARGINS := TRIM_HOLD_MARGIN=1.0 TRIM_SETUP_MARGIN=5.0
+
+$(CLUSTER_TRIM)/5_3_eco.sha256: flow-always $(CLUSTER)/5_3_eco.sha256
+	$(call digest,$(CLUSTER)/5_3_eco.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/clock_trim.tcl,slow fast $(TRIM_MARGINS))
+
+$(CLUSTER_TRIM)/5_3_eco.odb: $(CLUSTER_TRIM)/5_3_eco.sha256 | $(CLUSTER)/5_3_eco.odb
+	$(FLOW_ENV) BUILD_DIR=$(CLUSTER_TRIM) SDC_FILE=$(CLUSTER_SDC) TRIM_SOURCE=$(CLUSTER)/5_3_eco.odb FLOW_CORNERS=slow TRIM_STEP=select \
+	  $(OPENROAD) flow/clock_trim.tcl > $(CLUSTER_TRIM)/clock_trim_select.log 2>&1
+	$(FLOW_ENV) BUILD_DIR=$(CLUSTER_TRIM) SDC_FILE=$(CLUSTER_SDC) TRIM_SOURCE=$(CLUSTER)/5_3_eco.odb FLOW_CORNERS="slow fast" TRIM_STEP=apply \
+	  TRIM_OUTPUT=$@ $(TRIM_MARGINS) $(OPENROAD) flow/clock_trim.tcl > $(CLUSTER_TRIM)/clock_trim.log 2>&1
+
+$(CLUSTER_TRIM)/6_final.sha256: flow-always $(CLUSTER_TRIM)/5_3_eco.sha256
+	$(call digest,$(CLUSTER_TRIM)/5_3_eco.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/final.tcl,slow fast)
+
+$(CLUSTER_TRIM)/6_final.odb: $(CLUSTER_TRIM)/6_final.sha256 | $(CLUSTER_TRIM)/5_3_eco.odb
+	$(FLOW_ENV) BUILD_DIR=$(CLUSTER_TRIM) SDC_FILE=$(CLUSTER_SDC) FLOW_CORNERS="slow fast" \
+	  $(OPENROAD) flow/final.tcl > $(CLUSTER_TRIM)/6_final.log 2>&1
+
+$(CLUSTER_TRIM)/6_final.gds: $(CLUSTER_TRIM)/6_final.sha256 flow/gds.sh | $(CLUSTER_TRIM)/6_final.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOME=$(FLOW_HOME) \
+	  flow/gds.sh $(CLUSTER_TRIM) rme_cluster "$(CLUSTER_LEFS)" "$(CLUSTER_GDS)" > $(CLUSTER_TRIM)/6_gds.log 2>&1
+
+$(CLUSTER_TRIM)/abstract.sha256: flow-always $(CLUSTER_TRIM)/6_final.sha256
+	$(call digest,$(CLUSTER_TRIM)/6_final.sha256 flow/libraries.tcl flow/abstract.tcl,6_final)
+
+$(CLUSTER_TRIM)/rme_cluster.lef: $(CLUSTER_TRIM)/abstract.sha256 | $(CLUSTER_TRIM)/6_final.odb
+	for corner in slow typical fast; do \
+	  $(FLOW_ENV) BUILD_DIR=$(CLUSTER_TRIM) DESIGN_NAME=rme_cluster FLOW_CORNERS=$$corner ABSTRACT_SOURCE=6_final \
+	    $(OPENROAD) flow/abstract.tcl > $(CLUSTER_TRIM)/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
 .PHONY: rme_cluster-synth rme_cluster-floorplan rme_cluster-pdn rme_cluster-place rme_cluster-cts rme_cluster-grt
 .PHONY: rme_cluster-route rme_cluster-final rme_cluster-gds rme_cluster-abstract
 rme_cluster-synth:     $(CLUSTER)/1_synth.v
@@ -178,9 +215,9 @@ rme_cluster-place:     $(CLUSTER)/4_place.odb
 rme_cluster-cts:       $(CLUSTER)/4_cts.odb
 rme_cluster-grt:       $(CLUSTER)/5_1_global_route.odb
 rme_cluster-route:     $(CLUSTER)/5_2_route.odb
-rme_cluster-final:     $(CLUSTER)/6_final.odb
-rme_cluster-gds:       $(CLUSTER)/6_final.gds
-rme_cluster-abstract:  $(CLUSTER)/rme_cluster.lef
+rme_cluster-final:     $(CLUSTER_TRIM)/6_final.odb
+rme_cluster-gds:       $(CLUSTER_TRIM)/6_final.gds
+rme_cluster-abstract:  $(CLUSTER_TRIM)/rme_cluster.lef
 
 # =============================================================================
 # Top
@@ -307,31 +344,35 @@ $(TOP)/fix/5_3_eco.odb: $(TOP)/fix/5_3_eco.sha256 | $(TOP)/eco_2/5_3_eco.odb
 	elif [ $$rc -ne 0 ]; then exit $$rc; fi
 	$(FIX_ENV) ECO_STEP=check $(OPENROAD) flow/rme_top.fix.tcl > $(TOP)/fix/5_3_fix_check.log 2>&1
 
-# Hold misses left on the extracted wires of the last fixes, mended by
-# moving the capturing flop's clock earlier with SLVT twins of its clock
-# cells (rme_top.swap.tcl), which changes no wire
-$(TOP)/5_3_eco.sha256: flow-always $(TOP)/fix/5_3_eco.sha256
-	$(call digest,$(TOP)/fix/5_3_eco.sha256 $(TOP_SDC) flow/rme_top.limits.sdc flow/libraries.tcl flow/rme_top.swap.tcl,slow fast)
+# Clock trim of the top on the extracted wires of the last fixes
+# (clock_trim.tcl), against the partition's trimmed views: the latest
+# sinks, the partition feeds among them, are brought in by SLVT twins of
+# their clock cells, and the last hold misses are mended the same way
+TRIM_ENV = $(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TRIM_EXTRA_SDC=flow/rme_top.limits.sdc \
+  BLOCK_VIEWS=$(CLUSTER_TRIM) TOP_CLOCK=1 TRIM_SOURCE=$(TOP)/fix/5_3_eco.odb TRIM_SPEF=$(TOP)/fix/5_3_fix_check.spef
 
-$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | $(TOP)/fix/5_3_eco.odb
-	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" \
-	  SWAP_SOURCE=$(TOP)/fix/5_3_eco.odb SWAP_SPEF=$(TOP)/fix/5_3_fix_check.spef \
-	  $(OPENROAD) flow/rme_top.swap.tcl > $(TOP)/5_3_swap.log 2>&1
+$(TOP)/5_3_eco.sha256: flow-always $(TOP)/fix/5_3_eco.sha256 $(CLUSTER_TRIM)/abstract.sha256
+	$(call digest,$(TOP)/fix/5_3_eco.sha256 $(CLUSTER_TRIM)/abstract.sha256 $(TOP_SDC) flow/rme_top.limits.sdc flow/libraries.tcl flow/top_clock.tcl flow/clock_trim.tcl,slow fast $(TRIM_MARGINS))
+
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | $(TOP)/fix/5_3_eco.odb $(CLUSTER_TRIM)/rme_cluster.lef
+	$(TRIM_ENV) FLOW_CORNERS=slow TRIM_STEP=select $(OPENROAD) flow/clock_trim.tcl > $(TOP)/clock_trim_select.log 2>&1
+	$(TRIM_ENV) FLOW_CORNERS="slow fast" TRIM_STEP=apply TRIM_OUTPUT=$@ $(TRIM_MARGINS) \
+	  $(OPENROAD) flow/clock_trim.tcl > $(TOP)/clock_trim.log 2>&1
 
 # Fill, netlist, parasitics and the final reports
 $(TOP)/6_final.sha256: flow-always $(TOP)/5_3_eco.sha256
 	$(call digest,$(TOP)/5_3_eco.sha256 $(TOP_SDC) flow/libraries.tcl flow/final.tcl,slow fast)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.sha256 | $(TOP)/5_3_eco.odb
-	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" \
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER_TRIM) FLOW_CORNERS="slow fast" \
 	  $(OPENROAD) flow/final.tcl > $(TOP)/6_final.log 2>&1
 
 # Layout, with the partition's own GDS merged in
 TOP_LEFS := $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
-              fakeram_256x128 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(lef).lef) $(CURDIR)/$(CLUSTER)/rme_cluster.lef
-TOP_GDS  := $(CLUSTER_GDS) $(CURDIR)/$(CLUSTER)/6_final.gds
+              fakeram_256x128 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(lef).lef) $(CURDIR)/$(CLUSTER_TRIM)/rme_cluster.lef
+TOP_GDS  := $(CLUSTER_GDS) $(CURDIR)/$(CLUSTER_TRIM)/6_final.gds
 
-$(TOP)/6_final.gds: $(TOP)/6_final.sha256 flow/gds.sh $(CLUSTER)/6_final.gds | $(TOP)/6_final.odb
+$(TOP)/6_final.gds: $(TOP)/6_final.sha256 flow/gds.sh $(CLUSTER_TRIM)/6_final.gds | $(TOP)/6_final.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOME=$(FLOW_HOME) \
 	  flow/gds.sh $(TOP) rme_top "$(TOP_LEFS)" "$(TOP_GDS)" > $(TOP)/6_gds.log 2>&1
 
@@ -343,7 +384,7 @@ HANDOFF := build/handoff
 
 $(TOP)/rme_top.lef: $(TOP)/6_final.sha256 flow/abstract.tcl | $(TOP)/6_final.odb
 	for corner in slow typical fast; do \
-	  $(FLOW_ENV) BUILD_DIR=$(TOP) DESIGN_NAME=rme_top BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS=$$corner ABSTRACT_SOURCE=6_final \
+	  $(FLOW_ENV) BUILD_DIR=$(TOP) DESIGN_NAME=rme_top BLOCK_VIEWS=$(CLUSTER_TRIM) FLOW_CORNERS=$$corner ABSTRACT_SOURCE=6_final \
 	    $(OPENROAD) flow/abstract.tcl > $(TOP)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 
@@ -355,8 +396,8 @@ handoff: $(TOP)/6_final.gds $(TOP)/rme_top.lef $(TOP)/power.toml
 	cp $(TOP)/6_final.v $(HANDOFF)/rme_top.v
 	cp $(TOP)/6_final.spef $(HANDOFF)/rme_top.spef
 	cat $(TOP)/6_final.sdc flow/rme_top.limits.sdc > $(HANDOFF)/rme_top.sdc
-	cp $(CLUSTER)/6_final.v $(HANDOFF)/rme_cluster.v
-	cp $(CLUSTER)/6_final.spef $(HANDOFF)/rme_cluster.spef
+	cp $(CLUSTER_TRIM)/6_final.v $(HANDOFF)/rme_cluster.v
+	cp $(CLUSTER_TRIM)/6_final.spef $(HANDOFF)/rme_cluster.spef
 
 .PHONY: rme_top-cts rme_top-grt rme_top-route rme_top-final rme_top-gds
 rme_top-cts:   $(TOP)/4_cts.odb
@@ -416,15 +457,15 @@ check-floorplan: $(CLUSTER)/4_place.odb
 
 # Layout pictures for the run records, drawn without a display and reduced
 # Each picture is of the latest stage that this pass reached at its level.
-IMAGES := rme_cluster:6_final:final:M5,M6 rme_top:6_final:final:M9
+IMAGES := rme_cluster_final:$(CLUSTER_TRIM)/6_final.odb:M5,M6 rme_top_final:$(TOP)/6_final.odb:M9
 
 .PHONY: images
-images: $(CLUSTER)/6_final.odb $(TOP)/6_final.odb
+images: $(CLUSTER_TRIM)/6_final.odb $(TOP)/6_final.odb
 	mkdir -p build/flow
 	for view in $(IMAGES); do \
-	  IFS=: read level stage name layers <<< "$$view"; \
-	  IMAGE_DB=build/$$level/$$stage.odb IMAGE_FILE=build/flow/$${level}_$$name.png \
+	  IFS=: read name db layers <<< "$$view"; \
+	  IMAGE_DB=$$db IMAGE_FILE=build/flow/$$name.png \
 	    IMAGE_LAYERS="$$(echo $$layers | tr , ' ')" QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -gui flow/images.tcl > build/flow/images_$$level.log 2>&1 || exit 1; \
-	  convert build/flow/$${level}_$$name.png -resize 640x -colors 48 runs/$${level}_$$name.png || exit 1; \
+	    openroad -no_init -gui flow/images.tcl > build/flow/images_$$name.log 2>&1 || exit 1; \
+	  convert build/flow/$$name.png -resize 640x -colors 48 runs/$$name.png || exit 1; \
 	done

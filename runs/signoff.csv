@@ -12,10 +12,10 @@ rme_cluster,core_area_um2,23374.7
 rme_cluster,die_area_um2,23374.7
 rme_cluster,excepted_endpoints,0
 rme_cluster,exceptions,4
-rme_cluster,hold_slack_ns,0.001078
+rme_cluster,hold_slack_ns,0.001855
 rme_cluster,period_ns,1.111
-rme_cluster,power_mw,60.0469
-rme_cluster,setup_slack_ns,0.006905
+rme_cluster,power_mw,60.1117
+rme_cluster,setup_slack_ns,0.006457
 rme_cluster,synth_cells,45067
 rme_cluster,timed_endpoints,31586
 rme_cluster,wire_length_um,358601

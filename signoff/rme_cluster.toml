@@ -11,8 +11,8 @@ design  = "designs/rme_cluster.json"
 
 [files]
 synth = "build/rme_cluster/1_synth.v"
-odb   = "build/rme_cluster/6_final.odb"
-gds   = "build/rme_cluster/6_final.gds"
+odb   = "build/rme_cluster/trim/6_final.odb"
+gds   = "build/rme_cluster/trim/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -135,9 +135,9 @@ name = "fakeram_256x64"
 # Hardened partition
 [[macro]]
 name = "rme_cluster"
-lef  = "build/rme_cluster/rme_cluster.lef"
-gds  = "build/rme_cluster/6_final.gds"
-lib  = { slow = "build/rme_cluster/rme_cluster_slow.lib", typical = "build/rme_cluster/rme_cluster_typical.lib", fast = "build/rme_cluster/rme_cluster_fast.lib" }
+lef  = "build/rme_cluster/trim/rme_cluster.lef"
+gds  = "build/rme_cluster/trim/6_final.gds"
+lib  = { slow = "build/rme_cluster/trim/rme_cluster_slow.lib", typical = "build/rme_cluster/trim/rme_cluster_typical.lib", fast = "build/rme_cluster/trim/rme_cluster_fast.lib" }
 
 # -----------------------------------------------------------------------------
 # Clock-domain crossings

@@ -16,7 +16,7 @@ set insertion_max_ps  595.0
 set skew_max_ps       100.0
 set skew_target_ps     50.0
 set flat_corners {slow typical fast}
-set block_view   build/rme_cluster/rme_cluster_slow.lib
+set block_view   build/rme_cluster/trim/rme_cluster_slow.lib
 
 set failures 0
 proc fail {message} {

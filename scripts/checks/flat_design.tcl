@@ -20,8 +20,11 @@ set session_timeout 3600
 # parasitics are estimated from placement; CHECK_CLUSTER_DB and CHECK_TOP_DB
 # then replace one level's database. Development and the self-tests use this.
 # A level whose files are missing is left out of the result.
+# The partition's final views are those after its clock trim.
+array set final_folder {rme_cluster build/rme_cluster/trim rme_top build/rme_top}
+
 proc level_views {check} {
-  global flow_home session_threads
+  global flow_home session_threads final_folder
   set levels {rme_cluster CHECK_CLUSTER_DB rme_top CHECK_TOP_DB}
   set views {}
 
@@ -31,8 +34,8 @@ proc level_views {check} {
         puts "$check: FAIL $variable is set without CHECK_STAGE"
         continue
       }
-      set netlist build/$level/6_final.v
-      set spef    build/$level/6_final.spef
+      set netlist $final_folder($level)/6_final.v
+      set spef    $final_folder($level)/6_final.spef
       set missing 0
       foreach path [list $netlist $spef] {
         if {![file exists $path]} {

@@ -38,7 +38,7 @@ done
 
 # Latest placed or routed database of a level
 latest_db() {
-  for stage in 6_final 5_route 4_cts 4_place; do
+  for stage in trim/6_final 6_final 5_route 4_cts 4_place; do
     if [ -f "build/$1/$stage.odb" ]; then
       echo "build/$1/$stage.odb"
       return

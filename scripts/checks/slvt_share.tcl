@@ -16,7 +16,7 @@ proc fail {message} {
 }
 
 proc latest_db {level} {
-  foreach stage {6_final 5_route 4_cts 4_place} {
+  foreach stage {trim/6_final 6_final 5_route 4_cts 4_place} {
     if {[file exists build/$level/$stage.odb]} {
       return build/$level/$stage.odb
     }
