@@ -630,6 +630,35 @@ puts it at the flops' target. Each such buffer keeps
 4 um from the end of its row, where the thin rails are fed from the first
 M5 strap only.
 
+Both levels end with a clock trim on the extracted wires of their routed
+layouts, which changes no wire and moves no cell. Every LVT clock buffer
+and clock gate has an SLVT twin with the same footprint and pins. The trim
+reads each cell's gain as its twin at SS and takes twins from the root
+down for the cells that have a sink later than a window above the
+earliest sink, as long as no sink below the cell would come earlier than
+that earliest sink. At the top, a partition pin is a sink that lies
+behind the pin by the latency range of the partition's slow view, so the
+partition feeds are trimmed together with the top's own branches. A twin
+that costs hold below 1 ps or setup below 5 ps, or below their values
+before the trim, is taken back from the leaf up, and the window is filled
+again below it. Each endpoint under 5 ps of hold then gets the twins of
+its capturing flop's clock cells below the point shared with the launch,
+under the same rule on the earliest sink. The top is built on the
+partition's views from before its trim, and its own trim and sign-off
+read the trimmed views.
+
+.. table:: Clock trim at SS (nominal, ideal clock at the level's pin; flat figures derated)
+
+   =============================  ======================  ======================
+   Figure                         Before the trim         After the trim
+   =============================  ======================  ======================
+   partition sinks from its pin   241.5 to 290.8 ps       240.0 to 271.8 ps
+   partition pins from the port   201.9 to 221.0 ps       198.8 to 201.9 ps
+   flat skew, derated             132.8 ps                91.4 ps
+   flat skew, nominal             85.4 ps                 46.0 ps
+   flat insertion, derated        542.2 ps                501.1 ps
+   =============================  ======================  ======================
+
 7.5 Repair on the routed top
 ----------------------------
 
@@ -666,15 +695,10 @@ estimate misses, as the context store's scan-enable net of 33 clock
 gates, gets a buffer for its farther half of loads.
 
 Each route after a repair has so far brought back a hold miss of under
-1 ps that the repair had read as met. The stage after the last fixes
-therefore changes no wire: for each endpoint under 5 ps of hold on the
-routed wires, the cells of the capturing flop's clock path below the
-point that it shares with the launching flop's clock are swapped for
-their SLVT twins, which have the same footprint and pins, from the leaf
-up until the endpoint reaches 5 ps. A swap stands only where the
-endpoint gains, the design's worst hold does not fall and setup stays
-above 15 ps or where it was. A slower flavour of the launching flop
-would serve as well, but the flow loads no RVT cells, and its filler
+1 ps that the repair had read as met. The clock trim after the last
+fixes (section 7.4) changes no wire and mends such misses with SLVT twins
+of the capturing flop's clock cells. A slower flavour of the launching
+flop would serve as well, but the flow loads no RVT cells, and its filler
 placement then stops for want of RVT fillers (DPL-0050).
 
 8 Power and IR drop
@@ -741,12 +765,11 @@ sign-off pending list or in the README with its figure.
                                        cycles that the top never produces, or at
                                        the partition's ports, which the top's
                                        bench may not reach
-   clock trees                         flat skew 132.8 ps derated at SS and
-                                       109.8 ps at TT (top run 12); the partition's
-                                       own spread of 49 ps nominal comes to about
-                                       96 to 98 ps derated at its latency alone,
-                                       and the top's own sinks span 122.7 ps
-                                       derated at SS
+   clock trees                         the flat skew meets its limit at every corner
+                                       (91.4 ps derated at SS, top run 13); the
+                                       nominal target of 50 ps is met at SS
+                                       (46.0 ps) and missed at TT (52.7 ps) and FF
+                                       (58.6 ps)
    top constraints                     the slew limit on every pin stands in a file
                                        of its own until the next run of the top
                                        from synthesis

@@ -21,7 +21,8 @@ stage, whose route ended as a full route, and row top 12a that result
 after the clock-cell swap, which changes no wire. Row cluster 24t is the
 routed candidate of a clock-tree study, without its scan-hold ECO. Row
 cluster 25 is partition run 9's routed result after its clock trim,
-which changes no wire either. The DRC column of a routed run counts the
+which changes no wire either, and row top 13a top run 11's result after
+the top's clock trim on those views. The DRC column of a routed run counts the
 router's violations and sign-off's DRC markers in judged rules. The top's
 area holds its partitions, and its run 1a used partition views that were
 later found wrong.
@@ -97,4 +98,5 @@ later found wrong.
    top 12a      swapped      +10.1      0          +3.6       n/a       0, 0   104,267 (87%)       Top run 12
    cluster 24t  routed       +0.8       n/a        -3.8       n/a       0      n/a                 Clock-tree study 1
    cluster 25   trimmed      +6.5       0          +1.9       n/a       0, 0   13,486 (58%)        Partition run 10
+   top 13a      trimmed      +10.9      0          +4.9       n/a       0, 0   104,267 (87%)       Top run 13
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================

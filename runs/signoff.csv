@@ -32,11 +32,11 @@ rme_top,core_area_um2,120143
 rme_top,die_area_um2,120143
 rme_top,excepted_endpoints,2364
 rme_top,exceptions,16
-rme_top,hold_slack_ns,0.003634
+rme_top,hold_slack_ns,0.004947
 rme_top,max_delays_ns,1
 rme_top,period_ns,1.111
-rme_top,power_mw,271.146
-rme_top,setup_slack_ns,0.010146
+rme_top,power_mw,271.519
+rme_top,setup_slack_ns,0.010894
 rme_top,synth_cells,36354
 rme_top,timed_endpoints,42231
 rme_top,wire_length_um,515539
