@@ -40,9 +40,6 @@ if {[info exists ::env(TRIM_SPEF)]} {
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-if {[info exists ::env(TRIM_EXTRA_SDC)]} {
-  read_sdc $::env(TRIM_EXTRA_SDC)
-}
 set_propagated_clock [all_clocks]
 foreach corner $::env(FLOW_CORNERS) {
   read_spef -corner $corner $spef

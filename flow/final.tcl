@@ -45,9 +45,14 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fill_cells] $build/6_fi
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 
+# Timing right after the extraction leaves the wires out, so the reports
+# read them back from the SPEF, once for each corner.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+foreach corner $::env(FLOW_CORNERS) {
+  read_spef -corner $corner $build/6_final.spef
+}
 write_sdc $build/6_final.sdc
 
 report_design_area

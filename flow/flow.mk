@@ -333,7 +333,7 @@ $(eval $(call eco_round,2,$(TOP)/eco_1/5_3_eco))
 FIX_ENV = $(ECO_ROUND_ENV) BUILD_DIR=$(TOP)/fix FIX_SOURCE=$(TOP)/eco_2/5_3_eco.odb
 
 $(TOP)/fix/5_3_eco.sha256: flow-always $(TOP)/eco_2/5_3_eco.sha256
-	$(call digest,$(TOP)/eco_2/5_3_eco.sha256 $(TOP_SDC) flow/rme_top.limits.sdc flow/libraries.tcl flow/rme_top.fix.tcl,slow fast M7)
+	$(call digest,$(TOP)/eco_2/5_3_eco.sha256 $(TOP_SDC) flow/libraries.tcl flow/rme_top.fix.tcl,slow fast M7)
 
 $(TOP)/fix/5_3_eco.odb: private FLOW_THREADS := 12
 $(TOP)/fix/5_3_eco.odb: $(TOP)/fix/5_3_eco.sha256 | $(TOP)/eco_2/5_3_eco.odb
@@ -348,11 +348,11 @@ $(TOP)/fix/5_3_eco.odb: $(TOP)/fix/5_3_eco.sha256 | $(TOP)/eco_2/5_3_eco.odb
 # (clock_trim.tcl), against the partition's trimmed views: the latest
 # sinks, the partition feeds among them, are brought in by SLVT twins of
 # their clock cells, and the last hold misses are mended the same way
-TRIM_ENV = $(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TRIM_EXTRA_SDC=flow/rme_top.limits.sdc \
+TRIM_ENV = $(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
   BLOCK_VIEWS=$(CLUSTER_TRIM) TOP_CLOCK=1 TRIM_SOURCE=$(TOP)/fix/5_3_eco.odb TRIM_SPEF=$(TOP)/fix/5_3_fix_check.spef
 
 $(TOP)/5_3_eco.sha256: flow-always $(TOP)/fix/5_3_eco.sha256 $(CLUSTER_TRIM)/abstract.sha256
-	$(call digest,$(TOP)/fix/5_3_eco.sha256 $(CLUSTER_TRIM)/abstract.sha256 $(TOP_SDC) flow/rme_top.limits.sdc flow/libraries.tcl flow/top_clock.tcl flow/clock_trim.tcl,slow fast $(TRIM_MARGINS))
+	$(call digest,$(TOP)/fix/5_3_eco.sha256 $(CLUSTER_TRIM)/abstract.sha256 $(TOP_SDC) flow/libraries.tcl flow/top_clock.tcl flow/clock_trim.tcl,slow fast $(TRIM_MARGINS))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | $(TOP)/fix/5_3_eco.odb $(CLUSTER_TRIM)/rme_cluster.lef
 	$(TRIM_ENV) FLOW_CORNERS=slow TRIM_STEP=select $(OPENROAD) flow/clock_trim.tcl > $(TOP)/clock_trim_select.log 2>&1
@@ -377,9 +377,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.sha256 flow/gds.sh $(CLUSTER_TRIM)/6_final.gd
 	  flow/gds.sh $(TOP) rme_top "$(TOP_LEFS)" "$(TOP_GDS)" > $(TOP)/6_gds.log 2>&1
 
 # Hand-off views of the top: GDS, LEF, Liberty a corner a session, netlist,
-# parasitics and constraints; the constraints written by the final stage
-# are followed by the slew limit on every pin, which sign-off reads from a
-# file of its own (rme_top.limits.sdc)
+# parasitics and the constraints written by the final stage
 HANDOFF := build/handoff
 
 $(TOP)/rme_top.lef: $(TOP)/6_final.sha256 flow/abstract.tcl | $(TOP)/6_final.odb
@@ -395,7 +393,7 @@ handoff: $(TOP)/6_final.gds $(TOP)/rme_top.lef $(TOP)/power.toml
 	cp $(TOP)/rme_top.lef $(TOP)/rme_top_slow.lib $(TOP)/rme_top_typical.lib $(TOP)/rme_top_fast.lib $(HANDOFF)/
 	cp $(TOP)/6_final.v $(HANDOFF)/rme_top.v
 	cp $(TOP)/6_final.spef $(HANDOFF)/rme_top.spef
-	cat $(TOP)/6_final.sdc flow/rme_top.limits.sdc > $(HANDOFF)/rme_top.sdc
+	cp $(TOP)/6_final.sdc $(HANDOFF)/rme_top.sdc
 	cp $(CLUSTER_TRIM)/6_final.v $(HANDOFF)/rme_cluster.v
 	cp $(CLUSTER_TRIM)/6_final.spef $(HANDOFF)/rme_cluster.spef
 

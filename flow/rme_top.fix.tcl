@@ -49,7 +49,6 @@ proc read_routed {build spef} {
   cell_choice
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
-  read_sdc $::env(PROJECT_DIR)/flow/rme_top.limits.sdc
   set_propagated_clock [all_clocks]
   foreach corner $::env(FLOW_CORNERS) {
     read_spef -corner $corner $spef
@@ -132,8 +131,8 @@ puts "rme_top.fix: [llength $hold_watch] hold endpoints under $hold_margin ps on
 # Slew
 # =============================================================================
 
-# The slew limit stands on every pin (rme_top.limits.sdc), so that the nets
-# into the partitions are repaired too. repair_design estimates each net
+# The slew limit stands on every pin (the top's constraints), so that the
+# nets into the partitions are repaired too. repair_design estimates each net
 # that it works on from its placement, under which the long scan-enable
 # nets of the context store's clock gates (one driver, 33 gates across the
 # store) stay below the limit while their routed wires are over it (top run
@@ -250,7 +249,7 @@ foreach name [dict keys $split_nets] {
   incr split
 }
 puts "rme_top.fix: [llength [slew_pins]] pins over 305 ps after the splits"
-read_sdc $::env(PROJECT_DIR)/flow/rme_top.limits.sdc
+read_sdc $::env(SDC_FILE)
 fix_report "slew splits"
 
 # =============================================================================

@@ -36,6 +36,15 @@ foreach macro {fakeram7_256x32 fakeram_256x64 fakeram_256x128 fakeram7_128x64} {
 }
 
 # -----------------------------------------------------------------------------
+# Design rules
+# -----------------------------------------------------------------------------
+
+# The partitions' timing views carry no slew limit on their pins, so the
+# kit's 320 ps from Liberty is set on the design as a whole, and the nets
+# into the partitions and between them are held to it too.
+set_max_transition 320 [current_design]
+
+# -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------
 

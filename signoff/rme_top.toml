@@ -25,11 +25,11 @@ built     = "build/rme_top/power.toml"
 
 [[mode]]
 name = "func"
-sdc  = ["flow/rme_top.func.sdc", "flow/rme_top.limits.sdc"]
+sdc  = ["flow/rme_top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["flow/rme_top.shift.sdc", "flow/rme_top.limits.sdc"]
+sdc  = ["flow/rme_top.shift.sdc"]
 
 # -----------------------------------------------------------------------------
 # Port budgets beyond the specification's
