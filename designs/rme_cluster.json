@@ -19,24 +19,10 @@
   ],
   "reset": {"port": "core_rst", "active": "high", "sync": true},
   "bench": {
-    "top": "rme_top_tb",
-    "instance": "dut.u_cluster_0",
+    "top": "rme_cluster_tb",
     "files": [
-      "rtl/rme_synchronizer.sv",
-      "rtl/rme_reset_sync.sv",
-      "rtl/rme_cdc_handshake.sv",
-      "rtl/rme_sram_128x64.sv",
-      "rtl/rme_ingress.sv",
-      "rtl/rme_dispatcher.sv",
-      "rtl/rme_context_store.sv",
-      "rtl/rme_report_arbiter.sv",
-      "rtl/rme_report_queue.sv",
-      "rtl/rme_apb_regs.sv",
-      "rtl/rme_config.sv",
-      "rtl/rme_top.sv",
       "tb/rme_tb_model.sv",
-      "tb/rme_tb_protocol.sv",
-      "tb/rme_top_tb.sv"
+      "tb/rme_cluster_tb.sv"
     ],
     "inc": [],
     "data": ["tests/cases"],
@@ -46,13 +32,12 @@
       "+test=random +seed=2",
       "+test=flows",
       "+test=backpressure",
-      "+test=malformed",
-      "+test=tables",
+      "+test=link",
+      "+test=config",
       "+test=resets",
       "+test=longstream",
       "+test=latency",
-      "+test=virus",
-      "+test=config"
+      "+test=virus"
     ],
     "timescale": "1ns/1ps"
   },

@@ -130,15 +130,9 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram_256x64"
 
-# Opcode table, and the top's context store in the bench
+# Opcode table
 [[macro]]
 name = "fakeram_256x128"
-
-# Report queue of the top, needed by the bench only; the kit ships only an
-# empty stub of this one
-[[macro]]
-name  = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
 
 # -----------------------------------------------------------------------------
 # Structure
@@ -160,14 +154,3 @@ hold   = { test_se = 0, test_mode = 0 }
 ports  = ["test_si*", "test_so*"]
 stage  = "layout"
 reason = "the flow swaps in scan flip-flops and stitches the chains after synthesis"
-
-# -----------------------------------------------------------------------------
-# Benches
-# -----------------------------------------------------------------------------
-
-# Partition link and config ports
-[[extra_bench]]
-top       = "rme_cluster_link_tb"
-files     = ["tests/rme_cluster_link_tb.sv"]
-plusargs  = ["+test=link", "+test=config"]
-timescale = "1ns/1ps"

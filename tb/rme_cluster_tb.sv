@@ -1474,8 +1474,13 @@ module rme_cluster_tb;
     int remaining [FLOWS];
     bit busy      [FLOWS];
     int suspended [$];
+    bit leaving   [8];
     int launched = 0;
     int open     = 0;
+
+    foreach (leaving[index]) begin
+      leaving[index] = 1'b0;
+    end
 
     for (int flow = 0; flow < FLOWS; flow++) begin
       busy[flow] = 1'b0;
@@ -1524,10 +1529,14 @@ module rme_cluster_tb;
           next_cycle();
         end
       end
-      else if (random_range(0, 99) < migrate_percent && expected_contexts[lane].size() == 0 &&
-               slot_idle(lane, slot)) begin
-        send_evict(lane, slot);
-        suspended.push_back(flow);
+      else if (leaving[4 * lane + slot] || random_range(0, 99) < migrate_percent) begin
+        // The flow gets no more beats until its slot is idle
+        leaving[4 * lane + slot] = 1'b1;
+        if (expected_contexts[lane].size() == 0 && slot_idle(lane, slot)) begin
+          send_evict(lane, slot);
+          suspended.push_back(flow);
+          leaving[4 * lane + slot] = 1'b0;
+        end
       end
       else if (remaining[flow] > 0 && random_range(0, 31) == 0) begin
         // Restart of an open stream
@@ -1701,7 +1710,7 @@ module rme_cluster_tb;
       fork
         background_reads();
       join_none
-      random_traffic(120, 1, 40, 4, 0, 1);
+      random_traffic(160, 1, 40, 6, 0, 1);
       reads_stop = 1'b1;
       drain($sformatf("random tables %0d", round));
       $display("random tables %0d: %0d reports by cycle %0d", round, reports_seen, cycle);
@@ -1839,6 +1848,41 @@ module rme_cluster_tb;
     end
   endtask
 
+  // The report buffer is filled to its last entry by bytes that make two
+  // reports each, after a varying number of earlier reports, so that it is
+  // full at each even position of its entries in turn
+  task automatic full_buffer_positions();
+    bit       ok;
+    bit [7:0] bytes [$];
+
+    prepare_case("c2_pending", ok);
+    if (!ok) begin
+      return;
+    end
+    stream_of(0, bytes);
+    for (int round = 0; round < 10; round++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int n = 0; n < round % 5; n++) begin
+          send_start(lane, n % 4, 120 + 4 * lane + n % 4, stream_group[0]);
+          send_bytes(lane, n % 4, bytes, 0, 1'b1);
+        end
+      end
+      drain("reports ahead of a full buffer");
+      hold_credits[0] = 1'b1;
+      hold_credits[1] = 1'b1;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int n = 0; n < 12; n++) begin
+          send_start(lane, n % 4, 140 + 4 * lane + n % 4, stream_group[0]);
+          send_bytes(lane, n % 4, bytes, 0, 1'b1);
+        end
+      end
+      wait_cycles(150);
+      hold_credits[0] = 1'b0;
+      hold_credits[1] = 1'b0;
+      drain("full report buffer, two reports a byte");
+    end
+  endtask
+
   // The heavy case makes about one report in twelve bytes on every slot,
   // with report credits returned slowly and held for 200 cycles now and then
   task automatic run_backpressure();
@@ -1848,6 +1892,7 @@ module rme_cluster_tb;
     load_match_tables(1'b0);
     full_report_buffer(0);
     full_report_buffer(1);
+    full_buffer_positions();
 
     prepare_case("heavy", ok);
     if (!ok) begin
