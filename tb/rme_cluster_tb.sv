@@ -1849,8 +1849,8 @@ module rme_cluster_tb;
   endtask
 
   // The report buffer is filled to its last entry by bytes that make two
-  // reports each, after a varying number of earlier reports, so that it is
-  // full at each even position of its entries in turn
+  // reports each, after a random number of earlier reports, so that it is
+  // full at each position of its entries in turn
   task automatic full_buffer_positions();
     bit       ok;
     bit [7:0] bytes [$];
@@ -1859,15 +1859,24 @@ module rme_cluster_tb;
     if (!ok) begin
       return;
     end
-    stream_of(0, bytes);
-    for (int round = 0; round < 10; round++) begin
+    for (int round = 0; round < 16; round++) begin
       for (int lane = 0; lane < 2; lane++) begin
-        for (int n = 0; n < round % 5; n++) begin
-          send_start(lane, n % 4, 120 + 4 * lane + n % 4, stream_group[0]);
-          send_bytes(lane, n % 4, bytes, 0, 1'b1);
+        int streams = random_range(1, 4);
+        for (int n = 0; n < streams; n++) begin
+          int s = random_range(0, 1);
+          int kept;
+          stream_of(s, bytes);
+          kept = random_range(1, bytes.size());
+          while (bytes.size() > kept) begin
+            void'(bytes.pop_back());
+          end
+          send_start(lane, n, 120 + 4 * lane + n, stream_group[s]);
+          send_bytes(lane, n, bytes, 0, 1'b0);
+          send_end(lane, n);
         end
       end
       drain("reports ahead of a full buffer");
+      stream_of(0, bytes);
       hold_credits[0] = 1'b1;
       hold_credits[1] = 1'b1;
       for (int lane = 0; lane < 2; lane++) begin
