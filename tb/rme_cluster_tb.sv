@@ -374,6 +374,7 @@ module rme_cluster_tb;
   int         dropped_credits   [2];
   int         credit_run        [2];
   longint     start_sent        [2][4];
+  longint     payload_sent      [2][4];
   longint     entries_taken     [2];
   read_t      pending_reads     [$];
   arrival_t   arrivals          [$];
@@ -510,8 +511,7 @@ module rme_cluster_tb;
   // Link driver
   // ---------------------------------------------------------------------------
 
-  // Fields of an idle link carry random values, which the partition must
-  // ignore.
+  // Idle links carry random fields
   always @(negedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       beat_t beat;
@@ -532,6 +532,9 @@ module rme_cluster_tb;
           send = 1'b1;
           if (beat.kind == IN_START && beat.data[17]) begin
             start_sent[lane][slot] = cycle;
+          end
+          if (beat.kind == IN_PAYLOAD) begin
+            payload_sent[lane][slot] = cycle;
           end
         end
       end
@@ -570,7 +573,7 @@ module rme_cluster_tb;
   // Stream operations
   // ---------------------------------------------------------------------------
 
-  // Reports that the model made for a flow join the queue of its slot
+  // Model reports to the slot's queue
   function automatic void take_made(int lane, int slot, int flow);
     foreach (model.expected[flow][index]) begin
       expected_t entry = model.expected[flow][index];
@@ -590,7 +593,7 @@ module rme_cluster_tb;
     return data;
   endfunction
 
-  // A control beat: END ends the open stream, START then opens a new one
+  // Control beat with END, START or both
   function automatic void send_control(int lane, int slot, int flow, int group, bit stream_end, bit stream_start);
     beat_t beat;
     beat.slot  = 2'(slot);
@@ -656,7 +659,7 @@ module rme_cluster_tb;
     end
   endfunction
 
-  // The context of the model's flow in four beats
+  // Context in four beats
   function automatic void send_context(int lane, int slot, bit [255:0] word);
     beat_t beat;
     beat.slot = 2'(slot);
@@ -797,7 +800,7 @@ module rme_cluster_tb;
     config_busy = 1'b0;
   endtask
 
-  // Fields that a command does not use carry random values.
+  // Unused command fields carry random values
   task automatic stage_words(bit [1:0] lane_mask, bit [127:0] words, int count);
     for (int w = 0; w < count; w++) begin
       config_command(CFG_DATA, lane_mask, 2'(random32()), 8'(random32()), 2'(w), words[32*w +: 32]);
@@ -953,7 +956,7 @@ module rme_cluster_tb;
     end
   endfunction
 
-  // Every read answers in the same fixed time
+  // Table read answers
   function automatic void take_read();
     read_t  read;
     longint latency;
@@ -1173,7 +1176,7 @@ module rme_cluster_tb;
     end
   endfunction
 
-  // The model runs a case's streams on its own and must give the expected file
+  // Model against the expect file
   task automatic check_model_against_expect(string name);
     rme_model  reference = new();
     bit [63:0] produced [$];
@@ -1565,7 +1568,7 @@ module rme_cluster_tb;
       end
     end
 
-    // Suspended flows are resumed and ended
+    // Suspended flows resumed and ended
     while (suspended.size() != 0) begin
       for (int lane = 0; lane < 2 && suspended.size() != 0; lane++) begin
         for (int slot = 0; slot < 4 && suspended.size() != 0; slot++) begin
@@ -1579,7 +1582,7 @@ module rme_cluster_tb;
     end
   endtask
 
-  // Table reads of rows in use while streams scan
+  // Reads beside the streams
   bit reads_stop = 1'b0;
 
   task automatic background_reads();
@@ -1748,12 +1751,12 @@ module rme_cluster_tb;
   endtask
 
   // Two idle slots of a lane are evicted while a third reaches the dead
-  // state. Reports go ahead of the context beats, so the report leaves
-  // after the same six cycles as on an idle lane, and both contexts follow.
+  // state. Reports go ahead of context beats, so each report of the third
+  // slot still leaves six cycles after its byte was in F.
   task automatic eviction_beside_report();
     bit [7:0] bytes [$];
-    longint   sent;
     for (int lane = 0; lane < 2; lane++) begin
+      int order = 0;
       drain("before eviction beside a report");
       for (int slot = 0; slot < 3; slot++) begin
         send_start(lane, slot, 180 + 4 * lane + slot, 0);
@@ -1769,10 +1772,11 @@ module rme_cluster_tb;
       drain("eviction beside a report");
       logging = 1'b0;
       foreach (arrivals[index]) begin
-        sent = start_sent[lane][2];
-        if (arrivals[index].arrived - sent > 64) begin
-          fail($sformatf("lane %0d: report %s left %0d cycles after its stream started", lane,
-                         report_text(arrivals[index].word), arrivals[index].arrived - sent));
+        int measured = int'(arrivals[index].arrived - payload_sent[lane][2]) - 4 * arrivals[index].byte_index;
+        order = (index > 0 && arrivals[index - 1].byte_index == arrivals[index].byte_index) ? order + 1 : 0;
+        if (measured > ISSUE_DELAY + 3 + REPORT_LATENCY + order) begin
+          fail($sformatf("lane %0d: report %s beside two evictions left at p+4k+%0d, after p+4k+%0d", lane,
+                         report_text(arrivals[index].word), measured, ISSUE_DELAY + 3 + REPORT_LATENCY + order));
         end
       end
     end
@@ -1956,7 +1960,7 @@ module rme_cluster_tb;
     end
   endtask
 
-  // Report credits held
+  // Held report credits
   task automatic held_credits(int slot, int stream);
     bit [7:0] bytes [$];
 
