@@ -22,6 +22,7 @@ pytest:
 # Every bench run on the RTL with the project's own macro models
 sim:
 	bash tb/run_bench.sh
+	bash tb/run_bench.sh --partition
 
 # Murphi models of the flow-ownership protocol (outside CI)
 model:

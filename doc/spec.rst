@@ -734,13 +734,6 @@ sign-off pending list or in the README with its figure.
    ==================================  ================================================
    partition size                      51,263 placed cells against 25,000 planned
    top size                            46,557 own cells against 12,000 planned
-   partition mutants                   29 of 30 with the partition-level extra bench,
-                                       25 of 30 by the design's own bench, which
-                                       binds at a release (bar 26); the four that
-                                       only the extra bench catches show only in
-                                       cycles that the top never produces, or at
-                                       the partition's ports, which the top's
-                                       bench may not reach
    clock trees                         flat skew 132.8 ps derated at SS and
                                        109.8 ps at TT (top run 12); the partition's
                                        own spread of 49 ps nominal comes to about

@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # -----------------------------------------------------------------------------
-# run_bench.sh : build rme_top_tb with Verilator and run its runs
+# run_bench.sh : build a testbench with Verilator and run its runs
 # -----------------------------------------------------------------------------
 
 set -u
 cd "$(dirname "$0")/.."
 
 build=build/tb
+bench_top=rme_top_tb
 build_only=0
 jobs=1
 initial_state="+verilator+seed+1"
@@ -18,6 +19,8 @@ while [ $# -gt 0 ]; do
     # random bits in every register and memory at time 0, as in the netlist runs
     --random-start) initial_state="+verilator+seed+7 +verilator+rand+reset+2" ;;
     --jobs)       shift; jobs="$1" ;;
+    # the partition's own bench in place of the top's
+    --partition)  bench_top=rme_cluster_tb; build=build/tb_cluster ;;
     *)            wanted+=("$1") ;;
   esac
   shift
@@ -38,6 +41,22 @@ runs=(
   "+test=virus"
 )
 
+if [ "$bench_top" = rme_cluster_tb ]; then
+  runs=(
+    "+test=directed"
+    "+test=random +seed=1"
+    "+test=random +seed=2"
+    "+test=flows"
+    "+test=backpressure"
+    "+test=link"
+    "+test=config"
+    "+test=resets"
+    "+test=longstream"
+    "+test=latency"
+    "+test=virus"
+  )
+fi
+
 # -----------------------------------------------------------------------------
 # Build
 # -----------------------------------------------------------------------------
@@ -46,6 +65,9 @@ design=(rtl/rme_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/rme_pkg.sv$') tb/models/*.s
 program="$build/obj/bench"
 objects="$build/obj"
 bench=(tb/rme_tb_model.sv tb/rme_tb_protocol.sv tb/rme_top_tb.sv)
+if [ "$bench_top" = rme_cluster_tb ]; then
+  bench=(tb/rme_tb_model.sv tb/rme_cluster_tb.sv)
+fi
 
 # The model is split into groups and small functions as the sign-off build
 # splits it, which also runs about three times faster than one large function
@@ -55,7 +77,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps \
   --x-initial unique --x-assign unique \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   --output-groups 4 --output-split-cfuncs 1000 \
-  --top-module rme_top_tb --Mdir "$objects" -o bench \
+  --top-module "$bench_top" --Mdir "$objects" -o bench \
   "${design[@]}" "${bench[@]}" > "$build/build.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || [ ! -x "$program" ]; then

@@ -16,8 +16,9 @@ The design is **not signed off**: both levels pass the sign-off command,
 but the project's own clock-tree check fails on the flat skew. The
 partition (partition run 9) is routed to GDS and signed off, SIGNOFF PASS
 with 27 checks passed (runs: cluster 23, repeated with the bench's config
-test). Its mutant draw passes only with the partition-level extra bench,
-which a release does not count. The top (top run 12: top run 9's routed
+test). Its own bench is now the partition-level `tb/rme_cluster_tb.sv`,
+which passes the mutant draw at a release bar on its own (run record
+"Partition bench 1"); the other checks still rest on the top's bench. The top (top run 12: top run 9's routed
 layout after two ECO rounds, a last-fix stage and a clock-cell swap, on
 the frozen RTL) is routed to GDS with no router violation and signed off,
 SIGNOFF PASS with 30 checks passed; setup passes at +10.1 ps at SS and
@@ -55,9 +56,9 @@ from `make checks` targets on both routed levels of those runs.
 | Static IR inside the partition, virus power | 0.5% per rail | 0.360% VDD, 0.299% VSS (60.0 mW) | runs: cluster 23 |
 | Static IR in the top, virus power | 1.9% per rail | 1.46% at worst (sign-off passes, 271.1 mW) | runs: top 12a |
 | Static IR at 1.25 times virus power, both levels | 3% per rail | 2.27% VDD, 2.12% VSS, no 20 um region above 2.5% (top run 12 with partition run 9) | `make check-ir-combined`, runs: top 12a |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration, top run 12's sign-off); 100% lines, 100% branches (partition configuration, with its extra bench; 98.7% of branches by the design's own bench) | signoff `coverage`, runs: top 12a, cluster 23 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw, top run 12's sign-off); 29 of 30, 17 of 20 (partition draw with its extra bench; 25 of 30 by the design's own bench, which binds at a release) | signoff `mutants`, runs: top 12a, cluster 23 |
-| Bench time | 12 runs under 40 s | 25.5 s for the top's 12 runs and 21.4 s for the partition's 12, each in a sign-off run beside other jobs; the extra bench's 2 runs take about a second | signoff `bench`, runs: top 10a, cluster 23 |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration, top run 12's sign-off); 100% lines, 100% branches (partition configuration, by its own bench alone) | signoff `coverage`, runs: top 12a, partition bench 1 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw, top run 12's sign-off); 29 of 30, 18 of 20 (partition draw, by its own bench alone, as at a release) | signoff `mutants`, runs: top 12a, partition bench 1 |
+| Bench time | 12 runs under 40 s | 25.5 s for the top's 12 runs and 2.3 s for the partition's 11, each in a sign-off run beside other jobs | signoff `bench`, runs: top 10a, partition bench 1 |
 | CI time | about 20 minutes | 8 min 36 s in a clean clone of commit 023f61b, 5 jobs passed, beside one study on 4 threads (10 min 4 s for commit 8bfd603 alone on the machine) | `.ci/run` |
 
 ## State
@@ -73,22 +74,14 @@ Closed, from the commit that carries this README: the specification,
 interface and review table (`doc/`), the reference model and rule
 compiler, the Murphi models of flow ownership (`make model`), the full RTL,
 the bench (12 runs, all pass, 25.5 s in top run 10's sign-off, and passing in top run 12's; also from a random start,
-`tb/run_bench.sh --random-start`), the partition-level bench
-`tests/rme_cluster_link_tb.sv` (2 runs, an extra bench of the partition's
-sign-off), coverage, the constraints by mode, the
+`tb/run_bench.sh --random-start`), the partition's own bench
+`tb/rme_cluster_tb.sv` (11 runs at the partition's pins, all pass), coverage, the constraints by mode, the
 sign-off configuration, the flow stages from synthesis to GDS and views
 (`make flow`, `make handoff`, `make signoff`), the layouts of both levels
 with their full sign-off runs, the top's power grid (IR inside the limit
 alone and with the partitions), and the project's own checks.
 
-Open, each with its figure in `signoff/pending`: the partition's mutant
-draw at a release (the design's own bench catches 25 of 30, and the
-partition-level extra bench `tests/rme_cluster_link_tb.sv` the four more,
-which show only in cycles that the top never produces: the partition's
-first cycles out of reset and configuration words that the top's engine
-never sends; a checker of the partition ports bound inside the top's bench
-caught two of them, but sign-off's design check bars a bench that reaches
-inside the design); the flat skew (132.8 ps derated at SS, 109.8 ps at TT),
+Open, each with its figure in `signoff/pending`: the flat skew (132.8 ps derated at SS, 109.8 ps at TT),
 which needs tighter trees at both levels, since the partition's own spread
 comes to 96 to 98 ps derated and the top's own sinks span 122.7 ps derated
 at SS (run record "Clock-tree study 1"); and the slew limit on every pin, which
