@@ -471,7 +471,10 @@ context beats in index order, once no report is waiting and all four
 report credits have returned. A report that becomes ready meanwhile is sent
 between the context beats. The top issues an evict to a lane only when that
 lane's context buffer in the top is empty, so context beats need no
-credit.
+credit. The context beats are read from the slot as they leave, so the top
+sends an evicted slot no start or context until four cycles after its last
+context beat; a start taken earlier would replace the context on its way
+out.
 
 7.4 Config link
 ---------------

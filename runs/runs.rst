@@ -19,7 +19,8 @@ is top run 9's routed database after the ECO stage and its full route,
 row top 11a the same database after two ECO rounds and the last-fix
 stage, whose route ended as a full route, and row top 12a that result
 after the clock-cell swap, which changes no wire. Row cluster 24t is the
-routed candidate of a clock-tree study, without its scan-hold ECO. The DRC column of a routed run counts the
+routed candidate of a clock-tree study, without its scan-hold ECO. Row
+bench 1 is the partition's function checks with its own bench. The DRC column of a routed run counts the
 router's violations and sign-off's DRC markers in judged rules. The top's
 area holds its partitions, and its run 1a used partition views that were
 later found wrong.
@@ -94,4 +95,5 @@ later found wrong.
    top 11a      routed, fix  +10.1      0          -0.07      n/a       0, 0   104,267 (87%)       Top run 11
    top 12a      swapped      +10.1      0          +3.6       n/a       0, 0   104,267 (87%)       Top run 12
    cluster 24t  routed       +0.8       n/a        -3.8       n/a       0      n/a                 Clock-tree study 1
+   bench 1      function     n/a        n/a        n/a        n/a       n/a    n/a                 Partition bench 1
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================

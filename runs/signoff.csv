@@ -1,12 +1,10 @@
 name,figure,value
-rme_cluster,bench_cycles,13604
-rme_cluster,bench_report_latency_cycles,12
-rme_cluster,bench_report_per_kcycle,1000
-rme_cluster,bench_scan_bytes_per_kcycle,8000
-rme_cluster,bench_scan_bytes_per_kcycle_burst,7754
-rme_cluster,bench_scan_bytes_per_kcycle_heavy,3220
-rme_cluster,bench_virus_end_ns,10262.9
-rme_cluster,bench_virus_start_ns,7985.31
+rme_cluster,bench_cycles,5788
+rme_cluster,bench_report_latency_cycles,7
+rme_cluster,bench_report_per_kcycle,300
+rme_cluster,bench_scan_bytes_per_kcycle,2005
+rme_cluster,bench_virus_end_ns,6213.55
+rme_cluster,bench_virus_start_ns,3936
 rme_cluster,cell_area_um2,7104.54
 rme_cluster,core_area_um2,23374.7
 rme_cluster,die_area_um2,23374.7
@@ -14,7 +12,7 @@ rme_cluster,excepted_endpoints,0
 rme_cluster,exceptions,4
 rme_cluster,hold_slack_ns,0.001078
 rme_cluster,period_ns,1.111
-rme_cluster,power_mw,60.0469
+rme_cluster,power_mw,60.0437
 rme_cluster,setup_slack_ns,0.006905
 rme_cluster,synth_cells,45067
 rme_cluster,timed_endpoints,31586
