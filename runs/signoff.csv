@@ -1,7 +1,7 @@
 name,figure,value
 rme_cluster,bench_cycles,5788
 rme_cluster,bench_report_latency_cycles,7
-rme_cluster,bench_report_per_kcycle,300
+rme_cluster,bench_report_per_kcycle,277
 rme_cluster,bench_scan_bytes_per_kcycle,2005
 rme_cluster,bench_virus_end_ns,6213.55
 rme_cluster,bench_virus_start_ns,3936
