@@ -16,10 +16,11 @@ The design is **not signed off**: both levels pass the sign-off command,
 but the project's own clock-tree check fails on the flat skew. The
 partition (partition run 9) is routed to GDS and signed off, SIGNOFF PASS
 with 27 checks passed (runs: cluster 23, repeated with the bench's config
-test). Its own bench is now the partition-level `tb/rme_cluster_tb.sv`,
-which passes the mutant draw at a release bar on its own (run record
-"Partition bench 1"); the other checks still rest on the top's bench. The top (top run 12: top run 9's routed
-layout after two ECO rounds, a last-fix stage and a clock-cell swap, on
+test), which judged it through the top's bench. Its own bench is now the
+partition-level `tb/rme_cluster_tb.sv`, which passes the mutant draw at a
+release bar on its own; the function checks, power and IR were repeated
+with it (run record "Partition bench 1"). The top (top run 12: top run 9's
+routed layout after two ECO rounds, a last-fix stage and a clock-cell swap, on
 the frozen RTL) is routed to GDS with no router violation and signed off,
 SIGNOFF PASS with 30 checks passed; setup passes at +10.1 ps at SS and
 hold at +3.6 ps at FF (runs: top 12a). Flat timing of both levels passes
