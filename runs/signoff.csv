@@ -10,10 +10,10 @@ rme_cluster,core_area_um2,23374.7
 rme_cluster,die_area_um2,23374.7
 rme_cluster,excepted_endpoints,0
 rme_cluster,exceptions,4
-rme_cluster,hold_slack_ns,0.001078
+rme_cluster,hold_slack_ns,0.001855
 rme_cluster,period_ns,1.111
-rme_cluster,power_mw,60.0437
-rme_cluster,setup_slack_ns,0.006905
+rme_cluster,power_mw,60.1117
+rme_cluster,setup_slack_ns,0.006457
 rme_cluster,synth_cells,45067
 rme_cluster,timed_endpoints,31586
 rme_cluster,wire_length_um,358601
@@ -30,11 +30,11 @@ rme_top,core_area_um2,120143
 rme_top,die_area_um2,120143
 rme_top,excepted_endpoints,2364
 rme_top,exceptions,16
-rme_top,hold_slack_ns,0.003634
+rme_top,hold_slack_ns,0.004947
 rme_top,max_delays_ns,1
 rme_top,period_ns,1.111
-rme_top,power_mw,271.146
-rme_top,setup_slack_ns,0.010146
+rme_top,power_mw,271.519
+rme_top,setup_slack_ns,0.010894
 rme_top,synth_cells,36354
 rme_top,timed_endpoints,42231
 rme_top,wire_length_um,515539
