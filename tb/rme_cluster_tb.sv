@@ -214,8 +214,6 @@ module rme_cluster_tb;
   int         flow_reports  [FLOWS];
   bit [63:0]  flow_last     [FLOWS];
 
-  bit [255:0] zero_context  = '0;
-
   function automatic bit [255:0] pack_context(int flow);
     flow_t      x = model.flows[flow];
     bit [255:0] word = '0;
