@@ -122,3 +122,15 @@ The rest of the partition's sign-off (layout, timing and the record
 check) was not repeated, since the bench changes none of its inputs but
 the power workload. The recorded bench figures of the partition in
 ``runs/signoff.csv`` are now this bench's, and its power is the one above.
+
+5 Weaknesses
+============
+
+* A core reset leaves the slot contexts and the staged config words of
+  the partition with their values, while the specification says that a
+  core reset clears every register. Only legal traffic hides this, which
+  loads a slot or a word before it is read. It stands as a pending item.
+* While ``cfg_rvalid`` is low, ``cfg_rdata`` shows lane 1's last read
+  word. The specification leaves it open, and the bench does not judge
+  it.
+* ``test_so`` is not judged, since function mode does not define it.

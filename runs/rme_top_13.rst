@@ -88,6 +88,16 @@ and power were renewed in the committed record with ``--only slack,power
 so both levels are signed off by the command. The layout is top run 11's
 in every wire and position, so its pictures stand for this run.
 
+The top's bench was then changed: its tables load the rows of state 0,
+which a rule group without a start state scans, and ``test=resets`` takes
+six core resets in traffic in place of one, so that some fall on a beat
+waiting at the ingress (a trial had shown such a beat reading unloaded
+rows). All 12 runs pass with it on the RTL, and a second full run of
+``signoff/rme_top.toml`` on the same layout with the changed bench gave
+the same verdict and figures::
+
+    SIGNOFF PASS rme_top: 31 passed; not applicable: frozen, antenna, faults
+
 4 Own checks
 ============
 

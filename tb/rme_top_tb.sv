@@ -993,6 +993,11 @@ module rme_top_tb;
     set_field(1, 0, 'h0, 1'b1, 1'b0, 0);
     set_field(2, 0, 'h1, 1'b0, 1'b1, 0);
     set_field(3, 0, 'h0, 1'b1, 1'b1, 5);
+
+    // A group without a start state scans in state 0, and a beat left
+    // waiting across a core reset may open a stream in any group.
+    set_move(0, 0, 0, 0);
+    set_move(0, 8, 0, 0);
   endfunction
 
   // A few states, random moves and random opcode words in groups 0 and 1
@@ -3018,10 +3023,17 @@ module rme_top_tb;
     end
   endtask
 
+  localparam int CORE_RESETS_IN_TRAFFIC = 6;
+
   task automatic run_resets();
     setup_bench_tables();
     check_function("power-up at minimum reset length");
-    core_reset_in_traffic(0);
+
+    // Several core resets in traffic, so that some fall on a beat that waits
+    // at the ingress
+    for (int iteration = 0; iteration < CORE_RESETS_IN_TRAFFIC; iteration++) begin
+      core_reset_in_traffic(iteration);
+    end
     apb_reset_in_traffic(0);
     both_resets_in_traffic(0);
     for (int iteration = 0; iteration < 2; iteration++) begin
