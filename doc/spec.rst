@@ -766,4 +766,9 @@ sign-off pending list or in the README with its figure.
    top constraints                     the slew limit on every pin stands in a file
                                        of its own until the next run of the top
                                        from synthesis
+   core reset                          the partition's slot contexts and staged
+                                       config words keep their values through a
+                                       core reset, which section 2.3 says clears
+                                       every register; legal traffic loads them
+                                       before they are read
    ==================================  ================================================

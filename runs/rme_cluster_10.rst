@@ -97,3 +97,14 @@ the mean arrival. The run also passed the check of its figures against
 the committed record, whose slack and power were then renewed with
 ``--only slack,power --record``. The layout is partition run 9's in every
 wire and position, so its picture stands for this run.
+
+Once the partition-level bench ``tb/rme_cluster_tb.sv`` became the
+partition's own bench (run record "Partition bench 1"), the full run was
+repeated on the same layout, with ``-j 6`` beside the top's sign-off::
+
+    SIGNOFF PASS rme_cluster: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Slack is as above. The mutant draw reads 29 of 30 and 18 of 20 by this
+bench alone, with no extra bench, coverage 100% of lines and branches,
+and static IR 0.344% (VDD) and 0.296% (VSS) at 60.1 mW on the bench's
+virus run.

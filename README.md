@@ -15,12 +15,10 @@ dispatcher, context store, report path and registers, three SRAMs).
 Both levels pass the sign-off command, and every own check passes. The
 partition (partition run 10: partition run 9's routed layout after a
 clock trim that changes no wire) is routed to GDS and signed off, SIGNOFF
-PASS with 28 checks passed (runs: cluster 25), which judged it through
-the top's bench. Its own bench is now the partition-level
-`tb/rme_cluster_tb.sv`, which passes the mutant draw at a release bar on
-its own; the function checks, power and IR were repeated with it on
-partition run 9's layout (run record "Partition bench 1"). The top (top run 13: top run 9's routed layout after two ECO
-rounds, a last-fix stage and a clock trim, on the frozen RTL) is routed
+PASS with 28 checks passed (runs: cluster 25) with its own bench, the
+partition-level `tb/rme_cluster_tb.sv`, which passes the mutant draw at a
+release bar on its own (run record "Partition bench 1"). The top (top
+run 13: top run 9's routed layout after two ECO rounds, a last-fix stage and a clock trim, on the frozen RTL) is routed
 to GDS with no router violation and signed off, SIGNOFF PASS with
 31 checks passed; setup passes at +10.9 ps at SS and hold at +4.9 ps
 at FF (runs: top 13a). Flat timing of both levels passes in every mode
@@ -53,11 +51,11 @@ from `make checks` targets on both routed levels of those runs.
 | Partition starting utilization | 54% | 54.0% (cells and macros over the core, with scan flops) | `make check-utilization` |
 | Plain channels | 12 um at most | 11.88 um | `make check-utilization` |
 | SLVT share | 28% at most | 0.48% partition, 0.62% top, 0.50% flat (routed layouts of partition run 10 and top run 13) | `make check-slvt-share` |
-| Static IR inside the partition, virus power | 0.5% per rail | 0.360% VDD, 0.299% VSS (60.1 mW) | runs: cluster 25 |
+| Static IR inside the partition, virus power | 0.5% per rail | 0.344% VDD, 0.296% VSS (60.1 mW, the partition bench's virus run) | runs: cluster 25 |
 | Static IR in the top, virus power | 1.9% per rail | 1.46% at worst (sign-off passes, 271.5 mW) | runs: top 13a |
 | Static IR at 1.25 times virus power, both levels | 3% per rail | 2.27% VDD, 2.12% VSS, no 20 um region above 2.5% (top run 13 with partition run 10) | `make check-ir-combined`, runs: top 13a |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration, top run 13's sign-off); 100% lines, 100% branches (partition configuration, by its own bench alone) | signoff `coverage`, runs: top 13a, partition bench 1 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw, top run 13's sign-off); 29 of 30, 18 of 20 (partition draw, by its own bench alone, as at a release) | signoff `mutants`, runs: top 13a, partition bench 1 |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration, top run 13's sign-off); 100% lines, 100% branches (partition configuration, by its own bench alone) | signoff `coverage`, runs: top 13a, cluster 25 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw, top run 13's sign-off); 29 of 30, 18 of 20 (partition draw, by its own bench alone, as at a release) | signoff `mutants`, runs: top 13a, cluster 25 |
 | Bench time | 12 runs under 40 s | 25.5 s for the top's 12 runs and 2.3 s for the partition's 11, each in a sign-off run beside other jobs | signoff `bench`, runs: top 10a, partition bench 1 |
 | CI time | about 20 minutes | 8 min 36 s in a clean clone of commit 023f61b, 5 jobs passed, beside one study on 4 threads (10 min 4 s for commit 8bfd603 alone on the machine) | `.ci/run` |
 
@@ -81,8 +79,12 @@ sign-off configuration, the flow stages from synthesis to GDS and views
 with their full sign-off runs, the clock trees (flat skew within its limit at every corner), the top's power grid (IR inside the limit
 alone and with the partitions), and the project's own checks.
 
-Open, each with its figure in `signoff/pending`: the slew limit on every pin, which stands in
-`flow/rme_top.limits.sdc` until the next run of the top from synthesis.
+Open, each with its figure in `signoff/pending`: the slew limit on every
+pin, which stands in `flow/rme_top.limits.sdc` until the next run of the
+top from synthesis; the final reports' timing, which leaves the wires
+out; and registers that a core reset leaves as they are (the partition's
+slot contexts and staged config words), while the specification says
+that a core reset clears every register.
 The sizes are above the plan. The nominal skew target of 50 ps is met at
 SS and missed at TT and FF (52.7 and 58.6 ps), while the 100 ps limit is
 met at every corner.
