@@ -108,3 +108,8 @@ Slack is as above. The mutant draw reads 29 of 30 and 18 of 20 by this
 bench alone, with no extra bench, coverage 100% of lines and branches,
 and static IR 0.344% (VDD) and 0.296% (VSS) at 60.1 mW on the bench's
 virus run.
+
+A run with the release bars, ``signoff run signoff/rme_cluster.toml
+--release``, on the same layout and bench gave the same verdict::
+
+    SIGNOFF PASS rme_cluster: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

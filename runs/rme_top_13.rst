@@ -98,6 +98,12 @@ the same verdict and figures::
 
     SIGNOFF PASS rme_top: 31 passed; not applicable: frozen, antenna, faults
 
+A third run with the release bars, ``signoff run signoff/rme_top.toml
+--release``, with ``-j 6`` beside the top's detailed route of another
+branch, gave the same verdict::
+
+    SIGNOFF PASS rme_top: 31 passed; not applicable: frozen, antenna, faults
+
 4 Own checks
 ============
 

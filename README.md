@@ -12,7 +12,8 @@ dispatcher, context store, report path and registers, three SRAMs).
 
 ![Routed top (top run 11, whose wires and placement top run 13 keeps), M9 straps over the four partitions and the spine](runs/rme_top_final.png)
 
-Both levels pass the sign-off command, and every own check passes. The
+Both levels pass the sign-off command, also with its release bars
+(`signoff run --release`), and every own check passes. The
 partition (partition run 10: partition run 9's routed layout after a
 clock trim that changes no wire) is routed to GDS and signed off, SIGNOFF
 PASS with 28 checks passed (runs: cluster 25) with its own bench, the
