@@ -758,13 +758,6 @@ sign-off pending list or in the README with its figure.
    ==================================  ================================================
    partition size                      51,263 placed cells against 25,000 planned
    top size                            46,557 own cells against 12,000 planned
-   partition mutants                   29 of 30 with the partition-level extra bench,
-                                       25 of 30 by the design's own bench, which
-                                       binds at a release (bar 26); the four that
-                                       only the extra bench catches show only in
-                                       cycles that the top never produces, or at
-                                       the partition's ports, which the top's
-                                       bench may not reach
    clock trees                         the flat skew meets its limit at every corner
                                        (91.4 ps derated at SS, top run 13); the
                                        nominal target of 50 ps is met at SS
@@ -773,4 +766,9 @@ sign-off pending list or in the README with its figure.
    top constraints                     the slew limit on every pin stands in a file
                                        of its own until the next run of the top
                                        from synthesis
+   core reset                          the partition's slot contexts and staged
+                                       config words keep their values through a
+                                       core reset, which section 2.3 says clears
+                                       every register; legal traffic loads them
+                                       before they are read
    ==================================  ================================================

@@ -1,12 +1,10 @@
 name,figure,value
-rme_cluster,bench_cycles,13604
-rme_cluster,bench_report_latency_cycles,12
-rme_cluster,bench_report_per_kcycle,1000
-rme_cluster,bench_scan_bytes_per_kcycle,8000
-rme_cluster,bench_scan_bytes_per_kcycle_burst,7754
-rme_cluster,bench_scan_bytes_per_kcycle_heavy,3220
-rme_cluster,bench_virus_end_ns,10262.9
-rme_cluster,bench_virus_start_ns,7985.31
+rme_cluster,bench_cycles,5788
+rme_cluster,bench_report_latency_cycles,7
+rme_cluster,bench_report_per_kcycle,277
+rme_cluster,bench_scan_bytes_per_kcycle,2005
+rme_cluster,bench_virus_end_ns,6213.55
+rme_cluster,bench_virus_start_ns,3936
 rme_cluster,cell_area_um2,7104.54
 rme_cluster,core_area_um2,23374.7
 rme_cluster,die_area_um2,23374.7
