@@ -63,7 +63,10 @@ foreach inst [$block getInsts] {
 # edge, where the dispatcher's and the context store's wires fill M5 and
 # M7, and across the report queue SRAM (142 um for a 75 um leg). A feed
 # later than the median of the four by more than half of its first pad
-# loses that pad, the one on the clk port's net beside the port.
+# loses that pad, the one on the clk port's net beside the port. A feed
+# loses one pad at most: taking out a second one, on the net that the
+# first removal had joined, stopped the incremental route with GRT-0703,
+# and the clock trim after the last fixes evens the feeds out.
 proc feed_arrival {name} {
   return [get_property [get_pins $name/clk] arrival_max_rise]
 }
@@ -75,7 +78,7 @@ foreach inst [$block getInsts] {
 }
 set port_net [[$block findBTerm clk] getNet]
 set removed_pads 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 1} {incr round} {
   set arrivals {}
   foreach name $partitions {
     lappend arrivals [feed_arrival $name]
