@@ -457,6 +457,78 @@ proc speedup_below {name} {
 lassign [subtree_limits $width] need spare
 
 # =============================================================================
+# Last setup misses
+# =============================================================================
+
+# A pin by its full name: brackets in the instance's name are escaped, a
+# bus terminal's are not
+proc endpoint_slack {pin_name delay} {
+  set split [string last / $pin_name]
+  set inst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$split - 1}]]]
+  set pin [get_pins $inst/[string range $pin_name [expr {$split + 1}] end]]
+  set paths [find_timing_paths -path_delay $delay -to $pin -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e6
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Endpoints under the setup margin take SLVT twins of the cells on their
+# worst path, the worst endpoint first. A path's swaps are taken back when
+# its endpoint does not gain, or when hold falls below its margin and below
+# where it was. repair_timing's own Vt swap stopped with a segmentation
+# fault on the routed top of the next-top run (in the global router's
+# database callback), so the swaps are made here.
+set setup_margin $::env(TRIM_SETUP_MARGIN)
+set data_swaps 0
+set tried [dict create]
+for {set round 0} {$round < 400 && [sta::worst_slack -max] < $setup_margin} {incr round} {
+  set hold_floor_now [expr {min([sta::worst_slack -min], $::env(TRIM_HOLD_MARGIN))}]
+  set chosen ""
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max $setup_margin] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {![dict exists $tried $endpoint]} {
+      set chosen $path
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    break
+  }
+  dict set tried $endpoint 1
+  set before [get_property $chosen slack]
+  set changed {}
+  foreach point [get_property $chosen points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set name [string map {[ \\[ ] \\]} [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict exists $parent $name]} {
+      continue
+    }
+    set twin [twin_of $name]
+    if {$twin eq ""} {
+      continue
+    }
+    lappend changed $name [[$inst getMaster] getName]
+    swap_to $name $twin
+  }
+  if {[llength $changed] == 0} {
+    continue
+  }
+  if {[endpoint_slack $endpoint max] <= $before || [sta::worst_slack -min] < $hold_floor_now} {
+    foreach {name master} $changed {
+      swap_to $name $master
+    }
+  } else {
+    incr data_swaps [expr {[llength $changed] / 2}]
+  }
+}
+trim_report "$data_swaps data cells swapped for setup at [dict size $tried] endpoints"
+
+# =============================================================================
 # Last hold misses
 # =============================================================================
 
@@ -474,19 +546,6 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max
 }
 puts "clock_trim: [llength $candidates] hold endpoints under $touch_margin ps"
 
-# A pin by its full name: brackets in the instance's name are escaped, a
-# bus terminal's are not
-proc endpoint_hold {pin_name} {
-  set split [string last / $pin_name]
-  set inst [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$split - 1}]]]
-  set pin [get_pins $inst/[string range $pin_name [expr {$split + 1}] end]]
-  set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return 1e6
-  }
-  return [get_property [lindex $paths 0] slack]
-}
-
 set touched 0
 foreach candidate $candidates {
   lassign $candidate endpoint start end
@@ -495,7 +554,7 @@ foreach candidate $candidates {
   }
   set shared [path_cells $start]
   foreach name [path_cells $end] {
-    if {[endpoint_hold $endpoint] >= $touch_margin || [lsearch -exact $shared $name] >= 0} {
+    if {[endpoint_slack $endpoint min] >= $touch_margin || [lsearch -exact $shared $name] >= 0} {
       break
     }
     if {[dict exists $swapped $name] || ![dict exists $gain $name] || ![dict exists $spare $name] \
@@ -503,11 +562,11 @@ foreach candidate $candidates {
       continue
     }
     set master [[[$block findInst $name] getMaster] getName]
-    set before       [endpoint_hold $endpoint]
+    set before       [endpoint_slack $endpoint min]
     set design_hold  [sta::worst_slack -min]
     set design_setup [sta::worst_slack -max]
     swap_to $name [dict get $twins $name]
-    set after [endpoint_hold $endpoint]
+    set after [endpoint_slack $endpoint min]
     if {$after > $before && [sta::worst_slack -min] >= $design_hold - 0.001 \
           && [sta::worst_slack -max] >= min($design_setup, $touch_setup)} {
       dict set swapped $name $master

@@ -286,10 +286,10 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.sha256 | $(TOP)/4_place.odb
 
 # Global route and repair
 $(TOP)/5_1_global_route.sha256: flow-always $(TOP)/4_cts.sha256
-	$(call digest,$(TOP)/4_cts.sha256 $(TOP_SDC) flow/libraries.tcl flow/global_route.tcl flow/clock_balance.tcl flow/top_clock.tcl,slow fast M7 4 keep top)
+	$(call digest,$(TOP)/4_cts.sha256 $(TOP_SDC) flow/libraries.tcl flow/global_route.tcl flow/clock_balance.tcl flow/top_clock.tcl,slow fast M7 4 keep top resistance)
 
 $(TOP)/5_1_global_route.odb: $(TOP)/5_1_global_route.sha256 | $(TOP)/4_cts.odb
-	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 HOLD_BUFFER_PERCENT=4 HOLD_KEEP_SETUP=1 TOP_CLOCK=1 \
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 HOLD_BUFFER_PERCENT=4 HOLD_KEEP_SETUP=1 TOP_CLOCK=1 RESISTANCE_AWARE=1 \
 	  $(OPENROAD) flow/global_route.tcl > $(TOP)/5_1_global_route.log 2>&1
 
 # Detailed route
@@ -302,59 +302,34 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha256 | $(TOP)/5_1_global_route.odb
 	$(FLOW_ENV) BUILD_DIR=$(TOP) ROUTING_TOP=M7 \
 	  $(OPENROAD) flow/detail_route.tcl > $(TOP)/5_2_route.log 2>&1
 
-# ECO rounds on the routed database (rme_top.eco.tcl), each in a folder of
-# its own, since the script reads 5_2_route.odb and writes 5_3_eco.odb where
-# it runs: the partition feeds evened out, then slew, setup and hold
-# repaired on the extracted wires, scan inputs among the rest, and the whole
-# top routed again from its guides (78.7 minutes on 12 threads in top run
-# 10). The second round starts from the first one's result.
-ECO_ROUND_ENV = $(FLOW_ENV) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7
+# One ECO round on the routed database (rme_top.eco.tcl), in a folder of its
+# own, since the script reads 5_2_route.odb and writes 5_3_eco.odb where it
+# runs: the partition feeds evened out, then slew, setup and hold repaired
+# on the extracted wires, the top routed again, and the result extracted and
+# reported in a session of its own.
+ECO_ENV = $(FLOW_ENV) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 BUILD_DIR=$(TOP)/eco
 
-define eco_round
-$(TOP)/eco_$(1)/5_3_eco.sha256: flow-always $(2).sha256
-	$$(call digest,$(2).sha256 $$(TOP_SDC) flow/libraries.tcl flow/rme_top.eco.tcl,slow fast M7)
+$(TOP)/eco/5_3_eco.sha256: flow-always $(TOP)/5_2_route.sha256
+	$(call digest,$(TOP)/5_2_route.sha256 $(TOP_SDC) flow/libraries.tcl flow/rme_top.eco.tcl,slow fast M7)
 
-$(TOP)/eco_$(1)/5_3_eco.odb: private FLOW_THREADS := 12
-$(TOP)/eco_$(1)/5_3_eco.odb: $(TOP)/eco_$(1)/5_3_eco.sha256 | $(2).odb
-	ln -sfn $(CURDIR)/$(2).odb $(TOP)/eco_$(1)/5_2_route.odb
-	$$(ECO_ROUND_ENV) BUILD_DIR=$(TOP)/eco_$(1) ECO_STEP=extract \
-	  $$(OPENROAD) flow/rme_top.eco.tcl > $(TOP)/eco_$(1)/5_3_eco_extract.log 2>&1
-	$$(ECO_ROUND_ENV) BUILD_DIR=$(TOP)/eco_$(1) ECO_STEP=repair \
-	  $$(OPENROAD) flow/rme_top.eco.tcl > $(TOP)/eco_$(1)/5_3_eco.log 2>&1
-endef
-$(eval $(call eco_round,1,$(TOP)/5_2_route))
-$(eval $(call eco_round,2,$(TOP)/eco_1/5_3_eco))
+$(TOP)/eco/5_3_eco.odb: private FLOW_THREADS := 12
+$(TOP)/eco/5_3_eco.odb: $(TOP)/eco/5_3_eco.sha256 | $(TOP)/5_2_route.odb
+	ln -sfn $(CURDIR)/$(TOP)/5_2_route.odb $(TOP)/eco/5_2_route.odb
+	$(ECO_ENV) ECO_STEP=extract $(OPENROAD) flow/rme_top.eco.tcl > $(TOP)/eco/5_3_eco_extract.log 2>&1
+	$(ECO_ENV) ECO_STEP=repair $(OPENROAD) flow/rme_top.eco.tcl > $(TOP)/eco/5_3_eco.log 2>&1
+	$(ECO_ENV) ECO_STEP=check $(OPENROAD) flow/rme_top.eco.tcl > $(TOP)/eco/5_3_eco_check.log 2>&1
 
-# Last fixes on the second round's result (rme_top.fix.tcl), in a folder of
-# their own: slew on the routed wires, setup and hold, and a route of the
-# changed nets alone, with the full route of the top from its guides after a
-# DRT-1231 stop (exit code 3); the result is extracted and reported in a
-# session of its own.
-FIX_ENV = $(ECO_ROUND_ENV) BUILD_DIR=$(TOP)/fix FIX_SOURCE=$(TOP)/eco_2/5_3_eco.odb
-
-$(TOP)/fix/5_3_eco.sha256: flow-always $(TOP)/eco_2/5_3_eco.sha256
-	$(call digest,$(TOP)/eco_2/5_3_eco.sha256 $(TOP_SDC) flow/libraries.tcl flow/rme_top.fix.tcl,slow fast M7)
-
-$(TOP)/fix/5_3_eco.odb: private FLOW_THREADS := 12
-$(TOP)/fix/5_3_eco.odb: $(TOP)/fix/5_3_eco.sha256 | $(TOP)/eco_2/5_3_eco.odb
-	$(FIX_ENV) ECO_STEP=extract $(OPENROAD) flow/rme_top.fix.tcl > $(TOP)/fix/5_3_fix_extract.log 2>&1
-	$(FIX_ENV) ECO_STEP=repair $(OPENROAD) flow/rme_top.fix.tcl > $(TOP)/fix/5_3_fix.log 2>&1; rc=$$?; \
-	if [ $$rc -eq 3 ]; then \
-	  $(FIX_ENV) ECO_STEP=fullroute $(OPENROAD) flow/rme_top.fix.tcl > $(TOP)/fix/5_3_fix_fullroute.log 2>&1 || exit 1; \
-	elif [ $$rc -ne 0 ]; then exit $$rc; fi
-	$(FIX_ENV) ECO_STEP=check $(OPENROAD) flow/rme_top.fix.tcl > $(TOP)/fix/5_3_fix_check.log 2>&1
-
-# Clock trim of the top on the extracted wires of the last fixes
+# Clock trim of the top on the extracted wires of the ECO round
 # (clock_trim.tcl), against the partition's trimmed views: the latest
 # sinks, the partition feeds among them, are brought in by SLVT twins of
 # their clock cells, and the last hold misses are mended the same way
 TRIM_ENV = $(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
-  BLOCK_VIEWS=$(CLUSTER_TRIM) TOP_CLOCK=1 TRIM_SOURCE=$(TOP)/fix/5_3_eco.odb TRIM_SPEF=$(TOP)/fix/5_3_fix_check.spef
+  BLOCK_VIEWS=$(CLUSTER_TRIM) TOP_CLOCK=1 TRIM_SOURCE=$(TOP)/eco/5_3_eco.odb TRIM_SPEF=$(TOP)/eco/5_3_eco_check.spef
 
-$(TOP)/5_3_eco.sha256: flow-always $(TOP)/fix/5_3_eco.sha256 $(CLUSTER_TRIM)/abstract.sha256
-	$(call digest,$(TOP)/fix/5_3_eco.sha256 $(CLUSTER_TRIM)/abstract.sha256 $(TOP_SDC) flow/libraries.tcl flow/top_clock.tcl flow/clock_trim.tcl,slow fast $(TRIM_MARGINS))
+$(TOP)/5_3_eco.sha256: flow-always $(TOP)/eco/5_3_eco.sha256 $(CLUSTER_TRIM)/abstract.sha256
+	$(call digest,$(TOP)/eco/5_3_eco.sha256 $(CLUSTER_TRIM)/abstract.sha256 $(TOP_SDC) flow/libraries.tcl flow/top_clock.tcl flow/clock_trim.tcl,slow fast $(TRIM_MARGINS))
 
-$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | $(TOP)/fix/5_3_eco.odb $(CLUSTER_TRIM)/rme_cluster.lef
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | $(TOP)/eco/5_3_eco.odb $(CLUSTER_TRIM)/rme_cluster.lef
 	$(TRIM_ENV) FLOW_CORNERS=slow TRIM_STEP=select $(OPENROAD) flow/clock_trim.tcl > $(TOP)/clock_trim_select.log 2>&1
 	$(TRIM_ENV) FLOW_CORNERS="slow fast" TRIM_STEP=apply TRIM_OUTPUT=$@ $(TRIM_MARGINS) \
 	  $(OPENROAD) flow/clock_trim.tcl > $(TOP)/clock_trim.log 2>&1

@@ -31,8 +31,25 @@ set congestion {}
 if {[info exists ::env(ALLOW_CONGESTION)]} {
   set congestion -allow_congestion
 }
+# Layer assignment weighs each layer's resistance (RESISTANCE_AWARE): in
+# the next-top run the long nets of the dispatcher's slowest paths lay half
+# on M2 and M3, as their guides had put them.
+set route_options $congestion
+if {[info exists ::env(RESISTANCE_AWARE)]} {
+  lappend route_options -resistance_aware
+}
 pin_access
-global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose {*}$congestion
+global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose {*}$route_options
+
+# The top evens out its partition feeds on the first route's wires, and
+# routes again where a pad came out.
+if {[info exists ::env(TOP_CLOCK)]} {
+  source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+  source $::env(PROJECT_DIR)/flow/top_clock.tcl
+  if {[top_feeds_after_global_route [ord::get_db_block]] > 0} {
+    global_route -congestion_report_file $build/reports/5_1_congestion.rpt {*}$route_options
+  }
+}
 
 estimate_parasitics -global_routing
 puts "global_route: before repair"
@@ -83,7 +100,7 @@ set_dont_use $delay_cells
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt {*}$congestion
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt {*}$route_options
 
 # The top evens out its clock leaves and partition feeds once more, on the
 # wires of the route that ended the repair (top_clock.tcl): in top run 8
@@ -91,12 +108,10 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 # read 52 ps of slew at its sinks, onto 132 um of M3, and it came out at
 # 229 ps routed.
 if {[info exists ::env(TOP_CLOCK)]} {
-  source $::env(PROJECT_DIR)/flow/clock_balance.tcl
-  source $::env(PROJECT_DIR)/flow/top_clock.tcl
   global_route -start_incremental
   top_clock_after_global_route [ord::get_db_block]
   global_connect
-  global_route -end_incremental {*}$congestion
+  global_route -end_incremental {*}$route_options
 }
 
 # The incremental route that ends the repair moves wires that the hold
@@ -122,7 +137,7 @@ for {set round 0} {$round < 2} {incr round} {
   repair_design -slew_margin 10 -cap_margin 10
   detailed_placement
   global_connect
-  global_route -end_incremental {*}$congestion
+  global_route -end_incremental {*}$route_options
 }
 
 # =============================================================================

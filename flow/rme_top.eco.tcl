@@ -6,45 +6,67 @@ set build    $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(FLOW_THREADS)
 
-read_db $build/5_2_route.odb
-source $::env(PROJECT_DIR)/flow/libraries.tcl
-set block [ord::get_db_block]
 file mkdir $build/reports
-
-# =============================================================================
-# Extraction
-# =============================================================================
-
-# A database written after extraction loses the router's patches, so the
-# routed wires are extracted in a session of their own (ECO_STEP extract),
-# and the repair session reads them back.
-if {$::env(ECO_STEP) eq "extract"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/5_3_eco_routed.spef
-  exit
-}
-
-cell_choice
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-read_spef $build/5_3_eco_routed.spef
-
-# Nets that the repair changes are estimated from placement; every other
-# net keeps its extracted wires. The global router starts from the routed
-# database's guides, so that only the nets that change are routed again.
-est::set_parasitics_src placement
-set_routing_layers -signal M2-$::env(ROUTING_TOP) -clock M4-$::env(ROUTING_TOP)
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.15
-global_route -start_incremental
 
 proc eco_report {tag} {
   puts [format "rme_top.eco: %s: setup %.1f ps, TNS %.1f ps, hold %.1f ps, %d slew misses" $tag \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
     [sta::max_slew_violation_count]]
 }
+
+# Timing on the SPEF of a routed database, read once for each corner
+proc read_routed {spef} {
+  cell_choice
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(FLOW_CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# =============================================================================
+# Extraction, and the check of the result
+# =============================================================================
+
+# A database written after extraction loses the router's patches, so the
+# routed wires are extracted in a session of their own (ECO_STEP extract),
+# and the repair session reads them back. ECO_STEP check extracts the
+# rerouted result for the stages after it and reports on it.
+if {$::env(ECO_STEP) eq "extract"} {
+  read_db $build/5_2_route.odb
+  source $::env(PROJECT_DIR)/flow/libraries.tcl
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/5_3_eco_routed.spef
+  exit
+}
+
+if {$::env(ECO_STEP) eq "check"} {
+  read_db $build/5_3_eco.odb
+  source $::env(PROJECT_DIR)/flow/libraries.tcl
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/5_3_eco_check.spef
+  read_routed $build/5_3_eco_check.spef
+  eco_report "rerouted"
+  report_check_types -max_slew -max_capacitance -violators
+  report_checks -path_delay max -format end -group_path_count 5
+  report_checks -path_delay min -format end -group_path_count 5
+  exit
+}
+
+read_db $build/5_2_route.odb
+source $::env(PROJECT_DIR)/flow/libraries.tcl
+set block [ord::get_db_block]
+read_routed $build/5_3_eco_routed.spef
+
+# Nets that the repair changes are estimated from placement; every other
+# net keeps its extracted wires. No incremental global route is open during
+# the repair: on this top one stops with GRT-0703 once a net that it has
+# updated is changed again (a second pad taken off a feed, or a buffer that
+# repair_timing removes on a net that repair_design had buffered), so the
+# repaired placement is routed globally from the start.
+est::set_parasitics_src placement
+
 eco_report "routed"
 
 # Cells ahead of the repair
@@ -57,16 +79,10 @@ foreach inst [$block getInsts] {
 # Partition feeds
 # =============================================================================
 
-# The feeds were padded on placement wires at the tree stage. Routed, the
-# feed of u_cluster_2 reached its pin 34 ps after the other three in top
-# run 9: the global route took one leg of its climb off the spine's west
-# edge, where the dispatcher's and the context store's wires fill M5 and
-# M7, and across the report queue SRAM (142 um for a 75 um leg). A feed
-# later than the median of the four by more than half of its first pad
-# loses that pad, the one on the clk port's net beside the port. A feed
-# loses one pad at most: taking out a second one, on the net that the
-# first removal had joined, stopped the incremental route with GRT-0703,
-# and the clock trim after the last fixes evens the feeds out.
+# The feeds are evened out on the first global route's wires. A feed that
+# the routed wires still bring later than the median of the four by more
+# than half of its first pad loses that pad, the one on the clk port's net
+# beside the port, and the clock trim evens the feeds out after the round.
 proc feed_arrival {name} {
   return [get_property [get_pins $name/clk] arrival_max_rise]
 }
@@ -77,38 +93,33 @@ foreach inst [$block getInsts] {
   }
 }
 set port_net [[$block findBTerm clk] getNet]
-set removed_pads 0
-for {set round 0} {$round < 1} {incr round} {
-  set arrivals {}
-  foreach name $partitions {
-    lappend arrivals [feed_arrival $name]
-  }
-  set sorted [lsort -real $arrivals]
-  set median [expr {([lindex $sorted 1] + [lindex $sorted 2]) / 2.0}]
-  set changed 0
-  foreach name $partitions arrival $arrivals {
-    puts [format "rme_top.eco: %s/clk at %.1f ps, median %.1f ps" $name $arrival $median]
-    set first_pad ""
-    foreach iterm [$port_net getITerms] {
-      if {[string match clkfeed_${name}_pad_* [[$iterm getInst] getName]]} {
-        set first_pad [[$iterm getInst] getName]
-      }
-    }
-    if {$first_pad eq ""} {
-      continue
-    }
-    set pad_delay [expr {[get_property [get_pins $first_pad/Y] arrival_max_rise] -
-                         [get_property [get_pins $first_pad/A] arrival_max_rise]}]
-    if {$arrival - $median > 0.5 * $pad_delay} {
-      puts [format "rme_top.eco: %s removed from the feed of %s (%.1f ps)" $first_pad $name $pad_delay]
-      remove_buffers $first_pad
-      incr removed_pads
-      set changed 1
+set arrivals {}
+foreach name $partitions {
+  lappend arrivals [feed_arrival $name]
+}
+set sorted [lsort -real $arrivals]
+set median [expr {([lindex $sorted 1] + [lindex $sorted 2]) / 2.0}]
+set late_pads {}
+foreach name $partitions arrival $arrivals {
+  puts [format "rme_top.eco: %s/clk at %.1f ps, median %.1f ps" $name $arrival $median]
+  set first_pad ""
+  foreach iterm [$port_net getITerms] {
+    if {[string match clkfeed_${name}_pad_* [[$iterm getInst] getName]]} {
+      set first_pad [[$iterm getInst] getName]
     }
   }
-  if {!$changed} {
-    break
+  if {$first_pad eq ""} {
+    continue
   }
+  set pad_delay [expr {[get_property [get_pins $first_pad/Y] arrival_max_rise] -
+                       [get_property [get_pins $first_pad/A] arrival_max_rise]}]
+  if {$arrival - $median > 0.5 * $pad_delay} {
+    puts [format "rme_top.eco: %s removed from the feed of %s (%.1f ps)" $first_pad $name $pad_delay]
+    lappend late_pads $first_pad
+  }
+}
+foreach pad $late_pads {
+  remove_buffers $pad
 }
 eco_report "feeds"
 
@@ -178,15 +189,14 @@ eco_report "placed"
 # Route
 # =============================================================================
 
-# The incremental global route gives the changed nets new guides, and the
-# detailed route then starts from no wire at all. With the other wires kept
-# (7,727 nets rerouted around 447 new cells), the route stopped three times
-# with DRT-1231 on scan pins that had kept their wires, the last time in
-# its third pass; the full route of the same placement had never stopped.
+# The repaired placement is routed again from no wire at all, with the
+# global route stage's settings. With the other wires kept (7,727 nets
+# rerouted around 447 new cells), the route stopped three times with
+# DRT-1231 on scan pins that had kept their wires, the last time in its
+# third pass; the full route of the same placement had never stopped.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
-global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
 set wires 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -195,6 +205,12 @@ foreach net [$block getNets] {
   }
 }
 puts "rme_top.eco: wires taken off all $wires routed nets"
+set_routing_layers -signal M2-$::env(ROUTING_TOP) -clock M4-$::env(ROUTING_TOP)
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.15
+pin_access
+global_route -resistance_aware -congestion_report_file $build/reports/5_3_congestion.rpt
 set_routing_layers -signal M2-$::env(ROUTING_TOP) -clock M2-$::env(ROUTING_TOP)
 detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
 write_db $build/5_3_eco.odb

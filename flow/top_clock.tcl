@@ -421,6 +421,59 @@ proc top_clock_after_tree {block} {
 }
 
 # =============================================================================
+# After the first global route: partition feeds
+# =============================================================================
+
+# The feeds were padded on placement wires at the tree stage, where a detour
+# does not show. In the next-top run the global route took the climb of
+# u_cluster_2's feed off the spine's west edge, whose M5 and M7 tracks the
+# dispatcher's and the ingress's wires fill at the west channel's mouth, and
+# over the report-queue SRAM (170 um of wire for a 75 um leg); routed, that
+# pin came 54 ps after the median of the four. A feed later than the median
+# by more than half of its first pad loses that pad here, before the
+# incremental session of the repair opens, and the caller routes again.
+# Removing pads inside an incremental session stops the global router with
+# GRT-0703 once a net is changed a second time.
+proc top_feeds_after_global_route {block} {
+  estimate_parasitics -global_routing
+  set partitions {}
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+      lappend partitions [$inst getName]
+      lappend arrivals [feed_arrival [$inst getName]]
+    }
+  }
+  set sorted [lsort -real $arrivals]
+  set median [expr {([lindex $sorted 1] + [lindex $sorted 2]) / 2.0}]
+  set port_net [[$block findBTerm clk] getNet]
+  set removed {}
+  foreach name $partitions arrival $arrivals {
+    set first_pad ""
+    foreach iterm [$port_net getITerms] {
+      if {[string match clkfeed_${name}_pad_* [[$iterm getInst] getName]]} {
+        set first_pad [[$iterm getInst] getName]
+      }
+    }
+    set pad_delay 0.0
+    if {$first_pad ne ""} {
+      set pad_delay [expr {[get_property [get_pins $first_pad/Y] arrival_max_rise] -
+                           [get_property [get_pins $first_pad/A] arrival_max_rise]}]
+    }
+    puts [format "top_clock: %s/clk at %.1f ps on the first global route, median %.1f ps" $name $arrival $median]
+    if {$first_pad ne "" && $arrival - $median > 0.5 * $pad_delay} {
+      puts [format "top_clock: %s taken out of the feed of %s (%.1f ps)" $first_pad $name $pad_delay]
+      lappend removed $first_pad
+    }
+  }
+  foreach pad $removed {
+    remove_buffers $pad
+  }
+  return [llength $removed]
+}
+
+# =============================================================================
 # After global route: leaves and feeds on the global route's wires
 # =============================================================================
 
