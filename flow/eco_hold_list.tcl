@@ -19,7 +19,14 @@ source $::env(PROJECT_DIR)/flow/libraries.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# The extracted wires are written and read back for each corner: timing
+# right after extract_parasitics in the same session leaves them out.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_3_eco_hold.spef
+foreach corner $::env(FLOW_CORNERS) {
+  read_spef -corner $corner $build/5_3_eco_hold.spef
+}
 
 # A margin of 8 ps. The flow's extraction, one rule set for every corner,
 # read 3 scan inputs of partition run 6 above 5 ps that sign-off, with its own

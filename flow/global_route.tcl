@@ -33,7 +33,9 @@ if {[info exists ::env(ALLOW_CONGESTION)]} {
 }
 # Layer assignment weighs each layer's resistance (RESISTANCE_AWARE): in
 # the next-top run the long nets of the dispatcher's slowest paths lay half
-# on M2 and M3, as their guides had put them.
+# on M2 and M3, as their guides had put them. The incremental routes that
+# end each repair go without it, since with it the one after the top's
+# clock steps ended with overflow (GRT-0116, trial x1).
 set route_options $congestion
 if {[info exists ::env(RESISTANCE_AWARE)]} {
   lappend route_options -resistance_aware
@@ -100,7 +102,7 @@ set_dont_use $delay_cells
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt {*}$route_options
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt {*}$congestion
 
 # The top evens out its clock leaves and partition feeds once more, on the
 # wires of the route that ended the repair (top_clock.tcl): in top run 8
@@ -111,7 +113,7 @@ if {[info exists ::env(TOP_CLOCK)]} {
   global_route -start_incremental
   top_clock_after_global_route [ord::get_db_block]
   global_connect
-  global_route -end_incremental {*}$route_options
+  global_route -end_incremental {*}$congestion
 }
 
 # The incremental route that ends the repair moves wires that the hold
@@ -137,7 +139,7 @@ for {set round 0} {$round < 2} {incr round} {
   repair_design -slew_margin 10 -cap_margin 10
   detailed_placement
   global_connect
-  global_route -end_incremental {*}$route_options
+  global_route -end_incremental {*}$congestion
 }
 
 # =============================================================================

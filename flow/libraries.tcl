@@ -77,19 +77,23 @@ proc cell_choice {} {
   set_dont_use $dont_use_cells
   source $platform/setRC.tcl
 
-  # Wire delays estimated on global route wires came out 19% short of the
-  # extracted ones on the routed top of the next-top run (sum over 11,362
-  # signal nets), while capacitance agreed within 10%: every estimate takes
-  # the platform's resistance of M2 to M7 a quarter higher.
-  foreach {layer resistance capacitance} {
-    M2 4.62311E-02 1.84542E-01
-    M3 3.63251E-02 1.53955E-01
-    M4 2.03083E-02 1.89434E-01
-    M5 1.93005E-02 1.71593E-01
-    M6 1.18619E-02 1.76146E-01
-    M7 1.25311E-02 1.47030E-01
-  } {
-    set_layer_rc -layer $layer -resistance [expr {1.25 * $resistance}] -capacitance $capacitance
+  # On the routed top of the next-top run, wire delays estimated on the
+  # global route's wires came out 19% short of the extracted ones (sum over
+  # 11,362 signal nets), while capacitance agreed within 10%. A level that
+  # sets WIRE_RESISTANCE_SCALE takes the platform's resistance of M2 to M7
+  # that much higher in every estimate.
+  if {[info exists ::env(WIRE_RESISTANCE_SCALE)]} {
+    foreach {layer resistance capacitance} {
+      M2 4.62311E-02 1.84542E-01
+      M3 3.63251E-02 1.53955E-01
+      M4 2.03083E-02 1.89434E-01
+      M5 1.93005E-02 1.71593E-01
+      M6 1.18619E-02 1.76146E-01
+      M7 1.25311E-02 1.47030E-01
+    } {
+      set_layer_rc -layer $layer -resistance [expr {$::env(WIRE_RESISTANCE_SCALE) * $resistance}] \
+        -capacitance $capacitance
+    }
   }
 }
 if {[sta::network_is_linked]} {
