@@ -456,15 +456,19 @@ check-floorplan: $(CLUSTER)/4_place.odb
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # Layout pictures for the run records, drawn without a display and reduced
-# Each picture is of the latest stage that this pass reached at its level.
-IMAGES := rme_cluster_final:$(CLUSTER_TRIM)/6_final.odb:M5,M6 rme_top_final:$(TOP)/6_final.odb:M9
+# Each level has a floorplan picture, without the grid or signal wires, and a
+# picture of its grid.
+IMAGES := rme_cluster_final:$(CLUSTER_TRIM)/6_final.odb:floorplan: \
+          rme_cluster_grid:$(CLUSTER_TRIM)/6_final.odb:grid:M5,M6 \
+          rme_top_final:$(TOP)/6_final.odb:floorplan: \
+          rme_top_grid:$(TOP)/6_final.odb:grid:M7,M8,M9
 
 .PHONY: images
 images: $(CLUSTER_TRIM)/6_final.odb $(TOP)/6_final.odb
 	mkdir -p build/flow
-	for view in $(IMAGES); do \
-	  IFS=: read name db layers <<< "$$view"; \
-	  IMAGE_DB=$$db IMAGE_FILE=build/flow/$$name.png \
+	for image in $(IMAGES); do \
+	  IFS=: read name db view layers <<< "$$image"; \
+	  IMAGE_DB=$$db IMAGE_FILE=build/flow/$$name.png IMAGE_VIEW=$$view \
 	    IMAGE_LAYERS="$$(echo $$layers | tr , ' ')" QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -gui flow/images.tcl > build/flow/images_$$name.log 2>&1 || exit 1; \
 	  convert build/flow/$$name.png -resize 640x -colors 48 runs/$$name.png || exit 1; \

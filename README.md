@@ -8,9 +8,7 @@ are loaded over APB. The block is four copies of the hardened partition
 `rme_cluster` (two lanes, eight SRAMs each) around the top `rme_top` (the
 dispatcher, context store, report path and registers, three SRAMs).
 
-![Routed partition (partition run 9, whose wires and placement partition run 10 keeps), SRAM wall on the west, lane logic on the east](runs/rme_cluster_final.png)
-
-![Routed top (top run 11, whose wires and placement top run 13 keeps), M9 straps over the four partitions and the spine](runs/rme_top_final.png)
+![Floorplan of the top in top run 13: the four partitions (green) around the spine, the context-store SRAMs and the report-queue SRAM in the spine (yellow), the spine's standard cells (grey) and the nets of the west, east and south pins](runs/rme_top_final.png)
 
 Both levels pass the sign-off command, also with its release bars
 (`signoff run --release`), and every own check passes. The
