@@ -760,6 +760,24 @@ read the trimmed views.
    flat insertion, derated        542.2 ps                501.1 ps
    =============================  ======================  ======================
 
+The trim lets the worst hold fall to 1 ps, or stay where it was when that
+is lower, while the repair stages keep 5 ps. Their margin is for the
+route that follows each repair, which moves the wires that the repair was
+timed on. The trim changes no wire, and it times the routed wires read
+back from their SPEF at SS and FF, with the derates and the 8 ps hold
+uncertainty of sign-off, so its figures are sign-off's: 1.86 ps at FF against
+sign-off's 1.855 ps in partition run 10, and 4.95 ps against 4.947 ps in
+top run 13. No later stage changes what it reads. Hold inside a partition
+can read lower in the flat design than in the partition alone, but flat
+timing of top run 13 with partition run 10 reads its worst hold, 1.9 ps
+at FF inside ``u_cluster_2``, as the partition alone does. The partition's
++1.9 ps at FF is therefore met by every reading, with the 8 ps hold
+uncertainty already taken off. It was not lowered by the trim: partition
+run 9 read +1.1 ps after its scan-hold ECO, and the trim's hold swaps
+raised it. The 1 ps margin holds only for a layout that no route changes
+after the trim, so a later ECO route of either level must repair hold to
+5 ps again.
+
 7.5 Repair on the routed top
 ----------------------------
 
