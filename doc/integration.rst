@@ -5,50 +5,315 @@ kamacite-rme integration notes
 1 Block
 =======
 
-kamacite-rme is delivered as one hard block, ``rme_top``, of 357.696 um by
-335.88 um (top runs 7 and 8), with four copies of the partition ``rme_cluster`` inside it. The
-ports and registers are given in the interface specification. This version
-of the notes covers the first full pass of the layout, which is not signed
-off. The open items are listed in the README and the sign-off pending list.
+1.1 Outline and floorplan
+-------------------------
+
+kamacite-rme is delivered as one hard block, ``rme_top``, with four copies
+of the partition ``rme_cluster`` inside it in a two-by-two array around a
+central spine. The spine holds the shared logic and three SRAMs (the two
+context-store SRAMs north and south of the die centre and the report-queue
+SRAM at the centre). The ports, registers and word formats are given in the
+interface specification, and the floorplan in the specification, section 7.
+The figures in these notes are from partition run 10 and top run 13, which
+the sign-off command passes at both levels. They do not come from one
+build of both levels, and the README lists what is still open.
+
+The floorplan of top run 13 is shown below. The partitions are drawn as
+their abstracts (green) and the SRAMs in yellow. The nets of the west,
+east and south pins are drawn in colour, and the power grid and every
+other net are hidden.
+
+.. image:: ../runs/rme_top_final.png
+   :width: 640
+
+1.2 Pins
+--------
+
+.. include:: integration_pins.rst
+
+The table is written by ``scripts/pin_table.tcl`` from the block terminals
+of the top's final database::
+
+   PIN_DB=build/rme_top/6_final.odb PIN_TABLE=doc/integration_pins.rst \
+     openroad -no_init -exit scripts/pin_table.tcl
+
+Every signal pin is 24 nm wide and 84 nm deep on a routing track. The
+ingress pins lie in the 11.88 um channel between ``u_cluster_0`` and
+``u_cluster_2`` and the report pins in the channel on the east side, both
+on M4. The south pins are on M5 under the spine, with ``clk`` and the scan
+inputs at its west side and the APB, reset and scan output pins near its
+middle.
 
 2 Clocks and resets
 ===================
 
-``clk`` must reach the block's clock pin with the insertion delay of the
-packet buffer and queue manager, because the block's own tree is built to
-at most 595 ps from that pin to every flip-flop and SRAM. ``pclk`` is
-asynchronous to ``clk``. Both resets may be driven asynchronously, and each
-must be held for the minimum length given in the specification, section
-2.3, with both clocks running.
+2.1 Core clock
+--------------
 
-3 Ingress and reports
-=====================
+``clk`` is the 900 MHz core clock (1.111 ns). The block's tree runs from the
+``clk`` pin through the top's tree to the partition pins and on through
+each partition's tree to every flip-flop and SRAM. The insertion delay to
+publish is listed below, read on the extracted wires of top run 13 with
+partition run 10 by the project's clock-tree check (``make
+check-clock-tree``). The latest sink is the insertion delay, and the
+earliest sink is the latest less the skew. The derated figures take the
+5% early and late derates of sign-off.
 
-The packet buffer must interleave beats of different flows as the interface
-specification, section 3.3, describes, or the scan rate falls far below 8
-bytes per cycle. The queue manager must accept reports at the average rate
-of the rule set. The block stops scanning, without loss, while
-``m_axis_tready`` is low.
+.. table:: Insertion delay from the ``clk`` pin to every flip-flop and SRAM (39,548 sinks; top run 13 with partition run 10)
 
-Input delays are budgeted at 450 ps for the ingress and output delays at
-500 ps for the reports, both counted from the mean clock arrival at the
-port registers. APB ports are budgeted at 4.5 ns against ``pclk``.
+   ======  ===============  =============  ===============  =============
+   Corner  Latest, nominal  Skew, nominal  Latest, derated  Skew, derated
+   ======  ===============  =============  ===============  =============
+   SS      477.3 ps         46.0 ps        501.1 ps         91.4 ps
+   TT      379.6 ps         52.7 ps        398.6 ps         88.0 ps
+   FF      323.9 ps         58.6 ps        340.1 ps         88.1 ps
+   ======  ===============  =============  ===============  =============
 
-4 Pins and floorplan
-====================
+The limit is 595 ps of insertion and 100 ps of skew at every corner. The
+chip's tree balances the packet buffer and the queue manager against this
+latency.
+Inside the block, the top's tree reaches the four partition pins at 198.8
+to 201.9 ps at SS (nominal), and each partition's tree reaches its sinks
+at 240.0 to 271.8 ps from its own pin.
 
-Ingress pins are on the west edge and report pins on the east edge, all on
-M4 and within the 11.88 um channel between the partitions. APB, clock,
-reset and test pins are on the south edge, on M5 and M7. Signals route on M1 to M7
-inside the block. The block's power grid ends on M8 and M9 straps, which
-the bumps feed on a 50 um pitch over the whole block.
+The port budgets of section 3.1 count from the mean clock arrival at the
+port registers. Sign-off of top run 13 gives that arrival and the spread
+of the 460 core-domain port registers about it, listed below.
+
+.. table:: Core-domain port registers (sign-off of top run 13)
+
+   ======  ============  ===============================
+   Corner  Mean arrival  Largest distance from the mean
+   ======  ============  ===============================
+   SS      473.7 ps      14.7 ps
+   TT      358.8 ps      18.1 ps
+   FF      292.6 ps      26.7 ps
+   ======  ============  ===============================
+
+2.2 APB clock
+-------------
+
+``pclk`` runs at 100 MHz and is asynchronous to ``clk``. Its tree lies in
+the top alone, near the south pins, and clocks the APB staging registers,
+the request side of the crossing and chain 9 (95 flip-flops in all). Its
+arrival at its 88 port registers is listed below.
+
+.. table:: APB-domain port registers (sign-off of top run 13)
+
+   ======  ============  ===============================
+   Corner  Mean arrival  Largest distance from the mean
+   ======  ============  ===============================
+   SS      124.3 ps      3.2 ps
+   TT      91.8 ps       2.3 ps
+   FF      73.5 ps       2.0 ps
+   ======  ============  ===============================
+
+2.3 Resets
+----------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
+active low and may be asserted and released asynchronously to both clocks.
+Each is sampled by a two-stage synchronizer in its own domain, and a
+domain is in reset from the clock edge at which its synchronized reset
+asserts. The partitions follow the core domain three cycles later. Each
+reset must be held low for at least the length listed below, with both
+clocks running (specification, section 2.3).
+
+.. table:: Minimum reset lengths
+
+   ===========  ====================================  ==================
+   Reset        Minimum low time                      At 900 and 100 MHz
+   ===========  ====================================  ==================
+   ``rst_n``    16 ``clk`` periods and 4 ``pclk``     40 ns
+                periods
+   ``presetn``  4 ``clk`` periods and 4 ``pclk``      40 ns
+                periods
+   ===========  ====================================  ==================
+
+The resets may be applied in either order, alone or together. At power-up
+both are asserted with both clocks running. After ``rst_n`` is released,
+software loads the rule tables and the ``GROUP_START`` registers over APB
+and then sets ``CONTROL.ENABLE``. A core reset alone clears every
+register of the core domain, ``CONTROL.ENABLE`` and ``GROUP_START``
+among them, so they must be written again. The table SRAMs of the lanes
+keep their words. While its domain is in reset, each port behaves as
+listed below.
+
+.. table:: Ports while a domain is in reset
+
+   =====================================  =================  ================================================
+   Port                                   Domain in reset    Behaviour
+   =====================================  =================  ================================================
+   ``s_axis_tready``                      core               0; after the reset, 0 until ``CONTROL.ENABLE``
+                                                             is set, so no beat is accepted
+   ``m_axis_tvalid``                      core               0, so no report leaves; a report that was
+                                                             waiting is discarded
+   ``apb_pready``, ``apb_pslverr``        core               every access to a register ends with
+                                                             ``apb_pslverr``, and one in flight when the
+                                                             reset starts ends so too
+   ``apb_pready``                         APB                0, so an access waits; an access in flight is
+                                                             abandoned
+   ``apb_prdata``                         either             valid only in the cycle in which
+                                                             ``apb_pready`` is 1
+   ``test_so``                            either             no function outside shift mode
+   =====================================  =================  ================================================
+
+Transfers completed before the edge at which a domain enters reset are
+discarded by the reset. The bench (``test=resets``) applies each reset
+alone in mid-traffic at its minimum length and makes an access in the
+first cycle after it ends.
+
+3 Interfaces and limits
+=======================
+
+3.1 Port budgets
+----------------
+
+The budgets are listed below. Each counts from the mean clock arrival at
+the port registers of section 2.1 or 2.2, and the block has its port
+registers next to its pins. Inputs are timed from a ``BUFx4`` driver and
+outputs into a 10 fF load, with a 320 ps slew limit on every pin.
+
+.. table:: Port budgets in function mode
+
+   ===============================  =====  ==============  ==============  ============
+   Ports                            Clock  Input (max)     Output (max)    Hold (min)
+   ===============================  =====  ==============  ==============  ============
+   ``s_axis_*``, ``test_si[8:0]``,  clk    450 ps          450 ps          0 ps
+   ``test_so[8:0]``
+   ``m_axis_*``                     clk    500 ps          500 ps          0 ps
+   ``apb_*``, ``test_si[9]``,       pclk   4.5 ns          4.5 ns          0 ps
+   ``test_so[9]``
+   ``rst_n``, ``presetn``           none   1.0 ns to the   n/a             n/a
+                                           synchronizer
+   ===============================  =====  ==============  ==============  ============
+
+The port timing of the views at each corner is given with the views in
+section 6.
+
+3.2 Known limits
+----------------
+
+The limits below follow from the design and hold for every use. The
+figures are from the top bench in the sign-off of top run 13.
+
+.. table:: Known limits
+
+   ===================================  ===================================================
+   Limit                                Rule and figure
+   ===================================  ===================================================
+   report rate when backlogged          the report queue is a single-port SRAM and
+                                        sustains 0.5 reports per cycle once it holds a
+                                        backlog (one per cycle through its bypass when
+                                        empty), so full-rate scanning needs at most one
+                                        report per 16 bytes scanned (interface
+                                        specification, section 4.1); above that the lanes
+                                        stop and no report is lost (``test=backpressure``
+                                        read 1,000 reports and 3,220 bytes per 1,000
+                                        cycles after the backlog)
+   ingress interleaving                 8 bytes per cycle need all 32 lane slots to hold
+                                        open flows and each slot refilled within 64
+                                        cycles, which one beat of each of 32 flows in turn
+                                        meets (interface specification, section 3.3):
+                                        8,000 bytes per 1,000 cycles (``test=virus``)
+   bursts                               two-beat bursts of all 32 flows in turn scan 7,754
+                                        bytes per 1,000 cycles, which no target judges; a
+                                        burst of one flow on an idle block is taken five
+                                        beats at once and then one beat every 64 cycles
+   report latency                       12 cycles from the byte's first lane stage
+                                        without contention (``test=latency``), against the
+                                        bound of 13
+   ===================================  ===================================================
+
+4 Power and routing
+===================
+
+4.1 Supply and bumps
+--------------------
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal (0.63 V at
+the slow corner). The block's grid is fed by bumps on a 50 um pitch over
+the whole block, 7 columns by 6 rows, with VDD and VSS in a checkerboard
+(21 bumps each). In block coordinates the bump centres lie at x = 28.848 +
+50i and y = 42.94 + 50j, with VDD where i + j is even. Each bump joins the
+M9 straps of its rail under its 16 um pad. The grid ends in M9 straps 2 um
+wide at a 7.2 um pitch over the whole block, 49 of VDD and 50 of VSS, on
+M8 straps of the same size across them. The IR figures below hold for
+this bump pattern, and a chip that places its bumps otherwise must run the
+static IR analysis again.
+
+4.2 Power and IR drop
+---------------------
+
+The power and drop of the power-virus run are listed below. The limit is
+3% a rail at 1.25 times the virus power, shared at the virus power as
+0.5% inside a partition and 1.9% in the top.
+
+.. table:: Virus power and static IR drop
+
+   ======================  ==========================  ================  ================  ======================================
+   Level                   Virus power                 Drop VDD          Drop VSS          Run
+   ======================  ==========================  ================  ================  ======================================
+   partition               60.1 mW, one copy           0.344%            0.296%            sign-off of partition run 10
+   top                     271.5 mW, the whole block   1.46%             1.40%             sign-off of top run 13
+   both levels, combined   1.25 times the virus power  2.27%             2.12%             ``make check-ir-combined``, top run 13
+                                                                                           with partition run 10
+   ======================  ==========================  ================  ================  ======================================
+
+The virus power is read over the window of the bench's ``test=virus`` run,
+which drives all eight lanes with traffic that changes the byte class and
+every start slot on each byte. The combined check found no 20 um region above 2.5%. The tables of the
+regions that exceeded 2.5% with the base grid, and of the change that
+cleared each, are in the specification's power section (section 8). The
+grid is drawn below at the middle third of the die (M7 to M9).
+
+.. image:: ../runs/rme_top_grid.png
+   :width: 640
+
+4.3 Routing and keep-outs
+-------------------------
+
+Signals route on M1 to M6 inside the partitions and on M1 to M7 in the
+top, and M8 and M9 carry the grid. The abstract obstructs every routing
+layer, M1 to M9, over the whole outline, so no chip wire may cross the
+block, and chip signals reach it only at its pins, on M4 at the west and
+east edges and on M5 at the south edge. The chip feeds the grid through
+the bumps on M9. The M8 and M6 strap ends at the west and east edges belong
+to the same supply pins and need not be connected.
+The block contains every tap and filler cell that its rows need.
 
 5 Test
 ======
 
-The block has ten scan chains (interface specification, section 8). Every
-SRAM chip enable is held low while ``test_se`` is 1, and every clock gate is
-open.
+Every flip-flop is an ASAP7 ``SDFH`` scan flip-flop on one of ten chains,
+which ``test_si[k]`` and ``test_so[k]`` end. The flip-flop's output inverts,
+so a chain inverts once for every flip-flop that it passes. Chains 0 to 7
+each pass the same chain of all four partitions, and no chain mixes clock
+domains. The lengths are listed below, as the scan shift check traced
+them on top run 13 with partition run 10 (``make check-scan-shift``).
+
+.. table:: Scan chains
+
+   ======  ====================================  ============  ==========
+   Chain   Contents                              Flip-flops    Parity
+   ======  ====================================  ============  ==========
+   0 to 6  chain k of each partition and part    4,392 each    even
+           of the top's core domain
+   7       chain 7 of each partition and part    4,376         even
+           of the top's core domain
+   8       the rest of the top's core domain     4,393         odd
+   9       the ``pclk`` domain                   95            odd
+   ======  ====================================  ============  ==========
+
+Shift runs with ``test_mode`` and ``test_se`` at 1 and both clocks at
+100 MHz, so a load of the longest chain takes 4,393 cycles (43.9 us).
+While ``test_se`` is 1 every clock gate is open and every SRAM chip enable
+is held low. Capture uses the function-mode constraints with ``test_se``
+at 0. ``test_mode`` is 1 in every test mode and 0 in function mode, and
+the constraints use it to choose the mode. No logic of this version
+reads it. Shift mode is signed off at 100 MHz, with setup +371.9 ps at SS
+and hold +4.9 ps at FF in top run 13. The scan shift check shifts 256 bits
+through every chain of the final netlists and reads them back.
 
 6 Hand-off views
 ================
