@@ -6,7 +6,8 @@ The plan was reviewed before design work by working concrete cases through
 it. Each finding below is a failing case that was shown on the plan, with
 its severity, the fix taken into the specification, and the test or run
 that covers it. Findings DR-12 to DR-17 come from a second reading of the
-plan against the requirements.
+plan against the requirements, and DR-18 to DR-20 from a review of the
+layouts and documents of partition run 10 and top run 13.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -197,3 +198,48 @@ plan against the requirements.
        per 1,000 cycles, printed and not judged, since no figure is
        specified), and a seven-beat burst of one flow (five beats taken at
        once, then one every 64 cycles, checked); ``test=backpressure``
+   * - DR-18
+     - The README's top picture and ``runs/rme_top_final.png`` showed only
+       the M9 straps, so the partitions, the spine SRAMs, the cells and the
+       pins could not be seen.
+     - low
+     - Each level gets a floorplan picture with every net and the grid
+       hidden (partitions, SRAMs, standard cells and the nets of the pins
+       on each edge) and a separate picture of its grid
+       (``flow/images.tcl``, ``make images``). The README shows the top's
+       floorplan.
+     - ``make images`` on the final databases of partition run 10 and top
+       run 13: ``runs/rme_top_final.png``, ``runs/rme_top_grid.png``,
+       ``runs/rme_cluster_final.png`` and ``runs/rme_cluster_grid.png``
+   * - DR-19
+     - The specification kept the planned 25,000 instances a partition and
+       12,000 for the top, about 112,000 in all, while the layouts hold
+       51,263 and 46,557 placed cells, about 252,000 in all, with no
+       corrected plan and no account of the excess by unit.
+     - medium
+     - The specification gives the plan corrected from synthesis (about
+       51,000 a partition and 47,000 for the top), with cells, flops and
+       area per unit from the synthesis reports and the cells that each
+       stage added, and names the causes (slot buffers, flow contexts and
+       merge networks in the lanes, lane queues, report and context
+       buffers and link registers at the top). Nothing is added or cut to
+       meet the first estimate (specification, section 6.3).
+     - ``scripts/synth_units.py`` on the synthesis reports of partition run
+       7 and top run 6 and the final netlists of partition run 10 and top
+       run 13, whose totals match sign-off's ``synth_cells`` and
+       ``placed_cells``; pending rows ``size_partition`` and ``size_top``
+   * - DR-20
+     - Partition hold at FF is +1.9 ps after the clock trim, under the
+       5 ps margin of the repair stages, and the trim itself lets hold fall
+       to 1 ps.
+     - medium
+     - None to the flow. The trim changes no wire and times the routed
+       wires from their SPEF with sign-off's derates and hold uncertainty,
+       so its figures are sign-off's, and no later stage changes them.
+       Flat timing reads the same worst hold inside the partition copies,
+       and the trim raised the partition's hold from +1.1 ps. A later ECO
+       route must repair hold to 5 ps again (specification, section 7.4).
+     - sign-off of partition run 10 (hold +1.9 ps at FF, the trim's log
+       1.86 ps) and of top run 13 (+4.9 ps, the trim's log 4.95 ps);
+       ``make check-flat-timing`` on top run 13 with partition run 10
+       (worst hold 1.9 ps at FF inside ``u_cluster_2``)
