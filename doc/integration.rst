@@ -208,9 +208,11 @@ figures are from the top bench in the sign-off of top run 13.
                                         empty), so full-rate scanning needs at most one
                                         report per 16 bytes scanned (interface
                                         specification, section 4.1); above that the lanes
-                                        stop and no report is lost (``test=backpressure``
+                                        stop and no report is lost; ``test=backpressure``
                                         read 1,000 reports and 3,220 bytes per 1,000
-                                        cycles after the backlog)
+                                        cycles once ``m_axis_tready`` stayed at 1, a
+                                        report rate that only the bypass gives, so no
+                                        bench figure measures the backlogged rate
    ingress interleaving                 8 bytes per cycle need all 32 lane slots to hold
                                         open flows and each slot refilled within 64
                                         cycles, which one beat of each of 32 flows in turn
