@@ -26,8 +26,9 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Tracks/*" visible false
 
-# Every layer is shown, so that macro blockages are drawn, while every net
-# stays hidden, which leaves out the grid and the signal wires.
+# A floorplan shows every layer, so that macro blockages are drawn, with
+# every net hidden, which leaves out the grid and the signal wires. A grid
+# picture shows its own layers with the supply nets.
 if {$view eq "grid"} {
   foreach layer $::env(IMAGE_LAYERS) {
     gui::set_display_controls "Layers/$layer" visible true
