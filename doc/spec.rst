@@ -26,6 +26,8 @@ top ``rme_top`` holds the shared logic and three SRAMs in a central spine.
    top        ``rme_top``      1       12,000 of its own   3
    =========  ===============  ======  ==================  ======
 
+The sizes corrected from synthesis are given in section 6.3.
+
 2 Clocks, modes and resets
 ==========================
 
