@@ -127,11 +127,131 @@ eco_report "feeds"
 # Slew, setup and hold
 # =============================================================================
 
+# The slew limit stands on every pin (the top's constraints), so that the
+# nets into the partitions are repaired too. repair_design estimates each net
+# that it works on from its placement, under which the long scan-enable
+# nets of the context store's clock gates (one driver, 33 gates across the
+# store) stay below the limit while their routed wires are over it (top run
+# 10, and again after the second ECO round). Every net of eight loads or
+# more, none of them a partition or an SRAM, with a load over 305 ps on its
+# routed wires after repair_design gets a buffer for its farther half of
+# loads, placed at their centre.
+proc slew_pins {} {
+  with_output_to_variable text {report_check_types -max_slew -violators -verbose}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^Pin (\S+) } $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# repair_design leaves the nets that case analysis holds constant alone,
+# and test_mode and test_se are held in both modes, so the holds are taken
+# off for the slew repair and set again after it. A trial that kept them
+# left test_mode at 640 ps on the north partitions' pins, behind a buffer
+# beside its port too.
+set held_ports [get_ports {test_mode test_se}]
+unset_case_analysis $held_ports
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 $held_ports
+eco_report "slew repair"
+
+# An input port's own net, should one stay over the limit, gets a buffer
+# beside the port for all its loads, and repair_design then sees a cell's
+# net.
+set port_buffers 0
+foreach pin [slew_pins] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set db_net [sta::sta_to_db_net $net]
+  set bterms [$db_net getBTerms]
+  if {[llength $bterms] != 1 || [[lindex $bterms 0] getIoType] ne "INPUT"} {
+    continue
+  }
+  set box [[lindex $bterms 0] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -load_pins $loads \
+    -location [list $px $py] -buffer_name eco_port_$port_buffers -net_name eco_port_net_$port_buffers
+  puts [format "rme_top.eco: port %s: a buffer at (%.2f, %.2f) for its %d loads" \
+    [get_full_name $net] $px $py [llength $loads]]
+  incr port_buffers
+}
+if {$port_buffers > 0} {
+  unset_case_analysis $held_ports
+  repair_design -slew_margin 15 -cap_margin 10
+  set_case_analysis 0 $held_ports
+  eco_report "slew repair behind the port buffers"
+}
+
+set_max_transition 305 [current_design]
+set split_nets [dict create]
+foreach pin [slew_pins] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  dict set split_nets [get_full_name $net] 1
+}
+set split 0
+foreach name [dict keys $split_nets] {
+  set net [get_nets $name]
+  set driver ""
+  set loads {}
+  set block_load 0
+  foreach pin [get_pins -of_objects $net] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads [list $pin $iterm]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set block_load 1
+      }
+    }
+  }
+  if {$driver eq "" || $block_load || [llength $loads] < 8} {
+    puts "rme_top.eco: slew on $name left to the repair ([llength $loads] loads, [expr {$block_load ? {a partition or SRAM among them} : {no partition or SRAM}}])"
+    continue
+  }
+  lassign [$driver getAvgXY] - dx dy
+  set by_distance {}
+  foreach load $loads {
+    lassign $load pin iterm
+    lassign [$iterm getAvgXY] - x y
+    lappend by_distance [list [expr {abs($x - $dx) + abs($y - $dy)}] $pin $x $y]
+  }
+  set by_distance [lsort -real -index 0 $by_distance]
+  set far [lrange $by_distance [expr {[llength $by_distance] / 2}] end]
+  set sx 0
+  set sy 0
+  set far_pins {}
+  foreach entry $far {
+    lassign $entry - pin x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    lappend far_pins $pin
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set cx [expr {double($sx) / [llength $far] / $dbu}]
+  set cy [expr {double($sy) / [llength $far] / $dbu}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -load_pins $far_pins \
+    -location [list $cx $cy] -buffer_name eco_slew_$split -net_name eco_slew_net_$split
+  puts [format "rme_top.eco: %s: %d of %d loads behind eco_slew_%d at (%.2f, %.2f)" \
+    $name [llength $far] [llength $loads] $split $cx $cy]
+  incr split
+}
+puts "rme_top.eco: [llength [slew_pins]] pins over 305 ps after the splits"
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+eco_report "slew splits"
+
 # The flow's extraction read the same slew and setup as sign-off on top
 # run 9, and hold 3.7 ps lower. The margins are for the rerouted nets and
 # the cells that move.
-repair_design -slew_margin 15 -cap_margin 10
-eco_report "slew repair"
 repair_timing -setup -setup_margin 10 -repair_tns 100
 eco_report "setup repair"
 
