@@ -2,12 +2,14 @@
 # clock_trim.tcl : clock sink spread trimmed with SLVT twins
 # -----------------------------------------------------------------------------
 
-# Run twice on a routed database. TRIM_STEP=select (one corner, slow) reads
-# the extracted wires, finds each clock cell's gain as its SLVT twin, and
-# picks the cells that bring the latest sinks in; TRIM_STEP=apply (slow and
-# fast) swaps them, takes back those that cost hold or setup, mends the last
-# hold misses and writes TRIM_OUTPUT. A twin has the LVT cell's footprint
-# and pins, so no wire changes.
+# Run on a routed database in steps. TRIM_STEP=extract writes the SPEF
+# unless TRIM_SPEF names one. TRIM_STEP=measure (one corner of
+# TRIM_JUDGE_CORNERS a session) and TRIM_STEP=select (slow) find each clock
+# cell's gain as its SLVT twin; select then picks the cells that bring the
+# latest sinks in at every judged corner. TRIM_STEP=apply (slow and fast)
+# swaps them, takes back those that cost hold or setup, mends the last setup
+# and hold misses and writes TRIM_OUTPUT. A twin has the LVT cell's
+# footprint and pins, so no wire changes.
 
 set build $::env(BUILD_DIR)
 set step  $::env(TRIM_STEP)
@@ -26,16 +28,18 @@ if {[info exists ::env(TOP_CLOCK)]} {
 # Parasitics and constraints
 # =============================================================================
 
-# A database written after extraction loses the router's patches, so the
-# select step extracts and writes nothing but the SPEF and the cell list.
-# The wires are read back from the SPEF: timing right after the extraction
-# leaves them out.
+# A database written after extraction loses the router's patches, so
+# TRIM_STEP=extract, where TRIM_SPEF is not given, writes nothing but the
+# SPEF. The other steps read the wires back from it: timing right after the
+# extraction leaves them out.
 set spef $build/clock_trim.spef
 if {[info exists ::env(TRIM_SPEF)]} {
   set spef $::env(TRIM_SPEF)
-} elseif {$step eq "select"} {
+}
+if {$step eq "extract"} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
+  exit 0
 }
 
 set ::clock_tree_built 1
@@ -154,17 +158,41 @@ proc pin_arrival {name kind} {
   return [get_property [get_pins $name] arrival_${kind}_rise]
 }
 
-# A partition's sinks lie behind its pin by the latency of its timing view,
-# which takes the derates here that the top's own paths have.
-set offset [dict create]
-if {[info exists ::env(TOP_CLOCK)]} {
-  lassign [partition_latency] internal_min internal_max
-  foreach name $sinks {
-    set master [[$block findInst $name] getMaster]
-    if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
-      dict set offset $name [list [expr {0.95 * $internal_min}] [expr {1.05 * $internal_max}]]
+# A partition's sinks lie behind its pin by the latency of its timing view
+# at the corner, which takes the derates here that the top's own paths have.
+proc sink_offsets {corner} {
+  global sinks block
+  set offset [dict create]
+  if {[info exists ::env(TOP_CLOCK)]} {
+    lassign [partition_latency $corner] internal_min internal_max
+    foreach name $sinks {
+      set master [[$block findInst $name] getMaster]
+      if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+        dict set offset $name [list [expr {0.95 * $internal_min}] [expr {1.05 * $internal_max}]]
+      }
     }
   }
+  return $offset
+}
+
+# The corners whose sink spread the trim judges, slow first. The globals
+# that the passes read (sink_late, sink_early, gain, floor) hold one corner
+# at a time.
+set judged [list slow]
+if {[info exists ::env(TRIM_JUDGE_CORNERS)]} {
+  lappend judged {*}$::env(TRIM_JUDGE_CORNERS)
+}
+proc use_corner {corner} {
+  global sink_late sink_early gain floor late_at early_at gain_at floor_at
+  set sink_late  [dict get $late_at $corner]
+  set sink_early [dict get $early_at $corner]
+  set gain       [dict get $gain_at $corner]
+  set floor      [dict get $floor_at $corner]
+}
+proc gain_of {corner name} {
+  global gain_at
+  set gains [dict get $gain_at $corner]
+  return [expr {[dict exists $gains $name] ? [dict get $gains $name] : 0.0}]
 }
 
 # Cells from the root down
@@ -212,47 +240,75 @@ proc subtree_limits {width} {
 }
 
 # For a window of width W above the earliest sink, a cell is taken when a
-# sink below it is still later than the window and no sink below it would
-# fall below the earliest, counting the cells above it already taken. Cells
-# in the kept set stay taken, and barred ones are never taken.
+# sink below it is still later than the window at one judged corner and no
+# sink below it would fall below the earliest at any, counting the cells
+# above it already taken. Cells in the kept set stay taken, and barred ones
+# are never taken. The spread returned is the widest of the corners'.
 proc trim_pass {width kept barred} {
-  global order parent sinks sink_late sink_early gain
-  lassign [subtree_limits $width] need spare
+  global order parent sinks judged sink_late sink_early
+  foreach corner $judged {
+    use_corner $corner
+    lassign [subtree_limits $width] need($corner) spare($corner)
+    set above($corner) [dict create "" 0.0]
+  }
   set taken [dict create]
-  set above [dict create "" 0.0]
   foreach name $order {
-    set sum [dict get $above [dict get $parent $name]]
+    set up [dict get $parent $name]
     set take [dict exists $kept $name]
-    if {!$take && ![dict exists $barred $name] && [dict exists $gain $name] && [dict exists $need $name]} {
-      set take [expr {[dict get $need $name] > $sum && [dict get $gain $name] > 0.0 \
-                      && $sum + [dict get $gain $name] <= [dict get $spare $name]}]
+    if {!$take && ![dict exists $barred $name]} {
+      set late 0
+      set fits 1
+      foreach corner $judged {
+        set sum [dict get $above($corner) $up]
+        set value [gain_of $corner $name]
+        if {![dict exists $need($corner) $name] || $value <= 0.0
+              || $sum + $value > [dict get $spare($corner) $name]} {
+          set fits 0
+          break
+        }
+        if {[dict get $need($corner) $name] > $sum} {
+          set late 1
+        }
+      }
+      set take [expr {$late && $fits}]
     }
     if {$take} {
       dict set taken $name 1
-      set sum [expr {$sum + [dict get $gain $name]}]
     }
-    dict set above $name $sum
+    foreach corner $judged {
+      set sum [dict get $above($corner) $up]
+      if {$take} {
+        set sum [expr {$sum + [gain_of $corner $name]}]
+      }
+      dict set above($corner) $name $sum
+    }
   }
-  set low 1e9
-  set high -1e9
-  foreach name $sinks {
-    set sum [dict get $above [dict get $parent $name]]
-    set low  [expr {min($low, [dict get $sink_early $name] - $sum)}]
-    set high [expr {max($high, [dict get $sink_late $name] - $sum)}]
+  set spread 0.0
+  foreach corner $judged {
+    use_corner $corner
+    set low 1e9
+    set high -1e9
+    foreach name $sinks {
+      set sum [dict get $above($corner) [dict get $parent $name]]
+      set low  [expr {min($low, [dict get $sink_early $name] - $sum)}]
+      set high [expr {max($high, [dict get $sink_late $name] - $sum)}]
+    }
+    set spread [expr {max($spread, $high - $low)}]
   }
-  return [list [expr {$high - $low}] $taken]
+  use_corner [lindex $judged 0]
+  return [list $spread $taken]
 }
 
 # =============================================================================
-# Select
+# Measure and select
 # =============================================================================
 
-if {$step eq "select"} {
-  trim_report "source"
-
-  # Late arrivals at every input with the cells as they are and with every
-  # clock cell swapped; a cell's gain is the arrival it takes off its own
-  # loads beyond what its input already gained.
+# Late arrivals at every input with the cells as they are and with every
+# clock cell swapped; a cell's gain is the arrival it takes off its own
+# loads beyond what its input already gained. Each sink's late and early
+# arrival lie behind any partition offset. The session has the one corner.
+proc measure_corner {corner} {
+  global cells sinks input parent kids block twins late_at early_at gain_at floor_at
   set twins [dict create]
   foreach name $cells {
     set twin [twin_of $name]
@@ -295,20 +351,79 @@ if {$step eq "select"} {
       dict set gain $name [expr {max(0.0, $sum / $count - [dict get $gain_in $name])}]
     }
   }
-
-  # Each sink's late and early arrival, behind any partition offset
+  set offset [sink_offsets $corner]
+  set floor 1e9
   foreach name $sinks {
     lassign [expr {[dict exists $offset $name] ? [dict get $offset $name] : {0.0 0.0}}] early_offset late_offset
     dict set sink_late  $name [expr {[dict get $late $name] + $late_offset}]
     dict set sink_early $name [expr {[dict get $early $name] + $early_offset}]
+    set floor [expr {min($floor, [dict get $sink_early $name])}]
   }
-  set floor 1e9
-  set ceiling -1e9
+  dict set late_at  $corner $sink_late
+  dict set early_at $corner $sink_early
+  dict set gain_at  $corner $gain
+  dict set floor_at $corner $floor
+}
+
+proc write_corner {file corner} {
+  global sinks late_at early_at gain_at floor_at
+  puts $file [format "floor %s %.3f" $corner [dict get $floor_at $corner]]
   foreach name $sinks {
-    set floor   [expr {min($floor, [dict get $sink_early $name])}]
-    set ceiling [expr {max($ceiling, [dict get $sink_late $name])}]
+    puts $file [format "sink %s %s %.3f %.3f" $corner $name \
+      [dict get [dict get $late_at $corner] $name] [dict get [dict get $early_at $corner] $name]]
   }
-  puts [format "clock_trim: sinks at %.1f to %.1f ps, derated (%.1f ps)" $floor $ceiling [expr {$ceiling - $floor}]]
+  dict for {name value} [dict get $gain_at $corner] {
+    puts $file [format "gain %s %s %.3f" $corner $name $value]
+  }
+}
+
+proc read_corners {path} {
+  global late_at early_at gain_at floor_at
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^floor (\S+) (\S+)} $line -> corner value]} {
+      dict set floor_at $corner $value
+    } elseif {[regexp {^sink (\S+) (\S+) (\S+) (\S+)} $line -> corner name late_value early_value]} {
+      dict set late_at $corner $name $late_value
+      dict set early_at $corner $name $early_value
+    } elseif {[regexp {^gain (\S+) (\S+) (\S+)} $line -> corner name value]} {
+      dict set gain_at $corner $name $value
+    }
+  }
+  close $file
+}
+
+set late_at  [dict create]
+set early_at [dict create]
+set gain_at  [dict create]
+set floor_at [dict create]
+
+if {$step eq "measure"} {
+  set corner $::env(FLOW_CORNERS)
+  measure_corner $corner
+  set file [open $build/clock_trim_$corner.data w]
+  write_corner $file $corner
+  close $file
+  exit 0
+}
+
+if {$step eq "select"} {
+  trim_report "source"
+  measure_corner slow
+  foreach corner [lrange $judged 1 end] {
+    read_corners $build/clock_trim_$corner.data
+  }
+  foreach corner $judged {
+    use_corner $corner
+    set ceiling -1e9
+    foreach name $sinks {
+      set ceiling [expr {max($ceiling, [dict get $sink_late $name])}]
+    }
+    dict set ceiling_at $corner $ceiling
+    puts [format "clock_trim: %s: sinks at %.1f to %.1f ps, derated (%.1f ps)" $corner $floor $ceiling [expr {$ceiling - $floor}]]
+  }
+  use_corner slow
+  set ceiling [dict get $ceiling_at slow]
 
   # Narrower windows take more cells; the widest window that reaches the
   # narrowest spread is kept.
@@ -325,14 +440,14 @@ if {$step eq "select"} {
   lassign $best spread width taken
   puts [format "clock_trim: window %.1f ps kept, spread %.1f ps expected with %d cells" $width $spread [dict size $taken]]
 
-  # The apply step reads the sinks, gains and window back from this file.
+  # The apply step reads the corners, twins and window back from this file.
   set file [open $build/clock_trim.data w]
-  puts $file "window $width $floor"
-  foreach name $sinks {
-    puts $file [format "sink %s %.3f %.3f" $name [dict get $sink_late $name] [dict get $sink_early $name]]
+  puts $file "window $width"
+  foreach corner $judged {
+    write_corner $file $corner
   }
-  dict for {name value} $gain {
-    puts $file [format "gain %s %.3f %s %d" $name $value [dict get $twins $name] [dict exists $taken $name]]
+  dict for {name twin} $twins {
+    puts $file [format "twin %s %s %d" $name $twin [dict exists $taken $name]]
   }
   close $file
   exit 0
@@ -346,19 +461,15 @@ trim_report "source"
 set hold_before  [sta::worst_slack -min]
 set setup_before [sta::worst_slack -max]
 
-set gain   [dict create]
 set twins  [dict create]
 set chosen [dict create]
+read_corners $build/clock_trim.data
 set file [open $build/clock_trim.data]
 while {[gets $file line] >= 0} {
-  if {[regexp {^window (\S+) (\S+)} $line -> width floor]} {
+  if {[regexp {^window (\S+)} $line -> width]} {
     continue
   }
-  if {[regexp {^sink (\S+) (\S+) (\S+)} $line -> name late_value early_value]} {
-    dict set sink_late  $name $late_value
-    dict set sink_early $name $early_value
-  } elseif {[regexp {^gain (\S+) (\S+) (\S+) (\S+)} $line -> name value twin taken]} {
-    dict set gain  $name $value
+  if {[regexp {^twin (\S+) (\S+) (\S+)} $line -> name twin taken]} {
     dict set twins $name $twin
     if {$taken} {
       dict set chosen $name 1
@@ -366,6 +477,7 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
+use_corner slow
 
 set swapped [dict create]
 proc swap_in {names} {
@@ -443,18 +555,33 @@ for {set fill 0} {$fill < 4} {incr fill} {
   puts [format "clock_trim: window filled again below %d barred cells, spread %.1f ps expected" [dict size $barred] $spread]
 }
 
-# Speed-up that the kept swaps give a cell's loads, and each cell's room
-proc speedup_below {name} {
-  global swapped gain
-  set sum 0.0
-  foreach cell [concat [list $name] [path_cells $name]] {
-    if {[dict exists $swapped $cell]} {
-      set sum [expr {$sum + [dict get $gain $cell]}]
+# A further swap of a cell fits when, with the kept swaps above it, no sink
+# below it comes earlier than the earliest at any judged corner.
+foreach corner $judged {
+  use_corner $corner
+  lassign [subtree_limits $width] need spare
+  dict set spare_at $corner $spare
+}
+use_corner slow
+proc fits_below {name} {
+  global swapped judged spare_at
+  foreach corner $judged {
+    set spare [dict get $spare_at $corner]
+    if {![dict exists $spare $name]} {
+      return 0
+    }
+    set sum [gain_of $corner $name]
+    foreach cell [concat [list $name] [path_cells $name]] {
+      if {[dict exists $swapped $cell]} {
+        set sum [expr {$sum + [gain_of $corner $cell]}]
+      }
+    }
+    if {$sum > [dict get $spare $name]} {
+      return 0
     }
   }
-  return $sum
+  return 1
 }
-lassign [subtree_limits $width] need spare
 
 # =============================================================================
 # Last setup misses
@@ -557,8 +684,7 @@ foreach candidate $candidates {
     if {[endpoint_slack $endpoint min] >= $touch_margin || [lsearch -exact $shared $name] >= 0} {
       break
     }
-    if {[dict exists $swapped $name] || ![dict exists $gain $name] || ![dict exists $spare $name] \
-          || [speedup_below $name] + [dict get $gain $name] > [dict get $spare $name]} {
+    if {[dict exists $swapped $name] || ![dict exists $gain $name] || ![fits_below $name]} {
       continue
     }
     set master [[[$block findInst $name] getMaster] getName]

@@ -177,14 +177,26 @@ $(CLUSTER)/rme_cluster.lef: $(CLUSTER)/abstract.sha256 | $(CLUSTER)/$(ABSTRACT_S
 CLUSTER_TRIM := $(CLUSTER)/trim
 TRIM_MARGINS := TRIM_HOLD_MARGIN=1.0 TRIM_SETUP_MARGIN=5.0
 
+# The spread is judged at TT and FF as well as SS, each measured in a
+# session of its own, since the trim chosen at SS alone left the top's
+# nominal skew at 52.7 and 58.6 ps at TT and FF (top run 13).
+TRIM_JUDGE := typical fast
+
+CLUSTER_TRIM_ENV = $(FLOW_ENV) BUILD_DIR=$(CLUSTER_TRIM) SDC_FILE=$(CLUSTER_SDC) TRIM_SOURCE=$(CLUSTER)/5_3_eco.odb \
+  TRIM_JUDGE_CORNERS="$(TRIM_JUDGE)"
+
 $(CLUSTER_TRIM)/5_3_eco.sha256: flow-always $(CLUSTER)/5_3_eco.sha256
-	$(call digest,$(CLUSTER)/5_3_eco.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/clock_trim.tcl,slow fast $(TRIM_MARGINS))
+	$(call digest,$(CLUSTER)/5_3_eco.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/clock_trim.tcl,slow fast $(TRIM_MARGINS) $(TRIM_JUDGE))
 
 $(CLUSTER_TRIM)/5_3_eco.odb: $(CLUSTER_TRIM)/5_3_eco.sha256 | $(CLUSTER)/5_3_eco.odb
-	$(FLOW_ENV) BUILD_DIR=$(CLUSTER_TRIM) SDC_FILE=$(CLUSTER_SDC) TRIM_SOURCE=$(CLUSTER)/5_3_eco.odb FLOW_CORNERS=slow TRIM_STEP=select \
-	  $(OPENROAD) flow/clock_trim.tcl > $(CLUSTER_TRIM)/clock_trim_select.log 2>&1
-	$(FLOW_ENV) BUILD_DIR=$(CLUSTER_TRIM) SDC_FILE=$(CLUSTER_SDC) TRIM_SOURCE=$(CLUSTER)/5_3_eco.odb FLOW_CORNERS="slow fast" TRIM_STEP=apply \
-	  TRIM_OUTPUT=$@ $(TRIM_MARGINS) $(OPENROAD) flow/clock_trim.tcl > $(CLUSTER_TRIM)/clock_trim.log 2>&1
+	$(CLUSTER_TRIM_ENV) FLOW_CORNERS=slow TRIM_STEP=extract $(OPENROAD) flow/clock_trim.tcl > $(CLUSTER_TRIM)/clock_trim_extract.log 2>&1
+	for corner in $(TRIM_JUDGE); do \
+	  $(CLUSTER_TRIM_ENV) FLOW_CORNERS=$$corner TRIM_STEP=measure \
+	    $(OPENROAD) flow/clock_trim.tcl > $(CLUSTER_TRIM)/clock_trim_$$corner.log 2>&1 || exit 1; \
+	done
+	$(CLUSTER_TRIM_ENV) FLOW_CORNERS=slow TRIM_STEP=select $(OPENROAD) flow/clock_trim.tcl > $(CLUSTER_TRIM)/clock_trim_select.log 2>&1
+	$(CLUSTER_TRIM_ENV) FLOW_CORNERS="slow fast" TRIM_STEP=apply TRIM_OUTPUT=$@ $(TRIM_MARGINS) \
+	  $(OPENROAD) flow/clock_trim.tcl > $(CLUSTER_TRIM)/clock_trim.log 2>&1
 
 $(CLUSTER_TRIM)/6_final.sha256: flow-always $(CLUSTER_TRIM)/5_3_eco.sha256
 	$(call digest,$(CLUSTER_TRIM)/5_3_eco.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/final.tcl,slow fast)
@@ -324,12 +336,17 @@ $(TOP)/eco/5_3_eco.odb: $(TOP)/eco/5_3_eco.sha256 | $(TOP)/5_2_route.odb
 # sinks, the partition feeds among them, are brought in by SLVT twins of
 # their clock cells, and the last hold misses are mended the same way
 TRIM_ENV = $(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
-  BLOCK_VIEWS=$(CLUSTER_TRIM) TOP_CLOCK=1 TRIM_SOURCE=$(TOP)/eco/5_3_eco.odb TRIM_SPEF=$(TOP)/eco/5_3_eco_check.spef
+  BLOCK_VIEWS=$(CLUSTER_TRIM) TOP_CLOCK=1 TRIM_SOURCE=$(TOP)/eco/5_3_eco.odb TRIM_SPEF=$(TOP)/eco/5_3_eco_check.spef \
+  TRIM_JUDGE_CORNERS="$(TRIM_JUDGE)"
 
 $(TOP)/5_3_eco.sha256: flow-always $(TOP)/eco/5_3_eco.sha256 $(CLUSTER_TRIM)/abstract.sha256
-	$(call digest,$(TOP)/eco/5_3_eco.sha256 $(CLUSTER_TRIM)/abstract.sha256 $(TOP_SDC) flow/libraries.tcl flow/top_clock.tcl flow/clock_trim.tcl,slow fast $(TRIM_MARGINS))
+	$(call digest,$(TOP)/eco/5_3_eco.sha256 $(CLUSTER_TRIM)/abstract.sha256 $(TOP_SDC) flow/libraries.tcl flow/top_clock.tcl flow/clock_trim.tcl,slow fast $(TRIM_MARGINS) $(TRIM_JUDGE))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | $(TOP)/eco/5_3_eco.odb $(CLUSTER_TRIM)/rme_cluster.lef
+	for corner in $(TRIM_JUDGE); do \
+	  $(TRIM_ENV) FLOW_CORNERS=$$corner TRIM_STEP=measure \
+	    $(OPENROAD) flow/clock_trim.tcl > $(TOP)/clock_trim_$$corner.log 2>&1 || exit 1; \
+	done
 	$(TRIM_ENV) FLOW_CORNERS=slow TRIM_STEP=select $(OPENROAD) flow/clock_trim.tcl > $(TOP)/clock_trim_select.log 2>&1
 	$(TRIM_ENV) FLOW_CORNERS="slow fast" TRIM_STEP=apply TRIM_OUTPUT=$@ $(TRIM_MARGINS) \
 	  $(OPENROAD) flow/clock_trim.tcl > $(TOP)/clock_trim.log 2>&1

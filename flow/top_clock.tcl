@@ -135,16 +135,17 @@ proc top_clock_before_tree {block} {
 # After the tree: partition feeds, padded to the registers' mean
 # =============================================================================
 
-# The partition's internal latency at SS, from its slow view
-proc partition_latency {} {
-  set file [open $::env(BLOCK_VIEWS)/rme_cluster_slow.lib]
+# The partition's internal latency at a corner (SS unless named), from its
+# view of that corner
+proc partition_latency {{corner slow}} {
+  set file [open $::env(BLOCK_VIEWS)/rme_cluster_$corner.lib]
   set text [read $file]
   close $file
   set values {}
   foreach kind {min_clock_tree_path max_clock_tree_path} {
     set pattern "timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(.(\[0-9.\]+)"
     if {![regexp $pattern $text -> value]} {
-      error "top_clock: no $kind in the partition's slow view"
+      error "top_clock: no $kind in the partition's $corner view"
     }
     lappend values $value
   }
