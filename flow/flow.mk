@@ -376,10 +376,13 @@ $(TOP)/6_final.gds: $(TOP)/6_final.sha256 flow/gds.sh $(CLUSTER_TRIM)/6_final.gd
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOME=$(FLOW_HOME) \
 	  flow/gds.sh $(TOP) rme_top "$(TOP_LEFS)" "$(TOP_GDS)" > $(TOP)/6_gds.log 2>&1
 
-# Hand-off views of the top: GDS, LEF, Liberty a corner a session, netlist,
-# parasitics and constraints; the constraints written by the final stage
-# are followed by the slew limit on every pin, which sign-off reads from a
-# file of its own (rme_top.limits.sdc)
+# Hand-off views: the top's GDS with the partitions merged, LEF and Liberty a
+# corner a session of both levels, their final netlists and parasitics, and
+# each mode's constraints of both levels as sign-off reads them
+# (handoff_sdc.tcl). The views are then read back together in sessions of
+# their own (handoff_views.tcl), which fail on any missing or unread view and
+# on a GDS other than the one that sign-off checks. handoff-views rebuilds
+# the folder from the final files as they stand, without the stage digests.
 HANDOFF := build/handoff
 
 $(TOP)/rme_top.lef: $(TOP)/6_final.sha256 flow/abstract.tcl | $(TOP)/6_final.odb
@@ -388,16 +391,28 @@ $(TOP)/rme_top.lef: $(TOP)/6_final.sha256 flow/abstract.tcl | $(TOP)/6_final.odb
 	    $(OPENROAD) flow/abstract.tcl > $(TOP)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 
-.PHONY: handoff
-handoff: $(TOP)/6_final.gds $(TOP)/rme_top.lef $(TOP)/power.toml
+.PHONY: handoff handoff-views
+handoff: $(TOP)/6_final.gds $(TOP)/rme_top.lef $(CLUSTER_TRIM)/rme_cluster.lef $(TOP)/power.toml
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(TOP)/6_final.gds $(HANDOFF)/rme_top.gds
 	cp $(TOP)/rme_top.lef $(TOP)/rme_top_slow.lib $(TOP)/rme_top_typical.lib $(TOP)/rme_top_fast.lib $(HANDOFF)/
+	cp $(CLUSTER_TRIM)/rme_cluster.lef $(CLUSTER_TRIM)/rme_cluster_slow.lib $(CLUSTER_TRIM)/rme_cluster_typical.lib \
+	  $(CLUSTER_TRIM)/rme_cluster_fast.lib $(HANDOFF)/
 	cp $(TOP)/6_final.v $(HANDOFF)/rme_top.v
 	cp $(TOP)/6_final.spef $(HANDOFF)/rme_top.spef
-	cat $(TOP)/6_final.sdc flow/rme_top.limits.sdc > $(HANDOFF)/rme_top.sdc
 	cp $(CLUSTER_TRIM)/6_final.v $(HANDOFF)/rme_cluster.v
 	cp $(CLUSTER_TRIM)/6_final.spef $(HANDOFF)/rme_cluster.spef
+	for mode in func shift; do \
+	  $(FLOW_ENV) BUILD_DIR=$(TOP) BLOCK_VIEWS=$(CLUSTER_TRIM) HANDOFF_CONFIG=signoff/rme_top.toml HANDOFF_MODE=$$mode \
+	    HANDOFF_OUTPUT=$(HANDOFF)/rme_top.$$mode.sdc $(OPENROAD) flow/handoff_sdc.tcl > $(TOP)/handoff_$$mode.log 2>&1 || exit 1; \
+	  $(FLOW_ENV) BUILD_DIR=$(CLUSTER_TRIM) HANDOFF_CONFIG=signoff/rme_cluster.toml HANDOFF_MODE=$$mode \
+	    HANDOFF_OUTPUT=$(HANDOFF)/rme_cluster.$$mode.sdc $(OPENROAD) flow/handoff_sdc.tcl > $(CLUSTER_TRIM)/handoff_$$mode.log 2>&1 || exit 1; \
+	done
+	$(CHECKS_OPENROAD) scripts/checks/handoff_views.tcl
 
 .PHONY: rme_top-cts rme_top-grt rme_top-route rme_top-final rme_top-gds
 rme_top-cts:   $(TOP)/4_cts.odb

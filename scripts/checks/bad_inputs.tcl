@@ -47,6 +47,52 @@ if {$kind eq "channel"} {
   exit 0
 }
 
+# =============================================================================
+# Hand-off views with five faults
+# =============================================================================
+
+# From a hand-off folder (BAD_IN): the fast Liberty is the slow one under the
+# fast name, the typical one holds a line that is not Liberty, the
+# partition's function-mode constraints name a port that it lacks, the top's
+# shift constraints are missing, and the GDS is cut short. The other views
+# are links to the folder's own.
+if {$kind eq "handoff"} {
+  set views [file normalize $::env(BAD_IN)]
+  file delete -force $out
+  file mkdir $out
+  proc text_of {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    return $text
+  }
+  proc write_text {path text} {
+    set file [open $path w]
+    puts -nonewline $file $text
+    close $file
+  }
+  set changed {rme_top_fast.lib rme_top_typical.lib rme_cluster.func.sdc rme_top.shift.sdc rme_top.gds}
+  foreach path [glob $views/*] {
+    if {[file tail $path] ni $changed} {
+      file link -symbolic $out/[file tail $path] $path
+    }
+  }
+
+  write_text $out/rme_top_fast.lib [string map {rme_top_slow rme_top_fast} [text_of $views/rme_top_slow.lib]]
+  regsub {(library\s*\([^)]*\)\s*\{)} [text_of $views/rme_top_typical.lib] "\\1\n  delay_model table_lookup;\n" typical
+  write_text $out/rme_top_typical.lib $typical
+  write_text $out/rme_cluster.func.sdc "[text_of $views/rme_cluster.func.sdc]set_load 10 \[get_ports l2_out_valid\]\n"
+
+  set file [open $views/rme_top.gds rb]
+  set head [read $file 65536]
+  close $file
+  set file [open $out/rme_top.gds wb]
+  puts -nonewline $file $head
+  close $file
+  puts "bad_inputs: wrote $out (five faulty views of $views)"
+  exit 0
+}
+
 read_db $::env(BAD_IN)
 set db    [ord::get_db]
 set block [ord::get_db_block]

@@ -11,7 +11,7 @@ CHECKS_STA       := sta -no_init -no_splash -threads 4 -exit
 CHECK_TARGETS := check-four-state check-slvt-share check-utilization check-scan-shift \
                  check-clock-tree check-flat-timing check-ir-combined
 SELFTEST_TARGETS := $(addsuffix -selftest,check-four-state check-slvt-share check-utilization check-scan-shift \
-                      check-clock-tree check-flat-timing check-ir-combined)
+                      check-clock-tree check-flat-timing check-ir-combined check-handoff-views)
 
 .PHONY: checks checks-selftest $(CHECK_TARGETS) $(SELFTEST_TARGETS)
 
@@ -119,3 +119,19 @@ check-ir-combined-selftest:
 	CHECK_IR_DIR=$(CHECKS_SELFTEST)/ir CHECK_TOP_DB=build/rme_top/4_place.odb \
 	  scripts/checks/expect_fail.sh ir_combined 'FAIL VDD x [0-9]+-[0-9]+ y [0-9]+-[0-9]+: 3\.[0-9]+% .*\(u_cluster_2 ' \
 	  $(CHECKS_OPENROAD) scripts/checks/ir_combined.tcl
+
+# Five faulty views beside links to the good ones of build/handoff, which
+# make handoff writes; each fault must show in its own line.
+HANDOFF_FAULTS := 'FAIL missing .*/rme_top\.shift\.sdc' 'FAIL rme_top_fast\.lib: nom_voltage' \
+                  'FAIL rme_top func: Error' 'FAIL rme_cluster func: \[WARNING STA'
+
+check-handoff-views-selftest:
+	BAD_KIND=handoff BAD_IN=build/handoff BAD_OUT=$(CHECKS_SELFTEST)/handoff \
+	  $(CHECKS_OPENROAD) scripts/checks/bad_inputs.tcl
+	CHECK_HANDOFF_DIR=$(CHECKS_SELFTEST)/handoff scripts/checks/expect_fail.sh handoff_views \
+	  'FAIL .*/rme_top\.gds differs from build/rme_top/6_final\.gds' $(CHECKS_OPENROAD) scripts/checks/handoff_views.tcl
+	@for pattern in $(HANDOFF_FAULTS); do \
+	  grep -Eq "$$pattern" $(CHECKS_SELFTEST)/handoff_views.log \
+	    || { echo "selftest handoff_views: FAIL no line matching '$$pattern'"; exit 1; }; \
+	done
+	@echo "selftest handoff_views: PASS every fault of the bad views is reported"
