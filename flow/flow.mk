@@ -414,6 +414,12 @@ handoff-views:
 	done
 	$(CHECKS_OPENROAD) scripts/checks/handoff_views.tcl
 
+# Port timing of the top's Liberty at each corner beside the flat layout of
+# the views, the table of the integration notes (port_timing.tcl)
+.PHONY: handoff-port-timing
+handoff-port-timing:
+	FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -threads 4 -exit scripts/checks/port_timing.tcl
+
 .PHONY: rme_top-cts rme_top-grt rme_top-route rme_top-final rme_top-gds
 rme_top-cts:   $(TOP)/4_cts.odb
 rme_top-grt:   $(TOP)/5_1_global_route.odb

@@ -64,6 +64,7 @@ if {[info exists ::env(SESSION)]} {
   foreach macro $macros {
     read_lef $platform/lef/$macro.lef
   }
+
   # The top reads the partition copies as their abstract, as its sign-off
   # does, and each level's own abstract is held to its netlist.
   set blocks [expr {$level eq "rme_top" ? {rme_cluster rme_top} : {rme_cluster}}]
@@ -75,28 +76,15 @@ if {[info exists ::env(SESSION)]} {
   # Liberty at every corner
   # ===========================================================================
 
-  # The kit's typical-only macro views are read once for each corner, which
-  # the reader reports as a library read twice (STA-1140). The kit's own
-  # suppression of STA-1212 is taken back before the block's views are read.
-  define_corners {*}$corners
-  source $platform/liberty_suppressions.tcl
+  # The kit's views are read as the flow reads them. Its typical-only macro
+  # views are read once for each corner, which the reader reports as a
+  # library read twice (STA-1140), and the kit's own suppression of STA-1212
+  # is taken back before the blocks' views are read.
+  set ::env(PLATFORM_DIR) $platform
+  set ::env(FLOW_CORNERS) $corners
+  unset -nocomplain ::env(BLOCK_VIEWS)
   suppress_message STA 1140
-  foreach corner $corners {
-    set p $process($corner)
-    foreach vt {LVT SLVT} {
-      foreach view [list \
-          asap7sc7p5t_AO_${vt}_${p}_nldm_211120.lib.gz \
-          asap7sc7p5t_INVBUF_${vt}_${p}_nldm_220122.lib.gz \
-          asap7sc7p5t_OA_${vt}_${p}_nldm_211120.lib.gz \
-          asap7sc7p5t_SIMPLE_${vt}_${p}_nldm_211120.lib.gz \
-          asap7sc7p5t_SEQ_${vt}_${p}_nldm_220123.lib] {
-        read_liberty -corner $corner $nldm/$view
-      }
-    }
-    foreach macro $macros {
-      read_liberty -corner $corner $nldm/$macro.lib
-    }
-  }
+  source flow/libraries.tcl
   unsuppress_message STA 1140
   unsuppress_message STA 1212
 
