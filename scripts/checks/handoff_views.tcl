@@ -136,8 +136,9 @@ if {[info exists ::env(SESSION)]} {
       set lib_pins [lmap pin [get_lib_pins -of_objects $cell] {get_full_name $pin}]
       compare_names "$name: $corner Liberty pins against the netlist" $ports [bit_names $lib_pins $supplies]
     }
+    set um [expr {double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]
     puts [format "handoff_views: %s: LEF block %.3f x %.3f um, %d signal pins, Liberty at %s" $name \
-      [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}] [llength $pins] $corners]
+      [expr {[$master getWidth] / $um}] [expr {[$master getHeight] / $um}] [llength $pins] $corners]
   }
 
   # ===========================================================================

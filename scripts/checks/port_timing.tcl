@@ -4,12 +4,12 @@
 
 # Run from the project root:
 #   sta -no_init -exit scripts/checks/port_timing.tcl
-# on the views of build/handoff (HANDOFF_DIR replaces it). Writes the table
+# on the views of build/handoff (CHECK_HANDOFF_DIR replaces it). Writes the table
 # of the integration notes to build/port_timing/port_timing.rst.
 
 source scripts/checks/flat_design.tcl
 
-set views   [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
+set views   [expr {[info exists ::env(CHECK_HANDOFF_DIR)] ? $::env(CHECK_HANDOFF_DIR) : "build/handoff"}]
 set folder  build/port_timing
 set corners {slow typical fast}
 set failures 0
@@ -158,7 +158,7 @@ if {$failures > 0} {
 }
 
 file mkdir $folder
-set ::env(HANDOFF_DIR) $views
+set ::env(CHECK_HANDOFF_DIR) $views
 foreach corner $corners {
   foreach kind {model flat} {
     set log $folder/${kind}_$corner.log

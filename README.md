@@ -114,7 +114,7 @@ its own trim and in sign-off.
 | `make sim` | every bench run on the RTL with the project's own macro models |
 | `make model` | the Murphi models (needs rumur; outside CI) |
 | `make flow` | both levels to GDS |
-| `make handoff` | the top's hand-off views in `build/handoff` |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, read back at the end (integration notes, section 6) |
 | `make signoff` | `make flow handoff`, then `signoff run` on the partition and the top, then `make checks` |
 | `make checks` | the project's own checks: four-state reset, SLVT share, utilization, scan shift, clock tree, flat timing and combined IR |
 
