@@ -129,8 +129,8 @@ parasitics. ``make check-handoff-views-selftest`` runs the script on a
 copy of the views with five faults and requires each to be reported.
 
 The sessions time each level with its views, which gives the worst slack
-below in function mode. The sign-off figures are those of the sign-off
-runs of the same layouts.
+below in function mode. The sign-off figures are those of top run 13
+(runs: top 13a) and partition run 10 (runs: cluster 25).
 
 .. table:: Function-mode slack of the views read back, against sign-off (ps)
 
@@ -145,11 +145,11 @@ runs of the same layouts.
    ===========  ==================  =======  =======  =======
 
 At SS the views give sign-off's figures. At FF hold reads up to 2.1 ps
-lower, and at TT up to 0.8 ps lower. Sign-off extracts its own
-parasitics at each corner and picks its reference pins at each corner.
-With the reference pins of the fast corner the top's hold at FF still
-reads 2.8 ps, and the rest of the difference has not been traced. Only
-the sign-off figures count.
+lower, and at TT up to 0.8 ps lower. With the reference pins that the
+fast corner picks, the top's hold at FF still reads 2.8 ps, so the
+difference does not come from those pins. Sign-off extracts parasitics
+of its own, and the cause has not been traced further. Only the sign-off
+figures count.
 
 6.4 Port timing
 ---------------
