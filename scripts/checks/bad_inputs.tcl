@@ -232,6 +232,14 @@ if {$kind eq "ir"} {
     }
     close $file
   }
+
+  # Power tables with no cell, so that no tile draws cell power
+  foreach level {rme_cluster rme_top} {
+    file mkdir $out/$level/power
+    set file [open $out/$level/power/instances.tsv w]
+    puts $file "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    close $file
+  }
   puts "bad_inputs: wrote $out/rme_cluster/ir and $out/rme_top/ir (hot spot at (30, 100) in each copy)"
   exit 0
 }

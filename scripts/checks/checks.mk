@@ -8,6 +8,14 @@ CHECKS_FLOW_HOME := $(or $(FLOW_HOME),/opt/orfs/flow)
 CHECKS_SELFTEST  := $(CHECKS)/selftest
 CHECKS_STA       := sta -no_init -no_splash -threads 4 -exit
 
+# Earlier grids for the IR region table: the base grid of the first
+# floorplan, and the local repair of spine and channel straps that was added
+# to it before the die-wide M8 and M9 change
+IR_BASE_COMMIT  := 8eee533
+IR_LOCAL_COMMIT := 8949c38
+IR_BASE         := build/ir_base
+IR_LOCAL        := build/ir_local
+
 CHECK_TARGETS := check-four-state check-slvt-share check-utilization check-scan-shift \
                  check-clock-tree check-flat-timing check-ir-combined
 SELFTEST_TARGETS := $(addsuffix -selftest,check-four-state check-slvt-share check-utilization check-scan-shift \
@@ -59,8 +67,52 @@ check-clock-tree:
 check-flat-timing:
 	FLOW_HOME=$(CHECKS_FLOW_HOME) $(CHECKS_STA) scripts/checks/flat_timing.tcl
 
-check-ir-combined:
-	$(CHECKS_OPENROAD) scripts/checks/ir_combined.tcl
+# The region table compares the signed-off grid with the base grid and the
+# first local repair of the top, each drawn on a copy of the final layout
+# and judged by sign-off's own ir check at the same power. The partition's
+# grid has had no change since the base, so the local repair reuses its base
+# run.
+check-ir-combined: $(IR_BASE)/signoff/rme_cluster/ir/VSS.voltage.csv $(IR_BASE)/signoff/rme_top/ir/VSS.voltage.csv \
+                   $(IR_LOCAL)/signoff/rme_top/ir/VSS.voltage.csv
+	ln -sfn $(CURDIR)/$(IR_BASE)/signoff/rme_cluster $(IR_LOCAL)/signoff/rme_cluster
+	CHECK_IR_BASE_DIR=$(IR_BASE)/signoff CHECK_IR_LOCAL_DIR=$(IR_LOCAL)/signoff \
+	  CHECK_IR_BASE_GRID=$(IR_BASE_COMMIT) CHECK_IR_LOCAL_GRID=$(IR_LOCAL_COMMIT) \
+	  $(CHECKS_OPENROAD) scripts/checks/ir_combined.tcl
+
+# IR maps of the region table for the run records
+.PHONY: ir-maps
+ir-maps: check-ir-combined
+	for level in rme_top rme_cluster; do \
+	  convert $(CHECKS)/ir_map_$$level.png -colors 32 runs/ir_map_$$level.png || exit 1; \
+	done
+
+# =============================================================================
+# Earlier grids on the final layout
+# =============================================================================
+
+# A copy of a level's final layout with its supply wiring taken off and the
+# grid script of a commit run on it, then sign-off's ir on that copy. That
+# check fails on a grid that misses the level's share, which is expected
+# here: the rule fails only when the check did not run to a verdict.
+# $(1) folder, $(2) level, $(3) commit, $(4) final digest, $(5) final database,
+# $(6) feed points of the grid's bumps (top only)
+define ir_grid
+$(1)/$(2)/ir.sha256: flow-always $(4)
+	$$(call digest,$(4) scripts/checks/grid_strip.tcl scripts/checks/ir_base_config.py scripts/power_sources.py signoff/$(2).toml signoff/$(2).limits.toml,$(3))
+
+$(1)/signoff/$(2)/ir/VSS.voltage.csv: $(1)/$(2)/ir.sha256 | $(5)
+	git show $(3):flow/$(2).pdn.tcl > $(1)/$(2)/pdn.tcl
+	STRIP_SOURCE=$(5) STRIP_OUTPUT=$(1)/$(2)/2_floorplan.odb \
+	  $$(CHECKS_OPENROAD) scripts/checks/grid_strip.tcl > $(1)/$(2)/strip.log 2>&1
+	BUILD_DIR=$(1)/$(2) FLOW_THREADS=4 $$(CHECKS_OPENROAD) $(1)/$(2)/pdn.tcl > $(1)/$(2)/pdn.log 2>&1
+	$(if $(6),python3 scripts/power_sources.py $(1)/$(2)/bumps.txt > $(1)/$(2)/power.toml)
+	python3 scripts/checks/ir_base_config.py signoff/$(2).toml $(1)/$(2)/3_pdn.odb $(6) > $(1)/$(2)/$(2).toml
+	signoff run $(1)/$(2)/$(2).toml --only ir -j 4 --out $(1)/signoff/$(2) > $(1)/$(2)/signoff.log 2>&1; \
+	grep -E '^(PASS|FAIL) +ir ' $(1)/$(2)/signoff.log && test -s $(1)/signoff/$(2)/ir/VDD.voltage.csv && test -s $$@
+endef
+$(eval $(call ir_grid,$(IR_BASE),rme_cluster,$(IR_BASE_COMMIT),$(CLUSTER_TRIM)/6_final.sha256,$(CLUSTER_TRIM)/6_final.odb,))
+$(eval $(call ir_grid,$(IR_BASE),rme_top,$(IR_BASE_COMMIT),$(TOP)/6_final.sha256,$(TOP)/6_final.odb,$(IR_BASE)/rme_top/power.toml))
+$(eval $(call ir_grid,$(IR_LOCAL),rme_top,$(IR_LOCAL_COMMIT),$(TOP)/6_final.sha256,$(TOP)/6_final.odb,$(IR_LOCAL)/rme_top/power.toml))
 
 # =============================================================================
 # Self-tests on bad inputs
@@ -111,11 +163,19 @@ check-flat-timing-selftest:
 	  scripts/checks/expect_fail.sh flat_timing 'FAIL func (slow|fast): hold slack -[0-9.]+ ps into u_cluster_[0-3] ' \
 	  $(CHECKS_STA) scripts/checks/flat_timing.tcl
 
-# Synthetic IR runs in the sign-off format, on the top's placement
+# Synthetic IR runs in the sign-off format, on the top's placement. The same
+# runs stand for every grid, so the hot spot is also a region that the
+# repair did not clear.
+CHECK_IR_SELFTEST := CHECK_IR_DIR=$(CHECKS_SELFTEST)/ir CHECK_IR_BASE_DIR=$(CHECKS_SELFTEST)/ir \
+  CHECK_IR_LOCAL_DIR=$(CHECKS_SELFTEST)/ir CHECK_IR_OUT=$(CHECKS_SELFTEST)/ir_out \
+  CHECK_TOP_DB=build/rme_top/4_place.odb CHECK_CLUSTER_DB=build/rme_cluster/4_place.odb
+
 check-ir-combined-selftest:
 	rm -rf $(CHECKS_SELFTEST)/ir
 	BAD_KIND=ir BAD_IN=build/rme_top/4_place.odb BAD_OUT=$(CHECKS_SELFTEST)/ir \
 	  $(CHECKS_OPENROAD) scripts/checks/bad_inputs.tcl
-	CHECK_IR_DIR=$(CHECKS_SELFTEST)/ir CHECK_TOP_DB=build/rme_top/4_place.odb \
-	  scripts/checks/expect_fail.sh ir_combined 'FAIL VDD x [0-9]+-[0-9]+ y [0-9]+-[0-9]+: 3\.[0-9]+% .*\(u_cluster_2 ' \
+	$(CHECK_IR_SELFTEST) scripts/checks/expect_fail.sh ir_combined 'FAIL VDD x [0-9]+-[0-9]+ y [0-9]+-[0-9]+: 3\.[0-9]+% .*\(u_cluster_2 ' \
+	  $(CHECKS_OPENROAD) scripts/checks/ir_combined.tcl
+	$(CHECK_IR_SELFTEST) scripts/checks/expect_fail.sh ir_regions \
+	  'FAIL rme_cluster VDD x [0-9]+-[0-9]+ y [0-9]+-[0-9]+ \(u_cluster_2, .*\): 3\.[0-9]+% after repair' \
 	  $(CHECKS_OPENROAD) scripts/checks/ir_combined.tcl
