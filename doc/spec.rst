@@ -704,27 +704,177 @@ placement then stops for want of RVT fillers (DPL-0050).
 8 Power and IR drop
 ===================
 
-Bumps lie on a 50 um pitch over the whole top, about 6 by 6, with VDD and
-VSS in a checkerboard, so each rail has 18 bumps and each bump feeds about
-4,700 um2. Each bump is modelled as source points on the M9 straps under
-its 16 um pad. The limit is 3% per rail at 1.25 times the virus power,
-which is 2.4% at the virus power itself, shared as 0.5% inside a partition
-from its M6 pins and 1.9% in the top from the bumps to the partition pins
-and spine cells.
+8.1 Supply and limits
+---------------------
 
-The virus power is estimated at about 250 mW, or about 2.9 W/mm2, with
-116 mW of it in the SRAMs at the specification's figures. M8 and M9 carry
-no signals, so each gives 28% of its width to each rail: straps 2 um wide
-(the widest that the layers allow) at a 7.2 um pitch, so that two or three
-straps of each rail lie under every bump. With 1.6 um straps at 14.4 um
-(11% a rail), one M9 strap carried a bump's whole current over its first
-microns, and sign-off read 3.75% of drop at the partitions (top run 5).
-With the wider straps, sign-off reads 1.45% (VDD) and 1.39% (VSS) in top
-run 7, and both levels together come to 2.26% and 2.11% at 1.25 times the
-virus power. Sparse M7 straps (about 5% a rail) join the
-partitions' M6 pins and the spine's M6 straps to M8, with a second set over
-the spine. Denser M5 straps in the spine and the partitions carry the
-current down to the rows.
+Bumps lie on a 50 um pitch over the whole top, 7 by 6 on this die, with
+VDD and VSS in a checkerboard, so each rail has 21 bumps and each bump
+feeds about 5,700 um2. Each bump is modelled as three source points on
+every M9 strap of its rail under its 16 um pad. The limit is 3% per rail
+at 1.25 times the virus power, which is 2.4% at the virus power itself,
+shared as 0.5% inside a partition from its M6 pins and 1.9% in the top
+from the bumps to the partition pins and spine cells. Every 20 um tile
+whose combined drop at 1.25 times the virus power is above 2.5% with the
+base grid is listed in section 8.3.
+
+The virus power in sign-off is 271.5 mW for the top with its four
+partitions (60.1 mW each, 26 mW of it in the SRAMs at the specification's
+figures), or about 2.3 W/mm2 (top run 13, partition run 10).
+
+8.2 Grid
+--------
+
+M8 and M9 carry no signals, so each gives 28% of its width to each rail:
+straps 2 um wide (the widest that the layers allow) at a 7.2 um pitch over
+the whole die, so that two or three straps of each rail lie under every
+bump. Sparse M7 straps (about 5% a rail) join the partitions' M6 pins and
+the spine's M6 straps to M8, with a second set over the spine. Denser M5
+straps in the spine and the partitions carry the current down to the rows,
+with a second set at half pitch in the spine and the channels and one pair
+at the east die edge. The partition grid ends in M6 straps, which are its
+supply pins.
+
+The grids that the top has had are listed below. Each was drawn on a copy
+of the final layouts of top run 13 and partition run 10 and judged by
+sign-off's own IR check at the virus power, and the combined figure adds
+both levels at 1.25 times that power (run record IR grid 1). The partition
+grid has not changed since the base grid.
+
+.. table:: Top grids on the final layout
+
+   ==============  =======  ==================================  ===========  ===========  ============
+   Grid            Commit   M8 and M9 straps, extra straps      Top VDD/VSS  Combined     Tiles above
+                                                                (%)          VDD/VSS (%)  2.5%
+   ==============  =======  ==================================  ===========  ===========  ============
+   base            8eee533  1.6 um at 14.4 um                   3.86/3.31    5.25/4.51    242 of 242
+   local repair    8949c38  base, with M9 over the spine, M8    3.63/3.18    4.96/4.34    227 of 242
+                            along the channel, M7 and M5 in
+                            the spine and channels
+   signed off      f94390d  2 um at 7.2 um, with the M7 and M5  1.46/1.40    2.25/2.12    none
+                            sets of the local repair
+   ==============  =======  ==================================  ===========  ===========  ============
+
+8.3 Regions above 2.5% before repair
+------------------------------------
+
+With the base grid, every one of the 242 tiles that hold a node is above
+2.5% on at least one rail: the 202 tiles over the partitions and the 82
+tiles of the top's own cells in the spine and the channels, which share
+42 tiles along the partition edges. The other 64 of the die's 306 tiles
+hold no node, most of them under the SRAM walls. The regions therefore
+cover the four partitions, the spine and both channels.
+
+The drop over a partition is the top's drop at that partition's supply
+pins (3.1% to 3.9% at the virus power, against the top's 1.9%) with the
+partition's own drop of at most 0.34% added, so a whole partition rises
+together, and the unit under a tile (SRAM wall, merge network, slot
+buffer) moves its figure by less than 0.5 points. No local set of straps
+clears such a region, because straps over every partition are the
+die-wide grid. The local repair of commit 8949c38 leaves every partition
+tile above 3.7% and 59 of the 82 top tiles above 2.5%. The die-wide M8
+and M9 straps clear every tile, so each area's region was cleared by a
+die-wide change, as listed below.
+
+.. table:: Changes between the base grid and the signed-off grid
+
+   ==================  ===================================  ====================  ==================
+   Area                Change                               Kind                  Worst with the
+                                                                                  local repair (%)
+   ==================  ===================================  ====================  ==================
+   every partition     M8 and M9 straps 2 um at 7.2 um      die-wide              4.96
+   spine               as above, with M7 pairs and M5 at    die-wide, local sets  2.92
+                       half pitch
+   channels            as above, with M5 at half pitch      die-wide, local sets  3.34
+   east channel mouth  as the channels, with an M5 pair at  die-wide, local sets  2.80
+                       the die edge
+   ==================  ===================================  ====================  ==================
+
+The regions of each level are summarized below by the area and the unit
+under the tile, from the table of every tile that ``make
+check-ir-combined`` writes (``build/checks/ir_regions.csv``, kept for top
+run 13 and partition run 10 as ``runs/ir_regions.csv``). Before is the
+base grid, local the local repair and after the signed-off grid, each as
+the combined drop in % at 1.25 times the virus power. A tile is named by
+the SRAM that covers most of it, or else by the unit with the most cell
+area in it. Clock mW max is the most power that clock cells draw in one
+tile of the group. The check fails where a listed region is above 3% after
+repair.
+
+.. table:: Regions of rme_top above 2.5% with the base grid
+
+   ==================  ==============  =====  ==========  =========  =========  ==========  =========  =========  ============
+   Area                Unit            Tiles  VDD before  VDD local  VDD after  VSS before  VSS local  VSS after  Clock mW max
+   ==================  ==============  =====  ==========  =========  =========  ==========  =========  =========  ============
+   spine               configuration   7      2.59-2.82   1.83-2.05  0.41-0.53  2.54-2.88   2.06-2.53  0.64-0.79  0.14
+   spine               dispatcher      20     2.65-4.11   1.74-2.74  0.39-1.10  2.93-3.86   2.31-2.92  0.78-1.53  0.17
+   spine               APB crossing    2      2.51        2.06       0.54       2.87-2.95   2.31-2.44  0.76-0.77  0.01
+   spine               context store   14     2.69-3.31   1.79-2.28  0.28-0.62  2.91-3.59   2.35-2.78  0.78-1.11  0.15
+   spine               fill and taps   13     2.56-2.97   1.66-2.38  0.32-0.83  2.84-3.41   2.37-2.81  0.76-1.06  0.09
+   spine               report arbiter  12     2.57-3.25   1.79-2.14  0.36-0.50  2.94-3.39   2.40-2.75  0.73-1.01  0.09
+   east channel mouth  fill and taps   1      2.92        2.78       0.44       2.87        2.79       0.95       0.00
+   east channel mouth  report queue    1      2.94        2.79       0.44       2.88        2.80       0.95       0.00
+   east channel        report queue    5      2.72-3.33   2.37-3.09  0.32-0.50  2.57-2.77   2.41-2.62  0.65-0.75  0.00
+   west channel mouth  ingress         1      3.08        2.87       0.73       2.84        2.73       0.96       0.00
+   west channel        dispatcher      3      3.00-3.47   2.34-3.17  0.53-0.76  2.85-2.87   2.49-2.54  0.79-0.90  0.08
+   west channel        ingress         3      3.22-3.65   2.97-3.34  0.74-0.85  2.62-2.80   2.46-2.68  0.82-0.93  0.06
+   ==================  ==============  =====  ==========  =========  =========  ==========  =========  =========  ============
+
+.. table:: Regions of rme_cluster above 2.5% with the base grid
+
+   ===========  =============  =====  ==========  =========  =========  ==========  =========  =========  ============
+   Area         Unit           Tiles  VDD before  VDD local  VDD after  VSS before  VSS local  VSS after  Clock mW max
+   ===========  =============  =====  ==========  =========  =========  ==========  =========  =========  ============
+   u_cluster_0  SRAM wall      8      4.47-4.55   4.28-4.36  1.99-2.07  4.07-4.15   3.92-4.00  1.89-1.97  0.00
+   u_cluster_0  fill and taps  2      4.40-4.60   4.21-4.41  1.92-2.12  4.01-4.27   3.86-4.13  1.83-2.09  0.04
+   u_cluster_0  lane pipeline  11     4.44-4.52   4.25-4.33  1.96-2.04  4.05-4.18   3.91-4.03  1.88-2.00  0.14
+   u_cluster_0  lane report    12     4.31-4.51   4.12-4.32  1.83-2.03  3.92-4.13   3.77-3.98  1.74-1.95  0.06
+   u_cluster_0  merge network  9      4.44-4.61   4.25-4.42  1.96-2.13  4.06-4.22   3.91-4.07  1.88-2.04  0.20
+   u_cluster_0  slot buffer    6      4.55-4.73   4.37-4.55  2.07-2.25  4.17-4.28   4.02-4.13  1.99-2.10  0.09
+   u_cluster_1  SRAM wall      8      4.45-4.53   4.29-4.37  1.86-1.93  4.31-4.38   4.14-4.21  1.87-1.94  0.00
+   u_cluster_1  fill and taps  1      -           -          -          4.16        3.99       1.74       0.00
+   u_cluster_1  lane pipeline  12     4.42-4.50   4.26-4.34  1.83-1.91  4.29-4.42   4.12-4.25  1.85-1.99  0.16
+   u_cluster_1  lane report    10     4.29-4.49   4.13-4.33  1.70-1.90  4.15-4.37   3.98-4.20  1.71-1.93  0.06
+   u_cluster_1  merge network  9      4.42-4.59   4.26-4.43  1.83-1.99  4.28-4.45   4.11-4.28  1.84-2.01  0.20
+   u_cluster_1  slot buffer    11     4.38-4.71   4.22-4.55  1.79-2.12  4.24-4.51   4.07-4.34  1.80-2.07  0.10
+   u_cluster_2  SRAM wall      8      4.99-5.07   4.70-4.78  1.90-1.98  4.14-4.21   3.95-4.03  1.91-1.99  0.00
+   u_cluster_2  fill and taps  2      4.85-4.92   4.56-4.63  1.83       4.00-4.07   3.82-3.89  1.77-1.85  0.01
+   u_cluster_2  lane pipeline  11     4.96-5.04   4.67-4.75  1.88-2.01  4.12-4.25   3.93-4.07  1.89-2.02  0.11
+   u_cluster_2  lane report    12     4.83-5.12   4.54-4.83  1.74-2.04  3.98-4.34   3.80-4.15  1.75-2.11  0.06
+   u_cluster_2  merge network  10     4.96-5.13   4.67-4.84  1.88-2.04  4.12-4.28   3.94-4.10  1.90-2.05  0.20
+   u_cluster_2  slot buffer    10     4.94-5.25   4.65-4.96  1.90-2.17  4.11-4.34   3.92-4.16  1.88-2.12  0.10
+   u_cluster_3  SRAM wall      8      4.91-4.99   4.66-4.74  1.73-1.81  4.28-4.36   4.08-4.15  1.88-1.95  0.00
+   u_cluster_3  fill and taps  1      4.77        4.52       1.70       -           -          -          0.00
+   u_cluster_3  lane pipeline  9      4.88-4.95   4.64-4.70  1.71-1.88  4.26-4.35   4.05-4.15  1.86-1.95  0.14
+   u_cluster_3  lane report    11     4.75-4.94   4.51-4.70  1.58-1.77  4.12-4.34   3.92-4.14  1.72-1.94  0.07
+   u_cluster_3  merge network  12     4.88-5.05   4.64-4.80  1.71-1.87  4.26-4.42   4.05-4.22  1.85-2.02  0.24
+   u_cluster_3  slot buffer    12     4.84-5.17   4.59-4.93  1.67-2.00  4.22-4.49   4.01-4.28  1.81-2.08  0.11
+   ===========  =============  =====  ==========  =========  =========  ==========  =========  =========  ============
+
+The maps below show the combined drop of each tile, for the base grid,
+the local repair and the signed-off grid, with VDD above VSS. Grey tiles
+hold no node of that level, among them the tiles that a macro covers,
+since the solver puts a macro's current on the nodes of its pin shapes.
+
+.. figure:: ../runs/ir_map_rme_top.png
+
+   Top cells and macros (top run 13)
+
+.. figure:: ../runs/ir_map_rme_cluster.png
+
+   Partition nodes in their four copies (partition run 10 in top run 13)
+
+8.4 Clock buffers
+-----------------
+
+No clock buffer was spread. The clock cells of the listed tiles draw at
+most 0.24 mW a tile, and all clock cells together draw 11.1 mW of the
+271.5 mW (4%). With the base grid and no current in any clock cell, the
+top still reads 3.70% on VDD at the virus power, against 3.86% (a probe
+in run record IR grid 1), so the worst partition tile would stay near
+5.0% at 1.25 times the power, and spreading the cells only moves their
+current. With the signed-off grid no tile is above 2.5%, so the clock
+trees keep the insertion delay (501.1 ps derated at SS) and skew
+(91.4 ps) of top run 13.
 
 9 Test
 ======
