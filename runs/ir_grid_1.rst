@@ -6,17 +6,19 @@ IR grid 1: earlier top grids on the final layout
 =====
 
 The final layouts of partition run 10 and top run 13 were copied, their
-supply wiring and supply pins taken off (``scripts/checks/grid_strip.tcl``),
-and the grid script of an earlier commit run on each copy as it stood
-then. The base grid is commit 8eee533 at both levels, and the first local
-repair of the top is commit 8949c38. ``signoff run --only ir`` then judged
-each copy through a configuration written from the level's own
-(``scripts/checks/ir_base_config.py``), with the bump feed points that
-each grid script wrote, so that power, resistances and feeds are
-computed as in sign-off. ``make check-ir-combined`` builds all of this
-and combines the runs with the signed-off ones at 1.25 times the virus
-power. The three sign-off runs took 15 min 16 s on 4 cores in all
-(220 s, 265 s and 281 s of it in the IR solver).
+supply wiring and supply pins taken off
+(``scripts/checks/grid_strip.tcl``), and the grid script of an earlier
+commit run on each copy as it stood then. The base grid is commit 8eee533
+at both levels, and the first local repair of the top is commit 8949c38.
+``signoff run --only ir`` then judged each copy through a configuration
+written from the level's own (``scripts/checks/ir_base_config.py``), with
+the bump feed points that each grid script wrote, so that power,
+resistances and feeds are computed as in sign-off. ``make
+check-ir-combined`` builds all of this and combines the runs with the
+signed-off ones at 1.25 times the virus power. The three sign-off runs
+took 15 min 16 s on 4 cores in all, 220 s, 265 s and 281 s of it in the IR
+solver, and the rule gave the same table in 16 min 9 s when it ran again
+from the start.
 
 The method was checked twice. The signed-off grid script run the same way
 on the stripped top gave every one of its 127,610 node voltages within

@@ -93,12 +93,16 @@ ir-maps: check-ir-combined
 # A copy of a level's final layout with its supply wiring taken off and the
 # grid script of a commit run on it, then sign-off's ir on that copy. That
 # check fails on a grid that misses the level's share, which is expected
-# here: the rule fails only when the check did not run to a verdict.
+# here: the rule fails only when the check did not run to a verdict. The
+# copies run again after every sign-off of the levels, whose reports the
+# digest holds, so that before and after are judged at the same power.
 # $(1) folder, $(2) level, $(3) commit, $(4) final digest, $(5) final database,
 # $(6) feed points of the grid's bumps (top only)
+IR_GRID_REPORTS := build/signoff/rme_cluster/report.json build/signoff/rme_top/report.json
+
 define ir_grid
 $(1)/$(2)/ir.sha256: flow-always $(4)
-	$$(call digest,$(4) scripts/checks/grid_strip.tcl scripts/checks/ir_base_config.py scripts/power_sources.py signoff/$(2).toml signoff/$(2).limits.toml,$(3))
+	$$(call digest,$(4) $(IR_GRID_REPORTS) scripts/checks/grid_strip.tcl scripts/checks/ir_base_config.py scripts/power_sources.py signoff/$(2).toml signoff/$(2).limits.toml,$(3))
 
 $(1)/signoff/$(2)/ir/VSS.voltage.csv: $(1)/$(2)/ir.sha256 | $(5)
 	git show $(3):flow/$(2).pdn.tcl > $(1)/$(2)/pdn.tcl

@@ -556,6 +556,8 @@ foreach level $levels {
         }
         if {$local ne "" && $local > $list_pct} {
           append change [format " (die-wide: the local repair leaves %.2f%%)" $local]
+        } elseif {$local ne ""} {
+          append change [format " (the local repair alone reaches %.2f%%)" $local]
         }
         set local_text none
         if {$local ne ""} {

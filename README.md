@@ -116,7 +116,7 @@ its own trim and in sign-off.
 | `make flow` | both levels to GDS |
 | `make handoff` | the top's hand-off views in `build/handoff` |
 | `make signoff` | `make flow handoff`, then `signoff run` on the partition and the top, then `make checks` |
-| `make checks` | the project's own checks: four-state reset, SLVT share, utilization, scan shift, clock tree, flat timing and combined IR |
+| `make checks` | the project's own checks: four-state reset, SLVT share, utilization, scan shift, clock tree, flat timing and combined IR with the region table against the base grid (about 15 minutes of sign-off IR runs on copies of the final layouts) |
 
 ## Tools
 
