@@ -736,19 +736,23 @@ M5 strap only.
 Both levels end with a clock trim on the extracted wires of their routed
 layouts, which changes no wire and moves no cell. Every LVT clock buffer
 and clock gate has an SLVT twin with the same footprint and pins. The trim
-reads each cell's gain as its twin at SS and takes twins from the root
-down for the cells that have a sink later than a window above the
-earliest sink, as long as no sink below the cell would come earlier than
-that earliest sink. At the top, a partition pin is a sink that lies
-behind the pin by the latency range of the partition's slow view, so the
-partition feeds are trimmed together with the top's own branches. A twin
-that costs hold below 1 ps or setup below 5 ps, or below their values
-before the trim, is taken back from the leaf up, and the window is filled
-again below it. Each endpoint under 5 ps of hold then gets the twins of
-its capturing flop's clock cells below the point shared with the launch,
-under the same rule on the earliest sink. The top is built on the
-partition's views from before its trim, and its own trim and sign-off
-read the trimmed views.
+reads each cell's gain as its twin and the arrival at every sink at SS,
+TT and FF, each corner in a session of its own. It takes twins from the
+root down for the cells that have a sink later than a window above the
+earliest sink at one of these corners, as long as no sink below the cell
+would come earlier than that corner's earliest sink at any of them. At
+the top, a partition pin is a sink that lies behind the pin by the
+latency range of the partition's view of the corner, so the partition
+feeds are trimmed together with the top's own branches. A twin that
+costs hold below 1 ps or setup below 5 ps, or below their values before
+the trim, is taken back from the leaf up, and the window is filled again
+below it. An endpoint still under 5 ps of setup then takes the twins of
+the cells on its worst path, and keeps them where the endpoint gains and
+hold stays above 1 ps or where it was. Each endpoint under 5 ps of hold
+last gets the twins of its capturing flop's clock cells below the point
+shared with the launch, under the same rule on the earliest sink. The
+top is built on the partition's views from before its trim, and its own
+trim and sign-off read the trimmed views.
 
 .. table:: Clock trim at SS (nominal, ideal clock at the level's pin; flat figures derated)
 
@@ -783,25 +787,24 @@ after the trim, so a later ECO route of either level must repair hold to
 7.5 Repair on the routed top
 ----------------------------
 
-Once the top is routed, two ECO rounds repair its misses on its extracted
-wires, and each routes the whole top again from its guides. Each round
-takes margins of 15 ps on slew, 10 ps on setup and 5 ps on hold. The
-flow's extraction read the same slew and setup as sign-off on top run 9,
-and hold 3.7 ps lower.
-The partitions' hold times are read 10% longer in that repair. A
-partition's view gives the hold time at an input without the 5% late
-derate that flat timing puts on the partition's own clock path, about
-240 to 290 ps at SS, and flat timing of top run 9 read hold into the
-partitions' inputs 13 ps lower at FF than the top did on the views.
-
-A full route moves the wires of long nets that the repair was computed
-on: the first round read setup +17.8 ps before its route and -24.7 ps
-after it, the second +13.0 ps and -11.0 ps. A last stage therefore
-repairs the second round's result on its extracted wires, with the SPEF
-read once for each corner, and routes only the nets that changed,
-keeping every other wire. Should that route stop for want of an access
-point (DRT-1231, seen in four trials of a kept-wire route after the
-rounds), the stage routes the whole top again from its guides.
+The top's global route weighs each layer's resistance in its layer
+assignment, and its estimates take the resistance of M2 to M7 a quarter
+above the platform's, which the extracted wires of top run 14 called for
+(its record gives the correlation). Once the top is routed, one ECO
+round repairs its misses on its extracted wires, read back for each
+corner, with margins of 15 ps on slew, 10 ps on setup and 5 ps on hold,
+then takes every wire off and routes the repaired placement globally and
+in detail from the start. No incremental global route is opened on the
+routed database, since one started on a database read from disk loads no
+route (top run 14). The flow's extraction read the same slew and setup
+as sign-off on top run 9, and hold 3.7 ps lower. The partitions' hold
+times are read 10% longer in that repair. A partition's view gives the
+hold time at an input without the 5% late derate that flat timing puts
+on the partition's own clock path, about 240 to 290 ps at SS, and flat
+timing of top run 9 read hold into the partitions' inputs 13 ps lower at
+FF than the top did on the views. The clock trim (section 7.4) then mends
+what the route leaves under its margins with SLVT twins, which change no
+wire.
 
 The slew limit of 320 ps, Liberty's for the kit's cells, stands on every
 pin of the top, the partitions' pins among them. The partitions' timing
@@ -809,15 +812,17 @@ views carry no limit of their own, so the nets into the partitions and
 between them went unchecked until top run 11: a scan net from
 ``u_cluster_0`` to ``u_cluster_2`` read 682 ps at its partition pin at
 SS in top run 10 (62 fF of wire behind the partition's port buffer), and
-31 pins were over. The last stage repairs slew with the case analysis on
+31 pins were over. Since top run 14 the limit stands in the top's own
+constraints of both modes, so every stage from placement on repairs
+against it. The ECO round repairs slew with the case analysis on
 ``test_mode`` and ``test_se`` lifted, since the repair leaves constant
 nets alone. A long net whose routed slew the repair's placement
 estimate misses, as the context store's scan-enable net of 33 clock
 gates, gets a buffer for its farther half of loads.
 
 Each route after a repair has so far brought back a hold miss of under
-1 ps that the repair had read as met. The clock trim after the last
-fixes (section 7.4) changes no wire and mends such misses with SLVT twins
+1 ps that the repair had read as met. The clock trim after the ECO round
+(section 7.4) changes no wire and mends such misses with SLVT twins
 of the capturing flop's clock cells. A slower flavour of the launching
 flop would serve as well, but the flow loads no RVT cells, and its filler
 placement then stops for want of RVT fillers (DPL-0050).

@@ -28,6 +28,10 @@ set_case_analysis 0 [get_ports {test_mode test_se}]
 # arcs hold its latency.
 if {$source eq "6_final"} {
   read_spef $build/6_final.spef
+} elseif {$source eq "5_2_route"} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build/abstract_$corner.spef
+  read_spef $build/abstract_$corner.spef
 } else {
   estimate_parasitics -placement
 }

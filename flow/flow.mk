@@ -156,9 +156,12 @@ $(CLUSTER)/6_final.gds: $(CLUSTER)/6_final.sha256 flow/gds.sh | $(CLUSTER)/6_fin
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOME=$(FLOW_HOME) \
 	  flow/gds.sh $(CLUSTER) rme_cluster "$(CLUSTER_LEFS)" "$(CLUSTER_GDS)" > $(CLUSTER)/6_gds.log 2>&1
 
-# Views for the top, one corner a session. ABSTRACT_SOURCE = 4_cts lets the
-# top start before the partition is routed.
-ABSTRACT_SOURCE ?= 6_final
+# Views for the top, one corner a session, from the routed partition ahead
+# of its scan-hold ECO, so that the top's stages run beside the partition's
+# ECO, trim and final stages; the top's trim, final stage and sign-off read
+# the trimmed partition's views. A routed source is extracted in each
+# session and read back.
+ABSTRACT_SOURCE ?= 5_2_route
 
 $(CLUSTER)/abstract.sha256: flow-always $(CLUSTER)/$(ABSTRACT_SOURCE).sha256
 	$(call digest,$(CLUSTER)/$(ABSTRACT_SOURCE).sha256 flow/libraries.tcl flow/abstract.tcl,$(ABSTRACT_SOURCE))

@@ -1,0 +1,105 @@
+==================================================================
+Top run 14: route correlation and one ECO round
+==================================================================
+
+1 What changed
+==============
+
+Top run 14 builds the top from synthesis with the 320 ps slew limit in
+its own ``func`` and ``shift`` constraints, so that every stage from
+placement on repairs against it, and with a final stage that reads its
+SPEF back for each corner. It runs on partition run 10's flow, rebuilt
+with the final stage's change, and with the partition's views from before
+its trim. Global route ended with no overflow, at -13.0 ps of setup (TNS
+-24.3 ps) and +5.0 ps of hold. The detailed route ended clean after 62.5
+minutes on 14 threads. On its extracted wires the routed top read::
+
+    rme_top.eco: routed: setup -82.7 ps, TNS -277.1 ps, hold -6.8 ps, 29 slew misses
+    rme_top.eco: u_cluster_2/clk at 291.8 ps, median 237.3 ps
+
+The first ECO round then stopped with GRT-0703 (section 3). The run is
+the subject of the route correlation below, and two trials on it decided
+the flow that follows.
+
+2 Route correlation
+===================
+
+Setup fell by 70 ps from global route to detailed route, as it fell by 40
+to 70 ps in every top run before. The cause was read on the worst paths,
+in sessions of one corner (SS) on the global route's database with its
+routes loaded and on the routed database with its extracted SPEF, net by
+net and pin by pin.
+
+The worst endpoint, ``u_dispatcher/link_count[6]``, is a 13-level path
+inside the dispatcher. Its launch clock came 28.5 ps earlier extracted
+than estimated and its capture clock 34.6 ps earlier, so the clocks cost
+it 6 ps. Its data path took 68.8 ps longer, 37 ps of it on four nets
+(``net540``, ``net541``, ``net510``, ``net511``) from one OA21 gate through
+three repeaters to the last AOI gate. The routed wires follow the global
+route's layers: ``net540`` has 46 um on M3 in its guides and 46.1 um on M3
+routed, ``_07657_`` 60 um on M2 and M3 in both. The layer assignment of the
+global route, made without regard to resistance, put the dispatcher's long
+nets half on M2 and M3, and the estimate then took their delay short.
+
+The estimate's wire model was set against the extracted wires of the
+routed top. For each net the wire delay is the step in arrival from the
+driver to its latest load. The table gives the sum of the extracted
+delays over the sum of the estimated ones for the signal nets, by the size
+of the estimate, and the median ratio for clock nets.
+
+.. table:: Wire delay at SS, extracted over estimated on the global route's wires (top run 14)
+
+   ==========================  =======  ========  =========  =======  ====  ===========
+   Estimate                    Nets     0.5-5 ps  5-20 ps    >20 ps   All   Clock nets
+   ==========================  =======  ========  =========  =======  ====  ===========
+   platform RC                 11,362   1.19      1.24       1.14     1.19  0.89
+   M2, M3 resistance x1.5      12,313   0.95      1.06       0.94     0.99  0.71
+   M2 to M7 resistance x1.3    12,070   0.95      1.00       0.93     0.96  0.73
+   M2, M3 R x1.5, C x1.1       12,428   0.93      1.04       0.91     0.96  0.69
+   ==========================  =======  ========  =========  =======  ====  ===========
+
+Capacitance agreed within 10% for nets over 2 fF (extracted over
+estimated 0.99 for 2 to 5 fF, 1.10 for 10 to 20 fF). A fit of the
+extracted resistance of 16,923 nets to their routed lengths per layer
+gave resistances per micron within 35% of the platform's on every layer
+but read the driver-to-load delays 19% longer, so the scale that matters
+is the one on delay. The top's estimates now take the platform's
+resistance of M2 to M7 a quarter higher (``WIRE_RESISTANCE_SCALE``, set by
+the top's global route stage alone). The partition read 1.09 on the same
+measure (11,763 nets, partition run 10's flow) with its routed setup 14.5
+ps better than its global route's, so it keeps the platform's model.
+
+The clock nets came out faster than estimated, by 29 ps at the top's
+flops (median), since the tree's non-default spacing lowers their
+coupling. The feeds did not follow: ``u_cluster_0`` came 18.3 ps earlier,
+``u_cluster_2`` 13.6 ps and ``u_cluster_3`` 45.2 ps. The feed of
+``u_cluster_2`` climbs the spine's west edge, where the dispatcher's and
+the ingress's vertical wires fill M5 and M7 at the west channel's mouth.
+Its leg from y = 149.6 um to 224.9 um went east over the report-queue
+SRAM and back, 170 um of wire for a 75 um leg (30.8 fF estimated, 32.7 fF
+extracted), and its pin came 54 ps after the median of the four.
+
+3 GRT-0703
+==========
+
+The first ECO round stopped at the removal of a pad from the feed of
+``u_cluster_2``, and once that was limited to one pad, inside
+``repair_timing`` at its first move::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+Two commands on the globally routed database of this run show it:
+``global_route -start_incremental`` and ``remove_buffers
+clkfeed_u_cluster_2_pad_0``. A session that reads a database loads no
+global route when it starts an incremental route (its route segments
+write out empty, and an incremental route after one removal ends with 1
+routed net and 51 um of wire, against 47,195 nets and 615,158 um with the
+routes loaded), and the removal of a buffer whose input and output pins
+lie in different gcells then stops the router. The removal passes in the
+session that made the route, and also once ``estimate_parasitics
+-global_routing`` has loaded the routes. Three buffers on a 3 um die,
+routed and read back, show the same stop; that case was run outside the
+repository. The same cause left every ECO round before this one routing
+its changed nets on an empty grid. The ECO round now opens no incremental
+route: it repairs on the extracted wires, takes every wire off and routes
+the repaired placement globally and in detail from the start.
