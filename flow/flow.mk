@@ -301,10 +301,10 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.sha256 | $(TOP)/4_place.odb
 
 # Global route and repair
 $(TOP)/5_1_global_route.sha256: flow-always $(TOP)/4_cts.sha256
-	$(call digest,$(TOP)/4_cts.sha256 $(TOP_SDC) flow/libraries.tcl flow/global_route.tcl flow/clock_balance.tcl flow/top_clock.tcl,slow fast M7 4 keep top resistance 1.25)
+	$(call digest,$(TOP)/4_cts.sha256 $(TOP_SDC) flow/libraries.tcl flow/global_route.tcl flow/clock_balance.tcl flow/top_clock.tcl,slow fast M7 4 keep top resistance calibrated)
 
 $(TOP)/5_1_global_route.odb: $(TOP)/5_1_global_route.sha256 | $(TOP)/4_cts.odb
-	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 HOLD_BUFFER_PERCENT=4 HOLD_KEEP_SETUP=1 TOP_CLOCK=1 RESISTANCE_AWARE=1 WIRE_RESISTANCE_SCALE=1.25 \
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 HOLD_BUFFER_PERCENT=4 HOLD_KEEP_SETUP=1 TOP_CLOCK=1 RESISTANCE_AWARE=1 WIRE_RC_CALIBRATED=1 \
 	  $(OPENROAD) flow/global_route.tcl > $(TOP)/5_1_global_route.log 2>&1
 
 # Detailed route
