@@ -35,6 +35,7 @@
       "+test=link",
       "+test=config",
       "+test=resets",
+      "+test=stale",
       "+test=longstream",
       "+test=latency",
       "+test=virus"

@@ -313,6 +313,20 @@ module rme_cluster_tb;
     model.forget_rows();
   endfunction
 
+  // A reset in a run that sends no table command near it leaves the tables
+  // and the staged words known, and clears the group starts
+  bit keep_tables = 1'b0;
+
+  function automatic void clear_group_starts();
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        start_image[lane][group] = '0;
+        start_known[lane][group] = 1'b1;
+      end
+      model.group_start[group] = '0;
+    end
+  endfunction
+
   // The model scans with a row only where both lanes hold the same word
   function automatic void share_row(int table_number, int row);
     if (image_known[0][table_number][row] && image_known[1][table_number][row] &&
@@ -400,7 +414,12 @@ module rme_cluster_tb;
     end
     pending_reads.delete();
     model.clear();
-    forget_tables();
+    if (keep_tables) begin
+      clear_group_starts();
+    end
+    else begin
+      forget_tables();
+    end
   endfunction
 
   function automatic bit slot_idle(int lane, int slot);
@@ -2310,6 +2329,138 @@ module rme_cluster_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: stale
+  // ---------------------------------------------------------------------------
+
+  // A stream left open after a held match on 'a'
+  task automatic open_stream(int lane, int slot, int flow, int group);
+    bit [7:0] bytes [$];
+    random_bytes(bytes, random_range(6, 30), 1'b0);
+    bytes.push_back(MATCH_BYTE);
+    queue_stream(lane, slot, flow, group, bytes, 0, 1'b1, 1'b0);
+  endtask
+
+  task automatic wait_slots_quiet(int slot_count);
+    int waited = 0;
+    bit quiet;
+    do begin
+      quiet = 1'b1;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int slot = 0; slot < slot_count; slot++) begin
+          quiet &= slot_idle(lane, slot) && expected_reports[lane][slot].size() == 0;
+        end
+      end
+      if (!quiet) begin
+        next_cycle();
+        waited++;
+      end
+    end while (!quiet && waited < 2000);
+    if (!quiet) begin
+      fail("stale: slots 0 to 2 never became idle before the reset");
+    end
+  endtask
+
+  // The slot contexts and staged words keep their values through a core
+  // reset. Before each reset, slots 0 and 2 of each lane hold open streams
+  // with a held match, slot 1 holds a random context, every staged word is
+  // random, and slot 3 scans with its reports waiting. After it, the first
+  // beat of slots 0 to 2 is a payload, an END or an evict with no start, and
+  // the first table commands are reads and row writes with no data word.
+  task automatic run_stale();
+    for (int round = 0; round < 3; round++) begin
+      int         stream = 10 + round;
+      flow_t      kept      [2][4];
+      bit [255:0] kept_word [2];
+      bit [7:0]   bytes [$];
+
+      // Contents for the reset to leave
+      load_match_tables(1'b0);
+      for (int lane = 0; lane < 2; lane++) begin
+        int flow = flow_of(lane, 1, stream);
+        open_stream(lane, 0, flow_of(lane, 0, stream), lane + 2 * round);
+        open_stream(lane, 2, flow_of(lane, 2, stream), 7 - lane - round);
+        for (int w = 0; w < 8; w++) begin
+          kept_word[lane][32*w +: 32] = random32();
+        end
+        kept_word[lane][255:CONTEXT_USED] = '0;
+        kept_word[lane][CTX_FLOW +: FLOW_W] = 8'(flow);
+        send_context(lane, 1, kept_word[lane]);
+        model.flows[flow]   = unpack_context(kept_word[lane]);
+        slot_flow[lane][1] = flow;
+      end
+      stage_words(2'b01, random128(), 4);
+      stage_words(2'b10, random128(), 4);
+      wait_slots_quiet(3);
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int slot = 0; slot < 3; slot += 2) begin
+          kept[lane][slot] = model.flows[slot_flow[lane][slot]];
+        end
+      end
+
+      // Reset in mid-traffic, with a read in flight
+      for (int lane = 0; lane < 2; lane++) begin
+        random_bytes(bytes, 60, 1'b0);
+        queue_stream(lane, 3, flow_of(lane, 3, stream), 3, bytes, 0, 1'b1, 1'b1);
+      end
+      hold_credits[round % 2] = 1'b1;
+      wait_cycles(random_range(12, 40));
+      keep_tables = 1'b1;
+      read_word(random_range(0, 1), TABLE_CLASS, MATCH_BYTE, 0, UNUSED_DATA, 1);
+      apply_reset(RESET_EDGES + round);
+      keep_tables     = 1'b0;
+      hold_credits[0] = 1'b0;
+      hold_credits[1] = 1'b0;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int slot = 0; slot < 3; slot++) begin
+          int flow = flow_of(lane, slot, stream);
+          model.flows[flow] = (slot == 1) ? unpack_context(kept_word[lane]) : kept[lane][slot];
+          slot_flow[lane][slot] = flow;
+        end
+      end
+
+      // First beats and commands, taken at the first edge after the reset
+      // that the lanes sample
+      wait_cycles(2 + round);
+      for (int lane = 0; lane < 2; lane++) begin
+        send_evict(lane, 1);
+        expected_contexts[lane][expected_contexts[lane].size() - 1].word = kept_word[lane];
+        expected_contexts[lane][expected_contexts[lane].size() - 1].care = '1;
+        random_bytes(bytes, random_range(1, 20), 1'b0);
+        send_bytes(lane, 0, bytes, 0, 1'b1);
+        send_end(lane, 2);
+        send_control(lane, 3, flow_of(lane, 3, stream), 0, 1'b0, 1'b0);
+        send_start(lane, 3, flow_of(lane, 3, stream), 5);
+      end
+      read_match_tables();
+      write_row(2'b11, TABLE_OPCODE, 8'hC0 + round);
+      write_row(2'b11, TABLE_NEXT, 8'hC4 + round);
+      for (int lane = 0; lane < 2; lane++) begin
+        read_row(lane, TABLE_OPCODE, 8'hC0 + round);
+        read_row(lane, TABLE_NEXT, 8'hC4 + round);
+      end
+
+      // A fresh context comes back with every other field 0, and with the
+      // group starts cleared a new stream never leaves state 0
+      for (int lane = 0; lane < 2; lane++) begin
+        evict_when_idle(lane, 3);
+        expected_contexts[lane][expected_contexts[lane].size() - 1].care = '1;
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        wait_slot_free(lane, 3);
+        random_bytes(bytes, 20, 1'b0);
+        queue_stream(lane, 3, flow_of(lane, 3, stream), 4, bytes, 0, 1'b1, 1'b1);
+      end
+      drain($sformatf("first beats after stale reset %0d", round));
+      $display("stale reset %0d: held matches kept %0d of 4, %0d reports by cycle %0d", round,
+               int'(kept[0][0].held.valid) + int'(kept[0][2].held.valid) + int'(kept[1][0].held.valid)
+               + int'(kept[1][2].held.valid),
+               reports_seen, cycle);
+
+      check_after_reset($sformatf("streams after stale reset %0d", round));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run: long streams
   // ---------------------------------------------------------------------------
 
@@ -2687,6 +2838,7 @@ module rme_cluster_tb;
       "link":         watchdog_cycles = 40000;
       "config":       watchdog_cycles = 60000;
       "resets":       watchdog_cycles = 60000;
+      "stale":        watchdog_cycles = 40000;
       "longstream":   watchdog_cycles = 340000;
       "latency":      watchdog_cycles = 40000;
       "virus":        watchdog_cycles = 40000;
@@ -2707,6 +2859,7 @@ module rme_cluster_tb;
       "link":         run_link();
       "config":       run_config();
       "resets":       run_resets();
+      "stale":        run_stale();
       "longstream":   run_longstream();
       "latency":      run_latency();
       "virus":        run_virus();

@@ -51,6 +51,7 @@ if [ "$bench_top" = rme_cluster_tb ]; then
     "+test=link"
     "+test=config"
     "+test=resets"
+    "+test=stale"
     "+test=longstream"
     "+test=latency"
     "+test=virus"
