@@ -437,6 +437,12 @@ directly inside the partition. Its ports are listed below; ``lN_`` stands for
    ``cfg_rdata``              out   32     read word
    =========================  ====  =====  =================================================
 
+Each group of outputs is defined only in a cycle in which its valid output
+is 1, which is ``lN_in_credit_valid`` for the credit outputs,
+``lN_out_valid`` for the out link and ``cfg_rvalid`` for ``cfg_rdata``.
+In other cycles those outputs may show older values, also from before a
+core reset.
+
 7.2 In link
 -----------
 
@@ -459,6 +465,13 @@ consumes entries. The entry types are listed below.
              with the flow ID and group
    evict     the slot's context is sent on the out link and the slot is freed
    ========  ======================================================================
+
+A core reset leaves the context in each slot as it was. The top therefore
+opens a slot with a control beat with START, or with a context, before it
+sends the slot a payload, an END or an evict after a reset. Such a beat
+that reaches a slot first works on the context that the slot kept. A slot
+that was scanning when the reset asserted may keep a context with or
+without the bytes that were then in the lane.
 
 7.3 Out link
 ------------
@@ -488,6 +501,12 @@ after a table write can change the row being written. A read returns word
 ``cfg_word`` of the row on ``cfg_rdata`` with ``cfg_rvalid``, which rises
 six cycles after the edge that samples the read. Register 0 to 7 hold the
 start states of rule groups 0 to 7.
+
+The staged words keep their values through a core reset, and the group
+start registers are cleared. The top sends every word of a table's width
+before each row write, so the words from before a reset are never
+written. A row write that follows fewer words after a reset writes the
+older words in the others.
 
 8 Test port
 ===========

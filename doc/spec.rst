@@ -59,8 +59,8 @@ constraints.
 2.3 Resets
 ----------
 
-ASAP7 scan flip-flops have no asynchronous reset, so every register has a
-synchronous reset. Each raw reset is sampled by a two-stage synchronizer in
+ASAP7 scan flip-flops have no asynchronous reset, so a register that must
+start from a known value has a synchronous reset. Each raw reset is sampled by a two-stage synchronizer in
 its own domain, so that both its assertion and its release are synchronous.
 A domain is in reset from the clock edge at which its synchronized reset
 asserts. Each synchronized reset is also passed through a two-stage
@@ -69,11 +69,13 @@ from a register of the top as the input ``core_rst``, which the partition
 registers at its pin and once more, so the partitions enter and leave
 reset three cycles after the top's core domain.
 
-A core reset alone clears the lanes, the dispatcher, the report path and
-every register. The context store SRAMs keep their words, but their valid
-bits are cleared, so no flow is suspended afterwards. The APB side ends
-every access to the core side with ``apb_pslverr`` while the core is in
-reset. An APB reset alone clears the staging registers and abandons the
+A core reset alone clears the control state of the lanes, the dispatcher
+and the report path, and every register of the register map. The SRAMs
+keep their words, which are the lane tables, the context store and the
+report queue. The valid bits of the context store are cleared, so no flow
+is suspended afterwards. The APB side ends every access to the core side
+with ``apb_pslverr`` while the core is in reset. An APB reset alone clears
+the control and read-back registers of the APB side and abandons the
 access in flight. The core side completes a request that it has already
 taken, and the next request is raised only once the acknowledge from that
 one has fallen.
@@ -94,6 +96,43 @@ pipeline.
    ``presetn``  4 ``pclk`` periods and 4 ``clk``      two ``pclk`` stages and the core side's
                 periods, both clocks running          two stages
    ===========  ====================================  ==========================================
+
+The registers listed below have no reset, or a reset of their operation
+or valid field only, and keep their values through a reset. None of those
+values reaches a port under the rules of the interface specification
+(sections 7.1, 7.2 and 7.4), which the top keeps, for the reason given.
+
+.. table:: Registers that a reset leaves as they are
+
+   =========  ===================================  ===============================================
+   Level      Registers                            Why no port shows the old value
+   =========  ===================================  ===============================================
+   partition  slot contexts                        the top opens a slot with a control beat with
+                                                   START or with a context before it sends the
+                                                   slot any other beat
+   partition  staged config words                  the top sends every word of a table's width
+                                                   before each row write
+   partition  slot buffer and report buffer        an entry is read only below a count that the
+              entries                              reset clears, so it is written first
+   partition  operation and access fields of the   read only with the stage's operation kind,
+              lane stages, merge stage registers   which the reset clears; an invalid slot or
+                                                   match in a context may keep older fields
+   partition  port data registers, lane read       read only with a valid bit that the reset
+              registers                            clears
+   top        data registers of the ingress,       read only with a valid bit that the reset
+              dispatcher, links, context buffers,  clears; ``m_axis_tdata`` keeps the last
+              report arbiter, report queue and     report while ``m_axis_tvalid`` is 0
+              config links
+   top        crossing data registers              written before the request that carries them
+   both       reset and crossing synchronizers,    loaded in every cycle, and every reset is
+              reset and ``cluster_id`` registers   longer than their stages
+              of the partition
+   =========  ===================================  ===============================================
+
+A payload, an END or an evict that reaches a partition slot first after a
+reset works on the context that the slot kept, and a row write with no
+data word since the reset writes the staged words from before it. The
+partition bench's run ``test=stale`` checks both against the model.
 
 3 Function
 ==========
@@ -766,9 +805,4 @@ sign-off pending list or in the README with its figure.
    top constraints                     the slew limit on every pin stands in a file
                                        of its own until the next run of the top
                                        from synthesis
-   core reset                          the partition's slot contexts and staged
-                                       config words keep their values through a
-                                       core reset, which section 2.3 says clears
-                                       every register; legal traffic loads them
-                                       before they are read
    ==================================  ================================================
