@@ -4,7 +4,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all test ci sim model pytest signoff clean
+.PHONY: all test ci sim model proofs pytest signoff clean
 
 all: flow
 
@@ -27,6 +27,18 @@ sim:
 # Murphi models of the flow-ownership protocol (outside CI)
 model:
 	bash model/run_models.sh
+
+# Proofs that three partition mutants change no port (outside CI)
+PROOFS := report_entry_clock pending_dead read_transition
+
+proofs:
+	@mkdir -p build/proofs
+	@status=0; \
+	for proof in $(PROOFS); do \
+	  (cd tb/proofs && sby -f --prefix ../../build/proofs/$$proof $$proof.sby) > build/proofs/$$proof.log 2>&1 || status=1; \
+	  grep 'DONE' build/proofs/$$proof.log; \
+	done; \
+	exit $$status
 
 # =============================================================================
 # Continuous integration

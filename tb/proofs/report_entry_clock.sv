@@ -1,0 +1,156 @@
+// -----------------------------------------------------------------------------
+// report_entry_clock.sv : report buffer against an inverted entry clock
+// -----------------------------------------------------------------------------
+
+module report_entry_clock (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [2:0]  lane_id,
+  input  logic [7:0]  flow,
+  input  logic [2:0]  group,
+  input  logic [1:0]  slot,
+  input  logic        sat,
+  input  logic        first_valid,
+  input  logic [5:0]  first_rule,
+  input  logic [15:0] first_start,
+  input  logic [15:0] first_end,
+  input  logic        first_lost,
+  input  logic        first_eos,
+  input  logic        second_valid,
+  input  logic [5:0]  second_rule,
+  input  logic [15:0] second_start,
+  input  logic [15:0] second_end,
+  input  logic        second_eos,
+  input  logic [2:0]  reserved,
+  input  logic        evict_valid,
+  input  logic [1:0]  evict_slot,
+  input  logic [63:0] context_beat,
+  input  logic        out_credit
+);
+
+  logic [1:0]            room;
+  logic [1:0][1:0]       context_slot;
+  logic [1:0][1:0]       context_index;
+  logic [1:0]            out_valid;
+  logic [1:0]            out_type;
+  logic [1:0][1:0]       out_index;
+  logic [1:0][63:0]      out_data;
+  logic [1:0][3:0]       count;
+  logic [1:0][3:0]       write_pointer;
+  logic [1:0][3:0]       read_pointer;
+  logic [1:0][2:0]       credits;
+  logic [1:0][8:0]       context_state;
+  logic [1:0][9:0][53:0] entry;
+
+  report_entry_pair u_pair (
+    .clk           (clk),
+    .rst           (rst),
+    .lane_id       (lane_id),
+    .flow          (flow),
+    .group         (group),
+    .slot          (slot),
+    .sat           (sat),
+    .first_valid   (first_valid),
+    .first_rule    (first_rule),
+    .first_start   (first_start),
+    .first_end     (first_end),
+    .first_lost    (first_lost),
+    .first_eos     (first_eos),
+    .second_valid  (second_valid),
+    .second_rule   (second_rule),
+    .second_start  (second_start),
+    .second_end    (second_end),
+    .second_eos    (second_eos),
+    .reserved      (reserved),
+    .evict_valid   (evict_valid),
+    .evict_slot    (evict_slot),
+    .context_beat  (context_beat),
+    .out_credit    (out_credit),
+    .room          (room),
+    .context_slot  (context_slot),
+    .context_index (context_index),
+    .out_valid     (out_valid),
+    .out_type      (out_type),
+    .out_index     (out_index),
+    .out_data      (out_data),
+    .count         (count),
+    .write_pointer (write_pointer),
+    .read_pointer  (read_pointer),
+    .credits       (credits),
+    .context_state (context_state),
+    .entry         (entry)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Input rules
+  // ---------------------------------------------------------------------------
+
+  // A formal step is half a clk period. Every input comes from a register
+  // on the rising edge, so it changes only in the step of that edge.
+  logic [169:0] inputs;
+
+  assign inputs = {rst, lane_id, flow, group, slot, sat, first_valid, first_rule, first_start, first_end,
+                   first_lost, first_eos, second_valid, second_rule, second_start, second_end, second_eos,
+                   reserved, evict_valid, evict_slot, context_beat, out_credit};
+
+  // The lane writes the buffer only where it had room for two reports at
+  // the operation's entry, so a write finds at most 8 entries in use, and
+  // room with nothing reserved says exactly that. The lane's assertion on
+  // the buffer count checks the rule in every bench run.
+  always @($global_clock) begin
+    assume (clk != $past(clk));
+    if (!(clk && !$past(clk))) begin
+      assume (inputs == $past(inputs));
+    end
+    assume (!second_valid || first_valid);
+`ifndef OVERFILL
+    assume (reserved == 3'd0);
+    assume (!first_valid || room[0]);
+`endif
+  end
+
+  // ---------------------------------------------------------------------------
+  // Outputs in every step
+  // ---------------------------------------------------------------------------
+
+  logic same;
+
+  always_comb begin
+    same = room[0] == room[1]
+        && context_slot[0] == context_slot[1]
+        && context_index[0] == context_index[1]
+        && out_valid[0] == out_valid[1]
+        && out_type[0] == out_type[1]
+        && out_index[0] == out_index[1]
+        && out_data[0] == out_data[1];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Invariants for the induction
+  // ---------------------------------------------------------------------------
+
+  // Entry 8 of the mutant is written at the falling edge, half a cycle
+  // ahead, so the two agree at every rising edge.
+  logic [4:0] occupied;
+
+  assign occupied = 5'(read_pointer[0]) + 5'(count[0]);
+
+  always @($global_clock) begin
+    assert (same);
+    assert (count[0] == count[1] && write_pointer[0] == write_pointer[1] && read_pointer[0] == read_pointer[1]
+            && credits[0] == credits[1] && context_state[0] == context_state[1]);
+`ifndef OVERFILL
+    assert (count[0] <= 4'd10 && read_pointer[0] <= 4'd9 && write_pointer[0] <= 4'd9);
+    assert (5'(write_pointer[0]) == (occupied >= 5'd10 ? occupied - 5'd10 : occupied));
+`endif
+    for (int e = 0; e < 10; e++) begin
+      if (e != 8) begin
+        assert (entry[0][e] == entry[1][e]);
+      end
+    end
+    if (clk) begin
+      assert (entry[0][8] == entry[1][8]);
+    end
+  end
+
+endmodule
