@@ -93,10 +93,10 @@ module report_entry_clock (
                    first_lost, first_eos, second_valid, second_rule, second_start, second_end, second_eos,
                    reserved, evict_valid, evict_slot, context_beat, out_credit};
 
-  // The lane writes the buffer only where it had room for two reports at
-  // the operation's entry, so a write finds at most 8 entries in use, and
-  // room with nothing reserved says exactly that. The lane's assertion on
-  // the buffer count checks the rule in every bench run.
+  // The lane lets an operation into F only while the buffer has room for
+  // two reports from it and from each operation still ahead of it, so a
+  // write finds at most 8 entries in use. Room with nothing reserved says
+  // exactly that.
   always @($global_clock) begin
     assume (clk != $past(clk));
     if (!(clk && !$past(clk))) begin
