@@ -22,8 +22,9 @@ after the clock-cell swap, which changes no wire. Row cluster 24t is the
 routed candidate of a clock-tree study, without its scan-hold ECO. Row
 cluster 25 is partition run 9's routed result after its clock trim,
 which changes no wire either, and row top 13a top run 11's result after
-the top's clock trim on those views. Row bench 1 is the partition's
-function checks with its own bench. The DRC column of a routed run counts the
+the top's clock trim on those views. Rows bench 1 and bench 2 are the
+partition's function checks with its own bench, the second with the run
+after a core reset and the proofs of its mutant survivors. The DRC column of a routed run counts the
 router's violations and sign-off's DRC markers in judged rules. The top's
 area holds its partitions, and its run 1a used partition views that were
 later found wrong.
@@ -101,4 +102,5 @@ later found wrong.
    cluster 25   trimmed      +6.5       0          +1.9       n/a       0, 0   13,486 (58%)        Partition run 10
    top 13a      trimmed      +10.9      0          +4.9       n/a       0, 0   104,267 (87%)       Top run 13
    bench 1      function     n/a        n/a        n/a        n/a       n/a    n/a                 Partition bench 1
+   bench 2      function     n/a        n/a        n/a        n/a       n/a    n/a                 Partition bench 2
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================

@@ -56,8 +56,8 @@ from `make checks` targets on both routed levels of those runs.
 | Static IR in the top, virus power | 1.9% per rail | 1.46% at worst (sign-off passes, 271.5 mW) | runs: top 13a |
 | Static IR at 1.25 times virus power, both levels | 3% per rail | 2.27% VDD, 2.12% VSS, no 20 um region above 2.5% (top run 13 with partition run 10) | `make check-ir-combined`, runs: top 13a |
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration, top run 13's sign-off); 100% lines, 100% branches (partition configuration, by its own bench alone) | signoff `coverage`, runs: top 13a, cluster 25 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw, top run 13's sign-off); 29 of 30, 18 of 20 (partition draw, by its own bench alone, as at a release) | signoff `mutants`, runs: top 13a, cluster 25 |
-| Bench time | 12 runs under 40 s | 25.5 s for the top's 12 runs and 2.3 s for the partition's 11, each in a sign-off run beside other jobs | signoff `bench`, runs: top 10a, partition bench 1 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw, top run 13's sign-off); 29 of 30, 18 of 20 (partition draw, by its own bench alone, as at a release), whose three survivors are proved to change no port | signoff `mutants`, `make proofs`, runs: top 13a, partition bench 2 |
+| Bench time | 12 runs under 40 s | 25.5 s for the top's 12 runs and 2.4 s for the partition's 12, each in a sign-off run beside other jobs | signoff `bench`, runs: top 10a, partition bench 2 |
 | CI time | about 20 minutes | 11 min 41 s in a clean clone of commit 9b89440, 5 jobs passed, beside a detailed route on 14 threads and a sign-off run (10 min 4 s for commit 8bfd603 alone on the machine) | `.ci/run` |
 
 ## State
@@ -74,7 +74,7 @@ interface and review table (`doc/`), the reference model and rule
 compiler, the Murphi models of flow ownership (`make model`), the full RTL,
 the bench (12 runs, all pass, 25.5 s in top run 10's sign-off, and passing in top run 13's; also from a random start,
 `tb/run_bench.sh --random-start`), the partition's own bench
-`tb/rme_cluster_tb.sv` (11 runs at the partition's pins, all pass), coverage, the constraints by mode, the
+`tb/rme_cluster_tb.sv` (12 runs at the partition's pins, all pass, also from a random start), the proofs that the partition's three surviving mutants change no port (`make proofs`), coverage, the constraints by mode, the
 sign-off configuration, the flow stages from synthesis to GDS and views
 (`make flow`, `make handoff`, `make signoff`), the layouts of both levels
 with their full sign-off runs, the clock trees (flat skew within its limit at every corner), the top's power grid (IR inside the limit
@@ -82,10 +82,8 @@ alone and with the partitions), and the project's own checks.
 
 Open, each with its figure in `signoff/pending`: the slew limit on every
 pin, which stands in `flow/rme_top.limits.sdc` until the next run of the
-top from synthesis; the final reports' timing, which leaves the wires
-out; and registers that a core reset leaves as they are (the partition's
-slot contexts and staged config words), while the specification says
-that a core reset clears every register.
+top from synthesis; and the final reports' timing, which leaves the wires
+out.
 The sizes are above the plan. The nominal skew target of 50 ps is met at
 SS and missed at TT and FF (52.7 and 58.6 ps), while the 100 ps limit is
 met at every corner.
@@ -113,6 +111,7 @@ its own trim and in sign-off.
 | `make test` | the CI checks (`.ci/run` calls it): pytest of the model, signoff lock, design, bench, coverage and mutants, the partition flow through global placement with its floorplan check, and `signoff run --early` on both levels |
 | `make sim` | every bench run on the RTL with the project's own macro models |
 | `make model` | the Murphi models (needs rumur; outside CI) |
+| `make proofs` | the SBY proofs of the partition's surviving mutants (outside CI) |
 | `make flow` | both levels to GDS |
 | `make handoff` | the top's hand-off views in `build/handoff` |
 | `make signoff` | `make flow handoff`, then `signoff run` on the partition and the top, then `make checks` |
