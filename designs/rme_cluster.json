@@ -22,6 +22,7 @@
     "top": "rme_cluster_tb",
     "files": [
       "tb/rme_tb_model.sv",
+      "tb/rme_tb_sram_reads.sv",
       "tb/rme_cluster_tb.sv"
     ],
     "inc": [],

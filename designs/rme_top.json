@@ -38,6 +38,7 @@
     "top": "rme_top_tb",
     "files": [
       "tb/rme_tb_model.sv",
+      "tb/rme_tb_sram_reads.sv",
       "tb/rme_tb_protocol.sv",
       "tb/rme_top_tb.sv"
     ],

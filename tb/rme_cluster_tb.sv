@@ -2592,6 +2592,7 @@ module rme_cluster_tb;
     longint window_start;
     longint window_cycles;
     longint scanned;
+    rme_tb_sram_reads::problem_list_t idle_reads;
 
     read_case("virus", ok);
     if (!ok) begin
@@ -2624,10 +2625,10 @@ module rme_cluster_tb;
     wait_cycles(200);
     taken_start  = entries_taken[0] + entries_taken[1];
     window_start = cycle;
-    $display("FIGURE virus_start_ns %0.3f", $realtime);
+    rme_tb_sram_reads::open_window($realtime);
     wait_cycles(2050);
     window_cycles = cycle - window_start;
-    $display("FIGURE virus_end_ns %0.3f", $realtime);
+    rme_tb_sram_reads::close_window($realtime);
     scanned = 8 * (entries_taken[0] + entries_taken[1] - taken_start);
     $display("FIGURE scan_bytes_per_kcycle %0d", scanned * 1000 / window_cycles);
     if (scanned * 1000 / window_cycles < 1950) begin
@@ -2635,6 +2636,10 @@ module rme_cluster_tb;
     end
     virus_stop = 1'b1;
     wait_cycles(100);
+    idle_reads = rme_tb_sram_reads::judge_window(2, window_cycles);
+    foreach (idle_reads[i]) begin
+      fail($sformatf("virus: %s", idle_reads[i]));
+    end
     drain("virus");
   endtask
 

@@ -3661,10 +3661,11 @@ module rme_top_tb;
   endtask
 
   task automatic run_virus();
-    bit     ok;
-    longint bytes_start;
-    longint window_start;
-    longint window_cycles;
+    bit                                ok;
+    longint                            bytes_start;
+    longint                            window_start;
+    longint                            window_cycles;
+    rme_tb_sram_reads::problem_list_t  idle_reads;
 
     read_case("virus", ok);
     if (!ok) begin
@@ -3688,13 +3689,21 @@ module rme_top_tb;
     wait_cycles(200);
     bytes_start  = bytes_accepted;
     window_start = cycle;
-    $display("FIGURE virus_start_ns %0.3f", $realtime);
+    rme_tb_sram_reads::open_window($realtime);
     wait_cycles(2050);
     window_cycles = cycle - window_start;
-    $display("FIGURE virus_end_ns %0.3f", $realtime);
+    rme_tb_sram_reads::close_window($realtime);
     $display("FIGURE scan_bytes_per_kcycle %0d", (bytes_accepted - bytes_start) * 1000 / window_cycles);
     feed_stop = 1'b1;
     wait_cycles(40);
+
+    // Every lane SRAM read at every edge of the power window. The counters
+    // take the window's last edge in its own time step, so they are read
+    // later.
+    idle_reads = rme_tb_sram_reads::judge_window(LANES, window_cycles);
+    foreach (idle_reads[i]) begin
+      fail($sformatf("virus: %s", idle_reads[i]));
+    end
     wait_ingress_empty();
 
     // Bursts of two full beats, the most that a slot buffer holds, from each

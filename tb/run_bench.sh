@@ -12,6 +12,9 @@ build_only=0
 jobs=1
 initial_state="+verilator+seed+1"
 wanted=()
+extra_files=()
+extra_plusargs=""
+build_override=""
 
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -21,6 +24,10 @@ while [ $# -gt 0 ]; do
     --jobs)       shift; jobs="$1" ;;
     # the partition's own bench in place of the top's
     --partition)  bench_top=rme_cluster_tb; build=build/tb_cluster ;;
+    # project checks: more files after the bench, plusargs for every run
+    --extra)      shift; extra_files+=("$1") ;;
+    --plusarg)    shift; extra_plusargs="$extra_plusargs $1" ;;
+    --build)      shift; build_override="$1" ;;
     *)            wanted+=("$1") ;;
   esac
   shift
@@ -64,9 +71,15 @@ fi
 design=(rtl/rme_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/rme_pkg.sv$') tb/models/*.sv)
 program="$build/obj/bench"
 objects="$build/obj"
-bench=(tb/rme_tb_model.sv tb/rme_tb_protocol.sv tb/rme_top_tb.sv)
+bench=(tb/rme_tb_model.sv tb/rme_tb_sram_reads.sv tb/rme_tb_protocol.sv tb/rme_top_tb.sv)
 if [ "$bench_top" = rme_cluster_tb ]; then
-  bench=(tb/rme_tb_model.sv tb/rme_cluster_tb.sv)
+  bench=(tb/rme_tb_model.sv tb/rme_tb_sram_reads.sv tb/rme_cluster_tb.sv)
+fi
+bench+=("${extra_files[@]}")
+if [ -n "$build_override" ]; then
+  build="$build_override"
+  program="$build/obj/bench"
+  objects="$build/obj"
 fi
 
 # The model is split into groups and small functions as the sign-off build
@@ -98,7 +111,7 @@ run_one() {
   local log="$build/run.$name.log"
   local verdict cpu
   # shellcheck disable=SC2086
-  "$program" $initial_state $plusargs +period_ns=1.111 > "$log" 2>&1
+  "$program" $initial_state $plusargs $extra_plusargs +period_ns=1.111 > "$log" 2>&1
   cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
   verdict=$(grep -v -E '^(FIGURE |- |$)' "$log" | tail -n 1)
   if grep -q 'BENCH FAIL\|%Error\|%Fatal' "$log" || [ "$verdict" != "BENCH PASS" ]; then
@@ -109,7 +122,7 @@ run_one() {
   printf '%-24s %6.1f  %s\n' "$name" "${cpu:-0}" "$verdict"
 }
 export -f run_one
-export program build initial_state
+export program build initial_state extra_plusargs
 
 selected=()
 for plusargs in "${runs[@]}"; do

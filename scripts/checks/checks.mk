@@ -9,9 +9,9 @@ CHECKS_SELFTEST  := $(CHECKS)/selftest
 CHECKS_STA       := sta -no_init -no_splash -threads 4 -exit
 
 CHECK_TARGETS := check-four-state check-slvt-share check-utilization check-scan-shift \
-                 check-clock-tree check-flat-timing check-ir-combined
+                 check-clock-tree check-flat-timing check-ir-combined check-virus-reads
 SELFTEST_TARGETS := $(addsuffix -selftest,check-four-state check-slvt-share check-utilization check-scan-shift \
-                      check-clock-tree check-flat-timing check-ir-combined)
+                      check-clock-tree check-flat-timing check-ir-combined check-virus-reads)
 
 .PHONY: checks checks-selftest $(CHECK_TARGETS) $(SELFTEST_TARGETS)
 
@@ -61,6 +61,10 @@ check-flat-timing:
 
 check-ir-combined:
 	$(CHECKS_OPENROAD) scripts/checks/ir_combined.tcl
+
+# Needs only the sources, since it runs the benches on the RTL
+check-virus-reads:
+	scripts/checks/virus_reads.sh
 
 # =============================================================================
 # Self-tests on bad inputs
@@ -119,3 +123,9 @@ check-ir-combined-selftest:
 	CHECK_IR_DIR=$(CHECKS_SELFTEST)/ir CHECK_TOP_DB=build/rme_top/4_place.odb \
 	  scripts/checks/expect_fail.sh ir_combined 'FAIL VDD x [0-9]+-[0-9]+ y [0-9]+-[0-9]+: 3\.[0-9]+% .*\(u_cluster_2 ' \
 	  $(CHECKS_OPENROAD) scripts/checks/ir_combined.tcl
+
+# Counters on the write enables read 0 in the virus window
+check-virus-reads-selftest:
+	scripts/checks/expect_fail.sh virus_reads 'read in 0 of the [0-9]+ cycles of the power window' \
+	  scripts/checks/virus_reads.sh --binds tests/cases/checks/sram_read_binds_bad.sv \
+	  --out $(CHECKS_SELFTEST)/virus_reads
