@@ -4,7 +4,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all test ci sim model pytest signoff clean
+.PHONY: all test ci sim model formal pytest signoff clean
 
 all: flow
 
@@ -27,6 +27,15 @@ sim:
 # Murphi models of the flow-ownership protocol (outside CI)
 model:
 	bash model/run_models.sh
+
+# SBY proofs that two mutant survivors of the top's draw change no port
+# (outside CI). Each open task drops the proof's input rule and must fail,
+# which SBY counts as its expected result.
+formal:
+	sby -f -d build/formal/context_store_proof tb/formal/context_store_survivor.sby proof
+	sby -f -d build/formal/context_store_open tb/formal/context_store_survivor.sby open
+	sby -f -d build/formal/lane_proof tb/formal/lane_survivor.sby proof
+	sby -f -d build/formal/lane_open tb/formal/lane_survivor.sby open
 
 # =============================================================================
 # Continuous integration
