@@ -32,10 +32,11 @@ model:
 # (outside CI). Each open task drops the proof's input rule and must fail,
 # which SBY counts as its expected result.
 formal:
-	sby -f -d build/formal/context_store_proof tb/formal/context_store_survivor.sby proof
-	sby -f -d build/formal/context_store_open tb/formal/context_store_survivor.sby open
-	sby -f -d build/formal/lane_proof tb/formal/lane_survivor.sby proof
-	sby -f -d build/formal/lane_open tb/formal/lane_survivor.sby open
+	mkdir -p build/formal
+	cd tb/formal && sby -f -d ../../build/formal/context_store_proof context_store_survivor.sby proof
+	cd tb/formal && sby -f -d ../../build/formal/context_store_open context_store_survivor.sby open
+	cd tb/formal && sby -f -d ../../build/formal/lane_proof lane_survivor.sby proof
+	cd tb/formal && sby -f -d ../../build/formal/lane_open lane_survivor.sby open
 
 # =============================================================================
 # Continuous integration
