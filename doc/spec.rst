@@ -704,6 +704,9 @@ placement then stops for want of RVT fillers (DPL-0050).
 8 Power and IR drop
 ===================
 
+8.1 Supply grid
+---------------
+
 Bumps lie on a 50 um pitch over the whole top, about 6 by 6, with VDD and
 VSS in a checkerboard, so each rail has 18 bumps and each bump feeds about
 4,700 um2. Each bump is modelled as source points on the M9 straps under
@@ -725,6 +728,49 @@ virus power. Sparse M7 straps (about 5% a rail) join the
 partitions' M6 pins and the spine's M6 straps to M8, with a second set over
 the spine. Denser M5 straps in the spine and the partitions carry the
 current down to the rows.
+
+8.2 Power-virus run
+-------------------
+
+The virus power is the power of the bench's run ``+test=virus`` in a
+window of steady traffic. At the top the run loads the tables of case
+``virus`` (``tests/cases``) into every lane and starts 32 streams,
+one for each lane slot, 4 in each of the eight lanes. The flows then
+send one full 16-byte beat each in turn, which keeps every slot buffer
+fed at the full scan rate. In that case every group has eight byte
+classes, and the next state and opcode index follow from the class
+alone, with eight different values of each. Every byte is drawn from a
+class other than that of its flow's previous byte, so the class, the
+state and the opcode index of every flow change on every byte. Every
+opcode word moves each start slot to the next one and opens slot 0 at
+the current byte, so once a flow has scanned 8 bytes every one of its
+start slots is valid and changes on every byte. No field accepts, so no
+report is made and the report path stays idle.
+
+The window opens 200 cycles after the traffic starts and lasts 2,050
+cycles.
+The bench prints its bounds as ``FIGURE virus_start_ns`` and ``FIGURE
+virus_end_ns``. The sign-off configuration of each level names these two
+figures as the bounds of its power workload, so the power of the window
+is the power that sign-off reports, that its IR check applies, and that
+the combined IR check scales by 1.25 from both levels' IR runs. The same
+two values bound the SRAM read counts below. The partition's own bench
+runs the same traffic on its two lanes at the partition's pins, with the
+same window.
+
+Sign-off adds to every SRAM instance the power of a read in every cycle
+(the IR column of section 6.2), so in the window every lane SRAM must be
+read in every cycle. The project's check
+``make check-virus-reads`` binds a counter to the chip enable of every
+SRAM macro model, runs the virus run of both benches with ``+sram_reads``,
+and fails unless each lane's four SRAMs (byte class, next state, opcode
+index and opcode) are enabled at every clock edge of the window. The
+counts are printed as ``FIGURE virus_reads_laneL_TABLE`` lines, one per
+macro. The counters are kept out of the sign-off runs, because sign-off
+does not accept a bench that reaches inside the design. The two context
+store SRAMs and the report queue SRAM are not counted. They are read only
+on a resume and on a report, and the virus run has neither, so for them
+the power of a read in every cycle is a margin and not an activity.
 
 9 Test
 ======

@@ -23,7 +23,8 @@ routed candidate of a clock-tree study, without its scan-hold ECO. Row
 cluster 25 is partition run 9's routed result after its clock trim,
 which changes no wire either, and row top 13a top run 11's result after
 the top's clock trim on those views. Row bench 1 is the partition's
-function checks with its own bench. The DRC column of a routed run counts the
+function checks with its own bench, and row top bench 2 the virus runs'
+SRAM reads at both levels with the top draw's survivors. The DRC column of a routed run counts the
 router's violations and sign-off's DRC markers in judged rules. The top's
 area holds its partitions, and its run 1a used partition views that were
 later found wrong.
@@ -101,4 +102,5 @@ later found wrong.
    cluster 25   trimmed      +6.5       0          +1.9       n/a       0, 0   13,486 (58%)        Partition run 10
    top 13a      trimmed      +10.9      0          +4.9       n/a       0, 0   104,267 (87%)       Top run 13
    bench 1      function     n/a        n/a        n/a        n/a       n/a    n/a                 Partition bench 1
+   top bench 2  function     n/a        n/a        n/a        n/a       n/a    n/a                 Top bench 2
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================

@@ -45,6 +45,7 @@ from `make checks` targets on both routed levels of those runs.
 | Flat timing, every mode and corner | >= 0 | passes in all 6 sessions, worst hold 1.9 ps at FF, worst setup 10.3 ps at SS (top run 13 with partition run 10) | `make check-flat-timing`, runs: top 13a |
 | Top detailed route | no violation | 0 (the last-fix stage's full route of top run 11, 97.0 min on 12 threads, unchanged in top run 13); sign-off routing, drc and lvs pass | runs: top 13a |
 | Scan rate, power-virus run | 7,800 bytes per 1,000 cycles | 8,000 (7,754 with two-beat bursts) | bench `test=virus` |
+| Lane SRAM reads, power-virus window | every lane SRAM read every cycle | 2,050 of 2,050 edges for each of the 32 lane SRAMs at the top and the 8 of the partition's bench | `make check-virus-reads`, runs: top bench 2 |
 | Report latency, uncontended | 13 cycles | 12 | bench `test=latency` |
 | Partition size | about 25,000 instances, ceiling 50,000 | 51,263 placed cells (sign-off's size check passes) | runs: cluster 25 |
 | Top size | about 12,000 own instances | 46,557 placed cells (taps and fill left out) | runs: top 13a |
@@ -113,10 +114,11 @@ its own trim and in sign-off.
 | `make test` | the CI checks (`.ci/run` calls it): pytest of the model, signoff lock, design, bench, coverage and mutants, the partition flow through global placement with its floorplan check, and `signoff run --early` on both levels |
 | `make sim` | every bench run on the RTL with the project's own macro models |
 | `make model` | the Murphi models (needs rumur; outside CI) |
+| `make formal` | the SBY proofs of two mutant survivors of the top's draw (outside CI) |
 | `make flow` | both levels to GDS |
 | `make handoff` | the top's hand-off views in `build/handoff` |
 | `make signoff` | `make flow handoff`, then `signoff run` on the partition and the top, then `make checks` |
-| `make checks` | the project's own checks: four-state reset, SLVT share, utilization, scan shift, clock tree, flat timing and combined IR |
+| `make checks` | the project's own checks: four-state reset, SLVT share, utilization, scan shift, clock tree, flat timing, combined IR and the lane SRAM reads of the virus runs |
 
 ## Tools
 
