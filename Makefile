@@ -4,7 +4,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all test ci sim model proofs pytest signoff clean
+.PHONY: all test ci sim model proofs formal pytest signoff clean
 
 all: flow
 
@@ -39,6 +39,16 @@ proofs:
 	  grep 'DONE' build/proofs/$$proof.log; \
 	done; \
 	exit $$status
+
+# SBY proofs that two mutant survivors of the top's draw change no port
+# (outside CI). Each open task drops the proof's input rule and must fail,
+# which SBY counts as its expected result.
+formal:
+	mkdir -p build/formal
+	cd tb/formal && sby -f -d ../../build/formal/context_store_proof context_store_survivor.sby proof
+	cd tb/formal && sby -f -d ../../build/formal/context_store_open context_store_survivor.sby open
+	cd tb/formal && sby -f -d ../../build/formal/lane_proof lane_survivor.sby proof
+	cd tb/formal && sby -f -d ../../build/formal/lane_open lane_survivor.sby open
 
 # =============================================================================
 # Continuous integration

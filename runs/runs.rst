@@ -24,9 +24,10 @@ cluster 25 is partition run 9's routed result after its clock trim,
 which changes no wire either, and row top 13a top run 11's result after
 the top's clock trim on those views. Rows bench 1 and bench 2 are the
 partition's function checks with its own bench, the second with the run
-after a core reset and the proofs of its mutant survivors, and row grid
-ir 1 the earlier top grids drawn on the final layouts of top run 13 and
-partition run 10. The DRC column of a routed run counts the
+after a core reset and the proofs of its mutant survivors, row top bench
+2 the virus runs' SRAM reads at both levels with the top draw's
+survivors, and row grid ir 1 the earlier top grids drawn on the final
+layouts of top run 13 and partition run 10. The DRC column of a routed run counts the
 router's violations and sign-off's DRC markers in judged rules. The top's
 area holds its partitions, and its run 1a used partition views that were
 later found wrong.
@@ -105,5 +106,6 @@ later found wrong.
    top 13a      trimmed      +10.9      0          +4.9       n/a       0, 0   104,267 (87%)       Top run 13
    bench 1      function     n/a        n/a        n/a        n/a       n/a    n/a                 Partition bench 1
    bench 2      function     n/a        n/a        n/a        n/a       n/a    n/a                 Partition bench 2
+   top bench 2  function     n/a        n/a        n/a        n/a       n/a    n/a                 Top bench 2
    grid ir 1    IR, grids    n/a        n/a        n/a        n/a       n/a    n/a                 IR grid 1
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================
