@@ -17,9 +17,9 @@ IR_BASE         := build/ir_base
 IR_LOCAL        := build/ir_local
 
 CHECK_TARGETS := check-four-state check-slvt-share check-utilization check-scan-shift \
-                 check-clock-tree check-flat-timing check-ir-combined
+                 check-clock-tree check-flat-timing check-ir-combined check-virus-reads
 SELFTEST_TARGETS := $(addsuffix -selftest,check-four-state check-slvt-share check-utilization check-scan-shift \
-                      check-clock-tree check-flat-timing check-ir-combined check-handoff-views)
+                      check-clock-tree check-flat-timing check-ir-combined check-handoff-views check-virus-reads)
 
 .PHONY: checks checks-selftest $(CHECK_TARGETS) $(SELFTEST_TARGETS)
 
@@ -118,6 +118,10 @@ $(eval $(call ir_grid,$(IR_BASE),rme_cluster,$(IR_BASE_COMMIT),$(CLUSTER_TRIM)/6
 $(eval $(call ir_grid,$(IR_BASE),rme_top,$(IR_BASE_COMMIT),$(TOP)/6_final.sha256,$(TOP)/6_final.odb,$(IR_BASE)/rme_top/power.toml))
 $(eval $(call ir_grid,$(IR_LOCAL),rme_top,$(IR_LOCAL_COMMIT),$(TOP)/6_final.sha256,$(TOP)/6_final.odb,$(IR_LOCAL)/rme_top/power.toml))
 
+# Needs only the sources, since it runs the benches on the RTL
+check-virus-reads:
+	scripts/checks/virus_reads.sh
+
 # =============================================================================
 # Self-tests on bad inputs
 # =============================================================================
@@ -199,3 +203,9 @@ check-handoff-views-selftest:
 	    || { echo "selftest handoff_views: FAIL no line matching '$$pattern'"; exit 1; }; \
 	done
 	@echo "selftest handoff_views: PASS every fault of the bad views is reported"
+
+# Counters on the write enables read 0 in the virus window
+check-virus-reads-selftest:
+	scripts/checks/expect_fail.sh virus_reads 'read in 0 of the [0-9]+ cycles of the power window' \
+	  scripts/checks/virus_reads.sh --binds tests/cases/checks/sram_read_binds_bad.sv \
+	  --out $(CHECKS_SELFTEST)/virus_reads

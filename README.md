@@ -43,6 +43,7 @@ from `make checks` targets on both routed levels of those runs.
 | Flat timing, every mode and corner | >= 0 | passes in all 6 sessions, worst hold 1.9 ps at FF, worst setup 10.3 ps at SS (top run 13 with partition run 10) | `make check-flat-timing`, runs: top 13a |
 | Top detailed route | no violation | 0 (the last-fix stage's full route of top run 11, 97.0 min on 12 threads, unchanged in top run 13); sign-off routing, drc and lvs pass | runs: top 13a |
 | Scan rate, power-virus run | 7,800 bytes per 1,000 cycles | 8,000 (7,754 with two-beat bursts) | bench `test=virus` |
+| Lane SRAM reads, power-virus window | every lane SRAM read every cycle | 2,050 of 2,050 edges for each of the 32 lane SRAMs at the top and the 8 of the partition's bench | `make check-virus-reads`, runs: top bench 2 |
 | Report latency, uncontended | 13 cycles | 12 | bench `test=latency` |
 | Partition size | about 25,000 instances, ceiling 50,000 | 51,263 placed cells (sign-off's size check passes) | runs: cluster 25 |
 | Top size | about 12,000 own instances | 46,557 placed cells (taps and fill left out) | runs: top 13a |
@@ -54,8 +55,8 @@ from `make checks` targets on both routed levels of those runs.
 | Static IR in the top, virus power | 1.9% per rail | 1.46% at worst (sign-off passes, 271.5 mW) | runs: top 13a |
 | Static IR at 1.25 times virus power, both levels | 3% per rail | 2.27% VDD, 2.12% VSS, no 20 um region above 2.5% (top run 13 with partition run 10) | `make check-ir-combined`, runs: top 13a |
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration, top run 13's sign-off); 100% lines, 100% branches (partition configuration, by its own bench alone) | signoff `coverage`, runs: top 13a, cluster 25 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw, top run 13's sign-off); 29 of 30, 18 of 20 (partition draw, by its own bench alone, as at a release) | signoff `mutants`, runs: top 13a, cluster 25 |
-| Bench time | 12 runs under 40 s | 25.5 s for the top's 12 runs and 2.3 s for the partition's 11, each in a sign-off run beside other jobs | signoff `bench`, runs: top 10a, partition bench 1 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw, top run 13's sign-off); 29 of 30, 18 of 20 (partition draw, by its own bench alone, as at a release), whose three survivors are proved to change no port | signoff `mutants`, `make proofs`, runs: top 13a, partition bench 2 |
+| Bench time | 12 runs under 40 s | 25.5 s for the top's 12 runs and 2.4 s for the partition's 12, each in a sign-off run beside other jobs | signoff `bench`, runs: top 10a, partition bench 2 |
 | CI time | about 20 minutes | 11 min 41 s in a clean clone of commit 9b89440, 5 jobs passed, beside a detailed route on 14 threads and a sign-off run (10 min 4 s for commit 8bfd603 alone on the machine) | `.ci/run` |
 
 ## State
@@ -72,7 +73,7 @@ interface and review table (`doc/`), the reference model and rule
 compiler, the Murphi models of flow ownership (`make model`), the full RTL,
 the bench (12 runs, all pass, 25.5 s in top run 10's sign-off, and passing in top run 13's; also from a random start,
 `tb/run_bench.sh --random-start`), the partition's own bench
-`tb/rme_cluster_tb.sv` (11 runs at the partition's pins, all pass), coverage, the constraints by mode, the
+`tb/rme_cluster_tb.sv` (12 runs at the partition's pins, all pass, also from a random start), the proofs that the partition's three surviving mutants change no port (`make proofs`), coverage, the constraints by mode, the
 sign-off configuration, the flow stages from synthesis to GDS and views
 (`make flow`, `make handoff`, `make signoff`), the layouts of both levels
 with their full sign-off runs, the clock trees (flat skew within its limit at every corner), the top's power grid (IR inside the limit
@@ -80,10 +81,8 @@ alone and with the partitions), and the project's own checks.
 
 Open, each with its figure in `signoff/pending`: the slew limit on every
 pin, which stands in `flow/rme_top.limits.sdc` until the next run of the
-top from synthesis; the final reports' timing, which leaves the wires
-out; and registers that a core reset leaves as they are (the partition's
-slot contexts and staged config words), while the specification says
-that a core reset clears every register.
+top from synthesis; and the final reports' timing, which leaves the wires
+out.
 The sizes are above the plan. The nominal skew target of 50 ps is met at
 SS and missed at TT and FF (52.7 and 58.6 ps), while the 100 ps limit is
 met at every corner.
@@ -111,10 +110,12 @@ its own trim and in sign-off.
 | `make test` | the CI checks (`.ci/run` calls it): pytest of the model, signoff lock, design, bench, coverage and mutants, the partition flow through global placement with its floorplan check, and `signoff run --early` on both levels |
 | `make sim` | every bench run on the RTL with the project's own macro models |
 | `make model` | the Murphi models (needs rumur; outside CI) |
+| `make proofs` | the SBY proofs of the partition's surviving mutants (outside CI) |
+| `make formal` | the SBY proofs of two mutant survivors of the top's draw (outside CI) |
 | `make flow` | both levels to GDS |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, read back at the end (integration notes, section 6) |
 | `make signoff` | `make flow handoff`, then `signoff run` on the partition and the top, then `make checks` |
-| `make checks` | the project's own checks: four-state reset, SLVT share, utilization, scan shift, clock tree, flat timing and combined IR with the region table against the base grid (about 15 minutes of sign-off IR runs on copies of the final layouts) |
+| `make checks` | the project's own checks: four-state reset, SLVT share, utilization, scan shift, clock tree, flat timing, combined IR with the region table against the base grid, and the lane SRAM reads of the virus runs |
 
 ## Tools
 
