@@ -43,6 +43,22 @@ if {[info exists ::env(RESISTANCE_AWARE)]} {
 pin_access
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose {*}$route_options
 
+# An incremental route that ends a repair reroutes only the changed nets,
+# around the others. After a resistance-aware route the upper layers of the
+# top's spine had no room left for them: the one after the clock steps
+# ended with overflow (GRT-0116) in trials 14b and 14c, with and without
+# resistance-aware layers of its own. Such an end is followed by a full
+# route, which moves the other nets too.
+proc end_route {report options} {
+  if {[catch {global_route -end_incremental -congestion_report_file $report {*}$::congestion} message]} {
+    if {![string match *GRT-0116* $message]} {
+      error $message
+    }
+    puts "global_route: the incremental route ended with overflow, so the whole level is routed again"
+    global_route -congestion_report_file $report {*}$options
+  }
+}
+
 # The top evens out its partition feeds on the first route's wires, and
 # routes again where a pad came out.
 if {[info exists ::env(TOP_CLOCK)]} {
@@ -102,7 +118,7 @@ set_dont_use $delay_cells
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt {*}$congestion
+end_route $build/reports/5_1_congestion_repair.rpt $route_options
 
 # The top evens out its clock leaves and partition feeds once more, on the
 # wires of the route that ended the repair (top_clock.tcl): in top run 8
@@ -113,7 +129,7 @@ if {[info exists ::env(TOP_CLOCK)]} {
   global_route -start_incremental
   top_clock_after_global_route [ord::get_db_block]
   global_connect
-  global_route -end_incremental {*}$congestion
+  end_route $build/reports/5_1_congestion_clock.rpt $route_options
 }
 
 # The incremental route that ends the repair moves wires that the hold
@@ -139,7 +155,7 @@ for {set round 0} {$round < 2} {incr round} {
   repair_design -slew_margin 10 -cap_margin 10
   detailed_placement
   global_connect
-  global_route -end_incremental {*}$congestion
+  end_route $build/reports/5_1_congestion_hold.rpt $route_options
 }
 
 # =============================================================================

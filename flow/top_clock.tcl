@@ -549,15 +549,19 @@ proc gate_leaves {gate leaves} {
 }
 
 # The global route's estimate overstates the spread of the routed
-# arrivals. With the calibrated layer RC (libraries.tcl), the routed flops
-# of top run 14b followed 0.90 times the global route's arrival
-# (correlation 0.995, 4.2 ps left over); on top run 8's tree, with the
-# platform's RC and no resistance-aware layers, the factor was 0.635. A
-# leaf's distance from the target is therefore read at gr_scale times its
-# distance on the global route's wires. The target is the median of the
-# flops' leaves, so that about as many leaves lose steps as gain them, and
-# the insertion delay does not grow.
-set gr_scale 0.90
+# arrivals: on top run 8's tree, the routed sinks followed 0.635 times the
+# first global route's arrival (correlation 0.86, 7.4 ps left over), where
+# the placement estimate explained far less (correlation 0.55, 12.0 ps
+# left over). A leaf's distance from the target is therefore read at
+# gr_scale times its distance on the global route's wires. The target is
+# the median of the flops' leaves, so that about as many leaves lose steps
+# as gain them, and the insertion delay does not grow. With the calibrated
+# layer RC the routed flops of top run 14b followed 0.90 times the global
+# route's arrival (correlation 0.995), but a trial at 0.90 (top run 14c)
+# took 12 steps out ahead of clock gates and left the enables of the report
+# arbiter's entry gates 80 ps short of setup, so the balancing keeps the
+# smaller factor, which corrects less than the routed spread would allow.
+set gr_scale 0.64
 
 proc top_clock_after_global_route {block} {
   global balance_step_master pad_master gr_scale

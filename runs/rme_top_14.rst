@@ -103,3 +103,94 @@ repository. The same cause left every ECO round before this one routing
 its changed nets on an empty grid. The ECO round now opens no incremental
 route: it repairs on the extracted wires, takes every wire off and routes
 the repaired placement globally and in detail from the start.
+
+4 Top run 14b: resistance-aware layers
+======================================
+
+Top run 14b takes top run 14's clock-tree database through the global
+route stage again with layer assignment that weighs resistance, the
+estimate's resistance of M2 to M7 a quarter higher, and the partition
+feeds evened out on the first route's wires. No pad came out, since the
+feeds read 239.2 to 256.6 ps against a median of 246.9 ps: the feed of
+``u_cluster_2`` climbed straight on M6 and M7. The incremental route that
+ends the clock steps overflowed with resistance-aware layers
+(GRT-0116), so the incremental routes go without them. The stage read
++0.2 ps of setup before repair and -21.9 ps after its hold rounds, with
+no overflow, and the detailed route ended with 0 violations after 48
+passes (96 minutes on 12 threads, beside other jobs). Routed::
+
+    rme_top.eco: routed: setup -122.8 ps, TNS -1810.7 ps, hold -6.9 ps, 130 slew misses
+    rme_top.eco: u_cluster_0/clk at 234.0 ps, median 247.8 ps
+    rme_top.eco: u_cluster_2/clk at 245.0 ps, median 247.8 ps
+
+The feeds now lie within 23.5 ps of each other (62 ps in top run 14), but
+setup fell by 101 ps from global route to detailed route on the same
+dispatcher paths. Their long nets were now on M6 and M7 in both the
+guides and the routed wires, and their extracted capacitance was 1.3 to
+1.6 times the estimate (``net542`` 10.8 against 17.1 fF, ``net513`` 13.9
+against 20.5 fF). A fit of each net's extracted capacitance and
+resistance to its routed length per layer, over 16,923 nets of top run
+14 and 16,608 of top run 14b, gave the same picture twice.
+
+.. table:: Per-layer fit to the extracted wires against the platform's RC (top runs 14 and 14b)
+
+   =====  ===============  ===============  ===============  ===============
+   Layer  R, run 14        R, run 14b       C, run 14        C, run 14b
+   =====  ===============  ===============  ===============  ===============
+   M2     0.65             0.67             0.92             0.86
+   M3     0.87             0.90             1.09             1.03
+   M4     0.86             0.89             1.04             1.03
+   M5     0.95             0.92             1.13             1.19
+   M6     0.92             0.87             1.06             1.12
+   M7     0.92             0.86             1.40             1.49
+   =====  ===============  ===============  ===============  ===============
+
+The platform's model is light on M7, which resistance-aware layers fill.
+On top run 14b's global route database, the estimates below were set
+against its routed and extracted wires. Wire delay is summed over the
+signal nets, extracted over estimated, and the slack columns give the
+routed slack less the estimated one at the same endpoints.
+
+.. table:: Estimates on top run 14b's global route against its extracted wires
+
+   ==================================  ==========  ==========  ===========  ============
+   Estimate                            WNS (ps)    Wire delay  Median gap   30 worst gap
+   ==================================  ==========  ==========  ===========  ============
+   platform R x1.25 (the trial's)      -21.9       1.08        +0.1 ps      -97.8 ps
+   per-layer fit                       -76.9       1.28        +4.4 ps      -37.8 ps
+   fitted C, platform R                -82.4       1.16        +4.9 ps      -34.6 ps
+   fitted C, platform R x1.25          -93.3       0.98        +5.5 ps      -22.2 ps
+   fitted C x1.05, platform R x1.25    -118.3      0.94        +14.3 ps     +1.1 ps
+   ==================================  ==========  ==========  ===========  ============
+
+The routed WNS was -122.8 ps. The last model reads the worst endpoints as
+routed, and the nets of the dispatcher and the context store came out
+17 to 18% above their estimates on top run 14b against 6% for the top's
+other nets, which the 5% covers where it matters. The top's global route
+now takes that model (``WIRE_RC_CALIBRATED``). With it the flops' routed
+clock arrivals follow 0.90 times the global route's (correlation 0.995,
+4.2 ps left over), so the clock leaves' balancing after global route
+reads 0.90 of the estimated spread in place of top run 8's 0.64.
+
+5 Setup by SLVT twins after the route
+=====================================
+
+A trial of the clock trim on top run 14's routed top, with the new step
+that gives an endpoint still under 5 ps of setup the SLVT twins of the
+cells on its worst path, read::
+
+    clock_trim: source: setup -82.75 ps, hold -3.41 ps, 29 slew misses
+    clock_trim: 67 data cells swapped for setup at 5 endpoints: setup 11.19 ps, hold -3.41 ps, 29 slew misses
+    clock_trim: 94 clock cells swapped for hold, 101 in all: setup 11.19 ps, hold 0.77 ps, 29 slew misses
+
+So twins that change no wire cover a setup loss of this size after a
+route, and the hold swaps that follow mend what is left under 5 ps.
+``repair_timing -setup -sequence vt_swap`` would have served, but on the
+routed top it stopped with a segmentation fault in the global router's
+database callback (``grt::GRouteDbCbk::instItermsDirty``) at its first
+swap, with and without placement as the parasitics source, so the trim
+makes the swaps itself. Slew misses need buffers and stay for the ECO
+round. The trim also judges TT and FF now: the same trial with the three
+corners chose the same 7 cells on this top, and on partition run 10's
+database 161 cells against 156 at SS alone, with hold at 1.11 ps after
+its touch-up against 1.86 ps.

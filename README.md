@@ -79,29 +79,42 @@ sign-off configuration, the flow stages from synthesis to GDS and views
 with their full sign-off runs, the clock trees (flat skew within its limit at every corner), the top's power grid (IR inside the limit
 alone and with the partitions), and the project's own checks.
 
-Open, each with its figure in `signoff/pending`: the slew limit on every
-pin, which stands in `flow/rme_top.limits.sdc` until the next run of the
-top from synthesis; and the final reports' timing, which leaves the wires
-out.
-The sizes are above the plan. The nominal skew target of 50 ps is met at
-SS and missed at TT and FF (52.7 and 58.6 ps), while the 100 ps limit is
-met at every corner.
+Open, each with its figure in `signoff/pending`: the top's global-route
+fault (`top_eco_route`, a `tool:` row), the sizes above the plan, two of
+the top draw's mutant survivors and the burst rate.
 
-Top run 11 took top run 9's routed layout through two rounds of the
-top's ECO stage (`flow/rme_top.eco.tcl`) and a last-fix stage
-(`flow/rme_top.fix.tcl`, specification section 7.5), which repairs slew
-to the limit on every pin, setup and hold on the extracted wires, and
-routes again. Both levels then end with a clock trim that changes no wire
-(`flow/clock_trim.tcl`, specification section 7.4): clock buffers and
-clock gates above the latest sinks are swapped for their SLVT twins,
-which have the same footprint, where no sink then comes earlier than the
-earliest, and swaps that cost hold or setup are taken back. In the
-partition (partition run 10) the sinks closed up from 241.5 to 290.8 ps
-to 240.0 to 271.8 ps from its pin, and at the top (top run 13, with the
-partition pins as sinks behind the partition's latency) the flat skew
-went from 132.8 to 91.4 ps derated at SS. The top is built on the
-partition's views from before its trim and reads the trimmed views in
-its own trim and in sign-off.
+The flow in this commit is not the one that built partition run 10 and
+top run 13. Those runs came from commit 8f54a20's flow, which is the last
+one run end to end and signed off at both levels. Since then the flow has
+changed at its causes (specification sections 7.4 and 7.5, run record
+"Top run 14"):
+
+- The top's constraints carry the 320 ps slew limit in both modes, so
+  every stage repairs against it, and every report and hold list is timed
+  on its SPEF read back.
+- The top's global route weighs layer resistance, and its estimates take
+  the layer RC calibrated against the extracted wires of two routed tops,
+  which predicts the worst routed endpoints of top run 14b within 2 ps
+  where the platform's RC missed them by 60 to 98 ps.
+- The partition feeds are evened out on the first global route, and a
+  full route follows an incremental one that ends with overflow.
+- One ECO round follows the top's detailed route. It opens no incremental
+  global route, since one opened on a database read from disk loads no
+  route (GRT-0703), and it routes the repaired placement from the start.
+  The second round and the last-fix stage are gone.
+- The clock trim judges TT and FF as well as SS, and it mends setup
+  still under its margin with SLVT twins of data cells, which change no
+  wire.
+- The top's early stages read the partition's views from its routed
+  database, so they run beside the partition's ECO and trim.
+
+Parts of this flow were run as trials outside make on top run 14's
+databases (run record "Top run 14"): the calibrated global route (top
+runs 14b and 14c), the ECO round of top run 14b, and the trim with its
+setup swaps. The full flow has not been run from synthesis, so no layout
+of this commit is signed off yet, and the figures in the table above are
+from partition run 10 and top run 13.
+ECO_RESULT_PLACEHOLDER
 
 ## Use
 
