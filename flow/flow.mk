@@ -185,6 +185,19 @@ TRIM_MARGINS := TRIM_HOLD_MARGIN=1.0 TRIM_SETUP_MARGIN=5.0
 # nominal skew at 52.7 and 58.6 ps at TT and FF (top run 13).
 TRIM_JUDGE := typical fast
 
+# The trim's sessions after its extraction: each judged corner measured in
+# a session of its own, the choice at SS, and the swaps at SS and FF, which
+# write the target's database
+define trim_sessions
+	for corner in $(TRIM_JUDGE); do \
+	  $(1) FLOW_CORNERS=$$corner TRIM_STEP=measure \
+	    $(OPENROAD) flow/clock_trim.tcl > $(2)/clock_trim_$$corner.log 2>&1 || exit 1; \
+	done
+	$(1) FLOW_CORNERS=slow TRIM_STEP=select $(OPENROAD) flow/clock_trim.tcl > $(2)/clock_trim_select.log 2>&1
+	$(1) FLOW_CORNERS="slow fast" TRIM_STEP=apply TRIM_OUTPUT=$@ $(TRIM_MARGINS) \
+	  $(OPENROAD) flow/clock_trim.tcl > $(2)/clock_trim.log 2>&1
+endef
+
 CLUSTER_TRIM_ENV = $(FLOW_ENV) BUILD_DIR=$(CLUSTER_TRIM) SDC_FILE=$(CLUSTER_SDC) TRIM_SOURCE=$(CLUSTER)/5_3_eco.odb \
   TRIM_JUDGE_CORNERS="$(TRIM_JUDGE)"
 
@@ -193,13 +206,7 @@ $(CLUSTER_TRIM)/5_3_eco.sha256: flow-always $(CLUSTER)/5_3_eco.sha256
 
 $(CLUSTER_TRIM)/5_3_eco.odb: $(CLUSTER_TRIM)/5_3_eco.sha256 | $(CLUSTER)/5_3_eco.odb
 	$(CLUSTER_TRIM_ENV) FLOW_CORNERS=slow TRIM_STEP=extract $(OPENROAD) flow/clock_trim.tcl > $(CLUSTER_TRIM)/clock_trim_extract.log 2>&1
-	for corner in $(TRIM_JUDGE); do \
-	  $(CLUSTER_TRIM_ENV) FLOW_CORNERS=$$corner TRIM_STEP=measure \
-	    $(OPENROAD) flow/clock_trim.tcl > $(CLUSTER_TRIM)/clock_trim_$$corner.log 2>&1 || exit 1; \
-	done
-	$(CLUSTER_TRIM_ENV) FLOW_CORNERS=slow TRIM_STEP=select $(OPENROAD) flow/clock_trim.tcl > $(CLUSTER_TRIM)/clock_trim_select.log 2>&1
-	$(CLUSTER_TRIM_ENV) FLOW_CORNERS="slow fast" TRIM_STEP=apply TRIM_OUTPUT=$@ $(TRIM_MARGINS) \
-	  $(OPENROAD) flow/clock_trim.tcl > $(CLUSTER_TRIM)/clock_trim.log 2>&1
+	$(call trim_sessions,$(CLUSTER_TRIM_ENV),$(CLUSTER_TRIM))
 
 $(CLUSTER_TRIM)/6_final.sha256: flow-always $(CLUSTER_TRIM)/5_3_eco.sha256
 	$(call digest,$(CLUSTER_TRIM)/5_3_eco.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/final.tcl,slow fast)
@@ -301,10 +308,10 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.sha256 | $(TOP)/4_place.odb
 
 # Global route and repair
 $(TOP)/5_1_global_route.sha256: flow-always $(TOP)/4_cts.sha256
-	$(call digest,$(TOP)/4_cts.sha256 $(TOP_SDC) flow/libraries.tcl flow/global_route.tcl flow/clock_balance.tcl flow/top_clock.tcl,slow fast M7 4 keep top resistance calibrated)
+	$(call digest,$(TOP)/4_cts.sha256 $(TOP_SDC) flow/libraries.tcl flow/global_route.tcl flow/clock_balance.tcl flow/top_clock.tcl,slow fast M7 4 keep top calibrated)
 
 $(TOP)/5_1_global_route.odb: $(TOP)/5_1_global_route.sha256 | $(TOP)/4_cts.odb
-	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 HOLD_BUFFER_PERCENT=4 HOLD_KEEP_SETUP=1 TOP_CLOCK=1 RESISTANCE_AWARE=1 WIRE_RC_CALIBRATED=1 \
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 HOLD_BUFFER_PERCENT=4 HOLD_KEEP_SETUP=1 TOP_CLOCK=1 WIRE_RC_CALIBRATED=1 \
 	  $(OPENROAD) flow/global_route.tcl > $(TOP)/5_1_global_route.log 2>&1
 
 # Detailed route
@@ -346,13 +353,7 @@ $(TOP)/5_3_eco.sha256: flow-always $(TOP)/eco/5_3_eco.sha256 $(CLUSTER_TRIM)/abs
 	$(call digest,$(TOP)/eco/5_3_eco.sha256 $(CLUSTER_TRIM)/abstract.sha256 $(TOP_SDC) flow/libraries.tcl flow/top_clock.tcl flow/clock_trim.tcl,slow fast $(TRIM_MARGINS) $(TRIM_JUDGE))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | $(TOP)/eco/5_3_eco.odb $(CLUSTER_TRIM)/rme_cluster.lef
-	for corner in $(TRIM_JUDGE); do \
-	  $(TRIM_ENV) FLOW_CORNERS=$$corner TRIM_STEP=measure \
-	    $(OPENROAD) flow/clock_trim.tcl > $(TOP)/clock_trim_$$corner.log 2>&1 || exit 1; \
-	done
-	$(TRIM_ENV) FLOW_CORNERS=slow TRIM_STEP=select $(OPENROAD) flow/clock_trim.tcl > $(TOP)/clock_trim_select.log 2>&1
-	$(TRIM_ENV) FLOW_CORNERS="slow fast" TRIM_STEP=apply TRIM_OUTPUT=$@ $(TRIM_MARGINS) \
-	  $(OPENROAD) flow/clock_trim.tcl > $(TOP)/clock_trim.log 2>&1
+	$(call trim_sessions,$(TRIM_ENV),$(TOP))
 
 # Fill, netlist, parasitics and the final reports
 $(TOP)/6_final.sha256: flow-always $(TOP)/5_3_eco.sha256

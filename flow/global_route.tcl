@@ -31,33 +31,18 @@ set congestion {}
 if {[info exists ::env(ALLOW_CONGESTION)]} {
   set congestion -allow_congestion
 }
-# Layer assignment weighs each layer's resistance (RESISTANCE_AWARE): in
-# the next-top run the long nets of the dispatcher's slowest paths lay half
-# on M2 and M3, as their guides had put them. The incremental routes that
-# end each repair go without it, since with it the one after the top's
-# clock steps ended with overflow (GRT-0116, trial x1).
+# RESISTANCE_AWARE makes layer assignment weigh each layer's resistance.
+# No level sets it: on the top it lifted the dispatcher's long nets to M6
+# and M7 and straightened the feed of u_cluster_2 (top run 14b), but the
+# incremental routes that end the repairs then ran out of room in the
+# spine (GRT-0116 in top runs 14b to 14d), and a full route in their place
+# undid the repair (setup from 0 to -181.5 ps, top run 14d).
 set route_options $congestion
 if {[info exists ::env(RESISTANCE_AWARE)]} {
   lappend route_options -resistance_aware
 }
 pin_access
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose {*}$route_options
-
-# An incremental route that ends a repair reroutes only the changed nets,
-# around the others. After a resistance-aware route the upper layers of the
-# top's spine had no room left for them: the one after the clock steps
-# ended with overflow (GRT-0116) in trials 14b and 14c, with and without
-# resistance-aware layers of its own. Such an end is followed by a full
-# route, which moves the other nets too.
-proc end_route {report options} {
-  if {[catch {global_route -end_incremental -congestion_report_file $report {*}$::congestion} message]} {
-    if {![string match *GRT-0116* $message]} {
-      error $message
-    }
-    puts "global_route: the incremental route ended with overflow, so the whole level is routed again"
-    global_route -congestion_report_file $report {*}$options
-  }
-}
 
 # The top evens out its partition feeds on the first route's wires, and
 # routes again where a pad came out.
@@ -118,7 +103,7 @@ set_dont_use $delay_cells
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_connect
-end_route $build/reports/5_1_congestion_repair.rpt $route_options
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt {*}$congestion
 
 # The top evens out its clock leaves and partition feeds once more, on the
 # wires of the route that ended the repair (top_clock.tcl): in top run 8
@@ -129,7 +114,7 @@ if {[info exists ::env(TOP_CLOCK)]} {
   global_route -start_incremental
   top_clock_after_global_route [ord::get_db_block]
   global_connect
-  end_route $build/reports/5_1_congestion_clock.rpt $route_options
+  global_route -end_incremental {*}$congestion
 }
 
 # The incremental route that ends the repair moves wires that the hold
@@ -155,7 +140,7 @@ for {set round 0} {$round < 2} {incr round} {
   repair_design -slew_margin 10 -cap_margin 10
   detailed_placement
   global_connect
-  end_route $build/reports/5_1_congestion_hold.rpt $route_options
+  global_route -end_incremental {*}$congestion
 }
 
 # =============================================================================

@@ -330,7 +330,7 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
 pin_access
-global_route -resistance_aware -congestion_report_file $build/reports/5_3_congestion.rpt
+global_route -congestion_report_file $build/reports/5_3_congestion.rpt
 set_routing_layers -signal M2-$::env(ROUTING_TOP) -clock M2-$::env(ROUTING_TOP)
 detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
 write_db $build/5_3_eco.odb

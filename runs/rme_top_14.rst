@@ -194,3 +194,35 @@ round. The trim also judges TT and FF now: the same trial with the three
 corners chose the same 7 cells on this top, and on partition run 10's
 database 161 cells against 156 at SS alone, with hold at 1.11 ps after
 its touch-up against 1.86 ps.
+
+6 Top runs 14c and 14d: the calibrated global route
+===================================================
+
+Top runs 14c and 14d take top run 14's clock-tree database through the
+global route stage with the calibrated model and resistance-aware layers,
+14c with the clock leaves' factor at 0.90 and 14d at 0.64. Both read
+-91.5 ps of setup before repair, as the routed top run 14b foretold, and
+the repair brought it to +0.7 ps. The incremental route that ended a
+later step then overflowed (GRT-0116), after the clock steps in 14c and
+after the second hold round in 14d, and a full route of the level took
+its place::
+
+    top run 14c: global_route: after repair  setup -80.8 ps, TNS -399.3 ps, hold +4.6 ps
+    top run 14d: global_route: after repair  setup -181.5 ps, TNS -1604.6 ps, hold -12.9 ps
+
+In 14c the clock steps had taken 12 balancing steps out ahead of clock
+gates, and the enables of the report arbiter's entry gates came 80.8 ps
+short. In 14d the full route that replaced the last incremental one
+undid the repair that it came after. Resistance-aware layers leave the
+spine's upper layers without room for the nets that an incremental route
+must add, so the flow sets them at no level. The calibrated model stays,
+the clock leaves' factor stays at 0.64, and the incremental routes end as
+before, failing the stage on overflow.
+
+The calibrated model was also set against top run 14's own route, made
+without resistance-aware layers. On its global route database it reads
+-94.9 ps against the routed -82.7 ps, and its estimate of the 30 worst
+endpoints is 7.8 ps below their routed slack (median), where the
+platform's RC read them 59.8 ps above it. Over all 571 endpoints of the
+comparison it is 16.5 ps pessimistic (median), and the estimated wire
+delays sum to 1.12 times the extracted ones (0.89 the other way round).
