@@ -31,8 +31,28 @@ set congestion {}
 if {[info exists ::env(ALLOW_CONGESTION)]} {
   set congestion -allow_congestion
 }
+# RESISTANCE_AWARE makes layer assignment weigh each layer's resistance.
+# No level sets it: on the top it lifted the dispatcher's long nets to M6
+# and M7 and straightened the feed of u_cluster_2 (top run 14b), but the
+# incremental routes that end the repairs then ran out of room in the
+# spine (GRT-0116 in top runs 14b to 14d), and a full route in their place
+# undid the repair (setup from 0 to -181.5 ps, top run 14d).
+set route_options $congestion
+if {[info exists ::env(RESISTANCE_AWARE)]} {
+  lappend route_options -resistance_aware
+}
 pin_access
-global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose {*}$congestion
+global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose {*}$route_options
+
+# The top evens out its partition feeds on the first route's wires, and
+# routes again where a pad came out.
+if {[info exists ::env(TOP_CLOCK)]} {
+  source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+  source $::env(PROJECT_DIR)/flow/top_clock.tcl
+  if {[top_feeds_after_global_route [ord::get_db_block]] > 0} {
+    global_route -congestion_report_file $build/reports/5_1_congestion.rpt {*}$route_options
+  }
+}
 
 estimate_parasitics -global_routing
 puts "global_route: before repair"
@@ -91,8 +111,6 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 # read 52 ps of slew at its sinks, onto 132 um of M3, and it came out at
 # 229 ps routed.
 if {[info exists ::env(TOP_CLOCK)]} {
-  source $::env(PROJECT_DIR)/flow/clock_balance.tcl
-  source $::env(PROJECT_DIR)/flow/top_clock.tcl
   global_route -start_incremental
   top_clock_after_global_route [ord::get_db_block]
   global_connect

@@ -135,16 +135,17 @@ proc top_clock_before_tree {block} {
 # After the tree: partition feeds, padded to the registers' mean
 # =============================================================================
 
-# The partition's internal latency at SS, from its slow view
-proc partition_latency {} {
-  set file [open $::env(BLOCK_VIEWS)/rme_cluster_slow.lib]
+# The partition's internal latency at a corner (SS unless named), from its
+# view of that corner
+proc partition_latency {{corner slow}} {
+  set file [open $::env(BLOCK_VIEWS)/rme_cluster_$corner.lib]
   set text [read $file]
   close $file
   set values {}
   foreach kind {min_clock_tree_path max_clock_tree_path} {
     set pattern "timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(.(\[0-9.\]+)"
     if {![regexp $pattern $text -> value]} {
-      error "top_clock: no $kind in the partition's slow view"
+      error "top_clock: no $kind in the partition's $corner view"
     }
     lappend values $value
   }
@@ -421,6 +422,59 @@ proc top_clock_after_tree {block} {
 }
 
 # =============================================================================
+# After the first global route: partition feeds
+# =============================================================================
+
+# The feeds were padded on placement wires at the tree stage, where a detour
+# does not show. In the next-top run the global route took the climb of
+# u_cluster_2's feed off the spine's west edge, whose M5 and M7 tracks the
+# dispatcher's and the ingress's wires fill at the west channel's mouth, and
+# over the report-queue SRAM (170 um of wire for a 75 um leg); routed, that
+# pin came 54 ps after the median of the four. A feed later than the median
+# by more than half of its first pad loses that pad here, before the
+# incremental session of the repair opens, and the caller routes again.
+# Removing pads inside an incremental session stops the global router with
+# GRT-0703 once a net is changed a second time.
+proc top_feeds_after_global_route {block} {
+  estimate_parasitics -global_routing
+  set partitions {}
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+      lappend partitions [$inst getName]
+      lappend arrivals [feed_arrival [$inst getName]]
+    }
+  }
+  set sorted [lsort -real $arrivals]
+  set median [expr {([lindex $sorted 1] + [lindex $sorted 2]) / 2.0}]
+  set port_net [[$block findBTerm clk] getNet]
+  set removed {}
+  foreach name $partitions arrival $arrivals {
+    set first_pad ""
+    foreach iterm [$port_net getITerms] {
+      if {[string match clkfeed_${name}_pad_* [[$iterm getInst] getName]]} {
+        set first_pad [[$iterm getInst] getName]
+      }
+    }
+    set pad_delay 0.0
+    if {$first_pad ne ""} {
+      set pad_delay [expr {[get_property [get_pins $first_pad/Y] arrival_max_rise] -
+                           [get_property [get_pins $first_pad/A] arrival_max_rise]}]
+    }
+    puts [format "top_clock: %s/clk at %.1f ps on the first global route, median %.1f ps" $name $arrival $median]
+    if {$first_pad ne "" && $arrival - $median > 0.5 * $pad_delay} {
+      puts [format "top_clock: %s taken out of the feed of %s (%.1f ps)" $first_pad $name $pad_delay]
+      lappend removed $first_pad
+    }
+  }
+  foreach pad $removed {
+    remove_buffers $pad
+  }
+  return [llength $removed]
+}
+
+# =============================================================================
 # After global route: leaves and feeds on the global route's wires
 # =============================================================================
 
@@ -501,7 +555,12 @@ proc gate_leaves {gate leaves} {
 # left over). A leaf's distance from the target is therefore read at
 # gr_scale times its distance on the global route's wires. The target is
 # the median of the flops' leaves, so that about as many leaves lose steps
-# as gain them, and the insertion delay does not grow.
+# as gain them, and the insertion delay does not grow. With the calibrated
+# layer RC the routed flops of top run 14b followed 0.90 times the global
+# route's arrival (correlation 0.995), but a trial at 0.90 (top run 14c)
+# took 12 steps out ahead of clock gates and left the enables of the report
+# arbiter's entry gates 80 ps short of setup, so the balancing keeps the
+# smaller factor, which corrects less than the routed spread would allow.
 set gr_scale 0.64
 
 proc top_clock_after_global_route {block} {
