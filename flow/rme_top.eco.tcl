@@ -57,15 +57,28 @@ if {$::env(ECO_STEP) eq "check"} {
 read_db $build/5_2_route.odb
 source $::env(PROJECT_DIR)/flow/libraries.tcl
 set block [ord::get_db_block]
+
+# A session that reads a database has no global route loaded, and an
+# incremental route opened on it routes the changed nets on an empty grid
+# and stops with GRT-0703 on a buffer whose pins lie in two gcells (top run
+# 14). The estimate on global route wires loads the routes from the
+# database's guides first; the extracted wires then replace its figures.
+cell_choice
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-$::env(ROUTING_TOP) -clock M4-$::env(ROUTING_TOP)
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.15
+estimate_parasitics -global_routing
 read_routed $build/5_3_eco_routed.spef
 
 # Nets that the repair changes are estimated from placement; every other
-# net keeps its extracted wires. No incremental global route is open during
-# the repair: on this top one stops with GRT-0703 once a net that it has
-# updated is changed again (a second pad taken off a feed, or a buffer that
-# repair_timing removes on a net that repair_design had buffered), so the
-# repaired placement is routed globally from the start.
+# net keeps its extracted wires, and only the changed nets are routed
+# again, around the others.
 est::set_parasitics_src placement
+global_route -start_incremental
 
 eco_report "routed"
 
@@ -309,28 +322,108 @@ eco_report "placed"
 # Route
 # =============================================================================
 
-# The repaired placement is routed again from no wire at all, with the
-# global route stage's settings. With the other wires kept (7,727 nets
-# rerouted around 447 new cells), the route stopped three times with
-# DRT-1231 on scan pins that had kept their wires, the last time in its
-# third pass; the full route of the same placement had never stopped.
+# The changed nets get new guides around the routed ones and lose their
+# wires, with the nets of every cell within 1 um of a new or resized cell
+# in its own or a next row, whose pin access the new cell can take. The
+# full route that took the place of this in top run 14b moved every wire
+# that the repair was computed on: setup fell from +10.5 to -68.3 ps and
+# 152 pins came out over the slew limit. Should the route stop for want of
+# an access point (DRT-1231), the named pin's instance and its row
+# neighbours lose their wires too and the route runs again, three times
+# at most.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
-set wires 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wires
+global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
+
+set dbu    [$block getDbUnitsPerMicron]
+set height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach  [expr {round(1.0 * $dbu)}]
+
+# Signal nets of the named cells and of the cells beside them, by row and
+# 2 um bins; clock nets and nets of more than 24 pins keep their wires
+proc nets_beside {block names reach height} {
+  set bin [expr {2 * $reach}]
+  set marked [dict create]
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    set row [expr {[$box yMin] / $height}]
+    for {set x [expr {([$box xMin] - $reach) / $bin}]} {$x <= ([$box xMax] + $reach) / $bin} {incr x} {
+      foreach next [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+        dict set marked "$next $x" 1
+      }
+    }
+  }
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set key "[expr {[$box yMin] / $height}] [expr {([$box xMin] + [$box xMax]) / 2 / $bin}]"
+    if {![dict exists $marked $key]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] <= 24} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc take_wires {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+set changed $moving
+foreach name [dict keys $cells_before] {
+  lassign [dict get $cells_before $name] master x y orient
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [lsearch -exact $changed $name] < 0
+      && ([lindex [$inst getLocation] 0] != $x || [lindex [$inst getLocation] 1] != $y)} {
+    lappend changed $name
   }
 }
-puts "rme_top.eco: wires taken off all $wires routed nets"
-set_routing_layers -signal M2-$::env(ROUTING_TOP) -clock M4-$::env(ROUTING_TOP)
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.15
-pin_access
-global_route -congestion_report_file $build/reports/5_3_congestion.rpt
+set rerouted [nets_beside $block $changed $reach $height]
+foreach name $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend rerouted [$iterm getNet]
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 1} {
+    lappend rerouted $net
+  }
+}
+puts "rme_top.eco: [take_wires [lsort -unique $rerouted]] nets lose their wires around [llength $changed] changed cells"
+
 set_routing_layers -signal M2-$::env(ROUTING_TOP) -clock M2-$::env(ROUTING_TOP)
-detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1} message]} {
+    break
+  }
+  set pin ""
+  if {[file exists $build/5_3_eco.log]} {
+    set file [open $build/5_3_eco.log]
+    foreach {match name} [regexp -all -inline {Pin (\S+) does not have access point} [read $file]] {
+      set pin $name
+    }
+    close $file
+  }
+  if {![string match *DRT-1231* $message] || $pin eq "" || $attempt >= 3} {
+    error $message
+  }
+  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  puts "rme_top.eco: route attempt $attempt stopped with DRT-1231 at $pin"
+  puts "rme_top.eco: [take_wires [nets_beside $block [list $name] $reach $height]] more nets lose their wires"
+}
 write_db $build/5_3_eco.odb

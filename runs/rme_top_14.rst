@@ -226,3 +226,29 @@ endpoints is 7.8 ps below their routed slack (median), where the
 platform's RC read them 59.8 ps above it. Over all 571 endpoints of the
 comparison it is 16.5 ps pessimistic (median), and the estimated wire
 delays sum to 1.12 times the extracted ones (0.89 the other way round).
+
+7 The ECO round on top run 14b
+==============================
+
+The ECO round ran on top run 14b's routed top twice. The first version
+repaired on the extracted wires, took every wire off and routed the
+repaired placement again from the start, globally with resistance-aware
+layers and in detail (0 violations)::
+
+    rme_top.eco: slew splits: setup -122.8 ps, TNS -1688.3 ps, hold -17.0 ps, 1 slew misses
+    rme_top.eco: setup repair: setup 10.5 ps, TNS 0.0 ps, hold -17.0 ps, 1 slew misses
+    rme_top.eco: hold repair: setup 10.5 ps, TNS 0.0 ps, hold 5.0 ps, 1 slew misses
+    rme_top.eco: 536 new cells, 89 resized
+    rme_top.eco: rerouted: setup -68.3 ps, TNS -298.3 ps, hold -15.6 ps, 152 slew misses
+
+The full route moved the wires that the repair was computed on, as the
+full routes after top runs 9 to 11's rounds had, and 152 pins came out
+over the slew limit, the worst at 829.5 ps. The round now loads the
+global routes from the database's guides before it opens its incremental
+route, routes only the changed nets around the others, and takes the
+wires off the changed nets and those of the cells beside each new or
+resized cell, keeping every other wire. The second version also reads the
+extracted wires back for each corner, where the first read them once
+for both. The first read the routed worst hold at -6.9 ps and the second
+at -13.3 ps on the same wires; which of its two changes moved the figure
+was not separated.

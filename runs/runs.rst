@@ -27,7 +27,13 @@ partition's function checks with its own bench, the second with the run
 after a core reset and the proofs of its mutant survivors, row top bench
 2 the virus runs' SRAM reads at both levels with the top draw's
 survivors, and row grid ir 1 the earlier top grids drawn on the final
-layouts of top run 13 and partition run 10. The DRC column of a routed run counts the
+layouts of top run 13 and partition run 10. Rows top 14g and top 14r are
+the top's global and detailed route from synthesis with the slew limit in
+its constraints, and rows top 14bg to top 14dg trials of the global route
+stage on that run's clock-tree database (14b also routed), each timed
+with its own estimate; their routed figures are from the flow's
+extraction read back, at SS and FF in one session, not from sign-off.
+The DRC column of a routed run counts the
 router's violations and sign-off's DRC markers in judged rules. The top's
 area holds its partitions, and its run 1a used partition views that were
 later found wrong.
@@ -108,4 +114,10 @@ later found wrong.
    bench 2      function     n/a        n/a        n/a        n/a       n/a    n/a                 Partition bench 2
    top bench 2  function     n/a        n/a        n/a        n/a       n/a    n/a                 Top bench 2
    grid ir 1    IR, grids    n/a        n/a        n/a        n/a       n/a    n/a                 IR grid 1
+   top 14g      global rt.   -13.0      -24.3      +5.0       0         n/a    104,192 (87%)       Top run 14
+   top 14r      routed       -82.7      -277.1     -6.8       n/a       0      n/a                 Top run 14
+   top 14bg     global rt.   -21.9      -45.1      -2.7       0         n/a    104,135 (87%)       Top run 14
+   top 14br     routed       -122.8     -1810.7    -6.9       n/a       0      n/a                 Top run 14
+   top 14cg     global rt.   -80.8      -399.3     +4.6       0         n/a    104,219 (87%)       Top run 14
+   top 14dg     global rt.   -181.5     -1604.6    -12.9      0         n/a    104,192 (87%)       Top run 14
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================
