@@ -826,16 +826,20 @@ after the trim, so a later ECO route of either level must repair hold to
 7.5 Repair on the routed top
 ----------------------------
 
-The top's global route weighs each layer's resistance in its layer
-assignment, and its estimates take the resistance of M2 to M7 a quarter
-above the platform's, which the extracted wires of top run 14 called for
-(its record gives the correlation). Once the top is routed, one ECO
+The top's global route estimates take a layer RC calibrated against the
+extracted wires of top runs 14 and 14b: the capacitance of a per-layer
+fit plus 5% and the platform's resistance plus 25%. It reads the 30 worst
+routed endpoints of top run 14 within 8 ps, where the platform's RC read
+them 60 ps too well (its record gives the correlation). Once the top is routed, one ECO
 round repairs its misses on its extracted wires, read back for each
-corner, with margins of 15 ps on slew, 10 ps on setup and 5 ps on hold,
-then takes every wire off and routes the repaired placement globally and
-in detail from the start. No incremental global route is opened on the
-routed database, since one started on a database read from disk loads no
-route (top run 14). The flow's extraction read the same slew and setup
+corner, with margins of 15 ps on slew, 10 ps on setup and 5 ps on hold. It loads
+the global routes from the database's guides before it opens an
+incremental global route, since one opened on a database read from disk
+loads no route (top run 14). The changed nets are then routed around the
+others, and only they and the nets of the cells beside each new or
+resized cell lose their wires for the detailed route. A full route of the
+repaired top moved every wire that the repair was computed on (top run
+14b: setup from +10.5 to -68.3 ps). The flow's extraction read the same slew and setup
 as sign-off on top run 9, and hold 3.7 ps lower. The partitions' hold
 times are read 10% longer in that repair. A partition's view gives the
 hold time at an input without the 5% late derate that flat timing puts

@@ -92,16 +92,17 @@ changed at its causes (specification sections 7.4 and 7.5, run record
 - The top's constraints carry the 320 ps slew limit in both modes, so
   every stage repairs against it, and every report and hold list is timed
   on its SPEF read back.
-- The top's global route weighs layer resistance, and its estimates take
-  the layer RC calibrated against the extracted wires of two routed tops,
-  which predicts the worst routed endpoints of top run 14b within 2 ps
-  where the platform's RC missed them by 60 to 98 ps.
-- The partition feeds are evened out on the first global route, and a
-  full route follows an incremental one that ends with overflow.
-- One ECO round follows the top's detailed route. It opens no incremental
-  global route, since one opened on a database read from disk loads no
-  route (GRT-0703), and it routes the repaired placement from the start.
-  The second round and the last-fix stage are gone.
+- The top's global route estimates take the layer RC calibrated against
+  the extracted wires of two routed tops, which reads the 30 worst routed
+  endpoints of top run 14 within 8 ps (the platform's RC, 60 ps).
+  Resistance-aware layers were tried and are set at no level, since the
+  incremental routes that end the repairs then overflowed.
+- The partition feeds are evened out on the first global route.
+- One ECO round follows the top's detailed route. It loads the global
+  routes before it opens an incremental route, since one opened on a
+  database read from disk loads none (GRT-0703), and it routes only the
+  changed nets and their neighbours again, keeping every other wire. The
+  second round and the last-fix stage are gone.
 - The clock trim judges TT and FF as well as SS, and it mends setup
   still under its margin with SLVT twins of data cells, which change no
   wire.
