@@ -111,11 +111,12 @@ changed at its causes (specification sections 7.4 and 7.5, run record
 
 Parts of this flow were run as trials outside make on top run 14's
 databases (run record "Top run 14"): the calibrated global route (top
-runs 14b and 14c), the ECO round of top run 14b, and the trim with its
+runs 14b to 14d), the ECO round of top run 14b, and the trim with its
 setup swaps. The full flow has not been run from synthesis, so no layout
 of this commit is signed off yet, and the figures in the table above are
-from partition run 10 and top run 13.
-ECO_RESULT_PLACEHOLDER
+from partition run 10 and top run 13. A build of both levels with
+`make -j2 signoff` from an empty build folder has been started on this
+flow; none of its figures is in this README.
 
 ## Use
 
