@@ -252,3 +252,25 @@ extracted wires back for each corner, where the first read them once
 for both. The first read the routed worst hold at -6.9 ps and the second
 at -13.3 ps on the same wires; which of its two changes moved the figure
 was not separated.
+
+The second version's repair read as the first's (setup +10.5 ps, hold
++5.0 ps, 1 slew miss, 536 new and 89 resized cells). Its incremental
+global route ended without GRT-0703 once the routes were loaded, and
+10,547 nets lost their wires around 625 changed cells::
+
+    rme_top.eco: 10547 nets lose their wires around 625 changed cells
+
+The detailed route kept the other wires and left 29,406 violations after
+its first pass, more than a full route's first pass (about 24,000 on this
+top), so the kept wires were in the way of the new ones across much of
+the top. It had not ended when this record was written, and whether it
+converges, and in what time, is open.
+
+8 Not run
+=========
+
+No stage of top runs 14 to 14d was run by make, none was signed off,
+and the clock-tree, flat-timing and scan checks were not run on them.
+The calibrated model was checked on the global routes of top runs 14 and
+14b against their own routed wires, not on a new route made after a
+repair with it.

@@ -57,7 +57,7 @@ from `make checks` targets on both routed levels of those runs.
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration, top run 13's sign-off); 100% lines, 100% branches (partition configuration, by its own bench alone) | signoff `coverage`, runs: top 13a, cluster 25 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw, top run 13's sign-off); 29 of 30, 18 of 20 (partition draw, by its own bench alone, as at a release), whose three survivors are proved to change no port | signoff `mutants`, `make proofs`, runs: top 13a, partition bench 2 |
 | Bench time | 12 runs under 40 s | 25.5 s for the top's 12 runs and 2.4 s for the partition's 12, each in a sign-off run beside other jobs | signoff `bench`, runs: top 10a, partition bench 2 |
-| CI time | about 20 minutes | 9 min 11 s in a clean clone of commit 665ee0e, 5 jobs passed, beside a detailed route on 14 threads (about 29 min for commit 974e01e, niced, beside a detailed route and mutant and bench runs) | `.ci/run` |
+| CI time | about 20 minutes | 9 min 11 s in a clean clone of commit 665ee0e and 12 min 41 s for commit c3e95ff, 5 jobs passed each time, beside detailed routes on 10 to 14 threads (about 29 min for commit 974e01e, niced, beside a detailed route and mutant and bench runs) | `.ci/run` |
 
 ## State
 
