@@ -10,8 +10,10 @@ dispatcher, context store, report path and registers, three SRAMs).
 
 ![Floorplan of the top in top run 13: the four partitions (green) around the spine, the context-store SRAMs and the report-queue SRAM in the spine (yellow), the spine's standard cells (grey) and the nets of the west, east and south pins](runs/rme_top_final.png)
 
-Both levels pass the sign-off command, also with its release bars
-(`signoff run --release`), and every own check passes. The
+Both levels, as built by the flow of commit 8f54a20, pass the sign-off
+command, also with its release bars (`signoff run --release`), and every
+own check passes; the flow has changed since and is not yet signed off
+(section State). The
 partition (partition run 10: partition run 9's routed layout after a
 clock trim that changes no wire) is routed to GDS and signed off, SIGNOFF
 PASS with 28 checks passed (runs: cluster 25) with its own bench, the
