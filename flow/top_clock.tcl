@@ -431,10 +431,9 @@ proc top_clock_after_tree {block} {
 # dispatcher's and the ingress's wires fill at the west channel's mouth, and
 # over the report-queue SRAM (170 um of wire for a 75 um leg); routed, that
 # pin came 54 ps after the median of the four. A feed later than the median
-# by more than half of its first pad loses that pad here, before the
-# incremental session of the repair opens, and the caller routes again.
-# Removing pads inside an incremental session stops the global router with
-# GRT-0703 once a net is changed a second time.
+# by more than half of its first pad loses that pad here, in the session
+# that made the route, whose routes are loaded (a session that reads the
+# database has none, and the removal then stops with GRT-0703).
 proc top_feeds_after_global_route {block} {
   estimate_parasitics -global_routing
   set partitions {}
