@@ -44,16 +44,14 @@ if {[info exists ::env(RESISTANCE_AWARE)]} {
 pin_access
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose {*}$route_options
 
-# The top evens out its partition feeds on the first route's wires, in an
-# incremental route of its own. A second full route after the removal left
-# the feed's merged net on its old route (trial 14e: hold -102.4 ps before
-# repair).
+# The top evens out its partition feeds on the first route's wires, and
+# routes again where a pad came out.
 if {[info exists ::env(TOP_CLOCK)]} {
   source $::env(PROJECT_DIR)/flow/clock_balance.tcl
   source $::env(PROJECT_DIR)/flow/top_clock.tcl
-  global_route -start_incremental
-  top_feeds_after_global_route [ord::get_db_block]
-  global_route -end_incremental {*}$congestion
+  if {[top_feeds_after_global_route [ord::get_db_block]] > 0} {
+    global_route -congestion_report_file $build/reports/5_1_congestion.rpt {*}$route_options
+  }
 }
 
 estimate_parasitics -global_routing

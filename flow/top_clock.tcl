@@ -431,9 +431,10 @@ proc top_clock_after_tree {block} {
 # dispatcher's and the ingress's wires fill at the west channel's mouth, and
 # over the report-queue SRAM (170 um of wire for a 75 um leg); routed, that
 # pin came 54 ps after the median of the four. A feed later than the median
-# by more than half of its first pad loses that pad here, in the session
-# that made the route, whose routes are loaded (a session that reads the
-# database has none, and the removal then stops with GRT-0703).
+# by more than half of its first pad loses that pad here. The removal runs
+# in an incremental route of the session that made the first route, whose
+# routes are loaded: removed outside one, the pad's merged net kept its
+# old route, and hold read -102.4 ps before repair (trial 14e).
 proc top_feeds_after_global_route {block} {
   estimate_parasitics -global_routing
   set partitions {}
@@ -467,9 +468,11 @@ proc top_feeds_after_global_route {block} {
       lappend removed $first_pad
     }
   }
+  global_route -start_incremental
   foreach pad $removed {
     remove_buffers $pad
   }
+  global_route -end_incremental
   return [llength $removed]
 }
 
