@@ -430,11 +430,16 @@ proc top_clock_after_tree {block} {
 # u_cluster_2's feed off the spine's west edge, whose M5 and M7 tracks the
 # dispatcher's and the ingress's wires fill at the west channel's mouth, and
 # over the report-queue SRAM (170 um of wire for a 75 um leg); routed, that
-# pin came 54 ps after the median of the four. A feed later than the median
-# by more than half of its first pad loses that pad here. The removal runs
-# in an incremental route of the session that made the first route, whose
-# routes are loaded: removed outside one, the pad's merged net kept its
-# old route, and hold read -102.4 ps before repair (trial 14e).
+# pin came 54 ps after the median of the four. A feed later than the pin
+# target of the tree stage, taken from the median of the flops' leaves on
+# these wires, by more than half of its first pad loses that pad here. The
+# median of the four feeds served badly as the target: with the calibrated
+# RC it took the pad off u_cluster_2 at 23 ps over that median, and setup
+# before repair fell from -94.9 to -139.0 ps and hold to -34.8 ps (trial
+# 14f). The removal runs in an incremental route of the session that made
+# the first route, whose routes are loaded: removed outside one, the pad's
+# merged net kept its old route, and hold read -102.4 ps before repair
+# (trial 14e).
 proc top_feeds_after_global_route {block} {
   estimate_parasitics -global_routing
   set partitions {}
@@ -446,8 +451,14 @@ proc top_feeds_after_global_route {block} {
       lappend arrivals [feed_arrival [$inst getName]]
     }
   }
-  set sorted [lsort -real $arrivals]
-  set median [expr {([lindex $sorted 1] + [lindex $sorted 2]) / 2.0}]
+  lassign [partition_latency] internal_min internal_max
+  set flop_arrivals {}
+  dict for {key entry} [balance_leaves $block] {
+    if {[lindex $entry 1] eq "flop"} {
+      lappend flop_arrivals [lindex $entry 2]
+    }
+  }
+  set target [expr {[percentile $flop_arrivals 0.5] - 1.05 * ($internal_max - 8.0)}]
   set port_net [[$block findBTerm clk] getNet]
   set removed {}
   foreach name $partitions arrival $arrivals {
@@ -462,8 +473,8 @@ proc top_feeds_after_global_route {block} {
       set pad_delay [expr {[get_property [get_pins $first_pad/Y] arrival_max_rise] -
                            [get_property [get_pins $first_pad/A] arrival_max_rise]}]
     }
-    puts [format "top_clock: %s/clk at %.1f ps on the first global route, median %.1f ps" $name $arrival $median]
-    if {$first_pad ne "" && $arrival - $median > 0.5 * $pad_delay} {
+    puts [format "top_clock: %s/clk at %.1f ps on the first global route, target %.1f ps" $name $arrival $target]
+    if {$first_pad ne "" && $arrival - $target > 0.5 * $pad_delay} {
       puts [format "top_clock: %s taken out of the feed of %s (%.1f ps)" $first_pad $name $pad_delay]
       lappend removed $first_pad
     }
