@@ -436,10 +436,14 @@ proc top_clock_after_tree {block} {
 # median of the four feeds served badly as the target: with the calibrated
 # RC it took the pad off u_cluster_2 at 23 ps over that median, and setup
 # before repair fell from -94.9 to -139.0 ps and hold to -34.8 ps (trial
-# 14f). The removal runs in an incremental route of the session that made
-# the first route, whose routes are loaded: removed outside one, the pad's
-# merged net kept its old route, and hold read -102.4 ps before repair
-# (trial 14e).
+# 14f). Against the flops' target it took pads off both north feeds (trial
+# 14g), since the global route reads the feeds' long upper-layer legs
+# later than their routed wires. The step therefore only reports the feeds
+# unless FEED_PADS_AT_GLOBAL_ROUTE is set, which no stage does, and the ECO
+# round judges them on routed wires. The removal runs in an incremental
+# route of the session that made the first route, whose routes are loaded:
+# removed outside one, the pad's merged net kept its old route, and hold
+# read -102.4 ps before repair (trial 14e).
 proc top_feeds_after_global_route {block} {
   estimate_parasitics -global_routing
   set partitions {}
@@ -474,7 +478,7 @@ proc top_feeds_after_global_route {block} {
                            [get_property [get_pins $first_pad/A] arrival_max_rise]}]
     }
     puts [format "top_clock: %s/clk at %.1f ps on the first global route, target %.1f ps" $name $arrival $target]
-    if {$first_pad ne "" && $arrival - $target > 0.5 * $pad_delay} {
+    if {[info exists ::env(FEED_PADS_AT_GLOBAL_ROUTE)] && $first_pad ne "" && $arrival - $target > 0.5 * $pad_delay} {
       puts [format "top_clock: %s taken out of the feed of %s (%.1f ps)" $first_pad $name $pad_delay]
       lappend removed $first_pad
     }

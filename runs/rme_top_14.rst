@@ -266,10 +266,40 @@ top), so the kept wires were in the way of the new ones across much of
 the top. It had not ended when this record was written, and whether it
 converges, and in what time, is open.
 
-8 Not run
+8 Feeds on the first global route
+=================================
+
+Trials 14e to 14g ran the committed global route stage, with the
+calibrated model and without resistance-aware layers, on top run 14's
+clock-tree database, to the figures before repair. The first route read
+the feeds at 263.2, 285.1, 323.7 and 316.4 ps (``u_cluster_0`` to
+``u_cluster_3``), and the rule of the time took the first pad off
+``u_cluster_2``, 22.9 ps over the median of the four.
+
+.. table:: Before repair, top run 14's clock-tree database with the calibrated model
+
+   ========  ===============================================  =========  =========
+   Trial     Feed step                                        Setup      Hold
+   ========  ===============================================  =========  =========
+   14e       pad removed, then a second full route            -178.7 ps  -102.4 ps
+   14f       pad removed inside an incremental route          -139.0 ps  -34.8 ps
+   ========  ===============================================  =========  =========
+
+In 14e the second full route left the merged net of the feed on its old
+route, and in 14f the removal, made inside an incremental route of the
+session that routed, still cost 44 ps of setup and 26 ps of hold against
+the same model without the feed step (-94.9 and -9.0 ps on top run 14's
+own global route). The median of the four feeds is the wrong target: the
+feeds are placed against the flops' leaves at the tree stage, and with the
+calibrated RC every feed reads later. The step now compares each feed with
+the tree stage's pin target, the median of the flops' leaves less the
+partition's latency, on the first route's wires. Trial 14g runs that rule.
+X6_PLACEHOLDER
+
+9 Not run
 =========
 
-No stage of top runs 14 to 14d was run by make, none was signed off,
+No stage of top runs 14 to 14d or of trials 14e to 14g was run by make, none was signed off,
 and the clock-tree, flat-timing and scan checks were not run on them.
 The calibrated model was checked on the global routes of top runs 14 and
 14b against their own routed wires, not on a new route made after a
