@@ -291,10 +291,15 @@ session that routed, still cost 44 ps of setup and 26 ps of hold against
 the same model without the feed step (-94.9 and -9.0 ps on top run 14's
 own global route). The median of the four feeds is the wrong target: the
 feeds are placed against the flops' leaves at the tree stage, and with the
-calibrated RC every feed reads later. The step now compares each feed with
-the tree stage's pin target, the median of the flops' leaves less the
-partition's latency, on the first route's wires. Trial 14g runs that rule.
-X6_PLACEHOLDER
+calibrated RC every feed reads later. Trial 14g compared each feed with
+the tree stage's pin target instead, the median of the flops' leaves less
+the partition's latency (292.8 ps on the first route's wires), and took
+pads off both north feeds, 30.9 and 23.6 ps over it; it was stopped
+there. The global route reads the feeds' long legs on the upper layers
+later than they route, as it reads every clock net (section 4), so its
+feed figures are no ground for a pad. The step now reports the feeds and
+changes nothing unless ``FEED_PADS_AT_GLOBAL_ROUTE`` is set, which no
+stage does; the ECO round judges the feeds on routed wires.
 
 9 Not run
 =========

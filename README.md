@@ -99,7 +99,6 @@ changed at its causes (specification sections 7.4 and 7.5, run record
   endpoints of top run 14 within 8 ps (the platform's RC, 60 ps).
   Resistance-aware layers were tried and are set at no level, since the
   incremental routes that end the repairs then overflowed.
-- The partition feeds are evened out on the first global route.
 - One ECO round follows the top's detailed route. It loads the global
   routes before it opens an incremental route, since one opened on a
   database read from disk loads none (GRT-0703), and it routes only the
