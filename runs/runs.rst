@@ -29,9 +29,9 @@ after a core reset and the proofs of its mutant survivors, row top bench
 survivors, and row grid ir 1 the earlier top grids drawn on the final
 layouts of top run 13 and partition run 10. Rows top 14g and top 14r are
 the top's global and detailed route from synthesis with the slew limit in
-its constraints, and rows top 14bg to top 14dg trials of the global route
-stage on that run's clock-tree database (14b also routed), each timed
-with its own estimate; their routed figures are from the flow's
+its constraints, and rows top 14bg to top 14fg trials of the global route
+stage on that run's clock-tree database (14b also routed, 14e and 14f
+stopped before repair), each timed with its own estimate; their routed figures are from the flow's
 extraction read back, at SS and FF in one session, not from sign-off.
 The DRC column of a routed run counts the
 router's violations and sign-off's DRC markers in judged rules. The top's
@@ -120,4 +120,6 @@ later found wrong.
    top 14br     routed       -122.8     -1810.7    -6.9       n/a       0      n/a                 Top run 14
    top 14cg     global rt.   -80.8      -399.3     +4.6       0         n/a    104,219 (87%)       Top run 14
    top 14dg     global rt.   -181.5     -1604.6    -12.9      0         n/a    104,192 (87%)       Top run 14
+   top 14eg     no repair    -178.7     -2709.3    -102.4     0         n/a    n/a                 Top run 14
+   top 14fg     no repair    -139.0     -1874.6    -34.8      0         n/a    n/a                 Top run 14
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================
