@@ -263,8 +263,9 @@ global route ended without GRT-0703 once the routes were loaded, and
 The detailed route kept the other wires and left 29,406 violations after
 its first pass, more than a full route's first pass (about 24,000 on this
 top), so the kept wires were in the way of the new ones across much of
-the top. It had not ended when this record was written, and whether it
-converges, and in what time, is open.
+the top, and 3,463 after its second. It had not ended when this record
+was written, and whether it converges, in what time and with what
+timing, is open.
 
 8 Feeds on the first global route
 =================================
