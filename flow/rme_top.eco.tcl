@@ -322,108 +322,44 @@ eco_report "placed"
 # Route
 # =============================================================================
 
-# The changed nets get new guides around the routed ones and lose their
-# wires, with the nets of every cell within 1 um of a new or resized cell
-# in its own or a next row, whose pin access the new cell can take. The
-# full route that took the place of this in top run 14b moved every wire
-# that the repair was computed on: setup fell from +10.5 to -68.3 ps and
-# 152 pins came out over the slew limit. Should the route stop for want of
-# an access point (DRT-1231), the named pin's instance and its row
-# neighbours lose their wires too and the route runs again, three times
-# at most.
+# The changed nets get new guides around the routed ones, every other net
+# keeps the guides of the first route, and every wire is then taken off and
+# the level is routed again in detail along those guides. A detailed route
+# that kept the wires of the unchanged nets (10,547 nets rerouted around
+# 625 changed cells on top run 14b) left 29,406 violations after its first
+# pass, more than a full route's first pass (about 24,000 on this top), and
+# 3,463 after its second; and a full route with new global routes moved
+# every wire that the repair was computed on (setup +10.5 to -68.3 ps, 152
+# slew misses). Along the kept guides the unchanged nets take the tracks
+# that they had. A round that changes no cell keeps the routed database.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
 
-set dbu    [$block getDbUnitsPerMicron]
-set height [[[lindex [$block getRows] 0] getSite] getHeight]
-set reach  [expr {round(1.0 * $dbu)}]
-
-# Signal nets of the named cells and of the cells beside them, by row and
-# 2 um bins; clock nets and nets of more than 24 pins keep their wires
-proc nets_beside {block names reach height} {
-  set bin [expr {2 * $reach}]
-  set marked [dict create]
-  foreach name $names {
-    set box [[$block findInst $name] getBBox]
-    set row [expr {[$box yMin] / $height}]
-    for {set x [expr {([$box xMin] - $reach) / $bin}]} {$x <= ([$box xMax] + $reach) / $bin} {incr x} {
-      foreach next [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-        dict set marked "$next $x" 1
-      }
-    }
+set changed $moving
+foreach name [dict keys $cells_before] {
+  lassign [dict get $cells_before $name] master x y orient
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend changed $name
+  } elseif {[lsearch -exact $changed $name] < 0
+            && ([lindex [$inst getLocation] 0] != $x || [lindex [$inst getLocation] 1] != $y)} {
+    lappend changed $name
   }
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set key "[expr {[$box yMin] / $height}] [expr {([$box xMin] + [$box xMax]) / 2 / $bin}]"
-    if {![dict exists $marked $key]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] <= 24} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return [dict values $nets]
 }
+puts "rme_top.eco: [llength $changed] cells added, removed, resized or moved"
 
-proc take_wires {nets} {
+if {[llength $changed] > 0} {
   set count 0
-  foreach net $nets {
+  foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr count
     }
   }
-  return $count
-}
-
-set changed $moving
-foreach name [dict keys $cells_before] {
-  lassign [dict get $cells_before $name] master x y orient
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [lsearch -exact $changed $name] < 0
-      && ([lindex [$inst getLocation] 0] != $x || [lindex [$inst getLocation] 1] != $y)} {
-    lappend changed $name
-  }
-}
-set rerouted [nets_beside $block $changed $reach $height]
-foreach name $changed {
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      lappend rerouted [$iterm getNet]
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 1} {
-    lappend rerouted $net
-  }
-}
-puts "rme_top.eco: [take_wires [lsort -unique $rerouted]] nets lose their wires around [llength $changed] changed cells"
-
-set_routing_layers -signal M2-$::env(ROUTING_TOP) -clock M2-$::env(ROUTING_TOP)
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1} message]} {
-    break
-  }
-  set pin ""
-  if {[file exists $build/5_3_eco.log]} {
-    set file [open $build/5_3_eco.log]
-    foreach {match name} [regexp -all -inline {Pin (\S+) does not have access point} [read $file]] {
-      set pin $name
-    }
-    close $file
-  }
-  if {![string match *DRT-1231* $message] || $pin eq "" || $attempt >= 3} {
-    error $message
-  }
-  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-  puts "rme_top.eco: route attempt $attempt stopped with DRT-1231 at $pin"
-  puts "rme_top.eco: [take_wires [nets_beside $block [list $name] $reach $height]] more nets lose their wires"
+  puts "rme_top.eco: $count nets lose their wires and are routed again along their guides"
+  set_routing_layers -signal M2-$::env(ROUTING_TOP) -clock M2-$::env(ROUTING_TOP)
+  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
 }
 write_db $build/5_3_eco.odb
