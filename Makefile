@@ -63,19 +63,60 @@ ci:
 # Sign-off
 # =============================================================================
 
-# Both levels are rebuilt to GDS with their views, then signed off, the
-# partition first because the top's run reads the partition's. The project's
-# own checks run after both, and every part runs even when one before failed.
+# Both levels are rebuilt to GDS with their views and signed off, and the
+# project's own checks are run. Each part starts as soon as what it reads is
+# built, so that the partition's sign-off and the checks that read the RTL or
+# the synthesized netlists run beside the top's flow: the partition's
+# sign-off once its final layout and views are written, the four-state and
+# virus-read checks from the start, the top's sign-off and the checks of the
+# routed levels once both levels and the hand-off views are built, and the
+# combined IR check after both sign-off runs, whose reports it reads. Every
+# part runs even when one before it failed; each writes its log and exit
+# status under build/status, and the target fails if any part failed.
 SIGNOFF_JOBS := 8
+STATUS       := build/status
+SIGNOFF_PARTS := signoff-rme_cluster status-check-four-state status-check-virus-reads \
+                 signoff-rme_top status-check-slvt-share status-check-utilization \
+                 status-check-scan-shift status-check-clock-tree status-check-flat-timing \
+                 status-check-ir-combined
 
-signoff: flow handoff
-	@status=0; \
-	signoff run signoff/rme_cluster.toml -j $(SIGNOFF_JOBS) > build/signoff_rme_cluster.log 2>&1 || status=1; \
-	tail -n 1 build/signoff_rme_cluster.log; \
-	signoff run signoff/rme_top.toml -j $(SIGNOFF_JOBS) > build/signoff_rme_top.log 2>&1 || status=1; \
-	tail -n 1 build/signoff_rme_top.log; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	exit $$status
+.PHONY: $(SIGNOFF_PARTS)
+
+# $(1) part, $(2) command
+define signoff_part
+	@mkdir -p $(STATUS)
+	@rm -f $(STATUS)/$(1).rc
+	@echo "$(1): started $$(date +%T)"
+	@( $(2) ) > $(STATUS)/$(1).log 2>&1; echo $$? > $(STATUS)/$(1).rc
+	@echo "$(1): exit $$(cat $(STATUS)/$(1).rc) at $$(date +%T), $$(tail -n 1 $(STATUS)/$(1).log)"
+endef
+
+signoff-rme_cluster: $(CLUSTER_TRIM)/6_final.gds $(CLUSTER_TRIM)/rme_cluster.lef
+	$(call signoff_part,$@,signoff run signoff/rme_cluster.toml -j $(SIGNOFF_JOBS))
+
+signoff-rme_top: flow handoff signoff-rme_cluster
+	$(call signoff_part,$@,signoff run signoff/rme_top.toml -j $(SIGNOFF_JOBS))
+
+status-check-four-state: $(CLUSTER)/1_synth.v $(TOP)/1_synth.v
+	$(call signoff_part,$@,$(MAKE) --no-print-directory check-four-state)
+
+status-check-virus-reads:
+	$(call signoff_part,$@,$(MAKE) --no-print-directory check-virus-reads)
+
+status-check-slvt-share status-check-utilization status-check-scan-shift \
+status-check-clock-tree status-check-flat-timing: flow handoff
+	$(call signoff_part,$@,$(MAKE) --no-print-directory $(patsubst status-%,%,$@))
+
+status-check-ir-combined: signoff-rme_cluster signoff-rme_top
+	$(call signoff_part,$@,$(MAKE) --no-print-directory check-ir-combined)
+
+signoff: $(SIGNOFF_PARTS)
+	@failed=""; \
+	for part in $(SIGNOFF_PARTS); do \
+	  test "$$(cat $(STATUS)/$$part.rc 2>/dev/null)" = 0 || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
+	echo "signoff: PASS, every part"
 
 clean:
 	rm -rf build/*
