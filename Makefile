@@ -67,8 +67,9 @@ ci:
 # project's own checks are run. Each part starts as soon as what it reads is
 # built, so that the partition's sign-off and the checks that read the RTL or
 # the synthesized netlists run beside the top's flow: the partition's
-# sign-off once its final layout and views are written, the four-state and
-# virus-read checks from the start, the top's sign-off and the checks of the
+# sign-off once its final layout and views are written, then the four-state
+# and virus-read checks (after it, so that with two jobs the top's flow keeps
+# one to itself from the start), the top's sign-off and the checks of the
 # routed levels once both levels and the hand-off views are built, and the
 # combined IR check after both sign-off runs, whose reports it reads. Every
 # part runs even when one before it failed; each writes its log and exit
@@ -97,10 +98,10 @@ signoff-rme_cluster: $(CLUSTER_TRIM)/6_final.gds $(CLUSTER_TRIM)/rme_cluster.lef
 signoff-rme_top: flow handoff signoff-rme_cluster
 	$(call signoff_part,$@,signoff run signoff/rme_top.toml -j $(SIGNOFF_JOBS))
 
-status-check-four-state: $(CLUSTER)/1_synth.v $(TOP)/1_synth.v
+status-check-four-state: $(CLUSTER)/1_synth.v $(TOP)/1_synth.v signoff-rme_cluster
 	$(call signoff_part,$@,$(MAKE) --no-print-directory check-four-state)
 
-status-check-virus-reads:
+status-check-virus-reads: signoff-rme_cluster
 	$(call signoff_part,$@,$(MAKE) --no-print-directory check-virus-reads)
 
 status-check-slvt-share status-check-utilization status-check-scan-shift \
