@@ -160,6 +160,48 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $cut channel rows cut back from the die edges"
 
+# The rows stop 4 um short of each inner partition corner, where the
+# channel meets the spine. Nets between the dispatcher's cells in the
+# channel and in the spine cut across the corner, and with cells standing
+# at it too, the first global route of the one build (from synthesis)
+# ended with 12 nets across a partition's blocked corner gcell and 33
+# edges of overflow after 50 extra iterations (GRT-0116).
+set reach [expr {round(4.0 * $dbu)}]
+set corners {}
+foreach x [list $partition_width [expr {$partition_width + $spine}]] {
+  foreach y [list $partition_height [expr {$partition_height + $channel}]] {
+    lappend corners [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  }
+}
+set cut 0
+foreach {cx cy} $corners {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $cy - $reach || [$box yMin] >= $cy + $reach ||
+        [$box xMax] <= $cx - $reach || [$box xMin] >= $cx + $reach} {
+      continue
+    }
+    set site   [$row getSite]
+    set step   [$row getSpacing]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    set x0     [$box xMin]
+    set x1     [$box xMax]
+    set y      [lindex [$row getOrigin] 1]
+    odb::dbRow_destroy $row
+    incr cut
+    set left [expr {($cx - $reach - $x0) / $step}]
+    if {$left > 0} {
+      odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $left $step
+    }
+    set start [expr {$x0 + (($cx + $reach - $x0 + $step - 1) / $step) * $step}]
+    if {$x1 - $start >= $step} {
+      odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL [expr {($x1 - $start) / $step}] $step
+    }
+  }
+}
+puts "floorplan: $cut rows cut back from the inner partition corners"
+
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
 # =============================================================================
