@@ -35,7 +35,7 @@ proc clock_buffer {block master name x y} {
 # height passed over the north context-store SRAM, and the global route
 # made that 57 um net 27 ps long (top run 7 trials, u_cluster_3 at 331 ps
 # against 269 ps from placement wires).
-proc clock_chain {block master prefix from_net x0 y0 x1 y1} {
+proc clock_chain {block master prefix from_net x0 y0 x1 y1 {first x}} {
   global feed_step
   set points {}
   set dy [expr {$y1 - $y0}]
@@ -44,11 +44,16 @@ proc clock_chain {block master prefix from_net x0 y0 x1 y1} {
   set count [expr {max(1, int(ceil($length / $feed_step)))}]
   for {set i 0} {$i <= $count} {incr i} {
     set d [expr {$length * $i / double($count)}]
-    if {$d <= abs($dx)} {
+    if {$first eq "x" && $d <= abs($dx)} {
       lappend points [list [expr {$x0 + ($dx < 0 ? -$d : $d)}] $y0]
-    } else {
+    } elseif {$first eq "x"} {
       set rest [expr {$d - abs($dx)}]
       lappend points [list $x1 [expr {$y0 + ($dy < 0 ? -$rest : $rest)}]]
+    } elseif {$d <= abs($dy)} {
+      lappend points [list $x0 [expr {$y0 + ($dy < 0 ? -$d : $d)}]]
+    } else {
+      set rest [expr {$d - abs($dy)}]
+      lappend points [list [expr {$x0 + ($dx < 0 ? -$rest : $rest)}] $y1]
     }
   }
   set net $from_net
@@ -333,10 +338,81 @@ proc center_leaves {block limit_um} {
     $moved [expr {$moved > 0 ? "[format %.1f [lindex $distances 0]] to [format %.1f [lindex $distances end]]" : "no more than $limit_um"}]]
 }
 
+# The tree builder gives the few clock gates of the channels and the spine
+# leaves of two or three sinks, up to 120 um across, and legalizes the leaf
+# buffer at their centre, often in a channel. The global route took one such
+# leaf (an ingress gate at the die's west end and a lane's spine gate) over
+# 300 um of M4 to M7, and read 222 ps of wire and 666 ps of slew on it, so
+# that hold before repair fell to -222 ps (the one build's first global
+# route). A sink of such a net more than limit_um from its driver is fed by
+# a chain of feed buffers instead, run first along the spine or channel
+# that holds the driver and never across a partition.
+proc chain_far_sinks {block limit_um} {
+  global feed_master
+  set dbu [$block getDbUnitsPerMicron]
+  set spine_x0 0.0
+  set spine_x1 [expr {[[$block getDieArea] xMax] / double($dbu)}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match fakeram* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] == 0} {
+      set spine_x0 [expr {max($spine_x0, [$box xMax] / double($dbu))}]
+    } else {
+      set spine_x1 [expr {min($spine_x1, [$box xMin] / double($dbu))}]
+    }
+  }
+  set chains 0
+  set lengths {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set source [$driver getInst]
+    if {![string match BUF* [[$source getMaster] getName]] ||
+        [string match clkfeed_* [$source getName]] || [string match clkroot_pad_* [$source getName]]} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] > 4} {
+      continue
+    }
+    lassign [pin_center [$driver getBBox] $dbu] x0 y0
+    set first [expr {$x0 > $spine_x0 && $x0 < $spine_x1 ? "y" : "x"}]
+    foreach sink $sinks {
+      lassign [pin_center [$sink getBBox] $dbu] x1 y1
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$length <= $limit_um} {
+        continue
+      }
+      $sink disconnect
+      $sink connect [clock_chain $block $feed_master clklong_$chains $net $x0 $y0 $x1 $y1 $first]
+      lappend lengths $length
+      incr chains
+    }
+  }
+  detailed_placement
+  set lengths [lsort -real $lengths]
+  puts [format "top_clock: %d far clock sinks fed by chains, %s um from their drivers" $chains \
+    [expr {$chains > 0 ? "[format %.1f [lindex $lengths 0]] to [format %.1f [lindex $lengths end]]" : "none over $limit_um"}]]
+}
+
 proc top_clock_after_tree {block} {
   global feed_master pad_master partition_clocks
   set dbu [$block getDbUnitsPerMicron]
   center_leaves $block 10.0
+  chain_far_sinks $block 60.0
   lassign [partition_latency] internal_min internal_max
   set arrivals [register_arrivals]
   puts [format "top_clock: %d registers at %.1f to %.1f ps; partition internal %.1f to %.1f ps" \
