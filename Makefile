@@ -40,15 +40,20 @@ proofs:
 	done; \
 	exit $$status
 
-# SBY proofs that two mutant survivors of the top's draw change no port
+# SBY proofs that three mutant survivors of the top's draw change no port
 # (outside CI). Each open task drops the proof's input rule and must fail,
-# which SBY counts as its expected result.
+# which SBY counts as its expected result, and so must the reach task.
 formal:
 	mkdir -p build/formal
 	cd tb/formal && sby -f -d ../../build/formal/context_store_proof context_store_survivor.sby proof
 	cd tb/formal && sby -f -d ../../build/formal/context_store_open context_store_survivor.sby open
 	cd tb/formal && sby -f -d ../../build/formal/lane_proof lane_survivor.sby proof
 	cd tb/formal && sby -f -d ../../build/formal/lane_open lane_survivor.sby open
+	cd tb/formal && sby -f -d ../../build/formal/config_read_reset_proof config_read_survivor.sby reset_proof
+	cd tb/formal && sby -f -d ../../build/formal/config_read_reset_open config_read_survivor.sby reset_open
+	cd tb/formal && sby -f -d ../../build/formal/config_read_reset_reach config_read_survivor.sby reset_reach
+	cd tb/formal && sby -f -d ../../build/formal/config_read_idle_proof config_read_survivor.sby idle_proof
+	cd tb/formal && sby -f -d ../../build/formal/config_read_idle_open config_read_survivor.sby idle_open
 
 # =============================================================================
 # Continuous integration
