@@ -89,7 +89,7 @@ The survivors are listed below.
    10    rme_sram_256x128.sv:21    ``we_in`` of the low context-store macro    proof
                                    at 1, so a read also writes the row that
                                    it reads
-   96    rme_lane.sv:501           ``o_read`` high in reset, so                none at the top
+   96    rme_lane.sv:501           ``o_read`` high in reset, so                proof (section 6)
                                    ``cfg_rvalid`` pulses in the first cycle
                                    after the partition's reset, which the
                                    top's idle engine ignores
@@ -150,8 +150,9 @@ the design are unchanged. The read counters run on the RTL only.
   from it can tell the mutant apart, and no proof applies.
 * Survivor 96 shows only at the partition's pins. That the top's engine
   cannot be waiting for a read in the first cycles after a core reset of
-  the specified length is a reading of the crossing and the engine, not a
-  proof, and the top has no test for it.
+  the specified length was a reading of the crossing and the engine when
+  this record was written. It is now proved (section 6), and the top
+  still has no test for it.
 * The counts are not judged by sign-off's own bench runs, since a bench
   that reaches inside the design is refused there. They stand on the
   project's check.
@@ -171,3 +172,90 @@ the design are unchanged. The read counters run on the RTL only.
   not run that run.
 * The context store's two SRAMs and the report queue are not counted.
   The virus run reads neither, so their power in the window is a margin.
+
+6 Survivor 96
+=============
+
+Mutant 96 holds ``o_read`` at 1 in reset in lane 0 of partition 0. With
+the change in a scratch copy of the RTL, a short Verilator run of the
+partition alone showed ``cfg_rvalid`` at 1 only four cycles after its
+``core_rst`` input falls, with no read sent. ``o_read`` reaches only
+the lane's read register and ``cfg_rvalid``, so no other pin of the
+partition changes. In the top those two pins reach only the config link
+read registers and the config unit, whose engine takes an answer only in
+``ENGINE_READ_WAIT`` from the partition of READ_LANE.
+
+An APB request raised before the APB side sees a core reset is dropped
+there with ``apb_pslverr``, which a reset of 4 ``pclk`` periods makes sure
+of before the core leaves reset (specification, section 2.3). The next
+request is raised only two ``pclk`` stages after the core has left reset,
+so the engine cannot be waiting when the pulse arrives, and no top test
+within the specification can show the mutant. ``make formal`` now runs
+``tb/formal/config_read_survivor.sby`` in two lemmas, both from a start of
+zeros with ``test_se`` at 0. The first runs on the top with its
+partitions, ingress, dispatcher, context store and report path cut out,
+and with both clocks, a formal step being half a ``clk`` period and each
+``pclk`` level lasting at least nine steps. It claims that an answer
+given by a partition while it is in reset or in the eight cycles after it
+reaches the config unit only while the engine waits for no read, and it
+checks the wrapper's copy of the read link registers against the top's
+own. The second runs on two config units with the same inputs but their
+read links, and claims that answers from a partition that the engine
+does not wait for, and words with ``cfg_rvalid`` at 0, change no register
+and no output.
+
+The tasks are listed below, with the times of the ``make formal`` run
+beside other jobs. Each runs as ``cd tb/formal && sby -f -d
+../../build/formal/config_read_TASK config_read_survivor.sby TASK``.
+
+.. table:: Proof tasks of survivor 96
+
+   ===============  =====================================  ===========  ======================  ======
+   Task             Rule                                   Engine       Result                  Time
+   ===============  =====================================  ===========  ======================  ======
+   ``reset_proof``  core resets of 4 ``pclk`` and 16       abc pdr      pass                    22 s
+                    ``clk`` periods at least
+   ``reset_open``   16 ``clk`` periods alone               abc bmc3     fails at step 78, as    5 s
+                                                                        expected
+   ``reset_reach``  as the proof, asking that no read be   abc bmc3     fails at step 116, as   9 s
+                    waited for after an early answer                    expected
+   ``idle_proof``   answers differ only while the engine   smtbmc z3    pass, k-induction of    3 s
+                    does not wait for their partition                   depth 4
+   ``idle_open``    no rule                                smtbmc z3    fails at step 4, as     3 s
+                                                                        expected
+   ===============  =====================================  ===========  ======================  ======
+
+``make formal`` ran all nine tasks in 1 min 46 s and ended with status 0.
+SBY ended the new tasks as follows::
+
+    SBY  5:09:50 [../../build/formal/config_read_reset_proof] DONE (PASS, rc=0)
+    SBY  5:09:55 [../../build/formal/config_read_reset_open] DONE (FAIL, rc=0)
+    SBY  5:10:05 [../../build/formal/config_read_reset_reach] DONE (FAIL, rc=0)
+    SBY  5:10:08 [../../build/formal/config_read_idle_proof] DONE (PASS, rc=0)
+    SBY  5:10:12 [../../build/formal/config_read_idle_open] DONE (FAIL, rc=0)
+
+In the trace of ``reset_open``, a core reset of 16 ``clk`` periods ends
+before the APB side has seen it, a ``TABLE_CMD`` read that the APB side
+raises at the edge at which it first sees the reset is taken in the first
+core cycle after the reset, and the engine waits for the read two cycles
+later, inside the window. In the trace of ``reset_reach``, a power-up
+reset at the minimum length is followed by an answer in the window and a
+read that the engine waits for 23 cycles after the core reset ends. A
+first attempt with both lemmas in one pair of the top and a second config
+unit was stopped after 12 minutes of abc pdr at frame 371, without a
+result. Sign-off's mutant count was not run again, since neither the RTL
+nor the sign-off bench changed.
+
+The following remain unchecked:
+
+* The partition side, that the mutant changes only ``cfg_rvalid`` and
+  ``cfg_rdata`` and pulses only four cycles after the reset, rests on the
+  reading of ``o_read``'s loads and one simulation from one reset, not on
+  a proof.
+* The lemmas are joined by reading: the config unit's other inputs are
+  the same in both designs as long as its outputs are, and the second
+  lemma takes the read links as free inputs under its rule.
+* The window of eight cycles is a margin chosen over those four.
+  The clock model has no upper bound on the ``pclk`` period and puts
+  ``pclk`` edges on ``clk`` edges or half-way between them.
+* Sign-off still counts survivor 96, since it reads no proof.
