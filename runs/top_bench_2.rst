@@ -255,7 +255,11 @@ The following remain unchecked:
 * The lemmas are joined by reading: the config unit's other inputs are
   the same in both designs as long as its outputs are, and the second
   lemma takes the read links as free inputs under its rule.
-* The window of eight cycles is a margin chosen over those four.
-  The clock model has no upper bound on the ``pclk`` period and puts
+* The window of eight cycles is a margin chosen over those four. In a
+  scratch copy of the wrapper, ``reset_proof`` also passes with a window
+  of 15 cycles, and with 40 cycles the claim fails at step 116, as
+  ``reset_reach`` leads one to expect.
+* The clock model has no upper bound on the ``pclk`` period and puts
   ``pclk`` edges on ``clk`` edges or half-way between them.
+* Both lemmas tie ``test_se`` to 0, so they cover function mode only.
 * Sign-off still counts survivor 96, since it reads no proof.
