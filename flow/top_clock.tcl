@@ -344,9 +344,13 @@ proc center_leaves {block limit_um} {
 # leaf (an ingress gate at the die's west end and a lane's spine gate) over
 # 300 um of M4 to M7, and read 222 ps of wire and 666 ps of slew on it, so
 # that hold before repair fell to -222 ps (the one build's first global
-# route). A sink of such a net more than limit_um from its driver is fed by
-# a chain of feed buffers instead, run first along the spine or channel
-# that holds the driver and never across a partition.
+# route). A clock gate or register of such a net more than limit_um from
+# its driver is fed by a chain of feed buffers instead, run first along the
+# spine or channel that holds the driver and never across a partition.
+# Buffers of the tree keep their nets: chains on the tree's inner levels
+# too stacked up to three on one gate's path and took it 190 ps past the
+# registers, beyond what the balancing steps, which only add delay, could
+# even out (hold -188 ps before repair in a trial of this step).
 proc chain_far_sinks {block limit_um} {
   global feed_master
   set dbu [$block getDbUnitsPerMicron]
@@ -380,12 +384,18 @@ proc chain_far_sinks {block limit_um} {
       continue
     }
     set sinks {}
+    set buffers 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        incr buffers
+      } else {
         lappend sinks $iterm
       }
     }
-    if {[llength $sinks] > 4} {
+    if {[llength $sinks] + $buffers > 4} {
       continue
     }
     lassign [pin_center [$driver getBBox] $dbu] x0 y0
