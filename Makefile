@@ -88,33 +88,46 @@ SIGNOFF_PARTS := signoff-rme_cluster status-check-four-state status-check-virus-
 
 .PHONY: $(SIGNOFF_PARTS)
 
-# $(1) part, $(2) command
+# A part is kept from an earlier run when its key, the digest of its
+# command, its inputs and the sources that sign-off and the checks read,
+# has not changed, so that a build started again redoes only what changed.
+# Removing build/status/PART.key runs a part again.
+PART_SOURCES := $(shell git ls-files rtl tb signoff scripts designs tools 2>/dev/null)
+ROUTED       := $(TOP)/6_final.sha256 $(TOP)/1_synth.sha256 $(CLUSTER_TRIM)/6_final.sha256 \
+                $(CLUSTER_TRIM)/abstract.sha256 $(CLUSTER)/1_synth.sha256
+
+# $(1) part, $(2) command, $(3) input files
 define signoff_part
 	@mkdir -p $(STATUS)
-	@rm -f $(STATUS)/$(1).rc
-	@echo "$(1): started $$(date +%T)"
-	@( $(2) ) > $(STATUS)/$(1).log 2>&1; echo $$? > $(STATUS)/$(1).rc
-	@echo "$(1): exit $$(cat $(STATUS)/$(1).rc) at $$(date +%T), $$(tail -n 1 $(STATUS)/$(1).log)"
+	@key=$$( (echo '$(2)'; cat $(3) $(PART_SOURCES)) | sha256sum | cut -c1-64); \
+	if [ -f $(STATUS)/$(1).rc ] && [ "$$(cat $(STATUS)/$(1).key 2>/dev/null)" = "$$key" ]; then \
+	  echo "$(1): kept from a run on the same inputs, exit $$(cat $(STATUS)/$(1).rc), $$(tail -n 1 $(STATUS)/$(1).log)"; \
+	else \
+	  rm -f $(STATUS)/$(1).rc $(STATUS)/$(1).key; \
+	  echo "$(1): started $$(date +%T)"; \
+	  ( $(2) ) > $(STATUS)/$(1).log 2>&1; echo $$? > $(STATUS)/$(1).rc; echo $$key > $(STATUS)/$(1).key; \
+	  echo "$(1): exit $$(cat $(STATUS)/$(1).rc) at $$(date +%T), $$(tail -n 1 $(STATUS)/$(1).log)"; \
+	fi
 endef
 
 signoff-rme_cluster: $(CLUSTER_TRIM)/6_final.gds $(CLUSTER_TRIM)/rme_cluster.lef
-	$(call signoff_part,$@,signoff run signoff/rme_cluster.toml -j $(SIGNOFF_JOBS))
+	$(call signoff_part,$@,signoff run signoff/rme_cluster.toml -j $(SIGNOFF_JOBS),$(CLUSTER_TRIM)/6_final.sha256 $(CLUSTER_TRIM)/abstract.sha256 $(CLUSTER)/1_synth.sha256)
 
 signoff-rme_top: flow handoff signoff-rme_cluster
-	$(call signoff_part,$@,signoff run signoff/rme_top.toml -j $(SIGNOFF_JOBS))
+	$(call signoff_part,$@,signoff run signoff/rme_top.toml -j $(SIGNOFF_JOBS),$(ROUTED) $(TOP)/power.toml)
 
 status-check-four-state: $(CLUSTER)/1_synth.v $(TOP)/1_synth.v signoff-rme_cluster
-	$(call signoff_part,$@,$(MAKE) --no-print-directory check-four-state)
+	$(call signoff_part,$@,$(MAKE) --no-print-directory check-four-state,$(CLUSTER)/1_synth.sha256 $(TOP)/1_synth.sha256)
 
 status-check-virus-reads: signoff-rme_cluster
-	$(call signoff_part,$@,$(MAKE) --no-print-directory check-virus-reads)
+	$(call signoff_part,$@,$(MAKE) --no-print-directory check-virus-reads,/dev/null)
 
 status-check-slvt-share status-check-utilization status-check-scan-shift \
 status-check-clock-tree status-check-flat-timing: flow handoff
-	$(call signoff_part,$@,$(MAKE) --no-print-directory $(patsubst status-%,%,$@))
+	$(call signoff_part,$@,$(MAKE) --no-print-directory $(patsubst status-%,%,$@),$(ROUTED))
 
 status-check-ir-combined: signoff-rme_cluster signoff-rme_top
-	$(call signoff_part,$@,$(MAKE) --no-print-directory check-ir-combined)
+	$(call signoff_part,$@,$(MAKE) --no-print-directory check-ir-combined,$(ROUTED) build/signoff/rme_cluster/report.json build/signoff/rme_top/report.json)
 
 signoff: $(SIGNOFF_PARTS)
 	@failed=""; \
