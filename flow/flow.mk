@@ -298,12 +298,16 @@ $(TOP)/4_place.odb: $(TOP)/4_place.sha256 | $(TOP)/4_1_global.odb
 
 # Clock tree and repair at the slow and fast corners. The partitions' clk
 # pins get feeds of their own, matched to the registers by the internal
-# latency that the partition's slow view gives (top_clock.tcl).
+# latency that the partition's slow view gives (top_clock.tcl). The tree is
+# balanced on the calibrated layer RC that the global route reads as well
+# (WIRE_RC_CALIBRATED): balanced on the platform's, it read hold +0.2 ps
+# on its own estimate and -68.2 ps on the same placement wires with the
+# calibrated RC, and -147.6 ps at the first global route (the one build).
 $(TOP)/4_cts.sha256: flow-always $(TOP)/4_place.sha256 $(CLUSTER)/abstract.sha256
-	$(call digest,$(TOP)/4_place.sha256 $(CLUSTER)/abstract.sha256 $(TOP_SDC) flow/libraries.tcl flow/cts.tcl flow/clock_balance.tcl flow/top_clock.tcl,slow fast 8 keep top 0)
+	$(call digest,$(TOP)/4_place.sha256 $(CLUSTER)/abstract.sha256 $(TOP_SDC) flow/libraries.tcl flow/cts.tcl flow/clock_balance.tcl flow/top_clock.tcl,slow fast 8 keep top 0 calibrated)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sha256 | $(TOP)/4_place.odb
-	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" HOLD_BUFFER_PERCENT=8 HOLD_KEEP_SETUP=1 TOP_CLOCK=1 SRAM_CLOCK_LEVELS=0 \
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" HOLD_BUFFER_PERCENT=8 HOLD_KEEP_SETUP=1 TOP_CLOCK=1 SRAM_CLOCK_LEVELS=0 WIRE_RC_CALIBRATED=1 \
 	  $(OPENROAD) flow/cts.tcl > $(TOP)/4_cts.log 2>&1
 
 # Global route and repair
