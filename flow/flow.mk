@@ -298,24 +298,28 @@ $(TOP)/4_place.odb: $(TOP)/4_place.sha256 | $(TOP)/4_1_global.odb
 
 # Clock tree and repair at the slow and fast corners. The partitions' clk
 # pins get feeds of their own, matched to the registers by the internal
-# latency that the partition's slow view gives (top_clock.tcl). The tree is
-# balanced on the calibrated layer RC that the global route reads as well
-# (WIRE_RC_CALIBRATED): balanced on the platform's, it read hold +0.2 ps
-# on its own estimate and -68.2 ps on the same placement wires with the
-# calibrated RC, and -147.6 ps at the first global route (the one build).
+# latency that the partition's slow view gives (top_clock.tcl).
 $(TOP)/4_cts.sha256: flow-always $(TOP)/4_place.sha256 $(CLUSTER)/abstract.sha256
-	$(call digest,$(TOP)/4_place.sha256 $(CLUSTER)/abstract.sha256 $(TOP_SDC) flow/libraries.tcl flow/cts.tcl flow/clock_balance.tcl flow/top_clock.tcl,slow fast 8 keep top 0 calibrated)
+	$(call digest,$(TOP)/4_place.sha256 $(CLUSTER)/abstract.sha256 $(TOP_SDC) flow/libraries.tcl flow/cts.tcl flow/clock_balance.tcl flow/top_clock.tcl,slow fast 8 keep top 0)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sha256 | $(TOP)/4_place.odb
-	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" HOLD_BUFFER_PERCENT=8 HOLD_KEEP_SETUP=1 TOP_CLOCK=1 SRAM_CLOCK_LEVELS=0 WIRE_RC_CALIBRATED=1 \
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" HOLD_BUFFER_PERCENT=8 HOLD_KEEP_SETUP=1 TOP_CLOCK=1 SRAM_CLOCK_LEVELS=0 \
 	  $(OPENROAD) flow/cts.tcl > $(TOP)/4_cts.log 2>&1
 
-# Global route and repair
+# Global route and repair, on the platform's layer RC. The layer RC
+# calibrated on top runs 14 and 14b (WIRE_RC_CALIBRATED in libraries.tcl)
+# read the data paths' routed delays closely, but it read the clock nets,
+# whose wires have double spacing, far later than the tree stage: on the
+# one build's tree hold fell from +0.2 ps to -68.2 ps on the same placement
+# wires, and to -147.6 ps at the first global route. Balancing the tree on
+# it instead put the partition pins' target at 292.1 ps against the 225 ps
+# of the top's tree, where top run 13's routed pins came at 198.8 to 201.9
+# ps from a tree balanced on the platform's RC. No stage sets it now.
 $(TOP)/5_1_global_route.sha256: flow-always $(TOP)/4_cts.sha256
-	$(call digest,$(TOP)/4_cts.sha256 $(TOP_SDC) flow/libraries.tcl flow/global_route.tcl flow/clock_balance.tcl flow/top_clock.tcl,slow fast M7 4 keep top calibrated)
+	$(call digest,$(TOP)/4_cts.sha256 $(TOP_SDC) flow/libraries.tcl flow/global_route.tcl flow/clock_balance.tcl flow/top_clock.tcl,slow fast M7 4 keep top)
 
 $(TOP)/5_1_global_route.odb: $(TOP)/5_1_global_route.sha256 | $(TOP)/4_cts.odb
-	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 HOLD_BUFFER_PERCENT=4 HOLD_KEEP_SETUP=1 TOP_CLOCK=1 WIRE_RC_CALIBRATED=1 \
+	$(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 HOLD_BUFFER_PERCENT=4 HOLD_KEEP_SETUP=1 TOP_CLOCK=1 \
 	  $(OPENROAD) flow/global_route.tcl > $(TOP)/5_1_global_route.log 2>&1
 
 # Detailed route
