@@ -617,6 +617,13 @@ each one's pin edge faces the spine. The spine width is a whole number of
 sites and of M5 and M7 tracks, and the channel puts the mirrored copies'
 M4 pins on the top's M4 tracks.
 
+The rows stop 4 um short of each of the four inner partition corners,
+where a channel meets the spine. With cells standing at a corner, the
+first global route of the one build took 12 of the dispatcher's nets
+across the blocked corner of ``u_cluster_0`` between its cells in the
+channel and in the spine, and it ended with 33 edges of overflow after 50
+extra iterations. Without them it ended with none.
+
 7.2 Partition
 -------------
 
@@ -729,7 +736,18 @@ those shortfalls goes ahead of the gate's clock pin, in whole steps,
 before the leaves are evened out. On top run 7's placement this kept the
 setup slack of the ingress's gate at 29.8 ps on placement wires after the
 tree (33.6 ps in top run 7), where evening out the leaves alone left
-4.4 ps, and it halved the balancing cells. Each faster feed then gets BUFx4 pads beside the port, one at
+4.4 ps, and it halved the balancing cells. The builder gives the few
+clock gates of the channels and the spine leaves of two or three sinks up
+to 120 um across, with the leaf buffer at their centre, often in a
+channel. The global route took one of them, an ingress gate at the die's
+west end and lane 0's spine gate, over about 300 um of M4 to M7, with 222
+ps of wire delay and 666 ps of slew. A clock gate or register more than
+60 um from the buffer that drives such a leaf is therefore fed by a chain
+of BUFx24 buffers every 80 um, run first along the spine or channel that
+holds the buffer, ahead of the balancing. Chains on the inner levels of the
+tree too stacked up on one gate's path and took it about 190 ps past the
+registers, which the balancing, adding delay alone, could not even out.
+Each faster feed then gets BUFx4 pads beside the port, one at
 a time, until its pin comes within half a pad (about 12 ps) of the target.
 The slowest feed takes no pad, since it sets the target; with a pad at the
 head of every feed, the pins of top run 7 reached 214 to 245 ps.
@@ -826,20 +844,32 @@ after the trim, so a later ECO route of either level must repair hold to
 7.5 Repair on the routed top
 ----------------------------
 
-The top's global route estimates take a layer RC calibrated against the
-extracted wires of top runs 14 and 14b: the capacitance of a per-layer
-fit plus 5% and the platform's resistance plus 25%. It reads the 30 worst
-routed endpoints of top run 14 within 8 ps, where the platform's RC read
-them 60 ps too well (its record gives the correlation). Once the top is routed, one ECO
-round repairs its misses on its extracted wires, read back for each
-corner, with margins of 15 ps on slew, 10 ps on setup and 5 ps on hold. It loads
-the global routes from the database's guides before it opens an
-incremental global route, since one opened on a database read from disk
-loads no route (top run 14). The changed nets are then routed around the
-others, and only they and the nets of the cells beside each new or
-resized cell lose their wires for the detailed route. A full route of the
-repaired top moved every wire that the repair was computed on (top run
-14b: setup from +10.5 to -68.3 ps). The flow's extraction read the same slew and setup
+The top's global route estimates its wires with the platform's layer RC.
+A layer RC calibrated against the extracted wires of top runs 14 and 14b
+(the capacitance of a per-layer fit plus 5% and the platform's resistance
+plus 25%) read the 30 worst routed endpoints of top run 14 within 8 ps,
+where the platform's RC read them 60 ps too well (its record gives the
+correlation). It was fitted on signal nets, though, and it read the clock
+nets, whose wires have double spacing, far later than the tree stage: on
+the one build's tree hold fell from +0.2 ps to -68.2 ps on the same
+placement wires, and to -147.6 ps at the first global route. A tree
+balanced on it put the partition pins' target at 292.1 ps against the
+225 ps of the top's tree. No stage uses it, and the setup that the route
+loses is repaired on the routed top.
+
+Once the top is routed, one ECO round repairs its misses on its extracted
+wires, read back for each corner, with margins of 15 ps on slew, 10 ps on
+setup and 5 ps on hold. It loads the global routes from the database's
+guides before it opens an incremental global route, since one opened on a
+database read from disk loads no route (top run 14). The changed nets get
+new guides around the others, every other net keeps its guides, and the
+whole top is then routed again in detail along them, so that unchanged
+nets take the tracks that they had. A full route with new global routes
+moved every wire that the repair was computed on (top run 14b: setup from
++10.5 to -68.3 ps), and a detailed route that kept the wires of the
+unchanged nets left more violations after its first pass than a full
+route (29,406 against about 24,000) and did not converge in two passes.
+The flow's extraction read the same slew and setup
 as sign-off on top run 9, and hold 3.7 ps lower. The partitions' hold
 times are read 10% longer in that repair. A partition's view gives the
 hold time at an input without the 5% late derate that flat timing puts
