@@ -700,6 +700,16 @@ proc top_clock_after_global_route {block} {
     }
   }
 
+  # The steps are moved only where CLOCK_STEPS_AT_GLOBAL_ROUTE is set,
+  # which no stage does. In the one build the incremental route that
+  # placed them (78 leaf and 9 gate steps out, 38 in) ended with overflow
+  # (GRT-0116) after a repair that had met setup and hold, and the clock
+  # trim evens the tree out on the routed wires.
+  if {![info exists ::env(CLOCK_STEPS_AT_GLOBAL_ROUTE)]} {
+    puts "top_clock: steps left as the tree stage placed them"
+    return
+  }
+
   set removed {}
   set still_late 0
   dict for {key entry} $leaves {
