@@ -1,0 +1,91 @@
+=========================================================
+Top run 15: the one build's top
+=========================================================
+
+1 What was run
+==============
+
+Top run 15 is the top of the one build, ``make -j2 signoff`` in a fresh
+checkout with an empty build folder under ``/var/cache``, on the
+partition views of partition run 11. Its first global routes found three
+faults of the committed flow and one of the calibrated layer RC. Each was
+read on the paths, nets and congestion report, fixed in the flow, and the
+build started again from the stage that the fix changed, since stages
+rerun on content. Every attempt below ran the committed stages under
+make; the probes that read their databases ran outside it.
+
+.. table:: Global route attempts of top run 15
+
+   =====  ========  ==============================  ===========================================
+   Try    Commit    Result                          Fix
+   =====  ========  ==============================  ===========================================
+   1      7f86378   GRT-0116, 33 edges overflow     rows cut back at the inner partition corners
+   2      3adef42   hold -222.1 ps before repair    chains for far sinks of sparse clock leaves
+   3      d5e3d7b   hold -188.0 ps before repair    chains only for gates and registers
+   4      a95f7c4   hold -147.6 ps before repair    platform layer RC (calibrated RC dropped)
+   5      6731f0f   GRT-0116 after the clock steps  clock steps on global route wires report only
+   6      e69e24d   (running at this record)
+   =====  ========  ==============================  ===========================================
+
+2 Causes
+========
+
+Try 1 ended its first route with 33 edges of overflow after 50 extra
+iterations, 24 of them on one gcell at the north-east corner of
+``u_cluster_0`` (capacity 0, usage 12). Twelve of the dispatcher's nets
+cut across the partition's blocked corner between its cells in the west
+channel and in the spine, and cells stood in the junction itself::
+
+    violation type: Horizontal congestion
+        comment: capacity:0 usage:12 overflow:12
+        bbox = (143.6400, 161.3100) - (144.2100, 161.8800) on Layer -
+
+With the rows stopped 4 um short of each of the four inner corners, try 2
+ended its first route with no overflow after 23 extra iterations.
+
+Try 2 read -222.1 ps of hold before repair. Every one of the 30 worst
+endpoints lay behind lane 0's spine clock gate, whose leaf net
+``clknet_leaf_29_clk`` also fed an ingress gate at the die's west end,
+115 um away, from a buffer that the tree builder had legalized in the
+channel. The global route took the net over 43.9 to 187.0 um in x and
+58.1 to 189.8 um in y, on M4 to M7, and it read 84 fF, 222.0 ps of wire
+and 665.9 ps of slew at the spine gate's balancing step::
+
+    84.1   24.6   33.1  272.3 ^ clkbuf_leaf_29_clk/Y (BUFx8_ASAP7_75t_L)
+          665.9  222.0  494.3 ^ clkbal_gate_6/A (BUFx2_ASAP7_75t_L)
+
+Try 3 fed every sink more than 60 um from its driver through a chain of
+BUFx24 feed buffers. Chains on the inner levels of the tree stacked up to
+three on lane 0's spine gate, which then came about 190 ps after the
+registers that launch into it, and hold read -188.0 ps. Try 4 left the
+tree's buffers on their nets and chained only two gates (115.3 and
+118.3 um from their drivers); hold then read -147.6 ps, behind an inner
+net of nine sinks across 110 um (146.6 ps of wire). On try 4's tree
+database, hold read +0.2 ps on the tree stage's own estimate and -68.2
+ps on the same placement wires with the calibrated layer RC, so most of
+the miss came from the calibrated RC, which had been fitted on signal
+nets and reads the clock nets' double-spaced wires as crowded ones. A
+tree balanced on the calibrated RC put the partition pins' target at
+292.1 ps against the 225 ps of the top's tree, so the flow went back to
+the platform's layer RC at both stages.
+
+Try 5 read -418.9 ps of setup and -69.9 ps of hold before repair, and the
+repair met both (+0.6 ps and +5.0 ps, with 1,509 hold cells). The step
+that then evens out the clock leaves on the global route's wires took 78
+leaf and 9 gate steps out and put 38 in, and the incremental route that
+placed them ended with overflow (GRT-0116). The step now prints the
+leaves' arrivals and moves no step; the clock trim evens the tree out on
+the routed wires.
+
+3 Not covered here
+==================
+
+Try 5's stage log was overwritten by the next attempt before its
+congestion was read, and so was that of try 3's first run under
+``make rme_top-grt``, which stopped with an error after its repair that
+was not read. The partition pins' target at the tree stage, 262.3 ps
+derated with the port's driving cell, is above the top tree's 225 ps
+budget in that stage's terms; top run 13's routed pins read 198.8 to
+201.9 ps in the clock-tree check's terms (ideal edge at the pin, no
+derate), from a tree stage that had set 255.6 to 258.0 ps, so the check
+on the routed top decides it.

@@ -88,36 +88,43 @@ the top draw's mutant survivors and the burst rate.
 The flow in this commit is not the one that built partition run 10 and
 top run 13. Those runs came from commit 8f54a20's flow, which is the last
 one run end to end and signed off at both levels. Since then the flow has
-changed at its causes (specification sections 7.4 and 7.5, run record
-"Top run 14"):
+changed at its causes (specification sections 7.1, 7.4 and 7.5, run
+records "Top run 14" and "Partition run 11"):
 
 - The top's constraints carry the 320 ps slew limit in both modes, so
   every stage repairs against it, and every report and hold list is timed
   on its SPEF read back.
-- The top's global route estimates take the layer RC calibrated against
-  the extracted wires of two routed tops, which reads the 30 worst routed
-  endpoints of top run 14 within 8 ps (the platform's RC, 60 ps).
-  Resistance-aware layers were tried and are set at no level, since the
-  incremental routes that end the repairs then overflowed.
+- The top's rows stop 4 um short of the inner partition corners, where
+  the first global route of the one build overflowed (33 edges).
+- Far clock gates of the top's sparse clock leaves get chains of feed
+  buffers, since the global route took one such leaf over about 300 um
+  (666 ps of slew).
+- The top's global route keeps the platform's layer RC. A layer RC
+  calibrated on the routed wires of top runs 14 and 14b read the data
+  paths closely but the clock nets far late (hold -147.6 ps at the first
+  global route of the one build), so no stage sets it.
 - One ECO round follows the top's detailed route. It loads the global
   routes before it opens an incremental route, since one opened on a
-  database read from disk loads none (GRT-0703), and it routes only the
-  changed nets and their neighbours again, keeping every other wire. The
-  second round and the last-fix stage are gone.
+  database read from disk loads none (GRT-0703), gives the changed nets
+  new guides, and routes the whole top again in detail along the kept
+  guides. The second round and the last-fix stage are gone.
 - The clock trim judges TT and FF as well as SS, and it mends setup
   still under its margin with SLVT twins of data cells, which change no
   wire.
-- The top's early stages read the partition's views from its routed
-  database, so they run beside the partition's ECO and trim.
+- `make signoff` runs each sign-off part as soon as what it reads is
+  built, so the partition's sign-off and the checks of the RTL run beside
+  the top's flow, and it keeps a part whose inputs have not changed.
 
-Parts of this flow were run as trials outside make on top run 14's
-databases (run record "Top run 14"): the calibrated global route (top
-runs 14b to 14d), the ECO round of top run 14b, and the trim with its
-setup swaps. The full flow has not been run from synthesis, so no layout
-of this commit is signed off yet, and the figures in the table above are
-from partition run 10 and top run 13. A build of both levels with
-`make -j2 signoff` from an empty build folder has been started on this
-flow; none of its figures is in this README.
+The one build, `make -j2 signoff` in a fresh checkout with an empty build
+folder under /var/cache, has signed off its partition: partition run 11,
+SIGNOFF PASS with 29 checks passed, setup +6.6 ps at SS and hold +2.8 ps
+at FF (runs: cluster 26), on commit d444d48 with the flow of this
+commit's partition stages. The four-state and virus-read checks passed
+beside it. Its top (top run 15) is not yet routed: the first global
+routes found the three faults above, each fixed in the flow and rerun
+from the stage it changed. No top of this flow is signed off, so the
+table above still gives top run 13's figures, and partition run 10's
+beside them.
 
 ## Use
 
@@ -130,7 +137,7 @@ flow; none of its figures is in this README.
 | `make formal` | the SBY proofs of three mutant survivors of the top's draw (outside CI) |
 | `make flow` | both levels to GDS |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, read back at the end (integration notes, section 6) |
-| `make signoff` | `make flow handoff`, then `signoff run` on the partition and the top, then `make checks` |
+| `make signoff` | both levels to GDS with their views, `signoff run` on each level and every own check, each part as soon as its inputs are built; logs and exit codes in `build/status` |
 | `make checks` | the project's own checks: four-state reset, SLVT share, utilization, scan shift, clock tree, flat timing, combined IR with the region table against the base grid, and the lane SRAM reads of the virus runs |
 
 ## Tools
