@@ -24,7 +24,7 @@ make; the probes that read their databases ran outside it.
    3      d5e3d7b   hold -188.0 ps before repair    chains only for gates and registers
    4      a95f7c4   hold -147.6 ps before repair    platform layer RC (calibrated RC dropped)
    5      6731f0f   GRT-0116 after the clock steps  clock steps on global route wires report only
-   6      e69e24d   (running at this record)
+   6      e69e24d   -7.5 ps setup, +2.2 ps hold     none needed; detailed route started at 07:00
    =====  ========  ==============================  ===========================================
 
 2 Causes
@@ -76,6 +76,16 @@ leaf and 9 gate steps out and put 38 in, and the incremental route that
 placed them ended with overflow (GRT-0116). The step now prints the
 leaves' arrivals and moves no step; the clock trim evens the tree out on
 the routed wires.
+
+Try 6 reran the tree (whose digest holds ``top_clock.tcl``) to the same
+result and the global route to the same repair, and it ended with no
+overflow after its hold rounds::
+
+    global_route: hold -11.1 ps before round 1
+    global_route: hold -2.0 ps before round 2
+    global_route: after repair
+    worst slack max -7.52
+    worst slack min 2.22
 
 3 Not covered here
 ==================
