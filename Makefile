@@ -40,9 +40,11 @@ proofs:
 	done; \
 	exit $$status
 
-# SBY proofs that three mutant survivors of the top's draw change no port
-# (outside CI). Each open task drops the proof's input rule and must fail,
-# which SBY counts as its expected result, and so must the reach task.
+# SBY proofs of the four mutant survivors of the top's draw (outside CI).
+# Three change no port, and survivor 6 still ends every table write after
+# the lanes have written it. Each open task drops the proof's input rule or
+# model and must fail, which SBY counts as its expected result, and so must
+# the reach task.
 formal:
 	mkdir -p build/formal
 	cd tb/formal && sby -f -d ../../build/formal/context_store_proof context_store_survivor.sby proof
@@ -54,6 +56,14 @@ formal:
 	cd tb/formal && sby -f -d ../../build/formal/config_read_reset_reach config_read_survivor.sby reset_reach
 	cd tb/formal && sby -f -d ../../build/formal/config_read_idle_proof config_read_survivor.sby idle_proof
 	cd tb/formal && sby -f -d ../../build/formal/config_read_idle_open config_read_survivor.sby idle_open
+	cd tb/formal && sby -f -d ../../build/formal/table_write_lane_proof table_write_survivor.sby lane_proof
+	cd tb/formal && sby -f -d ../../build/formal/table_write_lane_open table_write_survivor.sby lane_open
+	cd tb/formal && sby -f -d ../../build/formal/table_write_engine_original table_write_survivor.sby engine_original
+	cd tb/formal && sby -f -d ../../build/formal/table_write_engine_mutant table_write_survivor.sby engine_mutant
+	cd tb/formal && sby -f -d ../../build/formal/table_write_engine_free_lanes table_write_survivor.sby engine_free_lanes
+	cd tb/formal && sby -f -d ../../build/formal/table_write_engine_early table_write_survivor.sby engine_early
+	cd tb/formal && sby -f -d ../../build/formal/table_write_crossing_proof table_write_survivor.sby crossing_proof
+	cd tb/formal && sby -f -d ../../build/formal/table_write_crossing_open table_write_survivor.sby crossing_open
 
 # =============================================================================
 # Continuous integration
