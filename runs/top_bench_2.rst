@@ -82,7 +82,7 @@ The survivors are listed below.
    ====  ========================  ==========================================  ===============
    No.   Place                     Reading                                     Answer
    ====  ========================  ==========================================  ===============
-   6     rme_config.sv:491         bit 3 of ``engine_drain`` at 1, so a        none
+   6     rme_config.sv:491         bit 3 of ``engine_drain`` at 1, so a        proof (section 7)
                                    table write's APB access ends 8 core
                                    cycles sooner, still after every lane
                                    has applied the write
@@ -147,7 +147,8 @@ the design are unchanged. The read counters run on the RTL only.
 
 * Survivor 6 changes only when the APB access of a table write ends. The
   interface specification leaves that duration free, so no test written
-  from it can tell the mutant apart, and no proof applies.
+  from it can tell the mutant apart. Section 7 proves that the mutant still
+  ends every table write after the lanes have written it.
 * Survivor 96 shows only at the partition's pins. That the top's engine
   cannot be waiting for a read in the first cycles after a core reset of
   the specified length was a reading of the crossing and the engine when
@@ -263,3 +264,155 @@ The following remain unchecked:
   ``pclk`` edges on ``clk`` edges or half-way between them.
 * Both lemmas tie ``test_se`` to 0, so they cover function mode only.
 * Sign-off still counts survivor 96, since it reads no proof.
+
+7 Survivor 6
+============
+
+Mutant 6 holds bit 3 of the next value of ``engine_drain`` at 1
+(``rme_config.sv:491``, pin Y of the multiplexer of the engine's reset
+branch). The drain count then starts at 8 after each row command, so the
+engine completes a table write 8 cycles after its last row command
+instead of 16, and the APB access ends 8 core cycles sooner.
+
+The interface specification gives no time for a table write. Section 6.1
+says that an access takes several ``pclk`` cycles and ends when
+``apb_pready`` is 1, and lists the outcomes around resets. Section 6.3 says
+that the APB access of a ``TABLE_CMD`` write ends once the operation is
+complete in every addressed lane, and that bytes of beats accepted after
+the access has ended see the new word. Section 7.4 says that a table
+command is applied within a fixed time and that the top leaves at least
+four cycles between commands to one lane, which the mutant keeps. The
+specification (section 2.3) adds that the partitions enter and leave reset
+three cycles after the top's core domain. None of these rules lets the
+mutant show a port trace that the design cannot show as well, so no bench
+run was added. ``make formal`` proves instead that the mutated unit keeps
+the rule of section 6.3.
+
+A lane has applied a row write when, at a rising ``clk`` edge, the macro
+of that table in that lane has ``ce_in`` and ``we_in`` at 1 and ``addr_in``
+at the row (``u_class.u_sram``, ``u_next.u_sram``, ``u_opidx.u_sram`` or
+``u_opcode.u_sram`` in ``u_lane_0`` or ``u_lane_1`` of the partition). The
+lane raises them in stage F for the byte-class table, in C for the
+next-state and opcode-index tables and in T for the opcode table, which is
+2, 3 and 4 cycles after the command at the partition's pins and 4, 5 and 6
+cycles after the engine sends it. The mutant completes in the eighth cycle
+after the last row command, so one cycle after the opcode write.
+
+``tb/formal/table_write_survivor.sby`` proves the rule in three parts, each
+from a start of zeros with ``test_se`` at 0. The mutation is applied by
+Yosys ``mutate`` on the D input of ``engine_drain``'s register, bit 3, in
+the design that the proof reads. The parts are listed below.
+
+.. table:: Parts of the proof of survivor 6
+
+   ================  ==================================================================
+   Part              Claim and rule
+   ================  ==================================================================
+   lane              ``rme_cluster`` with every input free, its registers behind clock
+                     gates cut and its SRAM read data free, writes its eight lane
+                     macros in exactly the cycles and rows that ``lane_table_writes``
+                     gives for the commands at its pins
+   engine            the top with ``lane_table_writes`` on each partition's pins, its
+                     spine units, APB slave and crossing cut out, and the reset rule of
+                     ``config_read_survivor.sby``: for a ``TABLE_CMD`` write taken by the
+                     config unit the engine sends ROW, or rows 0 to 255 in order for a
+                     fill, every addressed lane writes each row in its table's stage
+                     unless a core reset comes between, and the unit completes the
+                     access only after the last of those writes; the unit completes only
+                     accesses that it has taken, never a table write in the cycle of
+                     its take, and 16 (design) or 8 (mutant) cycles after the last row;
+                     under the crossing's rules
+   crossing          the top with its partitions, spine units and config unit cut out,
+                     both clocks and the reset rule of ``config_read_survivor.sby``: no
+                     take in a core reset or while a take is still to be completed, a
+                     take hands the unit the access's own fields, and an access that ends
+                     with ``apb_pready`` and no ``apb_pslverr`` was taken and its latest
+                     take completed before; under the unit's rule that it completes
+                     only accesses that it has taken
+   ================  ==================================================================
+
+The parts join by assume and guarantee. Each rule that one part takes is
+a claim of the other, and neither depends on the other within one cycle,
+since the crossing reads a completion through its acknowledge register.
+An access that writes a table and ends with ``apb_pready`` and no
+``apb_pslverr`` was therefore taken with its own fields, and its take was
+completed before ``apb_pready`` rose. The completion needs the take to be
+still open, which a core reset ends, so every row command of the access
+reached every addressed lane's macro before it. This covers all four
+tables, single rows and fills, every lane mask and every row.
+
+The tasks are listed below, with the times of the ``make formal`` run
+beside other jobs. Each runs as ``cd tb/formal && sby -f -d
+../../build/formal/table_write_TASK table_write_survivor.sby TASK``.
+
+.. table:: Proof tasks of survivor 6
+
+   =====================  ===========================================  ===========  =======================  ====
+   Task                   Design and rule                              Engine       Result                   Time
+   =====================  ===========================================  ===========  =======================  ====
+   ``lane_proof``         lane part                                    smtbmc z3    pass, k-induction        2 s
+   ``lane_open``          the model's reset one register early         smtbmc z3    fails at step 2, as      1 s
+                                                                                    expected
+   ``engine_original``    engine part on the design                    smtbmc z3    pass, k-induction        13 s
+   ``engine_mutant``      engine part with mutant 6                    smtbmc z3    pass, k-induction        7 s
+   ``engine_free_lanes``  mutant 6, lanes that write at any time       abc bmc3     fails at step 76 on a    3 s
+                                                                                    lane write, as expected
+   ``engine_early``       mutant 6 and bit 2 of ``engine_drain`` at    abc bmc3     fails at step 76 on the  5 s
+                          1, so completion 4 cycles after the last                  completion, as expected
+                          row
+   ``crossing_proof``     crossing part                                abc pdr      pass                     40 s
+   ``crossing_open``      without the unit's rule                      abc bmc3     fails at step 126, as    5 s
+                                                                                    expected
+   =====================  ===========================================  ===========  =======================  ====
+
+``make formal`` ran all 17 tasks in 3 min 2 s and ended with status 0.
+SBY ended the new tasks as follows::
+
+    SBY  6:45:50 [../../build/formal/table_write_lane_proof] DONE (PASS, rc=0)
+    SBY  6:45:51 [../../build/formal/table_write_lane_open] DONE (FAIL, rc=0)
+    SBY  6:46:05 [../../build/formal/table_write_engine_original] DONE (PASS, rc=0)
+    SBY  6:46:12 [../../build/formal/table_write_engine_mutant] DONE (PASS, rc=0)
+    SBY  6:46:16 [../../build/formal/table_write_engine_free_lanes] DONE (FAIL, rc=0)
+    SBY  6:46:21 [../../build/formal/table_write_engine_early] DONE (FAIL, rc=0)
+    SBY  6:47:02 [../../build/formal/table_write_crossing_proof] DONE (PASS, rc=0)
+    SBY  6:47:08 [../../build/formal/table_write_crossing_open] DONE (FAIL, rc=0)
+
+In the trace of ``engine_early``, the completion comes in the cycle in
+which the lane writes the byte-class row, four cycles after the row
+command. With the engine part's count of 16 on the mutant, a scratch run
+failed at step 16 on the drain invariant, so the mutation is in effect in
+the engine tasks. The clocks, APB master and reset rule of
+``config_read_reset.sv`` moved with the top instance into
+``tb/formal/apb_harness.sv``, which both proofs use. Its tasks ended as
+before: ``reset_proof`` passes, ``reset_open`` fails at step 78 and
+``reset_reach`` at step 116.
+
+A first attempt proved the rule in one piece, the top with the lane models
+and both clocks, with a free watched lane and row. abc pdr had not ended
+after 14 minutes on either design (frames 131 and 68), and was stopped. A
+bounded run of that version on both designs reached step 186 without a
+failure. Sign-off's mutant count was not run again, since neither the RTL
+nor the sign-off bench changed.
+
+The following remain unchecked:
+
+* The proof checks the write enable, table, row and lane of every write,
+  not the word written (``wd_in``, from the staged words), which only the
+  bench checks.
+* The three parts are joined by the reasoning above, not by one proof.
+* The lane part rests on the partition's operation registers alone, with
+  the registers behind clock gates cut and the SRAM read data free.
+* The row order is claimed, but no open task is seen to fail on it.
+* A fill is proved only by induction. No bounded trace reaches the end of
+  one, which takes more than 1,024 core cycles.
+* The clock model is that of ``config_read_survivor.sby``, and every part
+  ties ``test_se`` to 0, so the proof covers function mode only.
+* In a trace of the first attempt, on the mutant with the crossing
+  unchanged, the core entered reset after the engine had completed a
+  ``TABLE_CMD`` write and before ``apb_pready`` rose, and the access ended
+  without ``apb_pslverr``. The write had taken effect. The table of
+  section 6.1 of the interface specification gives ``apb_pslverr`` for an
+  access during which the core domain enters reset, and does not describe
+  this case. A cover of it on the design ran 25 minutes to step 99
+  without a result and was stopped.
+* Sign-off still counts survivor 6, since it reads no proof.

@@ -82,8 +82,9 @@ with their full sign-off runs, the clock trees (flat skew within its limit at ev
 alone and with the partitions), and the project's own checks.
 
 Open, each with its figure in `signoff/pending`: the top's global-route
-fault (`top_eco_route`, a `tool:` row), the sizes above the plan, one of
-the top draw's mutant survivors and the burst rate.
+fault (`top_eco_route`, a `tool:` row), the sizes above the plan, the top
+draw's four mutant survivors, which sign-off counts although `make formal`
+proves each, and the burst rate.
 
 The flow in this commit is not the one that built partition run 10 and
 top run 13. Those runs came from commit 8f54a20's flow, which is the last
@@ -127,7 +128,7 @@ flow; none of its figures is in this README.
 | `make sim` | every bench run on the RTL with the project's own macro models |
 | `make model` | the Murphi models (needs rumur; outside CI) |
 | `make proofs` | the SBY proofs of the partition's surviving mutants (outside CI) |
-| `make formal` | the SBY proofs of three mutant survivors of the top's draw (outside CI) |
+| `make formal` | the SBY proofs of the four mutant survivors of the top's draw (outside CI) |
 | `make flow` | both levels to GDS |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, read back at the end (integration notes, section 6) |
 | `make signoff` | `make flow handoff`, then `signoff run` on the partition and the top, then `make checks` |
