@@ -400,6 +400,10 @@ The following remain unchecked:
   not the word written (``wd_in``, from the staged words), which only the
   bench checks.
 * The three parts are joined by the reasoning above, not by one proof.
+  The engine part also lets the crossing's outputs change only at rising
+  ``clk`` edges. ``access_take`` comes from ``clk`` registers, and the
+  request data registers change on ``pclk`` edges but are read only at
+  ``clk`` edges, so this was judged to leave out no sampled value.
 * The lane part rests on the partition's operation registers alone, with
   the registers behind clock gates cut and the SRAM read data free.
 * The row order is claimed, but no open task is seen to fail on it.
