@@ -87,6 +87,25 @@ overflow after its hold rounds::
     worst slack max -7.52
     worst slack min 2.22
 
+The detailed route ended with no violation after 57 minutes on 14
+threads (20,681 violations after its first pass, 0 after its 27th),
+beside the CI rehearsal. On its extracted wires the ECO round read::
+
+    rme_top.eco: routed: setup -15.6 ps, TNS -29.6 ps, hold -6.5 ps, 13 slew misses
+
+Top run 14's route, on the flow before these fixes, had read -82.7 ps of
+setup (TNS -277.1 ps) from -13.0 ps at its global route. Here the routed
+setup came within 8.1 ps of the global route's -7.5 ps. The round's
+repair then read::
+
+    rme_top.eco: slew repair: setup -15.6 ps, TNS -29.6 ps, hold -12.0 ps, 0 slew misses
+    rme_top.eco: setup repair: setup 13.6 ps, TNS 0.0 ps, hold -12.0 ps, 0 slew misses
+    rme_top.eco: hold repair: setup 13.6 ps, TNS 0.0 ps, hold 5.0 ps, 0 slew misses
+    rme_top.eco: 505 cells added, removed, resized or moved
+    rme_top.eco: 47255 nets lose their wires and are routed again along their guides
+
+Of the 432 new cells, 335 are HB4 hold cells.
+
 3 Not covered here
 ==================
 
