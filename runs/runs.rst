@@ -33,8 +33,9 @@ its constraints, and rows top 14bg to top 14fg trials of the global route
 stage on that run's clock-tree database (14b also routed, 14e and 14f
 stopped before repair), each timed with its own estimate; their routed figures are from the flow's
 extraction read back, at SS and FF in one session, not from sign-off.
-Rows cluster 26 and top 15a to top 15g are the one build's partition and
-top, from synthesis under ``make signoff``. The DRC column of a routed run counts the
+Rows cluster 26 and top 15a to top 15r are the one build's partition and
+top, from synthesis under ``make signoff``, top 15r read by the ECO round
+on the flow's extraction. The DRC column of a routed run counts the
 router's violations and sign-off's DRC markers in judged rules. The top's
 area holds its partitions, and its run 1a used partition views that were
 later found wrong.
@@ -126,4 +127,5 @@ later found wrong.
    cluster 26   trimmed      +6.6       0          +2.8       n/a       0, 0   13,424 (58%)        Partition run 11
    top 15a      clock tree   +9.0       0          +0.2       n/a       n/a    n/a                 Top run 15
    top 15g      global rt.   -7.5       -7.5       +2.2       0         n/a    104,278 (87%)       Top run 15
+   top 15r      routed       -15.6      -29.6      -6.5       n/a       0      n/a                 Top run 15
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================
