@@ -415,8 +415,10 @@ At SS the views give sign-off's figures. At FF hold reads up to 2.1 ps
 lower, and at TT up to 0.8 ps lower. With the reference pins that the
 fast corner picks, the top's hold at FF still reads 2.8 ps, so the
 difference does not come from those pins. Sign-off extracts parasitics
-of its own, and the cause has not been traced further. Only the sign-off
-figures count.
+of its own, one set for every corner as the flow does, after it sets a
+resistance on each cut layer. That setting is not the cause: set the same
+way on partition run 11's final database, it gave a byte-identical SPEF.
+The cause has not been traced further. Only the sign-off figures count.
 
 6.4 Port timing
 ---------------
