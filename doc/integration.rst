@@ -18,7 +18,7 @@ The figures in these notes are from partition run 10 and top run 13, which
 the sign-off command passes at both levels. They do not come from one
 build of both levels, and the README lists what is still open.
 
-The floorplan of top run 13 is shown below. The partitions are drawn as
+The floorplan of top run 15, the one build's top, is shown below. The partitions are drawn as
 their abstracts (green) and the SRAMs in yellow. The nets of the west,
 east and south pins are drawn in colour, and the power grid and every
 other net are hidden.

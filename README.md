@@ -8,7 +8,7 @@ are loaded over APB. The block is four copies of the hardened partition
 `rme_cluster` (two lanes, eight SRAMs each) around the top `rme_top` (the
 dispatcher, context store, report path and registers, three SRAMs).
 
-![Floorplan of the top in top run 13: the four partitions (green) around the spine, the context-store SRAMs and the report-queue SRAM in the spine (yellow), the spine's standard cells (grey) and the nets of the west, east and south pins](runs/rme_top_final.png)
+![Floorplan of the top in top run 15 (the one build): the four partitions (green) around the spine, the context-store SRAMs and the report-queue SRAM in the spine (yellow), the spine's standard cells (grey) and the nets of the west, east and south pins](runs/rme_top_final.png)
 
 Both levels, as built by the flow of commit 8f54a20, pass the sign-off
 command, also with its release bars (`signoff run --release`), and every
