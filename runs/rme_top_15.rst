@@ -104,9 +104,54 @@ repair then read::
     rme_top.eco: 505 cells added, removed, resized or moved
     rme_top.eco: 47255 nets lose their wires and are routed again along their guides
 
-Of the 432 new cells, 335 are HB4 hold cells.
+Of the 432 new cells, 335 are HB4 hold cells. The full detailed route
+along the kept guides ended with no violation after about 60 minutes
+(21,283 violations after its first pass, 0 after its 24th), and it kept
+the repair::
 
-3 Not covered here
+    rme_top.eco: rerouted: setup 16.8 ps, TNS 0.0 ps, hold 2.1 ps, 0 slew misses
+
+3 Clock trim and final reports
+==============================
+
+The trim judged SS, TT and FF on the round's extracted wires. The top's
+own sinks spread over 181.3 ps at SS, 155.3 ps at TT and 143.7 ps at FF,
+derated, and the widest window that reached the narrowest spread was
+kept::
+
+    clock_trim: slow: sinks at 440.1 to 621.4 ps, derated (181.3 ps)
+    clock_trim: window 137.5 ps kept, spread 136.6 ps expected with 11 cells
+    clock_trim: 54 clock cells swapped for hold, 67 in all: setup 16.79 ps, hold 3.47 ps, 0 slew misses
+
+The final stage, on its SPEF read back for each corner, read +16.79 ps
+of setup and +3.47 ps of hold. The hand-off views were written and read
+back in their own sessions without a warning.
+
+4 Own checks
+============
+
+The SLVT share, utilization and scan-shift checks passed (10 chains,
+4,649 shift cycles). The clock-tree check failed two of its limits::
+
+    clock_tree: rme_top slow nominal: partition pins u_cluster_0 237.8, u_cluster_1 212.0, u_cluster_2 237.1, u_cluster_3 218.7 ps, limit 225 ps
+    clock_tree: flat slow    derated: 39548 sinks, insertion 561.7 ps (limit 595), skew 135.1 ps (limit 100), ...
+    clock_tree: flat slow    derated: 29776 partition sinks, latest 537.8 ps through both trees (limit 551)
+    clock_tree: FAIL flat typical: skew 124.0 ps ...
+    clock_tree: FAIL flat fast: skew 125.5 ps ...
+
+Insertion and the partition's tree pass. The flat skew comes from the
+top's own sinks, whose latest lie in the context store's beat groups at
+SS and behind lane 0's spine gate at TT and FF, the gate that the chain
+of try 4 feeds. In top runs 8 to 14 the step after the global route
+evened the leaves out on its wires; with that step off (try 5) nothing
+before the trim evens them on real wires, and the trim, which only takes
+delay out of late branches with SLVT twins, found few cells that would
+not take an early sink earlier. The miss is a pending row
+(``clock_tree_top``). The fix to try is to even the leaves out in the
+ECO round on the extracted wires, before its repair and full route, in
+place of the step on the global route's wires.
+
+5 Not covered here
 ==================
 
 Try 5's stage log was overwritten by the next attempt before its
@@ -116,5 +161,5 @@ was not read. The partition pins' target at the tree stage, 262.3 ps
 derated with the port's driving cell, is above the top tree's 225 ps
 budget in that stage's terms; top run 13's routed pins read 198.8 to
 201.9 ps in the clock-tree check's terms (ideal edge at the pin, no
-derate), from a tree stage that had set 255.6 to 258.0 ps, so the check
-on the routed top decides it.
+derate), from a tree stage that had set 255.6 to 258.0 ps. On this top
+the check read 212.0 to 237.8 ps, so two pins miss the budget (section 4).
