@@ -119,13 +119,23 @@ records "Top run 14" and "Partition run 11"):
 The one build, `make -j2 signoff` in a fresh checkout with an empty build
 folder under /var/cache, has signed off its partition: partition run 11,
 SIGNOFF PASS with 29 checks passed, setup +6.6 ps at SS and hold +2.8 ps
-at FF (runs: cluster 26), on commit d444d48 with the flow of this
-commit's partition stages. The four-state and virus-read checks passed
-beside it. Its top (top run 15) is not yet routed: the first global
-routes found the three faults above, each fixed in the flow and rerun
-from the stage it changed. No top of this flow is signed off, so the
-table above still gives top run 13's figures, and partition run 10's
-beside them.
+at FF (runs: cluster 26). Its top, top run 15, was built to GDS and
+hand-off views by the committed flow after five global-route attempts
+(run record "Top run 15"): routed setup -15.6 ps, +16.8 ps after the ECO
+round, and the final stage read +16.79 ps of setup and +3.47 ps of hold.
+It is not signed off. Its sign-off run failed on two checks:
+
+- `macros`: the top was placed with the partition's abstract from its
+  routed database, and the partition's clock trim changed that
+  abstract's Vt-layer and M1 obstructions afterwards.
+- `record`: the wire length (527,980 um) differs from the recorded top
+  run 13, since no sign-off of this top has been recorded yet.
+
+The clock-tree check also failed: flat skew 135.1 ps derated at SS
+against 100 ps, and two partition pins at 237.8 ps against the top tree's
+225 ps (pending row `clock_tree_top`). The SLVT share, utilization,
+scan-shift, four-state and virus-read checks passed. So the table above
+still gives top run 13's and partition run 10's figures.
 
 ## Use
 
