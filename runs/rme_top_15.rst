@@ -131,7 +131,11 @@ back in their own sessions without a warning.
 ============
 
 The SLVT share, utilization and scan-shift checks passed (10 chains,
-4,649 shift cycles). The clock-tree check failed two of its limits::
+4,649 shift cycles). Flat timing passed in both modes at every corner,
+worst setup +10.5 ps at SS and worst hold 0.0 ps at FF (func and shift),
+so the flat design has no hold margin left at FF. The combined IR check
+passed at 1.25 times the virus power, 2.25% on VDD and 2.12% on VSS, with
+no 20 um region above 2.5% after repair. The clock-tree check failed two of its limits::
 
     clock_tree: rme_top slow nominal: partition pins u_cluster_0 237.8, u_cluster_1 212.0, u_cluster_2 237.1, u_cluster_3 218.7 ps, limit 225 ps
     clock_tree: flat slow    derated: 39548 sinks, insertion 561.7 ps (limit 595), skew 135.1 ps (limit 100), ...

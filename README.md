@@ -134,7 +134,9 @@ It is not signed off. Its sign-off run failed on two checks:
 The clock-tree check also failed: flat skew 135.1 ps derated at SS
 against 100 ps, and two partition pins at 237.8 ps against the top tree's
 225 ps (pending row `clock_tree_top`). The SLVT share, utilization,
-scan-shift, four-state and virus-read checks passed. So the table above
+scan-shift, four-state and virus-read checks passed, flat timing passed
+at every corner (worst hold 0.0 ps at FF, no margin), and the combined
+IR check passed (2.25% VDD, 2.12% VSS at 1.25 times the virus power). So the table above
 still gives top run 13's and partition run 10's figures.
 
 ## Use
