@@ -77,8 +77,9 @@ proc cell_choice {} {
   set_dont_use $dont_use_cells
   source $platform/setRC.tcl
 
-  # Layer RC calibrated against the extracted wires of top runs 14 and 14b
-  # (WIRE_RC_CALIBRATED, set by the top's global route stage). A fit of each
+  # Layer RC calibrated against the extracted wires of top runs 14 and 14b,
+  # set only where WIRE_RC_CALIBRATED is; no stage of the flow sets it, since
+  # it read the top's double-spaced clock wires far late. A fit of each
   # net's extracted capacitance to its routed length per layer read M5 to M7
   # 13 to 49% above the platform's figures, M7 the most, and the nets of the
   # dispatcher and context store, the most crowded, another 5 to 12% above

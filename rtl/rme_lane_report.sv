@@ -64,8 +64,10 @@ module rme_lane_report
   end
 
   // Two reports for each of the five operations that can be in flight
-  // between the room check in F and the buffer write in M.
-  localparam int DEPTH    = 10;
+  // between the room check in F and the buffer write in M, and one more
+  // entry, so that a byte whose two reports are still leaving does not hold
+  // up the next byte.
+  localparam int DEPTH    = 11;
   localparam int CREDITS  = 4;
 
   // The lane number is the same for every report, so it is inserted on the
@@ -151,8 +153,10 @@ module rme_lane_report
   end
 
   // A new operation may enter only if the buffer can take two reports from
-  // it and from each operation still in flight.
-  assign room = 5'(count) + 5'(2 * reserved) + 5'd2 <= 5'(DEPTH);
+  // it and from each operation still in flight. The report that leaves in
+  // this cycle is not counted: its entry is free before any of those
+  // operations reaches M.
+  assign room = 5'(count) - 5'(report_sent) + 5'(2 * reserved) + 5'd2 <= 5'(DEPTH);
 
   // ---------------------------------------------------------------------------
   // Report credits
