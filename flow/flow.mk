@@ -47,13 +47,14 @@ CLUSTER_RTL := $(shell sed -e 's/\#.*//' flow/rme_cluster.f)
 CLUSTER_SDC := flow/rme_cluster.func.sdc
 CLUSTER_ORFS = $(CLUSTER)/orfs/results/asap7/rme_cluster/base
 
-# Synthesis
+# Synthesis. The flow's two synthesis steps run in order (-j1): under a
+# parallel make the second read the first one's output before it was written.
 $(CLUSTER)/1_synth.sha256: flow-always
 	$(call digest,$(CLUSTER_RTL) $(CLUSTER_SDC) flow/rme_cluster.f flow/rme_cluster.mk,$(SYNTH_DONT_USE))
 
 $(CLUSTER)/1_synth.v: $(CLUSTER)/1_synth.sha256
 	rm -rf $(CLUSTER)/orfs
-	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	$(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
 	  DESIGN_CONFIG=$(CURDIR)/flow/rme_cluster.mk \
 	  WORK_HOME=$(CURDIR)/$(CLUSTER)/orfs \
 	  SDC_FILE=$(CURDIR)/$(CLUSTER_SDC) \
@@ -256,7 +257,7 @@ $(TOP)/1_synth.sha256: flow-always
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.sha256
 	rm -rf $(TOP)/orfs
-	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	$(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
 	  DESIGN_CONFIG=$(CURDIR)/flow/rme_top.mk \
 	  WORK_HOME=$(CURDIR)/$(TOP)/orfs \
 	  DONT_USE_CELLS='$(SYNTH_DONT_USE)' \
