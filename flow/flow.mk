@@ -335,13 +335,15 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha256 | $(TOP)/5_1_global_route.odb
 
 # One ECO round on the routed database (rme_top.eco.tcl), in a folder of its
 # own, since the script reads 5_2_route.odb and writes 5_3_eco.odb where it
-# runs: the partition feeds evened out, then slew, setup and hold repaired
-# on the extracted wires, the top routed again, and the result extracted and
-# reported in a session of its own.
-ECO_ENV = $(FLOW_ENV) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 BUILD_DIR=$(TOP)/eco
+# runs: the partition feeds and the clock leaves evened out, then slew,
+# setup and hold repaired on the extracted wires, the top routed again, and
+# the result extracted and reported in a session of its own.
+ECO_CLOCK_LEAVES ?= 1
+ECO_ENV = $(FLOW_ENV) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 BUILD_DIR=$(TOP)/eco \
+  ECO_CLOCK_LEAVES=$(ECO_CLOCK_LEAVES)
 
 $(TOP)/eco/5_3_eco.sha256: flow-always $(TOP)/5_2_route.sha256
-	$(call digest,$(TOP)/5_2_route.sha256 $(TOP_SDC) flow/libraries.tcl flow/rme_top.eco.tcl,slow fast M7)
+	$(call digest,$(TOP)/5_2_route.sha256 $(TOP_SDC) flow/libraries.tcl flow/rme_top.eco.tcl flow/clock_balance.tcl flow/top_clock.tcl,slow fast M7 $(ECO_CLOCK_LEAVES))
 
 $(TOP)/eco/5_3_eco.odb: private FLOW_THREADS := 12
 $(TOP)/eco/5_3_eco.odb: $(TOP)/eco/5_3_eco.sha256 | $(TOP)/5_2_route.odb

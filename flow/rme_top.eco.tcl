@@ -56,6 +56,8 @@ if {$::env(ECO_STEP) eq "check"} {
 
 read_db $build/5_2_route.odb
 source $::env(PROJECT_DIR)/flow/libraries.tcl
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+source $::env(PROJECT_DIR)/flow/top_clock.tcl
 set block [ord::get_db_block]
 
 # A session that reads a database has no global route loaded, and an
@@ -135,6 +137,20 @@ foreach pad $late_pads {
   remove_buffers $pad
 }
 eco_report "feeds"
+
+# =============================================================================
+# Clock leaves
+# =============================================================================
+
+# The tree stage evens the leaves out on placement wires, and routed they
+# spread again: top run 15's flat skew read 135.1 ps derated at SS against
+# 100 ps. Here they are evened out once more on the extracted wires, ahead
+# of the repair, which then times the new tree. ECO_CLOCK_LEAVES 0 leaves
+# them as routed.
+if {$::env(ECO_CLOCK_LEAVES)} {
+  even_leaves $block 1.0 clkbal_eco
+  eco_report "clock leaves"
+}
 
 # =============================================================================
 # Slew, setup and hold

@@ -666,13 +666,14 @@ proc gate_leaves {gate leaves} {
 # smaller factor, which corrects less than the routed spread would allow.
 set gr_scale 0.64
 
-proc top_clock_after_global_route {block} {
-  global balance_step_master pad_master gr_scale
+# Leaves more than the tolerance behind the flops' median lose balancing
+# steps, their own first and then those ahead of their clock gate, and
+# leaves ahead of it take new steps named PREFIX_N. A leaf's distance from
+# the median is read at SCALE times its distance on the loaded wires.
+proc even_leaves {block scale prefix} {
+  global balance_step_master
   set step_ps 19.0
   set tolerance 5.0
-  estimate_parasitics -global_routing
-  lassign [partition_latency] internal_min internal_max
-  set behind [expr {1.05 * ($internal_max - 8.0)}]
   set leaves [balance_leaves $block]
   set flop_arrivals {}
   dict for {key entry} $leaves {
@@ -682,7 +683,7 @@ proc top_clock_after_global_route {block} {
   }
   set level [percentile $flop_arrivals 0.5]
   set sorted [lsort -real $flop_arrivals]
-  puts [format "top_clock: on global route wires, %d leaves, flops' leaves at %.1f to %.1f ps (98th percentile %.1f ps), target %.1f ps" \
+  puts [format "top_clock: %d leaves, flops' leaves at %.1f to %.1f ps (98th percentile %.1f ps), target %.1f ps" \
     [dict size $leaves] [lindex $sorted 0] [lindex $sorted end] [percentile $flop_arrivals 0.98] $level]
 
   # Each leaf's expected arrival, as steps come out
@@ -690,31 +691,12 @@ proc top_clock_after_global_route {block} {
   dict for {key entry} $leaves {
     dict set expected $key [lindex $entry 2]
   }
-  # The feeds keep the pads that they took at the tree stage. Their global
-  # route read 28 to 60 ps later than routed in top run 8, a spread that
-  # gives no ground to move a pad; their arrivals are printed.
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
-      puts [format "top_clock: %s/clk at %.1f ps on global route wires" [$inst getName] [feed_arrival [$inst getName]]]
-    }
-  }
-
-  # The steps are moved only where CLOCK_STEPS_AT_GLOBAL_ROUTE is set,
-  # which no stage does. In the one build the incremental route that
-  # placed them (78 leaf and 9 gate steps out, 38 in) ended with overflow
-  # (GRT-0116) after a repair that had met setup and hold, and the clock
-  # trim evens the tree out on the routed wires.
-  if {![info exists ::env(CLOCK_STEPS_AT_GLOBAL_ROUTE)]} {
-    puts "top_clock: steps left as the tree stage placed them"
-    return
-  }
 
   set removed {}
   set still_late 0
   dict for {key entry} $leaves {
     lassign $entry leaf kind arrival
-    set late [expr {$gr_scale * ($arrival - $level)}]
+    set late [expr {$scale * ($arrival - $level)}]
     if {$late <= $tolerance} {
       continue
     }
@@ -723,7 +705,7 @@ proc top_clock_after_global_route {block} {
     foreach step [lrange $own 0 [expr {$count - 1}]] {
       lappend removed [$step getName]
     }
-    dict set expected $key [expr {$arrival - $count * $step_ps / $gr_scale}]
+    dict set expected $key [expr {$arrival - $count * $step_ps / $scale}]
     if {$late - $count * $step_ps > $tolerance} {
       incr still_late
     }
@@ -744,7 +726,7 @@ proc top_clock_after_global_route {block} {
         set latest $value
       }
     }
-    set late [expr {$gr_scale * ($latest - $level)}]
+    set late [expr {$scale * ($latest - $level)}]
     if {$late <= $tolerance} {
       continue
     }
@@ -758,7 +740,7 @@ proc top_clock_after_global_route {block} {
       incr gate_removed
     }
     foreach key $below {
-      dict set expected $key [expr {[dict get $expected $key] - $count * $step_ps / $gr_scale}]
+      dict set expected $key [expr {[dict get $expected $key] - $count * $step_ps / $scale}]
     }
   }
 
@@ -767,7 +749,7 @@ proc top_clock_after_global_route {block} {
   set added 0
   dict for {key entry} $leaves {
     lassign $entry leaf kind arrival
-    set steps [expr {int(floor(($gr_scale * ($level - [dict get $expected $key]) + $tolerance) / $step_ps))}]
+    set steps [expr {int(floor(($scale * ($level - [dict get $expected $key]) + $tolerance) / $step_ps))}]
     if {$steps <= 0} {
       continue
     }
@@ -780,7 +762,7 @@ proc top_clock_after_global_route {block} {
     set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
     for {set step 0} {$step < $steps} {incr step} {
       insert_buffer -buffer_cell [$balance_step_master getName] -load_pins [list $pin] \
-        -location $location -buffer_name clkbal_gr_$added -net_name clkbal_gr_${added}_net
+        -location $location -buffer_name ${prefix}_$added -net_name ${prefix}_${added}_net
       incr added
     }
   }
@@ -789,6 +771,29 @@ proc top_clock_after_global_route {block} {
     remove_buffers {*}$removed
   }
   puts "top_clock: $leaf_removed leaf steps and $gate_removed gate steps taken out, $added steps added; $still_late leaves late beyond their own steps"
+  return [expr {[llength $removed] + $added}]
+}
+
+proc top_clock_after_global_route {block} {
+  global gr_scale
+  estimate_parasitics -global_routing
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+      puts [format "top_clock: %s/clk at %.1f ps on global route wires" [$inst getName] [feed_arrival [$inst getName]]]
+    }
+  }
+
+  # The steps are moved here only where CLOCK_STEPS_AT_GLOBAL_ROUTE is set,
+  # which no stage does. In the one build the incremental route that
+  # placed them (78 leaf and 9 gate steps out, 38 in) ended with overflow
+  # (GRT-0116) after a repair that had met setup and hold. The ECO round
+  # evens the leaves out on the extracted wires instead.
+  if {![info exists ::env(CLOCK_STEPS_AT_GLOBAL_ROUTE)]} {
+    puts "top_clock: steps left as the tree stage placed them"
+    return
+  }
+  even_leaves $block $gr_scale clkbal_gr
 
   detailed_placement
   set held 0
