@@ -354,7 +354,8 @@ to each table in the cycle in which that bubble would have read it. Bytes
 issued after the bubble see the new word, and bytes issued before it see
 the old one. For bytes already accepted at the ingress when the write
 starts, the order is free. Bytes of beats accepted after the ``TABLE_CMD``
-access has ended see the new word. A fill takes 256 bubbles in each lane.
+access has ended see the new word. A fill takes 256 bubbles in each lane,
+64 from each slot.
 
 6.4 Table formats
 -----------------
@@ -494,10 +495,13 @@ out.
 
 The config link carries one command per cycle at most. Data words are
 staged in each addressed lane until a table write. A table write or read
-is applied in a rotation bubble within a fixed time, so the link has no
-flow control, but the top leaves at least four cycles between table
-commands to one lane, data words included: a data word one or two cycles
-after a table write can change the row being written. A read returns word
+takes the next turn of the slot rotation and is applied within a fixed
+time, so the link has no flow control. Commands to one lane, data words
+included, must be at least four cycles apart, because a data word one or
+two cycles after a table write can change the row being written. The top
+sends its commands at least five cycles apart, row writes exactly five and
+reads of a row's words 11, so that the successive table commands of one
+access take their turns from different slots. A read returns word
 ``cfg_word`` of the row on ``cfg_rdata`` with ``cfg_rvalid``, which rises
 six cycles after the edge that samples the read. Register 0 to 7 hold the
 start states of rule groups 0 to 7.

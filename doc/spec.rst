@@ -230,10 +230,12 @@ context after the previous operation of the slot has written it, and sends
 it as four beats. A table access takes a turn from whichever slot owns the
 cycle, and that slot issues at its next turn.
 
-The lane issues a byte only when its report buffer of 10 entries has room
-for every report that the bytes in flight can make, two for each byte. A lane that
-has no report credit from the top therefore stops issuing, and no report is
-lost.
+The lane issues a byte only when its report buffer of 11 entries has room
+for two reports from the byte and two from each operation in flight that
+can report. A report that leaves the buffer in the same cycle is not
+counted, so reports that the out link takes at once cost the lane no turn.
+A lane that has no report credit from the top stops issuing, and no report
+is lost.
 
 4 Match algorithm
 =================

@@ -120,7 +120,7 @@ module rme_config
   logic [1:0]                   engine_word;
   logic [1:0]                   engine_last_word;
   logic [7:0]                   engine_row;
-  logic [1:0]                   engine_spacing;
+  logic [2:0]                   engine_spacing;
   logic [3:0]                   engine_drain;
   logic [2:0]                   engine_group;
   logic                         engine_done;
@@ -381,10 +381,10 @@ module rme_config
   // Table-access engine
   // ---------------------------------------------------------------------------
 
-  // Commands to a cluster are at least four cycles apart. A write is taken
-  // as complete 16 cycles after its last command, which covers the link
-  // registers and the eight cycles that a lane may take to apply it.
-  assign engine_free  = engine_spacing == 2'd0;
+  // Commands to a cluster are five cycles apart, so that successive row
+  // writes take their turns from the four slots in rotation. A write is done
+  // 16 cycles after its last command, past the link and a lane's 8 cycles.
+  assign engine_free  = engine_spacing == 3'd0;
   assign read_cluster = cmd_read_lane[2:1];
 
   always_comb begin
@@ -492,7 +492,7 @@ module rme_config
       engine_state   <= ENGINE_IDLE;
       engine_word    <= 2'd0;
       engine_row     <= 8'h00;
-      engine_spacing <= 2'd0;
+      engine_spacing <= 3'd0;
       engine_drain   <= 4'h0;
       engine_group   <= 3'd0;
     end
@@ -514,10 +514,10 @@ module rme_config
       end
 
       if (send) begin
-        engine_spacing <= 2'd3;
+        engine_spacing <= 3'd4;
       end
       else if (~engine_free) begin
-        engine_spacing <= engine_spacing - 2'd1;
+        engine_spacing <= engine_spacing - 3'd1;
       end
 
       if (send) begin

@@ -115,8 +115,8 @@ module config_read_idle (
   // units, which the script joins after flattening (ENGINE_READ_WAIT is 5)
   logic [2:0]   engine_state;
   logic [2:0]   read_lane;
-  logic [603:0] original_state;
-  logic [603:0] mutant_state;
+  logic [604:0] original_state;
+  logic [604:0] mutant_state;
 
   // A formal step is half a clk period, and the inputs change only in the
   // step of a rising edge.

@@ -34,7 +34,7 @@ set registers {
   engine_state 3
   engine_word 2
   engine_row 8
-  engine_spacing 2
+  engine_spacing 3
   engine_drain 4
   engine_group 3
   cfg_valid 4
