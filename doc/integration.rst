@@ -132,8 +132,9 @@ clocks running (specification, section 2.3).
 
 The resets may be applied in either order, alone or together. At power-up
 both are asserted with both clocks running. After ``rst_n`` is released,
-software loads the rule tables and the ``GROUP_START`` registers over APB
-and then sets ``CONTROL.ENABLE``. A core reset alone clears every
+software waits 3 ``pclk`` periods before its first access, loads the rule
+tables and the ``GROUP_START`` registers over APB and then sets
+``CONTROL.ENABLE``. A core reset alone clears every
 register of the core domain, ``CONTROL.ENABLE`` and ``GROUP_START``
 among them, so they must be written again. The table SRAMs of the lanes
 keep their words. While its domain is in reset, each port behaves as
@@ -222,9 +223,10 @@ figures are from the top bench in the sign-off of top run 13.
                                         bytes per 1,000 cycles, which no target judges; a
                                         burst of one flow on an idle block is taken five
                                         beats at once and then one beat every 64 cycles
-   report latency                       12 cycles from the byte's first lane stage
-                                        without contention (``test=latency``), against the
-                                        bound of 13
+   report latency                       11 cycles for a byte's first report and 12 for its
+                                        second, from the byte's first lane stage without
+                                        contention (``test=latency``), against the bound
+                                        of 13
    ===================================  ===================================================
 
 4 Power and routing
@@ -358,13 +360,13 @@ parasitics are read once for every copy, under the copy's instance path.
 Each mode's constraints of a level are written by the timer
 (``flow/handoff_sdc.tcl``) after it has read the files that the level's
 sign-off configuration names for that mode, in the same order, on the
-routed level with its parasitics. For the top these are the mode's own
-file and ``flow/rme_top.limits.sdc``, which holds the slew limit on every
-pin. Port budgets count from the mean clock arrival at the registers, so
-the written file names, for each clock, the register clock pin whose
-arrival the slow corner finds nearest to that mean as the reference pin
-of every port delay. The files need nothing from the sign-off command.
-Times are in ps and capacitances in fF, the units of the kit's Liberty.
+routed level with its parasitics. That is the mode's own file alone, and
+the top's file also holds the slew limit on every pin. Port budgets count
+from the mean clock arrival at the registers, so the written file names,
+for each clock, the register clock pin whose arrival the slow corner finds
+nearest to that mean as the reference pin of every port delay. The files
+need nothing from the sign-off command. Times are in ps and capacitances
+in fF, the units of the kit's Liberty.
 
 Note the following limits of these files:
 

@@ -103,8 +103,8 @@ buffer is refilled before it runs empty. A source that sends one beat of
 each of 32 open flows in turn meets this condition, because each flow then
 receives a beat every 32 to 64 cycles. A burst of one flow on an idle block
 fills that slot's buffer with two beats and the ingress pipeline with three
-more, so five beats are taken at once. The ingress then takes one beat of
-the burst every 64 cycles while the slot drains.
+more, so the first five beats are taken within 14 cycles. The ingress then
+takes one beat of the burst every 64 cycles while the slot drains.
 
 3.4 Flow residency
 ------------------
@@ -245,7 +245,8 @@ overlaps is dropped without loss.
 
 At the end of a stream the held match and then the pending match, where
 there are any, are reported in consecutive report cycles with EOS at 1. No
-later byte is needed for either.
+later byte is needed for either. A held match that the last byte ends is
+reported ahead of them with EOS at 0.
 
 5.5 Dead state
 --------------
@@ -279,18 +280,18 @@ access in the reset cases is given below.
 
 .. table:: Accesses around resets
 
-   ===============================================  =======================================
-   Case                                             Outcome
-   ===============================================  =======================================
-   APB domain in reset                              ``apb_pready`` is 0, the access waits
-   core domain in reset when the access starts      ends with ``apb_pslverr``, no effect
-   core domain enters reset during the access       ends with ``apb_pslverr``; a write may
-                                                    or may not have taken effect
-   APB domain enters reset during the access        the access is abandoned; a write takes
-                                                    effect completely or not at all
-   address not in the map                           ends with ``apb_pslverr``, reads 0
-   write to a read-only register                    ends with ``apb_pslverr``, no effect
-   ===============================================  =======================================
+   ===========================================================================================  =======================================
+   Case                                                                                         Outcome
+   ===========================================================================================  =======================================
+   APB domain in reset                                                                          ``apb_pready`` is 0, the access waits
+   core domain in reset, or out of it for less than 2 ``pclk`` periods, when the access starts  ends with ``apb_pslverr``, no effect
+   core domain enters reset during the access                                                   ends with ``apb_pslverr``; a write may
+                                                                                                or may not have taken effect
+   APB domain enters reset during the access                                                    the access is abandoned; a write takes
+                                                                                                effect completely or not at all
+   address not in the map                                                                       ends with ``apb_pslverr``, reads 0
+   write to a read-only register                                                                ends with ``apb_pslverr``, no effect
+   ===========================================================================================  =======================================
 
 Writes honour ``apb_pstrb`` byte by byte, except a write to ``TABLE_CMD``,
 which must have all four strobes set and otherwise ends with
@@ -308,12 +309,17 @@ The register map is listed below.
    ==========  ==================  ======  ==================================================
    0x000       ``ID``              RO      0x524D4501
    0x004       ``CONTROL``         RW      bit 0 ENABLE: ingress and lanes run; reset 0
-   0x008       ``STATUS``          RO      bit 0 IDLE: no byte buffered or in a lane,
-                                           report queue empty; bit 1 ENABLED
-   0x010       ``BYTE_COUNT``      RC      bytes accepted at the ingress
+   0x008       ``STATUS``          RO      bit 0 IDLE: no byte buffered or in a lane, no
+                                           report in the report queue or waiting at the
+                                           report port; bit 1 ENABLED: the value of
+                                           ``CONTROL.ENABLE``
+   0x010       ``BYTE_COUNT``      RC      bytes of the beats that have left the ingress
+                                           pipeline (section 3.2), counting only the run
+                                           of ones of ``s_axis_tkeep`` from bit 0
    0x014       ``REPORT_COUNT``    RC      reports sent on the report stream
    0x018       ``LOST_COUNT``      RC      reports sent with LOST set
-   0x01C       ``ERROR_COUNT``     RC      malformed beats (section 3.4)
+   0x01C       ``ERROR_COUNT``     RC      malformed beats (section 3.4), each counted once
+                                           as it leaves the ingress pipeline
    0x020       ``EVICT_COUNT``     RC      slots evicted to the context store
    0x040+4g    ``GROUP_START``     RW      bits 6:0 start state of rule group g, g = 0 to 7
    0x100       ``TABLE_CMD``       RW      indirect table command (section 6.3)
@@ -321,8 +327,10 @@ The register map is listed below.
    0x120+4w    ``TABLE_RDATA``     RO      word w of the last table read, w = 0 to 3
    ==========  ==================  ======  ==================================================
 
-Counters (RC) count up from 0, wrap at 2^32, and are cleared by any write.
-All registers reset to 0 on a core reset, except ``ID``.
+Counters (RC) count up from 0, wrap at 2^32, and are cleared by any write,
+whatever its strobes. Bits that a table does not name read as 0 and ignore
+writes. All registers reset to 0 on a core reset, except ``ID``, and
+``STATUS``, whose IDLE reads 1 once the block is empty.
 
 6.3 Indirect table access
 -------------------------
@@ -347,7 +355,7 @@ fields are listed below.
 A table word is 32, 64 or 128 bits wide (section 6.4). ``TABLE_WDATA0``
 holds bits 31:0, and so on. Bits beyond the table's width are ignored on a
 write and read as 0. A read fills ``TABLE_RDATA`` with the row of the lane
-in READ_LANE.
+in READ_LANE. A write with ``LANE_MASK`` 0 writes nothing and ends normally.
 
 Each row write takes one bubble of the lane's slot rotation and is applied
 to each table in the cycle in which that bubble would have read it. Bytes
@@ -355,6 +363,9 @@ issued after the bubble see the new word, and bytes issued before it see
 the old one. For bytes already accepted at the ingress when the write
 starts, the order is free. Bytes of beats accepted after the ``TABLE_CMD``
 access has ended see the new word. A fill takes 256 bubbles in each lane.
+
+A write to ``GROUP_START`` is ordered against bytes in the same way as a
+table write.
 
 6.4 Table formats
 -----------------

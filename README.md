@@ -46,7 +46,7 @@ from `make checks` targets on both routed levels of those runs.
 | Top detailed route | no violation | 0 (the last-fix stage's full route of top run 11, 97.0 min on 12 threads, unchanged in top run 13); sign-off routing, drc and lvs pass | runs: top 13a |
 | Scan rate, power-virus run | 7,800 bytes per 1,000 cycles | 8,000 (7,754 with two-beat bursts) | bench `test=virus` |
 | Lane SRAM reads, power-virus window | every lane SRAM read every cycle | 2,050 of 2,050 edges for each of the 32 lane SRAMs at the top and the 8 of the partition's bench | `make check-virus-reads`, runs: top bench 2 |
-| Report latency, uncontended | 13 cycles | 12 | bench `test=latency` |
+| Report latency, uncontended | 13 cycles | 11 for a byte's first report, 12 for its second | bench `test=latency` |
 | Partition size | about 25,000 instances, ceiling 50,000 | 51,263 placed cells (sign-off's size check passes) | runs: cluster 25 |
 | Top size | about 12,000 own instances | 46,557 placed cells (taps and fill left out) | runs: top 13a |
 | Top outline | near-square | 357.696 x 335.88 um (aspect 1.07) | runs: top 7 |
