@@ -22,9 +22,10 @@ after the clock-cell swap, which changes no wire. Row cluster 24t is the
 routed candidate of a clock-tree study, without its scan-hold ECO. Row
 cluster 25 is partition run 9's routed result after its clock trim,
 which changes no wire either, and row top 13a top run 11's result after
-the top's clock trim on those views. Rows bench 1 and bench 2 are the
+the top's clock trim on those views. Rows bench 1 to bench 3 are the
 partition's function checks with its own bench, the second with the run
-after a core reset and the proofs of its mutant survivors, row top bench
+after a core reset and the proofs of its mutant survivors, the third with
+coverage and mutants as CI runs them, row top bench
 2 the virus runs' SRAM reads at both levels with the top draw's
 survivors, and row grid ir 1 the earlier top grids drawn on the final
 layouts of top run 13 and partition run 10. Rows top 14g and top 14r are
@@ -128,4 +129,5 @@ later found wrong.
    top 15a      clock tree   +9.0       0          +0.2       n/a       n/a    n/a                 Top run 15
    top 15g      global rt.   -7.5       -7.5       +2.2       0         n/a    104,278 (87%)       Top run 15
    top 15r      routed       -15.6      -29.6      -6.5       n/a       0      n/a                 Top run 15
+   bench 3      function     n/a        n/a        n/a        n/a       n/a    n/a                 Partition bench 3
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================

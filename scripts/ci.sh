@@ -36,7 +36,7 @@ start_job pytest python3 -m pytest -q tests
 start_job top-function signoff_job "$out/top-function.txt" 8 signoff/rme_top.toml \
   --only lock,design,bench,coverage,mutants --out "$out/signoff-top-function"
 start_job cluster-function signoff_job "$out/cluster-function.txt" 2 signoff/rme_cluster.toml \
-  --only lock,design,bench --out "$out/signoff-cluster-function"
+  --only lock,design,bench,coverage,mutants --out "$out/signoff-cluster-function"
 
 # =============================================================================
 # Flow: partition through global placement, top synthesis

@@ -15,6 +15,7 @@ module rme_cluster_tb;
 
   localparam int        CLUSTER         = 2;
   localparam int        CREDITS         = 4;
+  localparam int        REPORT_ENTRIES  = 11;
   localparam int        RESET_EDGES     = 16;
   localparam int        SPACING         = 4;
   localparam bit [31:0] UNUSED_DATA     = 32'hA5C3_5A3C;
@@ -388,6 +389,7 @@ module rme_cluster_tb;
   longint     start_sent        [2][4];
   longint     payload_sent      [2][4];
   longint     entries_taken     [2];
+  longint     lane_reports      [2];
   read_t      pending_reads     [$];
   arrival_t   arrivals          [$];
   bit         logging           = 1'b0;
@@ -411,6 +413,7 @@ module rme_cluster_tb;
       credit_due[lane].delete();
       context_index[lane]  = 0;
       report_credits[lane] = CREDITS;
+      lane_reports[lane]   = 0;
     end
     pending_reads.delete();
     model.clear();
@@ -912,6 +915,7 @@ module rme_cluster_tb;
     expected_t expected;
 
     reports_seen++;
+    lane_reports[lane]++;
     if (report_credits[lane] == 0) begin
       fail($sformatf("lane %0d sent a report without a report credit: %016h", lane, word));
     end
@@ -1869,17 +1873,23 @@ module rme_cluster_tb;
     end
   endtask
 
-  // The report buffer is filled to its last entry by bytes that make two
-  // reports each, after a random number of earlier reports, so that it is
-  // full at each position of its entries in turn
+  // The report buffer is filled to its last entry at each position of its
+  // entries in turn. Bytes that make two reports each fill it only after one
+  // byte with a single report, since the room check keeps an even count below
+  // the odd number of entries. The first CREDITS reports of the held phase
+  // still leave, so the buffer is full where the read pointer stands after
+  // them, which the reports taken since the reset give.
   task automatic full_buffer_positions();
     bit       ok;
     bit [7:0] bytes [$];
+    bit [7:0] single [$];
 
     prepare_case("c2_pending", ok);
     if (!ok) begin
       return;
     end
+    stream_of(0, bytes);
+    single.push_back(bytes[0]);
     for (int round = 0; round < 16; round++) begin
       for (int lane = 0; lane < 2; lane++) begin
         int streams = random_range(1, 4);
@@ -1897,9 +1907,27 @@ module rme_cluster_tb;
         end
       end
       drain("reports ahead of a full buffer");
-      stream_of(0, bytes);
+
+      // Pointer to the round's position
+      for (int lane = 0; lane < 2; lane++) begin
+        int position = int'((lane_reports[lane] + CREDITS) % REPORT_ENTRIES);
+        int padding  = (round % REPORT_ENTRIES - position + REPORT_ENTRIES) % REPORT_ENTRIES;
+        for (int n = 0; n < padding; n++) begin
+          send_start(lane, n % 4, 128 + 4 * lane + n % 4, stream_group[0]);
+          send_bytes(lane, n % 4, single, 0, 1'b1);
+        end
+      end
+      drain("reports that place the full buffer");
+
+      // Full buffer
       hold_credits[0] = 1'b1;
       hold_credits[1] = 1'b1;
+      for (int lane = 0; lane < 2; lane++) begin
+        send_start(lane, 0, 136 + lane, stream_group[0]);
+        send_bytes(lane, 0, single, 0, 1'b1);
+      end
+      wait_cycles(30);
+      stream_of(0, bytes);
       for (int lane = 0; lane < 2; lane++) begin
         for (int n = 0; n < 12; n++) begin
           send_start(lane, n % 4, 140 + 4 * lane + n % 4, stream_group[0]);

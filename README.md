@@ -143,7 +143,7 @@ still gives top run 13's and partition run 10's figures.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks (`.ci/run` calls it): pytest of the model, signoff lock, design, bench, coverage and mutants, the partition flow through global placement with its floorplan check, and `signoff run --early` on both levels |
+| `make test` | the CI checks (`.ci/run` calls it): pytest of the model, signoff lock, design, bench, coverage and mutants and `signoff run --early` on both levels, and the partition flow through global placement with its floorplan check |
 | `make sim` | every bench run on the RTL with the project's own macro models |
 | `make model` | the Murphi models (needs rumur; outside CI) |
 | `make proofs` | the SBY proofs of the partition's surviving mutants (outside CI) |
