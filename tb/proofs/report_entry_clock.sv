@@ -22,25 +22,26 @@ module report_entry_clock (
   input  logic [15:0] second_end,
   input  logic        second_eos,
   input  logic [2:0]  reserved,
+  input  logic        enter,
   input  logic        evict_valid,
   input  logic [1:0]  evict_slot,
   input  logic [63:0] context_beat,
   input  logic        out_credit
 );
 
-  logic [1:0]            room;
-  logic [1:0][1:0]       context_slot;
-  logic [1:0][1:0]       context_index;
-  logic [1:0]            out_valid;
-  logic [1:0]            out_type;
-  logic [1:0][1:0]       out_index;
-  logic [1:0][63:0]      out_data;
-  logic [1:0][3:0]       count;
-  logic [1:0][3:0]       write_pointer;
-  logic [1:0][3:0]       read_pointer;
-  logic [1:0][2:0]       credits;
-  logic [1:0][8:0]       context_state;
-  logic [1:0][9:0][53:0] entry;
+  logic [1:0]             room;
+  logic [1:0][1:0]        context_slot;
+  logic [1:0][1:0]        context_index;
+  logic [1:0]             out_valid;
+  logic [1:0]             out_type;
+  logic [1:0][1:0]        out_index;
+  logic [1:0][63:0]       out_data;
+  logic [1:0][3:0]        count;
+  logic [1:0][3:0]        write_pointer;
+  logic [1:0][3:0]        read_pointer;
+  logic [1:0][2:0]        credits;
+  logic [1:0][8:0]        context_state;
+  logic [1:0][10:0][53:0] entry;
 
   report_entry_pair u_pair (
     .clk           (clk),
@@ -87,16 +88,29 @@ module report_entry_clock (
 
   // A formal step is half a clk period. Every input comes from a register
   // on the rising edge, so it changes only in the step of that edge.
-  logic [169:0] inputs;
+  logic [170:0] inputs;
 
   assign inputs = {rst, lane_id, flow, group, slot, sat, first_valid, first_rule, first_start, first_end,
                    first_lost, first_eos, second_valid, second_rule, second_start, second_end, second_eos,
-                   reserved, evict_valid, evict_slot, context_beat, out_credit};
+                   reserved, enter, evict_valid, evict_slot, context_beat, out_credit};
 
-  // The lane lets an operation into F only while the buffer has room for
-  // two reports from it and from each operation still ahead of it, so a
-  // write finds at most 8 entries in use. Room with nothing reserved says
-  // exactly that.
+  // Operations that hold room, in C, T, O and M
+  logic [3:0] holding = 4'd0;
+  logic [2:0] held;
+
+  assign held = 3'(holding[0]) + 3'(holding[1]) + 3'(holding[2]) + 3'(holding[3]);
+
+  always @(posedge clk) begin
+    holding <= {holding[2:0], enter};
+  end
+
+  // The lane lets an operation that can report into F only while room is
+  // high, with reserved counting such operations in C, T, O and M, and only
+  // such an operation writes reports, in M. Room then keeps count plus twice
+  // reserved at or below 11, so a write, whose own operation still counts,
+  // finds at most 9 entries in use. Room with nothing reserved at the write
+  // would allow 10, and the second report would overwrite the report that
+  // leaves in that cycle.
   always @($global_clock) begin
     assume (clk != $past(clk));
     if (!(clk && !$past(clk))) begin
@@ -104,8 +118,9 @@ module report_entry_clock (
     end
     assume (!second_valid || first_valid);
 `ifndef OVERFILL
-    assume (reserved == 3'd0);
-    assume (!first_valid || room[0]);
+    assume (reserved == held);
+    assume (!enter || room[0]);
+    assume (!first_valid || holding[3]);
 `endif
   end
 
@@ -140,10 +155,11 @@ module report_entry_clock (
     assert (count[0] == count[1] && write_pointer[0] == write_pointer[1] && read_pointer[0] == read_pointer[1]
             && credits[0] == credits[1] && context_state[0] == context_state[1]);
 `ifndef OVERFILL
-    assert (count[0] <= 4'd10 && read_pointer[0] <= 4'd9 && write_pointer[0] <= 4'd9);
-    assert (5'(write_pointer[0]) == (occupied >= 5'd10 ? occupied - 5'd10 : occupied));
+    assert (count[0] <= 4'd11 && read_pointer[0] <= 4'd10 && write_pointer[0] <= 4'd10);
+    assert (5'(write_pointer[0]) == (occupied >= 5'd11 ? occupied - 5'd11 : occupied));
+    assert (5'(count[0]) + 5'(2 * held) <= 5'd11);
 `endif
-    for (int e = 0; e < 10; e++) begin
+    for (int e = 0; e < 11; e++) begin
       if (e != 8) begin
         assert (entry[0][e] == entry[1][e]);
       end
@@ -152,5 +168,19 @@ module report_entry_clock (
       assert (entry[0][8] == entry[1][8]);
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Cases the rules allow
+  // ---------------------------------------------------------------------------
+
+`ifdef REACH
+  always @($global_clock) begin
+    if (clk && !rst) begin
+      cover (count[0] == 4'd11);
+      cover (enter && held == 3'd0 && count[0] == 4'd10 && credits[0] != 3'd0);
+      cover (first_valid && second_valid && count[0] == 4'd9 && credits[0] != 3'd0 && read_pointer[0] == 4'd8);
+    end
+  end
+`endif
 
 endmodule

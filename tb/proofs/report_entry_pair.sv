@@ -27,19 +27,19 @@ module report_entry_pair (
   input  logic [63:0] context_beat,
   input  logic        out_credit,
 
-  output logic [1:0]       room,
-  output logic [1:0][1:0]  context_slot,
-  output logic [1:0][1:0]  context_index,
-  output logic [1:0]       out_valid,
-  output logic [1:0]       out_type,
-  output logic [1:0][1:0]  out_index,
-  output logic [1:0][63:0] out_data,
-  output logic [1:0][3:0]  count,
-  output logic [1:0][3:0]  write_pointer,
-  output logic [1:0][3:0]  read_pointer,
-  output logic [1:0][2:0]  credits,
-  output logic [1:0][8:0]  context_state,
-  output logic [1:0][9:0][53:0] entry
+  output logic [1:0]             room,
+  output logic [1:0][1:0]        context_slot,
+  output logic [1:0][1:0]        context_index,
+  output logic [1:0]             out_valid,
+  output logic [1:0]             out_type,
+  output logic [1:0][1:0]        out_index,
+  output logic [1:0][63:0]       out_data,
+  output logic [1:0][3:0]        count,
+  output logic [1:0][3:0]        write_pointer,
+  output logic [1:0][3:0]        read_pointer,
+  output logic [1:0][2:0]        credits,
+  output logic [1:0][8:0]        context_state,
+  output logic [1:0][10:0][53:0] entry
 );
 
   // ---------------------------------------------------------------------------
