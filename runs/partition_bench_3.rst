@@ -77,9 +77,9 @@ run, since the RTL and the top's bench are unchanged.
 5 Weaknesses
 ============
 
-* ``make proofs`` fails on this RTL. The task ``equal`` of
-  ``tb/proofs/report_entry_clock.sby``, the proof of survivor 7, ends
-  UNKNOWN, since its invariants hold the report buffer at 10 entries.
-  The other five tasks end as expected.
-* The bench states the buffer's 11 entries as ``REPORT_ENTRIES``, while
-  the specification (section 3.3) still gives 10.
+On this run's commit, ``make proofs`` failed: the task ``equal`` of
+``tb/proofs/report_entry_clock.sby``, the proof of survivor 7, ended
+UNKNOWN, since its invariants held the report buffer at 10 entries, and
+the specification (section 3.3) still gave 10 entries. Both were mended
+on main afterwards (the proof's harness now models the lane's room rule
+for 11 entries, and every task of ``make proofs`` ends as expected).
