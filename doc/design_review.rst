@@ -71,7 +71,9 @@ layouts and documents of partition run 10 and top run 13.
        loss.
      - bench run ``test=backpressure``: ``m_axis_tready`` low for 200
        cycles under a report-heavy rule set, no report lost, rates
-       printed
+       printed; 32 flows in turn with one report per 16 and per 32 bytes
+       scan within 400 bytes of the same source without reports over
+       20,000 cycles
    * - DR-6
      - A 65,536-byte stream matching on its last byte and a 70,000-byte
        stream matching at byte 69,999 both reported end 65,535.

@@ -196,7 +196,9 @@ section 6.
 ----------------
 
 The limits below follow from the design and hold for every use. The
-figures are from the top bench in the sign-off of top run 13.
+figures are from the top bench in the sign-off of top run 13, except those
+of ``test=backpressure``, which are from the bench on the RTL with the
+11-entry lane report buffer and the five-cycle table command spacing.
 
 .. table:: Known limits
 
@@ -210,10 +212,17 @@ figures are from the top bench in the sign-off of top run 13.
                                         report per 16 bytes scanned (interface
                                         specification, section 4.1); above that the lanes
                                         stop and no report is lost; ``test=backpressure``
-                                        read 1,000 reports and 3,220 bytes per 1,000
-                                        cycles once ``m_axis_tready`` stayed at 1, a
-                                        report rate that only the bypass gives, so no
-                                        bench figure measures the backlogged rate
+                                        reads 1,000 reports and 2,780 bytes per 1,000
+                                        cycles of its report-heavy rules once
+                                        ``m_axis_tready`` stays at 1, a report rate that
+                                        only the bypass gives; at the limit, 32 flows in
+                                        turn with one report per 16 bytes scan 8,009
+                                        bytes per 1,000 cycles
+                                        (``scan_bytes_per_kcycle_reports_16``) against
+                                        7,997 without reports; these reports leave at
+                                        0.5 per cycle with ``m_axis_tready`` at 1, so the
+                                        queue need not hold a backlog, and no figure
+                                        measures the backlogged rate alone
    ingress interleaving                 8 bytes per cycle need all 32 lane slots to hold
                                         open flows and each slot refilled within 64
                                         cycles, which one beat of each of 32 flows in turn

@@ -27,7 +27,8 @@ partition's function checks with its own bench, the second with the run
 after a core reset and the proofs of its mutant survivors, the third with
 coverage and mutants as CI runs them, row top bench
 2 the virus runs' SRAM reads at both levels with the top draw's
-survivors, and row grid ir 1 the earlier top grids drawn on the final
+survivors, row top bench 3 the scan rate with reports and with a table
+fill in traffic, and row grid ir 1 the earlier top grids drawn on the final
 layouts of top run 13 and partition run 10. Rows top 14g and top 14r are
 the top's global and detailed route from synthesis with the slew limit in
 its constraints, and rows top 14bg to top 14fg trials of the global route
@@ -130,4 +131,5 @@ later found wrong.
    top 15g      global rt.   -7.5       -7.5       +2.2       0         n/a    104,278 (87%)       Top run 15
    top 15r      routed       -15.6      -29.6      -6.5       n/a       0      n/a                 Top run 15
    bench 3      function     n/a        n/a        n/a        n/a       n/a    n/a                 Partition bench 3
+   top bench 3  function     n/a        n/a        n/a        n/a       n/a    n/a                 Top bench 3
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================

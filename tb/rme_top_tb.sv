@@ -808,7 +808,7 @@ module rme_top_tb;
   endfunction
 
   // A FILL costs about as much as this many row writes, because the lanes
-  // take its 256 rows at one every four cycles
+  // take its 256 rows at one every five cycles
   localparam int FILL_ROWS = 8;
 
   function automatic bit row_differs(int table_number, int row);
@@ -2303,17 +2303,19 @@ module rme_top_tb;
     drain("back-pressure");
     full_report_buffers();
     check_counters("back-pressure");
+    scan_rates();
   endtask
 
-  // The report buffer of a lane fills to all ten entries behind a full
-  // report path, with each entry in turn at its head. A count of nine lets
-  // no byte in, so only a byte that reports a held and a pending match at
-  // once fills the last two entries: `n` in `abcn` for the rules of case
-  // c2_pending. The reports that leave the lane before it stops are the
-  // same number each round, so the singles `an` sent before a round move
-  // the head by one, and one single at its start sets the parity of the
-  // count. Of the 20 rounds of each lane, the 10 of the right parity fill
-  // it. Lanes 0 and 1 form the partition that sign-off also judges alone.
+  // The report buffer of a lane fills behind a full report path. A count of
+  // ten lets no byte in, and `n` in `abcn` for the rules of case c2_pending
+  // reports a held and a pending match at once, so these bytes alone leave
+  // the count at its parity. The reports that leave the lane before it stops
+  // are the same number each round, so the singles `an` sent before a round
+  // move the head by one, and one single at the start of rounds 10 to 19
+  // turns the parity. Half of the 20 rounds of each lane fill all 11 entries
+  // and the other half stop at ten. The singles step the head modulo 10, so
+  // a full buffer is seen at 10 of its 11 head positions at most. Lanes 0
+  // and 1 form the partition that sign-off also judges alone.
   localparam int FULL_ROUND_BEATS = 6;
 
   task automatic full_report_buffers();
@@ -2374,6 +2376,187 @@ module rme_top_tb;
     end
     end_open_streams();
     drain("full report buffers");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Scan rate with reports and with a table fill
+  // ---------------------------------------------------------------------------
+
+  // Rule 0 `a` in group 0. Byte x moves to the dead state, which ends the
+  // match of an `a` before it. The class word of x also gives x a class in
+  // group 1, so that a fill with that word shows in every row.
+  function automatic void build_rate_tables();
+    clear_case();
+    set_class("a", 0, 1);
+    set_class("x", 0, 0);
+    set_class("x", 1, 3);
+    case_start[0] = 8'd1;
+    set_move(1, 0, 0, 0);
+    set_move(1, 1, 1, 1);
+    set_field(1, 0, 'h0, 1'b1, 1'b1, 0);
+  endfunction
+
+  localparam int RATE_FLOWS  = 32;
+  localparam int RATE_WARMUP = 3000;
+  localparam int RATE_WINDOW = 20000;
+  localparam int FILL_WINDOW = 12000;
+  localparam int FILL_DELAY  = 500;
+
+  // The count of a window also takes in what the slot buffers gained or
+  // lost between its ends, so two windows of one source can differ by some
+  // beats with no byte turn lost. 25 beats are allowed, where a turn lost
+  // to each report costs a window over 250.
+  localparam int RATE_NOISE  = 25 * 16;
+
+  // A fill takes 64 turns, or 256 cycles of scanning, from each slot
+  // (interface specification, section 6.3), and a beat waits only for room
+  // in its slot buffer (section 3.2), so no longer than that and the 64
+  // cycles in which its slot scans a beat.
+  localparam int FILL_LONGEST_WAIT = 256 + 64;
+
+  // One `a` in every beat, or in every second beat, of each flow
+  int     rate_report_beats = 0;
+  longint taken_last        = 0;
+  longint taken_gap         = 0;
+
+  always @(posedge clk) begin
+    if (s_axis_tvalid && s_axis_tready) begin
+      if (cycle - taken_last > taken_gap) begin
+        taken_gap = cycle - taken_last;
+      end
+      taken_last = cycle;
+    end
+  end
+
+  // An empty start beat of each flow, then full beats of x from each flow
+  // in turn
+  task automatic feed_rate();
+    for (int flow = 0; flow < RATE_FLOWS; flow++) begin
+      queue_beat(flow, 0, 1'b1, 1'b0, 0, 0);
+    end
+    for (int beat = 0; !feed_stop; beat++) begin
+      for (int flow = 0; flow < RATE_FLOWS && !feed_stop; flow++) begin
+        fill_buffer("xxxxxxxxxxxxxxxx");
+        if (rate_report_beats != 0 && (beat + flow) % rate_report_beats == 0) begin
+          byte_buffer[random_range(0, 15)] = "a";
+        end
+        queue_beat(flow, 0, 1'b0, 1'b0, 0, 16);
+        wait_ingress_space(12);
+      end
+    end
+  endtask
+
+  // Bytes taken in a window, and the longest run of cycles without a beat
+  task automatic count_window(int length, output longint bytes, output longint reports, output longint longest_wait);
+    longint bytes_start   = bytes_accepted;
+    longint reports_start = reports_seen;
+    taken_last = cycle;
+    taken_gap  = 0;
+    wait_cycles(length);
+    bytes        = bytes_accepted - bytes_start;
+    reports      = reports_seen - reports_start;
+    longest_wait = ((cycle - taken_last > taken_gap) ? cycle - taken_last : taken_gap) - 1;
+  endtask
+
+  // A fill of the class table with the word that x already has, 500 cycles
+  // into a window of full-rate traffic without reports. The lanes must lose
+  // no more than the fill's 256 bubbles each, and the ingress must keep
+  // taking beats.
+  task automatic fill_in_traffic(longint plain_bytes);
+    bit [127:0] word = 128'(case_class["x"]);
+    longint     bytes;
+    longint     reports;
+    longint     longest_wait;
+    longint     access_cycles;
+    longint     lost;
+
+    stage_words(0, word);
+    fork
+      count_window(FILL_WINDOW, bytes, reports, longest_wait);
+      begin
+        longint access_start;
+        wait_cycles(FILL_DELAY);
+        access_start = cycle;
+        table_fill(0, word);
+        access_cycles = cycle - access_start;
+      end
+    join
+    lost = plain_bytes - bytes;
+    $display("fill in traffic: access %0d cycles, %0d bytes in %0d cycles against %0d without the fill, longest wait %0d cycles",
+             access_cycles, bytes, FILL_WINDOW, plain_bytes, longest_wait);
+    $display("FIGURE fill_bytes_per_kcycle %0d", bytes * 1000 / FILL_WINDOW);
+    $display("FIGURE fill_bytes_lost %0d", lost);
+    $display("FIGURE fill_longest_stall_cycles %0d", longest_wait);
+    $display("FIGURE fill_access_core_cycles %0d", access_cycles);
+    if (lost > 256 * LANES + RATE_NOISE) begin
+      fail($sformatf("fill in traffic: %0d bytes lost, over the %0d of 256 bubbles in each lane", lost, 256 * LANES));
+    end
+    if (longest_wait > FILL_LONGEST_WAIT) begin
+      fail($sformatf("fill in traffic: the ingress took no beat for %0d cycles, over %0d", longest_wait,
+                     FILL_LONGEST_WAIT));
+    end
+
+    // Row `a` held another word before the fill
+    check_row(0, "a", random_range(0, LANES - 1), word, "after the fill");
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_row(0, random_range(0, 255), lane, word, "after the fill");
+    end
+    check_row(0, 0, 0, word, "after the fill");
+    check_row(0, 255, LANES - 1, word, "after the fill");
+    table_write(0, "a", 128'(case_class["a"]));
+  endtask
+
+  // One report for every 32 and for every 16 bytes must leave the scan rate
+  // at that of the same source without reports
+  task automatic rate_with_reports(longint plain_bytes);
+    for (int spacing = 2; spacing >= 1; spacing--) begin
+      longint bytes;
+      longint reports;
+      longint longest_wait;
+      rate_report_beats = spacing;
+      wait_cycles(RATE_WARMUP);
+      count_window(RATE_WINDOW, bytes, reports, longest_wait);
+      $display("rate with reports: one per %0d bytes, %0d bytes and %0d reports in %0d cycles against %0d bytes without",
+               16 * spacing, bytes, reports, RATE_WINDOW, plain_bytes);
+      $display("FIGURE scan_bytes_per_kcycle_reports_%0d %0d", 16 * spacing, bytes * 1000 / RATE_WINDOW);
+      if (bytes < plain_bytes - RATE_NOISE) begin
+        fail($sformatf("rate with reports: one per %0d bytes scans %0d bytes in %0d cycles, %0d without reports",
+                       16 * spacing, bytes, RATE_WINDOW, plain_bytes));
+      end
+    end
+    rate_report_beats = 0;
+  endtask
+
+  task automatic scan_rates();
+    longint fill_plain;
+    longint rest_plain;
+    longint reports;
+    longint longest_wait;
+
+    build_rate_tables();
+    load_image();
+    enable_block();
+
+    feed_stop         = 1'b0;
+    rate_report_beats = 0;
+    fork
+      feed_rate();
+    join_none
+    wait_cycles(RATE_WARMUP);
+    count_window(FILL_WINDOW, fill_plain, reports, longest_wait);
+    $display("scan rates: no reports, %0d bytes in %0d cycles, longest wait %0d cycles", fill_plain, FILL_WINDOW,
+             longest_wait);
+    count_window(RATE_WINDOW - FILL_WINDOW, rest_plain, reports, longest_wait);
+    $display("FIGURE scan_bytes_per_kcycle_no_reports %0d", (fill_plain + rest_plain) * 1000 / RATE_WINDOW);
+    fill_in_traffic(fill_plain);
+    rate_with_reports(fill_plain + rest_plain);
+
+    feed_stop = 1'b1;
+    wait_cycles(40);
+    wait_ingress_empty();
+    end_open_streams();
+    drain("scan rates");
+    check_counters("scan rates");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3776,7 +3959,7 @@ module rme_top_tb;
       "directed":     watchdog_cycles = 20000;
       "random":       watchdog_cycles = 40000;
       "flows":        watchdog_cycles = 100000;
-      "backpressure": watchdog_cycles = 100000;
+      "backpressure": watchdog_cycles = 300000;
       "malformed":    watchdog_cycles = 20000;
       "tables":       watchdog_cycles = 50000;
       "resets":       watchdog_cycles = 100000;

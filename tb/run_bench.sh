@@ -46,6 +46,7 @@ runs=(
   "+test=longstream"
   "+test=latency"
   "+test=virus"
+  "+test=config"
 )
 
 if [ "$bench_top" = rme_cluster_tb ]; then
