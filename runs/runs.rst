@@ -37,7 +37,9 @@ stopped before repair), each timed with its own estimate; their routed figures a
 extraction read back, at SS and FF in one session, not from sign-off.
 Rows cluster 26 and top 15a to top 15r are the one build's partition and
 top, from synthesis under ``make signoff``, top 15r read by the ECO round
-on the flow's extraction. The DRC column of a routed run counts the
+on the flow's extraction. Row cluster 27 is partition run 12, the
+partition with the report repair, after its clock trim, from its sign-off
+run that recorded its figures. The DRC column of a routed run counts the
 router's violations and sign-off's DRC markers in judged rules. The top's
 area holds its partitions, and its run 1a used partition views that were
 later found wrong.
@@ -132,4 +134,5 @@ later found wrong.
    top 15r      routed       -15.6      -29.6      -6.5       n/a       0      n/a                 Top run 15
    bench 3      function     n/a        n/a        n/a        n/a       n/a    n/a                 Partition bench 3
    top bench 3  function     n/a        n/a        n/a        n/a       n/a    n/a                 Top bench 3
+   cluster 27   trimmed      +5.3       0          +3.9       n/a       0, 0   13,658 (58%)        Partition run 12
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================
