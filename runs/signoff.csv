@@ -1,22 +1,22 @@
 name,figure,value
 rme_cluster,bench_cycles,5788
 rme_cluster,bench_report_latency_cycles,7
-rme_cluster,bench_report_per_kcycle,277
+rme_cluster,bench_report_per_kcycle,279
 rme_cluster,bench_scan_bytes_per_kcycle,2005
 rme_cluster,bench_virus_end_ns,6213.55
-rme_cluster,bench_virus_start_ns,3936
-rme_cluster,cell_area_um2,7104.54
-rme_cluster,core_area_um2,23374.7
-rme_cluster,die_area_um2,23374.7
+rme_cluster,bench_virus_start_ns,3935.99
+rme_cluster,cell_area_um2,7337.53
+rme_cluster,core_area_um2,23514.6
+rme_cluster,die_area_um2,23514.6
 rme_cluster,excepted_endpoints,0
 rme_cluster,exceptions,4
-rme_cluster,hold_slack_ns,0.001855
+rme_cluster,hold_slack_ns,0.003913
 rme_cluster,period_ns,1.111
-rme_cluster,power_mw,60.1117
-rme_cluster,setup_slack_ns,0.006457
-rme_cluster,synth_cells,45067
-rme_cluster,timed_endpoints,31586
-rme_cluster,wire_length_um,358601
+rme_cluster,power_mw,60.4241
+rme_cluster,setup_slack_ns,0.005343
+rme_cluster,synth_cells,45548
+rme_cluster,timed_endpoints,32022
+rme_cluster,wire_length_um,359170
 rme_top,bench_cycles,13604
 rme_top,bench_report_latency_cycles,12
 rme_top,bench_report_per_kcycle,1000
