@@ -14,8 +14,12 @@ set design rme_cluster
 read_db $database
 set db [ord::get_db]
 
-# A library takes its file's name, and one named like the old is refused
-set copy [file rootname $database]_${design}_trimmed.lef
+# A library takes its file's name, and one named like the old is refused.
+# The copy stays out of the DEF's folder, since KLayout reads every LEF
+# beside the DEF when it streams the GDS and then finds the macro twice.
+set copy_dir [file rootname $database]_block
+file mkdir $copy_dir
+set copy $copy_dir/${design}_trimmed.lef
 file copy -force $block_lef $copy
 read_lef -library $copy
 set old_lib [[$db findMaster $design] getLib]

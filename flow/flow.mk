@@ -335,10 +335,15 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha256 | $(TOP)/5_1_global_route.odb
 
 # One ECO round on the routed database (rme_top.eco.tcl), in a folder of its
 # own, since the script reads 5_2_route.odb and writes 5_3_eco.odb where it
-# runs: the partition feeds and the clock leaves evened out, then slew,
-# setup and hold repaired on the extracted wires, the top routed again, and
-# the result extracted and reported in a session of its own.
-ECO_CLOCK_LEAVES ?= 1
+# runs: the partition feeds evened out, then slew, setup and hold repaired
+# on the extracted wires, the top routed again, and the result extracted
+# and reported in a session of its own. ECO_CLOCK_LEAVES=1 evens out the
+# clock leaves ahead of the repair as well. It is off because the repair
+# times the changed clock nets on placement estimates: on top run 16 the
+# rerouted result read hold -53.3 ps at 176 scan inputs of the context
+# store, behind a beat-clock net whose routed wire added about 90 ps, and
+# 10 slew misses.
+ECO_CLOCK_LEAVES ?= 0
 ECO_ENV = $(FLOW_ENV) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER) FLOW_CORNERS="slow fast" ROUTING_TOP=M7 BUILD_DIR=$(TOP)/eco \
   ECO_CLOCK_LEAVES=$(ECO_CLOCK_LEAVES)
 

@@ -144,9 +144,9 @@ eco_report "feeds"
 
 # The tree stage evens the leaves out on placement wires, and routed they
 # spread again: top run 15's flat skew read 135.1 ps derated at SS against
-# 100 ps. Here they are evened out once more on the extracted wires, ahead
-# of the repair, which then times the new tree. ECO_CLOCK_LEAVES 0 leaves
-# them as routed.
+# 100 ps. With ECO_CLOCK_LEAVES 1 they are evened out once more on the
+# extracted wires, ahead of the repair, which then times the new tree on
+# placement estimates for the changed clock nets (the flow leaves it at 0).
 if {$::env(ECO_CLOCK_LEAVES)} {
   even_leaves $block 1.0 clkbal_eco
   eco_report "clock leaves"
