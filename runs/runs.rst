@@ -39,7 +39,9 @@ Rows cluster 26 and top 15a to top 15r are the one build's partition and
 top, from synthesis under ``make signoff``, top 15r read by the ECO round
 on the flow's extraction. Row cluster 27 is partition run 12, the
 partition with the report repair, after its clock trim, from its sign-off
-run that recorded its figures. The DRC column of a routed run counts the
+run that recorded its figures. Rows top 16a to top 16e are the top on its views,
+the routed rows read on the flow's extraction, top 16e after the ECO
+round with its clock-leaf step. The DRC column of a routed run counts the
 router's violations and sign-off's DRC markers in judged rules. The top's
 area holds its partitions, and its run 1a used partition views that were
 later found wrong.
@@ -135,4 +137,8 @@ later found wrong.
    bench 3      function     n/a        n/a        n/a        n/a       n/a    n/a                 Partition bench 3
    top bench 3  function     n/a        n/a        n/a        n/a       n/a    n/a                 Top bench 3
    cluster 27   trimmed      +5.3       0          +3.9       n/a       0, 0   13,658 (58%)        Partition run 12
+   top 16a      clock tree   +10.0      0          +0.09      n/a       n/a    104,523 (87%)       Top run 16
+   top 16g      global rt.   -22.0      -44.5      +5.0       0         n/a    104,703 (87%)       Top run 16
+   top 16r      routed       -62.8      -334.3     -4.1       n/a       0      n/a                 Top run 16
+   top 16e      ECO          +2.1       0          -53.3      n/a       0      n/a                 Top run 16
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================
