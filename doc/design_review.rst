@@ -213,7 +213,8 @@ layouts and documents of partition run 10 and top run 13.
      - ``make images`` on the final databases of partition run 10 and top
        run 13: ``runs/rme_top_final.png``, ``runs/rme_top_grid.png``,
        ``runs/rme_cluster_final.png`` and ``runs/rme_cluster_grid.png``,
-       drawn again from partition run 11 and top run 15
+       the top's drawn again from top run 15 and the partition's from
+       partition run 12
    * - DR-19
      - The specification kept the planned 25,000 instances a partition and
        12,000 for the top, about 112,000 in all, while the layouts hold
