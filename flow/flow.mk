@@ -362,16 +362,20 @@ $(TOP)/eco/5_3_eco.odb: $(TOP)/eco/5_3_eco.sha256 | $(TOP)/5_2_route.odb
 # sinks, the partition feeds among them, are brought in by SLVT twins of
 # their clock cells, and the last hold misses are mended the same way.
 # The partition instances then take the trimmed abstract as their master
-# (block_master.tcl)
+# (block_master.tcl). Hold and slew misses left after the trim are mended
+# by SLVT twins as well (last_fix.tcl), ahead of the master change.
+FIX_MARGINS := FIX_HOLD_MARGIN=1.0 FIX_SETUP_MARGIN=5.0
 TRIM_ENV = $(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
   BLOCK_VIEWS=$(CLUSTER_TRIM) TOP_CLOCK=1 TRIM_SOURCE=$(TOP)/eco/5_3_eco.odb TRIM_SPEF=$(TOP)/eco/5_3_eco_check.spef \
   TRIM_JUDGE_CORNERS="$(TRIM_JUDGE)"
 
 $(TOP)/5_3_eco.sha256: flow-always $(TOP)/eco/5_3_eco.sha256 $(CLUSTER_TRIM)/abstract.sha256
-	$(call digest,$(TOP)/eco/5_3_eco.sha256 $(CLUSTER_TRIM)/abstract.sha256 $(TOP_SDC) flow/libraries.tcl flow/top_clock.tcl flow/clock_trim.tcl flow/block_master.tcl,slow fast $(TRIM_MARGINS) $(TRIM_JUDGE))
+	$(call digest,$(TOP)/eco/5_3_eco.sha256 $(CLUSTER_TRIM)/abstract.sha256 $(TOP_SDC) flow/libraries.tcl flow/top_clock.tcl flow/clock_trim.tcl flow/last_fix.tcl flow/block_master.tcl,slow fast $(TRIM_MARGINS) $(TRIM_JUDGE) $(FIX_MARGINS))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | $(TOP)/eco/5_3_eco.odb $(CLUSTER_TRIM)/rme_cluster.lef
 	$(call trim_sessions,$(TRIM_ENV),$(TOP))
+	$(FLOW_ENV) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER_TRIM) FLOW_CORNERS="slow fast" FIX_DATABASE=$@ \
+	  FIX_SPEF=$(TOP)/eco/5_3_eco_check.spef $(FIX_MARGINS) $(OPENROAD) flow/last_fix.tcl > $(TOP)/last_fix.log 2>&1
 	$(FLOW_ENV) BLOCK_DATABASE=$@ BLOCK_LEF=$(CLUSTER_TRIM)/rme_cluster.lef \
 	  $(OPENROAD) flow/block_master.tcl > $(TOP)/block_master.log 2>&1
 
