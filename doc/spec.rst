@@ -599,7 +599,7 @@ uses S = 6.
 
 The plan's top was a near-square of about 292 um by 292 um, with a spine
 about 42 um wide for about 12,000 cells of the top's own. The top is
-357.696 um wide and 335.88 um tall (an aspect ratio of 1.07). It is larger
+359.424 um wide and 335.88 um tall (an aspect ratio of 1.07). It is larger
 than the plan because the partitions are (section 7.2) and because the
 spine is 69.12 um wide: the top has about 40,000 cells of its own, 9,900 of
 them flops, and with the 42 um spine its global route overflowed by about
@@ -637,10 +637,10 @@ core, the partition needs about 23,400 um2. Its height was chosen so that
 the top was square with the plan's 42 um spine, where twice the partition
 width plus the spine equals twice the height plus the 12 um channel. That
 gives a partition 162.0 um tall (a whole number of 2.16 um macro steps).
-Its width follows from the synthesized area at each rebuild: 144.72 um in
-partition run 6 and 144.288 um in partition run 7, whose netlist is a
-little smaller. With the wider spine of section 7.1 the top is 7% wider
-than tall.
+Its width follows from the synthesized area at each rebuild: 145.152 um
+for the present RTL (partition run 12), 0.6% above the width at RTL
+freeze. With the wider spine of section 7.1 the top is 7% wider than
+tall.
 
 The eight SRAMs stand in a wall of three columns along the edge away from
 the spine, 62.2 um deep with the last pin channel. The columns are, from

@@ -85,8 +85,9 @@ The RTL change moves these figures by design, so the run with
    Mutants, control mutants        96.7%, 90.0%        96.7%, 90.0%
    ==============================  ==================  ==================
 
-The outline is unchanged, so the partition meets its locked outline goal
-with no part of the 1% allowed for a change after freeze. The mutant
+The outline is partition run 11's, 145.152 um by 162.0 um, 0.6% wider
+than the 144.288 um of the partition at RTL freeze, and inside the locked
+outline goal of 23,600 um2, which allows 1% for a change after freeze. The mutant
 survivors are the three of the pending list (7, 102 and 106).
 
 4 Misses and open items

@@ -41,7 +41,10 @@ on the flow's extraction. Row cluster 27 is partition run 12, the
 partition with the report repair, after its clock trim, from its sign-off
 run that recorded its figures. Rows top 16a to top 16e are the top on its views,
 the routed rows read on the flow's extraction, top 16e after the ECO
-round with its clock-leaf step. The DRC column of a routed run counts the
+round with its clock-leaf step. Rows top 17e and top 17t are top run 17's
+ECO round without that step and its trim, on the flow's extraction, and
+row top 17a its result after the last fix, from its sign-off run that
+recorded its figures. The DRC column of a routed run counts the
 router's violations and sign-off's DRC markers in judged rules. The top's
 area holds its partitions, and its run 1a used partition views that were
 later found wrong.
@@ -141,4 +144,7 @@ later found wrong.
    top 16g      global rt.   -22.0      -44.5      +5.0       0         n/a    104,703 (87%)       Top run 16
    top 16r      routed       -62.8      -334.3     -4.1       n/a       0      n/a                 Top run 16
    top 16e      ECO          +2.1       0          -53.3      n/a       0      n/a                 Top run 16
+   top 17e      ECO          -46.1      -184.6     -0.6       n/a       0      n/a                 Top run 17
+   top 17t      trimmed      +16.5      0          -0.55      n/a       0      n/a                 Top run 17
+   top 17a      last fix     +16.5      0          +1.66      n/a       0, 0   104,756 (87%)       Top run 17
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================
