@@ -146,23 +146,40 @@ of the repaired RTL), coverage and the mutant draw passed.
    ``check-flat-timing``       PASS    6 of 6 sessions; worst hold 1.7 ps at FF, worst
                                        setup 9.1 ps at SS, both in the func mode
                                        (-0.6 ps hold at FF before the last fix)
-   ``check-slvt-share``        PASS    0.73% partition, 0.39% top, 0.67% flat (before
-                                       the last fix's three twins)
-   ``check-utilization``       PASS    read before the last fix, which moves no cell
-   ``check-scan-shift``        PASS    top 10 chains, 4,698 shift cycles (before the
-                                       last fix, which changes no connection)
+   ``check-slvt-share``        PASS    0.73% partition, 0.40% top, 0.67% flat
+   ``check-utilization``       PASS    53.9% of the partition core with scan flops;
+                                       channels 11.88 um
+   ``check-scan-shift``        PASS    partition 8 chains, 1,199 shift cycles; top 10
+                                       chains, 4,698 shift cycles
    ==========================  ======  =====================================================
 
-Section 7 of this record gives the full ``make signoff`` of the result.
+The clock-tree and flat-timing rows are from those checks run by hand on
+the result beside its sign-off run; the others, and section 7, are from
+``make signoff``.
 
 7 Make signoff
 ==============
 
-``make -j3 signoff`` in the build's checkout at commit 1c5e73b, which
-runs both sign-off runs and every own check on the result, had not ended
-when this section was written. Its partition part passed (SIGNOFF PASS
-rme_cluster, 29 checks passed), and so did the four-state, SLVT-share and
-utilization checks; its clock-tree check failed as in section 6.
+``make -j3 signoff`` in the build's checkout at commit 1c5e73b ran both
+sign-off runs and every own check on the result, from 17:04 to 18:15,
+and ended with ``signoff: FAIL status-check-clock-tree``::
+
+    signoff-rme_cluster: exit 0, SIGNOFF PASS rme_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff-rme_top: exit 0, SIGNOFF PASS rme_top: 31 passed; not applicable: frozen, antenna, faults
+    status-check-four-state: exit 0, four_state: PASS rtl netlist
+    status-check-virus-reads: exit 0, virus_reads: PASS every lane SRAM read in every cycle of both power windows
+    status-check-slvt-share: exit 0, slvt_share: PASS every level and the flat design within 28.0%
+    status-check-utilization: exit 0, utilization: PASS
+    status-check-scan-shift: exit 0, scan_shift: PASS 10 chains, 4698 shift cycles
+    status-check-clock-tree: exit 2
+    status-check-flat-timing: exit 0, flat_timing: PASS setup and hold met in every mode at every corner
+    status-check-ir-combined: exit 0, ir_combined: PASS both rails within 3% of 0.7 V at 1.25 times the virus power
+
+The top's part now includes the record check, which passes against the
+figures that the ``--record`` run wrote. The clock-tree and flat-timing
+checks gave the figures of section 6 again. The combined IR check reads
+2.28% on VDD and 2.17% on VSS at 1.25 times the virus power, with no 20
+um region above 2.5%.
 
 8 Open after this run
 =====================

@@ -16,7 +16,7 @@ leaves in the same cycle not counted against the room) and five cycles
 between table commands, so that a fill's row writes fall on the four
 slots in turn. Both levels of this RTL are routed to GDS and signed off:
 the partition (partition run 12) with SIGNOFF PASS and 29 checks passed,
-and the top (top run 17) with SIGNOFF PASS and 30 (runs: cluster 27, top
+and the top (top run 17) with SIGNOFF PASS and 31 (runs: cluster 27, top
 17a). The project's own clock-tree check misses two of its limits by a
 few picoseconds (section State). The result is rebuilt by make at commit
 1c5e73b, on which `make signoff` ran (run record "Top run 17").
@@ -55,11 +55,11 @@ record "Top bench 3", CI on commit df3c9ba and top run 17's sign-off.
 | SLVT share | 28% at most | 0.73% partition, 0.40% top, 0.67% flat (partition run 12, top run 17) | `make check-slvt-share` |
 | Static IR inside the partition, virus power | 0.5% per rail | 0.279% VDD, 0.292% VSS (60.4 mW, the partition bench's virus run) | runs: cluster 27 |
 | Static IR in the top, virus power | 1.9% per rail | 1.54% VDD, 1.45% VSS (sign-off passes, 272.4 mW) | runs: top 17a |
-| Static IR at 1.25 times virus power, both levels | 3% per rail | 2.27% VDD, 2.12% VSS, no 20 um region above 2.5% (top run 13 with partition run 10) | `make check-ir-combined`, runs: top 13a |
+| Static IR at 1.25 times virus power, both levels | 3% per rail | 2.28% VDD, 2.17% VSS, no 20 um region above 2.5% (top run 17 with partition run 12) | `make check-ir-combined`, runs: top 17a |
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration, top run 17's sign-off and CI on commit df3c9ba); 100% lines, 100% branches (partition configuration, by its own bench alone) | signoff `coverage`, runs: cluster 27, top 17a |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw, top run 17's sign-off and CI on commit df3c9ba), whose four survivors are proved by `make formal` to change no port; 29 of 30, 18 of 20 (partition draw, by its own bench alone, as at a release), whose three survivors are proved to change no port | signoff `mutants`, `make proofs`, `make formal`, runs: cluster 27, top 17a, partition bench 3 |
 | Bench time | 12 runs under 40 s | 15.1 s of CPU for the top's 12 runs on the repaired RTL, outside sign-off (25.5 s in top run 10's sign-off before the repairs); 2.4 s for the partition's 12 | signoff `bench`, run records "Top bench 3", "Partition bench 2" |
-| CI time | about 20 minutes | 21 min 45 s in a clean clone of commit df3c9ba, 5 jobs passed, niced beside the top's ECO route on 12 threads (the partition's job now with coverage and mutants); 9 min 11 s in a clean clone of commit 665ee0e and 12 min 41 s for commit c3e95ff, 5 jobs passed each time, beside detailed routes on 10 to 14 threads (about 29 min for commit 974e01e, niced, beside a detailed route and mutant and bench runs) | `.ci/run` |
+| CI time | about 20 minutes | 9 min 39 s in a clean clone of commit 0b2fb22, 5 jobs passed, niced beside `make -j3 signoff`; 21 min 45 s for commit df3c9ba, niced beside the top's ECO route on 12 threads; 9 min 11 s in a clean clone of commit 665ee0e and 12 min 41 s for commit c3e95ff, 5 jobs passed each time, beside detailed routes on 10 to 14 threads (about 29 min for commit 974e01e, niced, beside a detailed route and mutant and bench runs) | `.ci/run` |
 
 ## State
 
@@ -83,9 +83,9 @@ mutant survivors (`make proofs`, `make formal`), coverage, the constraints
 by mode, the sign-off configuration, the flow stages from synthesis to
 GDS and views (`make flow`, `make handoff`, `make signoff`), both levels
 of the repaired RTL with their full sign-off runs (partition run 12 and
-top run 17, SIGNOFF PASS each), and every own check of the routed levels
-but the clock tree's (run record "Top run 17"). CI runs coverage and
-mutants for both levels.
+top run 17, SIGNOFF PASS each under `make signoff`), and every own check
+of the routed levels but the clock tree's (run record "Top run 17"). CI
+runs coverage and mutants for both levels.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -96,7 +96,9 @@ Open, each with its figure in `signoff/pending`:
   from lane 3's near registers of the top to the partition's latest
   register. The last fix brought those registers 3.1 ps earlier (105.2 ps
   before it) to mend a hold miss of 0.55 ps that sign-off failed. Both
-  need a new partition clock tree, which was not attempted.
+  need a new partition clock tree, which was not attempted. `make
+  signoff` therefore ends with `signoff: FAIL status-check-clock-tree`,
+  every other part passing.
 - The top's global-route fault (`top_eco_route`, a `tool:` row, tried
   again on 2026-12-29 with the same result), the sizes above the plan,
   the top draw's four mutant survivors, which sign-off counts although
