@@ -14,11 +14,12 @@ central spine. The spine holds the shared logic and three SRAMs (the two
 context-store SRAMs north and south of the die centre and the report-queue
 SRAM at the centre). The ports, registers and word formats are given in the
 interface specification, and the floorplan in the specification, section 7.
-The figures in these notes are from partition run 10 and top run 13, which
-the sign-off command passes at both levels. They do not come from one
-build of both levels, and the README lists what is still open.
+The figures in these notes are from partition run 12 and top run 17, of
+the RTL with the report-buffer and command-spacing repairs, which the
+sign-off command passes at both levels. The README lists what is still
+open.
 
-The floorplan of top run 15, the one build's top, is shown below. The partitions are drawn as
+The floorplan of top run 17 is shown below. The partitions are drawn as
 their abstracts (green) and the SRAMs in yellow. The nets of the west,
 east and south pins are drawn in colour, and the power grid and every
 other net are hidden.
@@ -53,41 +54,42 @@ middle.
 ``clk`` is the 900 MHz core clock (1.111 ns). The block's tree runs from the
 ``clk`` pin through the top's tree to the partition pins and on through
 each partition's tree to every flip-flop and SRAM. The insertion delay to
-publish is listed below, read on the extracted wires of top run 13 with
-partition run 10 by the project's clock-tree check (``make
+publish is listed below, read on the extracted wires of top run 17 with
+partition run 12 by the project's clock-tree check (``make
 check-clock-tree``). The latest sink is the insertion delay, and the
 earliest sink is the latest less the skew. The derated figures take the
 5% early and late derates of sign-off.
 
-.. table:: Insertion delay from the ``clk`` pin to every flip-flop and SRAM (39,548 sinks; top run 13 with partition run 10)
+.. table:: Insertion delay from the ``clk`` pin to every flip-flop and SRAM (39,981 sinks; top run 17 with partition run 12)
 
    ======  ===============  =============  ===============  =============
    Corner  Latest, nominal  Skew, nominal  Latest, derated  Skew, derated
    ======  ===============  =============  ===============  =============
-   SS      477.3 ps         46.0 ps        501.1 ps         91.4 ps
-   TT      379.6 ps         52.7 ps        398.6 ps         88.0 ps
-   FF      323.9 ps         58.6 ps        340.1 ps         88.1 ps
+   SS      515.0 ps         59.8 ps        540.8 ps         108.3 ps
+   TT      403.1 ps         55.0 ps        423.2 ps         92.5 ps
+   FF      343.3 ps         60.7 ps        360.4 ps         92.0 ps
    ======  ===============  =============  ===============  =============
 
 The limit is 595 ps of insertion and 100 ps of skew at every corner. The
+skew at SS misses it by 8.3 ps (README, section State). The
 chip's tree balances the packet buffer and the queue manager against this
 latency.
-Inside the block, the top's tree reaches the four partition pins at 198.8
-to 201.9 ps at SS (nominal), and each partition's tree reaches its sinks
-at 240.0 to 271.8 ps from its own pin.
+Inside the block, the top's tree reaches the four partition pins at 205.2
+to 207.8 ps at SS (nominal), and each partition's tree reaches its sinks
+at 265.6 to 304.2 ps from its own pin, 4.2 ps over its budget of 300 ps.
 
 The port budgets of section 3.1 count from the mean clock arrival at the
-port registers. Sign-off of top run 13 gives that arrival and the spread
+port registers. Sign-off of top run 17 gives that arrival and the spread
 of the 460 core-domain port registers about it, listed below.
 
-.. table:: Core-domain port registers (sign-off of top run 13)
+.. table:: Core-domain port registers (sign-off of top run 17)
 
    ======  ============  ===============================
    Corner  Mean arrival  Largest distance from the mean
    ======  ============  ===============================
-   SS      473.7 ps      14.7 ps
-   TT      358.8 ps      18.1 ps
-   FF      292.6 ps      26.7 ps
+   SS      505.4 ps      17.7 ps
+   TT      381.3 ps      12.4 ps
+   FF      309.3 ps      9.6 ps
    ======  ============  ===============================
 
 2.2 APB clock
@@ -96,16 +98,16 @@ of the 460 core-domain port registers about it, listed below.
 ``pclk`` runs at 100 MHz and is asynchronous to ``clk``. Its tree lies in
 the top alone, near the south pins, and clocks the APB staging registers,
 the request side of the crossing and chain 9 (95 flip-flops in all). Its
-arrival at its 88 port registers is listed below.
+arrival at its 89 port registers is listed below.
 
-.. table:: APB-domain port registers (sign-off of top run 13)
+.. table:: APB-domain port registers (sign-off of top run 17)
 
    ======  ============  ===============================
    Corner  Mean arrival  Largest distance from the mean
    ======  ============  ===============================
-   SS      124.3 ps      3.2 ps
-   TT      91.8 ps       2.3 ps
-   FF      73.5 ps       2.0 ps
+   SS      126.9 ps      4.4 ps
+   TT      93.8 ps       2.7 ps
+   FF      75.1 ps       1.8 ps
    ======  ============  ===============================
 
 2.3 Resets
@@ -196,9 +198,7 @@ section 6.
 ----------------
 
 The limits below follow from the design and hold for every use. The
-figures are from the top bench in the sign-off of top run 13, except those
-of ``test=backpressure``, which are from the bench on the RTL with the
-11-entry lane report buffer and the five-cycle table command spacing.
+figures are from the top bench in the sign-off of top run 17.
 
 .. table:: Known limits
 
@@ -227,8 +227,8 @@ of ``test=backpressure``, which are from the bench on the RTL with the
                                         open flows and each slot refilled within 64
                                         cycles, which one beat of each of 32 flows in turn
                                         meets (interface specification, section 3.3):
-                                        8,000 bytes per 1,000 cycles (``test=virus``)
-   bursts                               two-beat bursts of all 32 flows in turn scan 7,754
+                                        7,992 bytes per 1,000 cycles (``test=virus``)
+   bursts                               two-beat bursts of all 32 flows in turn scan 7,760
                                         bytes per 1,000 cycles, which no target judges; a
                                         burst of one flow on an idle block is taken five
                                         beats at once and then one beat every 64 cycles
@@ -247,10 +247,10 @@ of ``test=backpressure``, which are from the bench on the RTL with the
 The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal (0.63 V at
 the slow corner). The block's grid is fed by bumps on a 50 um pitch over
 the whole block, 7 columns by 6 rows, with VDD and VSS in a checkerboard
-(21 bumps each). In block coordinates the bump centres lie at x = 28.848 +
+(21 bumps each). In block coordinates the bump centres lie at x = 29.712 +
 50i and y = 42.94 + 50j, with VDD where i + j is even. Each bump joins the
 M9 straps of its rail under its 16 um pad. The grid ends in M9 straps 2 um
-wide at a 7.2 um pitch over the whole block, 49 of VDD and 50 of VSS, on
+wide at a 7.2 um pitch over the whole block, 50 of each rail, on
 M8 straps of the same size across them. The IR figures below hold for
 this bump pattern, and a chip that places its bumps otherwise must run the
 static IR analysis again.
@@ -267,10 +267,10 @@ The power and drop of the power-virus run are listed below. The limit is
    ======================  ==========================  ================  ================  ======================================
    Level                   Virus power                 Drop VDD          Drop VSS          Run
    ======================  ==========================  ================  ================  ======================================
-   partition               60.1 mW, one copy           0.344%            0.296%            sign-off of partition run 10
-   top                     271.5 mW, the whole block   1.46%             1.40%             sign-off of top run 13
-   both levels, combined   1.25 times the virus power  2.27%             2.12%             ``make check-ir-combined``, top run 13
-                                                                                           with partition run 10
+   partition               60.4 mW, one copy           0.279%            0.292%            sign-off of partition run 12
+   top                     272.4 mW, the whole block   1.54%             1.45%             sign-off of top run 17
+   both levels, combined   1.25 times the virus power  2.28%             2.17%             ``make check-ir-combined``, top run 17
+                                                                                           with partition run 12
    ======================  ==========================  ================  ================  ======================================
 
 The virus power is read over the window of the bench's ``test=virus`` run,
@@ -303,29 +303,27 @@ which ``test_si[k]`` and ``test_so[k]`` end. The flip-flop's output inverts,
 so a chain inverts once for every flip-flop that it passes. Chains 0 to 7
 each pass the same chain of all four partitions, and no chain mixes clock
 domains. The lengths are listed below, as the scan shift check traced
-them on top run 13 with partition run 10 (``make check-scan-shift``).
+them on top run 17 with partition run 12 (``make check-scan-shift``).
 
 .. table:: Scan chains
 
    ======  ====================================  ============  ==========
    Chain   Contents                              Flip-flops    Parity
    ======  ====================================  ============  ==========
-   0 to 6  chain k of each partition and part    4,392 each    even
+   0 to 7  chain k of each partition and part    4,438 each    even
            of the top's core domain
-   7       chain 7 of each partition and part    4,376         even
-           of the top's core domain
-   8       the rest of the top's core domain     4,393         odd
+   8       the rest of the top's core domain     4,442         even
    9       the ``pclk`` domain                   95            odd
    ======  ====================================  ============  ==========
 
 Shift runs with ``test_mode`` and ``test_se`` at 1 and both clocks at
-100 MHz, so a load of the longest chain takes 4,393 cycles (43.9 us).
+100 MHz, so a load of the longest chain takes 4,442 cycles (44.4 us).
 While ``test_se`` is 1 every clock gate is open and every SRAM chip enable
 is held low. Capture uses the function-mode constraints with ``test_se``
 at 0. ``test_mode`` is 1 in every test mode and 0 in function mode, and
 the constraints use it to choose the mode. No logic of this version
-reads it. Shift mode is signed off at 100 MHz, with setup +371.9 ps at SS
-and hold +4.9 ps at FF in top run 13. The scan shift check shifts 256 bits
+reads it. Shift mode is signed off at 100 MHz, with setup +367.5 ps at SS
+and hold +1.7 ps at FF in top run 17. The scan shift check shifts 256 bits
 through every chain of the final netlists and reads them back.
 
 6 Hand-off views
@@ -336,7 +334,7 @@ through every chain of the final netlists and reads them back.
 
 ``make handoff`` builds the views of both levels into ``build/handoff``
 from their final layouts, and then reads them back (section 6.3). The
-figures in this section are from top run 13 with partition run 10. The
+figures in this section are from top run 17 with partition run 12. The
 views are listed below.
 
 .. table:: Hand-off views
@@ -380,8 +378,9 @@ in fF, the units of the kit's Liberty.
 Note the following limits of these files:
 
 * Sign-off picks the reference pins again at each corner. At the fast
-  corner of top run 13 it names other registers for both clocks of the
-  top's function mode than the slow corner does.
+  corner of top run 13 it named other registers for both clocks of the
+  top's function mode than the slow corner did; top run 17 was not read
+  for this.
 * The top's constraints derate the top's own macros by 10%. In a flat run
   with them, the partition's ``fakeram7_256x32`` and ``fakeram_256x64``
   get the 5% derate of every cell. The project's flat timing check reads
@@ -407,8 +406,8 @@ parasitics. ``make check-handoff-views-selftest`` runs the script on a
 copy of the views with five faults and requires each to be reported.
 
 The sessions time each level with its views, which gives the worst slack
-below in function mode. The sign-off figures are those of top run 13
-(runs: top 13a) and partition run 10 (runs: cluster 25).
+below in function mode. The sign-off figures are those of top run 17
+(runs: top 17a) and partition run 12 (runs: cluster 27).
 
 .. table:: Function-mode slack of the views read back, against sign-off (ps)
 
@@ -416,16 +415,16 @@ below in function mode. The sign-off figures are those of top run 13
    Level        Source              Setup    Hold     Hold
                                     SS       SS       FF
    ===========  ==================  =======  =======  =======
-   rme_top      hand-off views      10.9     8.3      2.8
-   rme_top      sign-off            10.9     8.3      4.9
-   rme_cluster  hand-off views      6.5      13.8     0.7
-   rme_cluster  sign-off            6.5      13.8     1.9
+   rme_top      hand-off views      16.5     10.3     1.1
+   rme_top      sign-off            16.5     10.3     1.7
+   rme_cluster  hand-off views      5.3      12.2     2.5
+   rme_cluster  sign-off            5.3      12.2     3.9
    ===========  ==================  =======  =======  =======
 
-At SS the views give sign-off's figures. At FF hold reads up to 2.1 ps
-lower, and at TT up to 0.8 ps lower. With the reference pins that the
-fast corner picks, the top's hold at FF still reads 2.8 ps, so the
-difference does not come from those pins. Sign-off extracts parasitics
+At SS the views give sign-off's figures. At FF hold reads up to 1.4 ps
+lower, and at TT up to 0.8 ps lower. On top run 13, with the reference
+pins that the fast corner picks, the top's hold at FF still read the
+views' figure, so the difference did not come from those pins. Sign-off extracts parasitics
 of its own, one set for every corner as the flow does, after it sets a
 resistance on each cut layer. That setting is not the cause: set the same
 way on partition run 11's final database, it gave a byte-identical SPEF.
@@ -445,40 +444,41 @@ input must be stable, and a negative setup lets the input change after
 that edge. The outputs give their latest and earliest change after the
 edge. Each figure is the worst over the group's ports. The table is
 written by ``scripts/checks/port_timing.tcl`` (``make
-handoff-port-timing``) into ``build/port_timing/port_timing.rst``.
+handoff-port-timing``) into ``build/port_timing/port_timing.rst``; the
+table below is that file of top run 17.
 
 .. table:: Port timing of the Liberty model and the flat layout
 
    ============================  ================  =======  =======  =======  =======  =======  =======
    Ports (clock)                 Figure (ps)       SS lib   SS flat  TT lib   TT flat  FF lib   FF flat
    ============================  ================  =======  =======  =======  =======  =======  =======
-   ingress (clk)                 input setup       -104.4   -104.4   -120.6   -120.6   -122.9   -122.9
-   ingress (clk)                 input hold        348.7    348.7    267.1    267.1    225.1    225.1
-   ingress (clk)                 output, latest    908.0    910.2    695.7    697.8    569.8    571.9
-   ingress (clk)                 output, earliest  896.6    657.0    688.4    488.1    563.7    386.5
-   reports (clk)                 input setup       -15.2    -15.2    -36.1    -36.1    -43.5    -43.5
-   reports (clk)                 input hold        285.4    285.4    225.4    225.4    191.9    191.9
-   reports (clk)                 output, latest    962.1    964.1    724.8    726.6    587.0    588.8
-   reports (clk)                 output, earliest  652.5    634.2    490.7    478.3    396.7    387.7
-   APB (pclk)                    input setup       109.3    109.3    75.8     75.8     56.9     56.9
-   APB (pclk)                    input hold        51.8     51.8     40.3     40.3     37.3     37.3
-   APB (pclk)                    output, latest    274.6    275.8    195.5    196.7    151.7    152.7
-   APB (pclk)                    output, earliest  235.0    227.4    170.2    164.6    131.8    128.0
-   test chains 0 to 8 (clk)      input setup       -225.4   -225.4   -164.6   -164.6   -126.0   -126.0
-   test chains 0 to 8 (clk)      input hold        355.6    355.6    273.5    273.5    225.8    225.8
-   test chains 0 to 8 (clk)      output, latest    786.2    790.5    586.2    589.9    476.6    479.9
-   test chains 0 to 8 (clk)      output, earliest  666.2    647.6    505.6    492.4    411.7    401.9
-   test chain 9 (pclk)           input setup       7.2      7.2      -1.5     -1.5     -5.2     -5.2
-   test chain 9 (pclk)           input hold        32.9     32.9     27.6     27.6     26.3     26.3
-   test chain 9 (pclk)           output, latest    261.7    262.2    185.2    185.7    141.6    142.1
-   test chain 9 (pclk)           output, earliest  258.2    250.2    183.8    178.6    141.0    137.4
+   ingress (clk)                 input setup       -92.2    -92.2    -95.1    -95.1    -92.9    -92.9
+   ingress (clk)                 input hold        386.7    386.7    299.3    299.3    250.3    250.3
+   ingress (clk)                 output, latest    934.9    936.7    722.4    724.0    596.8    598.4
+   ingress (clk)                 output, earliest  920.9    681.9    711.0    506.0    586.7    402.7
+   reports (clk)                 input setup       -41.2    -41.2    -50.0    -50.0    -48.6    -48.6
+   reports (clk)                 input hold        317.8    317.8    241.3    241.3    197.1    197.1
+   reports (clk)                 output, latest    975.2    977.4    735.5    737.5    595.8    597.8
+   reports (clk)                 output, earliest  675.5    656.2    505.9    492.9    407.1    397.4
+   APB (pclk)                    input setup       107.6    107.6    74.4     74.4     55.6     55.6
+   APB (pclk)                    input hold        53.4     53.4     41.5     41.5     38.3     38.3
+   APB (pclk)                    output, latest    266.4    267.0    190.1    190.8    147.9    148.5
+   APB (pclk)                    output, earliest  232.0    226.4    167.9    164.4    130.9    128.5
+   test chains 0 to 8 (clk)      input setup       -260.0   -260.0   -215.5   -215.5   -168.3   -168.3
+   test chains 0 to 8 (clk)      input hold        384.6    384.6    293.8    293.8    244.5    244.5
+   test chains 0 to 8 (clk)      output, latest    801.6    806.2    598.2    601.8    485.5    488.9
+   test chains 0 to 8 (clk)      output, earliest  722.8    703.7    544.0    529.9    437.0    426.4
+   test chain 9 (pclk)           input setup       17.7     17.7     6.6      6.6      0.6      0.6
+   test chain 9 (pclk)           input hold        18.1     18.1     17.3     17.3     19.1     19.1
+   test chain 9 (pclk)           output, latest    279.9    280.8    197.3    198.2    149.9    150.8
+   test chain 9 (pclk)           output, earliest  274.9    267.5    195.6    190.7    149.7    146.6
    ============================  ================  =======  =======  =======  =======  =======  =======
 
 The input figures of the model and the flat design agree to 0.1 ps. The
-model's latest output change is up to 4.3 ps early (test chains 0 to 8 at
+model's latest output change is up to 4.6 ps early (test chains 0 to 8 at
 SS). The model holds one delay for each output arc, which follows the
 latest path, so its earliest output change is far too late where a port
-is also reached by a shorter path: 239.6 ps at SS for ``s_axis_tready``.
+is also reached by a shorter path: 239.0 ps at SS for the ingress group.
 The hold of a receiving register must therefore be checked against the
 flat figures of this table, or against the netlist and parasitics.
 

@@ -1193,18 +1193,18 @@ sign-off pending list or in the README with its figure.
    ==================================  ================================================
    Point                               State
    ==================================  ================================================
-   partition size                      51,263 placed cells against 25,000 planned,
-                                       about 51,000 when corrected from synthesis
-                                       (section 6.3)
-   top size                            46,557 own cells against 12,000 planned,
-                                       about 47,000 when corrected from synthesis
-                                       (section 6.3)
-   clock trees                         the flat skew meets its limit at every corner
-                                       (91.4 ps derated at SS, top run 13); the
-                                       nominal target of 50 ps is met at SS
-                                       (46.0 ps) and missed at TT (52.7 ps) and FF
-                                       (58.6 ps)
-   top constraints                     the slew limit on every pin stands in a file
-                                       of its own until the next run of the top
-                                       from synthesis
+   partition size                      53,543 placed cells against 25,000 planned
+                                       (partition run 12), about 51,000 when
+                                       corrected from synthesis (section 6.3)
+   top size                            45,837 own cells against 12,000 planned
+                                       (top run 17), about 47,000 when corrected
+                                       from synthesis (section 6.3)
+   clock trees                         the partition's tree reaches 304.2 ps from
+                                       its pin at SS against its budget of 300 ps,
+                                       and the flat skew at SS is 108.3 ps derated
+                                       against 100 ps (top run 17 with partition
+                                       run 12); TT (92.5 ps) and FF (92.0 ps) meet
+                                       the limit, and the nominal target of 50 ps
+                                       is missed at every corner (59.8, 55.0 and
+                                       60.7 ps)
    ==================================  ================================================
