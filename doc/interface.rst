@@ -284,7 +284,9 @@ access in the reset cases is given below.
    Case                                                                                         Outcome
    ===========================================================================================  =======================================
    APB domain in reset                                                                          ``apb_pready`` is 0, the access waits
-   core domain in reset, or out of it for less than 2 ``pclk`` periods, when the access starts  ends with ``apb_pslverr``, no effect
+   core domain in reset when the access starts                                                  ends with ``apb_pslverr``, no effect
+   core domain out of reset for less than 2 ``pclk`` periods when the access starts             ends with ``apb_pslverr`` and no effect,
+                                                                                                or completes normally
    core domain enters reset during the access                                                   ends with ``apb_pslverr``; a write may
                                                                                                 or may not have taken effect
    APB domain enters reset during the access                                                    the access is abandoned; a write takes
