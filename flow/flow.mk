@@ -202,12 +202,29 @@ endef
 CLUSTER_TRIM_ENV = $(FLOW_ENV) BUILD_DIR=$(CLUSTER_TRIM) SDC_FILE=$(CLUSTER_SDC) TRIM_SOURCE=$(CLUSTER)/5_3_eco.odb \
   TRIM_JUDGE_CORNERS="$(TRIM_JUDGE)"
 
+# Clock ceiling (clock_ceiling.tcl) after the trim, on the trim's wires:
+# the sinks still late are brought under a ceiling by SLVT twins of their
+# own clock cells. The spread is counted from the earliest sink's early
+# arrival at SS to the ceiling on late ones. After partition run 12's trim
+# the sinks lay 271.4 to 341.3 ps, which the clock-tree check read as
+# 304.2 ps nominal from the pin against 300, and the flat skew at SS as
+# 108.3 ps against 100 with the partition's latest sink last; 59 ps brings
+# that sink 10.9 ps in.
+# Setup may fall to 4 ps here: at 5 ps the last two balance buffers above
+# lane 0's report entry 7 stayed LVT (setup 4.89 and 4.69 ps with their
+# twins), which left that entry's 14 sinks 3.5 ps over the ceiling.
+CLUSTER_CEIL_MARGINS := CEIL_HOLD_MARGIN=1.0 CEIL_SETUP_MARGIN=4.0
+CLUSTER_CEIL_SPREAD := 59
+
 $(CLUSTER_TRIM)/5_3_eco.sha256: flow-always $(CLUSTER)/5_3_eco.sha256
-	$(call digest,$(CLUSTER)/5_3_eco.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/clock_trim.tcl,slow fast $(TRIM_MARGINS) $(TRIM_JUDGE))
+	$(call digest,$(CLUSTER)/5_3_eco.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/clock_trim.tcl flow/clock_ceiling.tcl,slow fast $(TRIM_MARGINS) $(TRIM_JUDGE) $(CLUSTER_CEIL_MARGINS) $(CLUSTER_CEIL_SPREAD))
 
 $(CLUSTER_TRIM)/5_3_eco.odb: $(CLUSTER_TRIM)/5_3_eco.sha256 | $(CLUSTER)/5_3_eco.odb
 	$(CLUSTER_TRIM_ENV) FLOW_CORNERS=slow TRIM_STEP=extract $(OPENROAD) flow/clock_trim.tcl > $(CLUSTER_TRIM)/clock_trim_extract.log 2>&1
 	$(call trim_sessions,$(CLUSTER_TRIM_ENV),$(CLUSTER_TRIM))
+	$(FLOW_ENV) SDC_FILE=$(CLUSTER_SDC) FLOW_CORNERS="slow fast" CEIL_DATABASE=$@ CEIL_SPEF=$(CLUSTER_TRIM)/clock_trim.spef \
+	  CEIL_SPREAD_PS=$(CLUSTER_CEIL_SPREAD) $(CLUSTER_CEIL_MARGINS) \
+	  $(OPENROAD) flow/clock_ceiling.tcl > $(CLUSTER_TRIM)/clock_ceiling.log 2>&1
 
 $(CLUSTER_TRIM)/6_final.sha256: flow-always $(CLUSTER_TRIM)/5_3_eco.sha256
 	$(call digest,$(CLUSTER_TRIM)/5_3_eco.sha256 $(CLUSTER_SDC) flow/libraries.tcl flow/final.tcl,slow fast)
@@ -365,17 +382,28 @@ $(TOP)/eco/5_3_eco.odb: $(TOP)/eco/5_3_eco.sha256 | $(TOP)/5_2_route.odb
 # (block_master.tcl). Hold and slew misses left after the trim are mended
 # by SLVT twins as well (last_fix.tcl), ahead of the master change.
 FIX_MARGINS := FIX_HOLD_MARGIN=1.0 FIX_SETUP_MARGIN=5.0
+
+# The top's own sinks then take the clock ceiling (clock_ceiling.tcl, as
+# for the partition), with partition clk pins barred. Counted with the
+# SDC's driving cell, top run 17's own sinks spread 108.7 ps at SS, which
+# the flat check, with an ideal clk driver, read as 104.3 ps; 101 ps here
+# leaves the flat top sinks about 97 ps apart against the limit of 100.
+TOP_CEIL_SPREAD := 101
+TOP_CEIL_MARGINS := CEIL_HOLD_MARGIN=1.0 CEIL_SETUP_MARGIN=5.0
 TRIM_ENV = $(FLOW_ENV) BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
   BLOCK_VIEWS=$(CLUSTER_TRIM) TOP_CLOCK=1 TRIM_SOURCE=$(TOP)/eco/5_3_eco.odb TRIM_SPEF=$(TOP)/eco/5_3_eco_check.spef \
   TRIM_JUDGE_CORNERS="$(TRIM_JUDGE)"
 
 $(TOP)/5_3_eco.sha256: flow-always $(TOP)/eco/5_3_eco.sha256 $(CLUSTER_TRIM)/abstract.sha256
-	$(call digest,$(TOP)/eco/5_3_eco.sha256 $(CLUSTER_TRIM)/abstract.sha256 $(TOP_SDC) flow/libraries.tcl flow/top_clock.tcl flow/clock_trim.tcl flow/last_fix.tcl flow/block_master.tcl,slow fast $(TRIM_MARGINS) $(TRIM_JUDGE) $(FIX_MARGINS))
+	$(call digest,$(TOP)/eco/5_3_eco.sha256 $(CLUSTER_TRIM)/abstract.sha256 $(TOP_SDC) flow/libraries.tcl flow/top_clock.tcl flow/clock_trim.tcl flow/last_fix.tcl flow/clock_ceiling.tcl flow/block_master.tcl,slow fast $(TRIM_MARGINS) $(TRIM_JUDGE) $(FIX_MARGINS) $(TOP_CEIL_MARGINS) $(TOP_CEIL_SPREAD))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha256 | $(TOP)/eco/5_3_eco.odb $(CLUSTER_TRIM)/rme_cluster.lef
 	$(call trim_sessions,$(TRIM_ENV),$(TOP))
 	$(FLOW_ENV) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER_TRIM) FLOW_CORNERS="slow fast" FIX_DATABASE=$@ \
 	  FIX_SPEF=$(TOP)/eco/5_3_eco_check.spef $(FIX_MARGINS) $(OPENROAD) flow/last_fix.tcl > $(TOP)/last_fix.log 2>&1
+	$(FLOW_ENV) SDC_FILE=$(TOP_SDC) BLOCK_VIEWS=$(CLUSTER_TRIM) FLOW_CORNERS="slow fast" CEIL_DATABASE=$@ \
+	  CEIL_SPEF=$(TOP)/eco/5_3_eco_check.spef CEIL_SPREAD_PS=$(TOP_CEIL_SPREAD) $(TOP_CEIL_MARGINS) \
+	  $(OPENROAD) flow/clock_ceiling.tcl > $(TOP)/clock_ceiling.log 2>&1
 	$(FLOW_ENV) BLOCK_DATABASE=$@ BLOCK_LEF=$(CLUSTER_TRIM)/rme_cluster.lef \
 	  $(OPENROAD) flow/block_master.tcl > $(TOP)/block_master.log 2>&1
 
