@@ -16,8 +16,11 @@ SRAM at the centre). The ports, registers and word formats are given in the
 interface specification, and the floorplan in the specification, section 7.
 The figures in these notes are from partition run 12 and top run 17, of
 the RTL with the report-buffer and command-spacing repairs, which the
-sign-off command passes at both levels. The README lists what is still
-open.
+sign-off command passes at both levels, except those of the clock tree
+in section 2.1, which are from partition run 13 and top run 18. These two
+runs are the same layouts with more clock cells swapped to their SLVT
+twins (no wire changed); their other figures were not read again for
+these notes. The README lists what is still open.
 
 The floorplan of top run 17 is shown below. The partitions are drawn as
 their abstracts (green) and the SRAMs in yellow. The nets of the west,
@@ -54,29 +57,29 @@ middle.
 ``clk`` is the 900 MHz core clock (1.111 ns). The block's tree runs from the
 ``clk`` pin through the top's tree to the partition pins and on through
 each partition's tree to every flip-flop and SRAM. The insertion delay to
-publish is listed below, read on the extracted wires of top run 17 with
-partition run 12 by the project's clock-tree check (``make
+publish is listed below, read on the extracted wires of top run 18 with
+partition run 13 by the project's clock-tree check (``make
 check-clock-tree``). The latest sink is the insertion delay, and the
 earliest sink is the latest less the skew. The derated figures take the
 5% early and late derates of sign-off.
 
-.. table:: Insertion delay from the ``clk`` pin to every flip-flop and SRAM (39,981 sinks; top run 17 with partition run 12)
+.. table:: Insertion delay from the ``clk`` pin to every flip-flop and SRAM (39,981 sinks; top run 18 with partition run 13)
 
    ======  ===============  =============  ===============  =============
    Corner  Latest, nominal  Skew, nominal  Latest, derated  Skew, derated
    ======  ===============  =============  ===============  =============
-   SS      515.0 ps         59.8 ps        540.8 ps         108.3 ps
-   TT      403.1 ps         55.0 ps        423.2 ps         92.5 ps
-   FF      343.3 ps         60.7 ps        360.4 ps         92.0 ps
+   SS      511.7 ps         56.5 ps        537.2 ps         104.8 ps
+   TT      405.5 ps         58.1 ps        425.8 ps         95.8 ps
+   FF      344.0 ps         62.4 ps        361.2 ps         93.7 ps
    ======  ===============  =============  ===============  =============
 
 The limit is 595 ps of insertion and 100 ps of skew at every corner. The
-skew at SS misses it by 8.3 ps (README, section State). The
+skew at SS misses it by 4.8 ps (README, section State). The
 chip's tree balances the packet buffer and the queue manager against this
 latency.
-Inside the block, the top's tree reaches the four partition pins at 205.2
-to 207.8 ps at SS (nominal), and each partition's tree reaches its sinks
-at 265.6 to 304.2 ps from its own pin, 4.2 ps over its budget of 300 ps.
+Inside the block, the top's tree reaches the four partition pins at 211.1
+to 214.3 ps at SS (nominal), and each partition's tree reaches its sinks
+at 265.6 to 293.9 ps from its own pin, inside its budget of 300 ps.
 
 The port budgets of section 3.1 count from the mean clock arrival at the
 port registers. Sign-off of top run 17 gives that arrival and the spread

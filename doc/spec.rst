@@ -813,6 +813,20 @@ shared with the launch, under the same rule on the earliest sink. The
 top is built on the partition's views from before its trim, and its own
 trim and sign-off read the trimmed views.
 
+A clock ceiling follows the trim at both levels, also with twins alone.
+Its sinks are counted at SS with sign-off's derates and driving cell: a
+ceiling is set a fixed spread above the earliest sink's early arrival
+(59 ps in the partition, 101 ps for the top's own sinks), and each sink
+above it takes twins of its own clock cells from the leaf up until it is
+under the ceiling. A twin is kept when its sink comes earlier, no sink
+below it comes earlier than the earliest sink, hold stays at 1 ps or
+where it was, setup at 4 ps in the partition and 5 ps in the top or where
+it was, and no slew miss is added. At the top no cell above a partition
+pin is swapped, so each partition moves only by its own ceiling. The
+ceiling brought the partition's latest sink from 304.2 to 293.9 ps from
+its pin (partition run 13), against its budget of 300 ps, and the top's
+own latest sink 6.3 ps in (top run 18).
+
 .. table:: Clock trim at SS (nominal, ideal clock at the level's pin; flat figures derated)
 
    =============================  ======================  ======================
@@ -1199,12 +1213,11 @@ sign-off pending list or in the README with its figure.
    top size                            45,837 own cells against 12,000 planned
                                        (top run 17), about 47,000 when corrected
                                        from synthesis (section 6.3)
-   clock trees                         the partition's tree reaches 304.2 ps from
-                                       its pin at SS against its budget of 300 ps,
-                                       and the flat skew at SS is 108.3 ps derated
-                                       against 100 ps (top run 17 with partition
-                                       run 12); TT (92.5 ps) and FF (92.0 ps) meet
+   clock trees                         the flat skew at SS is 104.8 ps derated
+                                       against 100 ps (top run 18 with partition
+                                       run 13); TT (95.8 ps) and FF (93.7 ps) meet
                                        the limit, and the nominal target of 50 ps
-                                       is missed at every corner (59.8, 55.0 and
-                                       60.7 ps)
+                                       is missed at every corner (56.5, 58.1 and
+                                       62.4 ps); the partition's tree meets its
+                                       budget at 293.9 ps
    ==================================  ================================================

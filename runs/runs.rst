@@ -44,7 +44,12 @@ the routed rows read on the flow's extraction, top 16e after the ECO
 round with its clock-leaf step. Rows top 17e and top 17t are top run 17's
 ECO round without that step and its trim, on the flow's extraction, and
 row top 17a its result after the last fix, from its sign-off run that
-recorded its figures. The DRC column of a routed run counts the
+recorded its figures. Row cluster 28 is partition run 13, partition run
+12's routed database after its trim and the new clock ceiling, from its
+sign-off under ``make signoff``; row top 18t is top run 17's ECO
+database after the trim, last fix and ceiling on those views, on the
+flow's extraction, and row top 18a its sign-off under ``make signoff``.
+The DRC column of a routed run counts the
 router's violations and sign-off's DRC markers in judged rules. The top's
 area holds its partitions, and its run 1a used partition views that were
 later found wrong.
@@ -147,4 +152,6 @@ later found wrong.
    top 17e      ECO          -46.1      -184.6     -0.6       n/a       0      n/a                 Top run 17
    top 17t      trimmed      +16.5      0          -0.55      n/a       0      n/a                 Top run 17
    top 17a      last fix     +16.5      0          +1.66      n/a       0, 0   104,756 (87%)       Top run 17
+   cluster 28   ceiling      +4.5       0          +3.7       n/a       0, 0   13,658 (58%)        Partition run 13
+   top 18t      ceiling      +16.5      0          +1.66      n/a       0      n/a                 Top run 18
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================

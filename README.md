@@ -14,12 +14,15 @@ The RTL of this commit carries two repairs of the scan rate made after
 RTL freeze: the lane report buffer (11 entries, with the report that
 leaves in the same cycle not counted against the room) and five cycles
 between table commands, so that a fill's row writes fall on the four
-slots in turn. Both levels of this RTL are routed to GDS and signed off:
-the partition (partition run 12) with SIGNOFF PASS and 29 checks passed,
-and the top (top run 17) with SIGNOFF PASS and 31 (runs: cluster 27, top
-17a). The project's own clock-tree check misses two of its limits by a
-few picoseconds (section State). The result is rebuilt by make at commit
-1c5e73b, on which `make signoff` ran (run record "Top run 17").
+slots in turn. Both levels of this RTL are routed to GDS. The flow of
+this commit builds partition run 13 and top run 18, the layouts of
+partition run 12 and top run 17 with more clock cells swapped to their
+SLVT twins by a clock-ceiling stage. The partition (partition run 13)
+passes sign-off with SIGNOFF PASS and 29 checks (runs: cluster 28); the
+top's sign-off of top run 18 had not ended when this commit was made, and
+the top figures below are still top run 17's (SIGNOFF PASS, 31 checks,
+runs: top 17a) except where a row names top run 18. The project's own
+clock-tree check misses the flat skew at SS by 4.8 ps (section State).
 
 ## Targets and results
 
@@ -33,14 +36,14 @@ record "Top bench 3", CI on commit df3c9ba and top run 17's sign-off.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Setup at SS with OCV, partition routed | >= 0 at 1.111 ns | +5.3 ps | runs: cluster 27 |
-| Hold, partition routed, every corner | >= 0 | +3.9 ps FF, +7.1 ps TT, +12.2 ps SS | runs: cluster 27 |
+| Setup at SS with OCV, partition routed | >= 0 at 1.111 ns | +4.5 ps | runs: cluster 28 |
+| Hold, partition routed, every corner | >= 0 | +3.7 ps FF, +6.3 ps TT, +12.2 ps SS | runs: cluster 28 |
 | Setup at SS, top routed | >= 0 | +16.5 ps (func; shift +367.5 ps) | runs: top 17a |
 | Hold, top routed, every corner | >= 0 | +1.7 ps FF, +4.2 ps TT, +10.3 ps SS (func and shift) | runs: top 17a |
-| Partition clock tree from its pin | 300 ps | missed: 304.2 ps at SS from the pin (clock-tree check); 305.8 ps at the port registers in sign-off, skew 25.6 ps | `make check-clock-tree`, runs: cluster 27, top 17a |
-| Top tree to the partition pins | 225 ps | 205.2 to 207.8 ps at SS | `make check-clock-tree`, runs: top 17a |
-| Flat insertion, flat skew | 595 ps (551 ps through both trees), 100 ps | insertion 540.8 ps derated at SS, also through both trees; skew missed at SS, 108.3 ps derated (105.2 ps before the last fix), met at TT (92.5 ps) and FF (92.0 ps); nominal 59.8, 55.0 and 60.7 ps against the 50 ps target | `make check-clock-tree`, runs: top 17a |
-| Flat timing, every mode and corner | >= 0 | passes in all 6 sessions, worst hold 1.7 ps at FF, worst setup 9.1 ps at SS | `make check-flat-timing`, runs: top 17a |
+| Partition clock tree from its pin | 300 ps | 265.6 to 293.9 ps at SS from the pin (clock-tree check; 304.2 ps in partition run 12); skew 20.7 ps in sign-off | `make check-clock-tree`, runs: cluster 28, top 18a |
+| Top tree to the partition pins | 225 ps | 211.1 to 214.3 ps at SS | `make check-clock-tree`, runs: top 18a |
+| Flat insertion, flat skew | 595 ps (551 ps through both trees), 100 ps | insertion 537.2 ps derated at SS, also through both trees; skew missed at SS, 104.8 ps derated (108.3 ps in top run 17), met at TT (95.8 ps) and FF (93.7 ps); nominal 56.5, 58.1 and 62.4 ps against the 50 ps target | `make check-clock-tree`, runs: top 18a |
+| Flat timing, every mode and corner | >= 0 | passes in all 6 sessions, worst hold 0.5 ps at FF (a top link register into `u_cluster_3`), worst setup 8.3 ps at SS | `make check-flat-timing`, runs: top 18a |
 | Top detailed route | no violation | 0 (the ECO round's full route of top run 17, 101.1 min on 12 threads); sign-off routing, drc and lvs pass | runs: top 17a |
 | Scan rate, power-virus run | 7,800 bytes per 1,000 cycles | 7,992 (7,760 with two-beat bursts) | bench `test=virus`, CI on commit df3c9ba |
 | Scan rate with reports, 32 flows in turn | 8 bytes per cycle while reports average at most one per 16 bytes | 8,009 per 1,000 cycles with one report per 16 bytes and 7,995 with one per 32, against 7,997 with none | bench `test=backpressure`, run record "Top bench 3" |
@@ -52,8 +55,8 @@ record "Top bench 3", CI on commit df3c9ba and top run 17's sign-off.
 | Top outline | near-square | 359.424 x 335.88 um (aspect 1.07) | runs: top 17a |
 | Partition starting utilization | 54% | 53.9% (cells and macros over the core, with scan flops) | `make check-utilization` |
 | Plain channels | 12 um at most | 11.88 um | `make check-utilization` |
-| SLVT share | 28% at most | 0.73% partition, 0.40% top, 0.67% flat (partition run 12, top run 17) | `make check-slvt-share` |
-| Static IR inside the partition, virus power | 0.5% per rail | 0.279% VDD, 0.292% VSS (60.4 mW, the partition bench's virus run) | runs: cluster 27 |
+| SLVT share | 28% at most | 1.06% partition, 0.56% top, 0.98% flat (partition run 13, top run 18) | `make check-slvt-share` |
+| Static IR inside the partition, virus power | 0.5% per rail | 0.29% on each rail, 2.05 mV (60.5 mW, the partition bench's virus run) | runs: cluster 28 |
 | Static IR in the top, virus power | 1.9% per rail | 1.54% VDD, 1.45% VSS (sign-off passes, 272.4 mW) | runs: top 17a |
 | Static IR at 1.25 times virus power, both levels | 3% per rail | 2.28% VDD, 2.17% VSS, no 20 um region above 2.5% (top run 17 with partition run 12) | `make check-ir-combined`, runs: top 17a |
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration, top run 17's sign-off and CI on commit df3c9ba); 100% lines, 100% branches (partition configuration, by its own bench alone) | signoff `coverage`, runs: cluster 27, top 17a |
@@ -89,16 +92,16 @@ runs coverage and mutants for both levels.
 
 Open, each with its figure in `signoff/pending`:
 
-- The clock-tree check misses two of its limits on top run 17 with
-  partition run 12. The partition's tree reaches 304.2 ps from its pin at
-  SS against its budget of 300 ps (sign-off reads 305.8 ps at the port
-  registers), and the flat skew at SS is 108.3 ps derated against 100 ps,
-  from lane 3's near registers of the top to the partition's latest
-  register. The last fix brought those registers 3.1 ps earlier (105.2 ps
-  before it) to mend a hold miss of 0.55 ps that sign-off failed. Both
-  need a new partition clock tree, which was not attempted. `make
-  signoff` therefore ends with `signoff: FAIL status-check-clock-tree`,
-  every other part passing.
+- The clock-tree check misses one of its limits on top run 18 with
+  partition run 13: the flat skew at SS is 104.8 ps derated against
+  100 ps, from lane 3's near registers of the top, the earliest sinks, to
+  a flow-context register of `u_cluster_2`. The new clock-ceiling stage
+  (`flow/clock_ceiling.tcl`) brought the partition's tree within its
+  budget (293.9 ps from its pin against 300 ps; 304.2 ps in partition run
+  12) and the top's own latest sinks 6.3 ps in, but the top's trim on the
+  new partition views left the partition pins 5.9 to 7.9 ps later than in
+  top run 17 (run record "Top run 18"). `make signoff` therefore ends with
+  `signoff: FAIL status-check-clock-tree`, every other part passing.
 - The top's global-route fault (`top_eco_route`, a `tool:` row, tried
   again on 2026-12-29 with the same result), the sizes above the plan,
   the top draw's four mutant survivors, which sign-off counts although
@@ -131,6 +134,10 @@ only from a checkout of commit 8f54a20. The flow has since changed at its causes
 - Hold and slew misses left after the top's trim are mended by SLVT
   twins of the capturing clock cells and of the net's driver
   (`flow/last_fix.tcl`), which change no wire.
+- After the trim at both levels, the sinks still late take SLVT twins of
+  their own clock cells until each is under a ceiling a fixed spread
+  above the earliest sink (`flow/clock_ceiling.tcl`), which changes no
+  wire.
 - After the top's trim, the partition instances take the trimmed
   partition abstract as their master, so that the top's layout names the
   abstract that sign-off reads.
