@@ -154,4 +154,5 @@ later found wrong.
    top 17a      last fix     +16.5      0          +1.66      n/a       0, 0   104,756 (87%)       Top run 17
    cluster 28   ceiling      +4.5       0          +3.7       n/a       0, 0   13,658 (58%)        Partition run 13
    top 18t      ceiling      +16.5      0          +1.66      n/a       0      n/a                 Top run 18
+   top 18a      ceiling      +16.5      0          +1.66      n/a       0, 0   104,756 (87%)       Top run 18
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================

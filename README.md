@@ -14,37 +14,36 @@ The RTL of this commit carries two repairs of the scan rate made after
 RTL freeze: the lane report buffer (11 entries, with the report that
 leaves in the same cycle not counted against the room) and five cycles
 between table commands, so that a fill's row writes fall on the four
-slots in turn. Both levels of this RTL are routed to GDS. The flow of
-this commit builds partition run 13 and top run 18, the layouts of
-partition run 12 and top run 17 with more clock cells swapped to their
-SLVT twins by a clock-ceiling stage. The partition (partition run 13)
-passes sign-off with SIGNOFF PASS and 29 checks (runs: cluster 28); the
-top's sign-off of top run 18 had not ended when this commit was made, and
-the top figures below are still top run 17's (SIGNOFF PASS, 31 checks,
-runs: top 17a) except where a row names top run 18. The project's own
-clock-tree check misses the flat skew at SS by 4.8 ps (section State).
+slots in turn. Both levels of this RTL are routed to GDS and signed off:
+the partition (partition run 13) with SIGNOFF PASS and 29 checks passed,
+and the top (top run 18) with SIGNOFF PASS and 31 (runs: cluster 28, top
+18a). These are the layouts of partition run 12 and top run 17 with more
+clock cells swapped to their SLVT twins by a clock-ceiling stage. The
+project's own clock-tree check misses the flat skew at SS by 4.8 ps
+(section State). The result is rebuilt by make at commit 6764ca7, on
+which `make signoff` ran (run record "Top run 18").
 
 ## Targets and results
 
 Figures are from the runs named beside them (records under `runs/`), all
 of the repaired RTL. The partition's sign-off figures are from `signoff
-run signoff/rme_cluster.toml` on partition run 12 (runs: cluster 27), the
-top's from `signoff run signoff/rme_top.toml --record` on top run 17
-(runs: top 17a), and the own checks from `make signoff` on both routed
-levels (run record "Top run 17", section 7). Bench figures are from run
+run signoff/rme_cluster.toml` on partition run 13 (runs: cluster 28), the
+top's from `signoff run signoff/rme_top.toml` on top run 18 (runs: top
+18a), both under `make signoff`, which also ran the own checks on both
+routed levels (run record "Top run 18"). Bench figures are from run
 record "Top bench 3", CI on commit df3c9ba and top run 17's sign-off.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Setup at SS with OCV, partition routed | >= 0 at 1.111 ns | +4.5 ps | runs: cluster 28 |
 | Hold, partition routed, every corner | >= 0 | +3.7 ps FF, +6.3 ps TT, +12.2 ps SS | runs: cluster 28 |
-| Setup at SS, top routed | >= 0 | +16.5 ps (func; shift +367.5 ps) | runs: top 17a |
-| Hold, top routed, every corner | >= 0 | +1.7 ps FF, +4.2 ps TT, +10.3 ps SS (func and shift) | runs: top 17a |
+| Setup at SS, top routed | >= 0 | +16.5 ps (func; shift +367.5 ps) | runs: top 18a |
+| Hold, top routed, every corner | >= 0 | +1.7 ps FF, +4.0 ps TT, +5.6 ps SS (func and shift) | runs: top 18a |
 | Partition clock tree from its pin | 300 ps | 265.6 to 293.9 ps at SS from the pin (clock-tree check; 304.2 ps in partition run 12); skew 20.7 ps in sign-off | `make check-clock-tree`, runs: cluster 28, top 18a |
 | Top tree to the partition pins | 225 ps | 211.1 to 214.3 ps at SS | `make check-clock-tree`, runs: top 18a |
 | Flat insertion, flat skew | 595 ps (551 ps through both trees), 100 ps | insertion 537.2 ps derated at SS, also through both trees; skew missed at SS, 104.8 ps derated (108.3 ps in top run 17), met at TT (95.8 ps) and FF (93.7 ps); nominal 56.5, 58.1 and 62.4 ps against the 50 ps target | `make check-clock-tree`, runs: top 18a |
 | Flat timing, every mode and corner | >= 0 | passes in all 6 sessions, worst hold 0.5 ps at FF (a top link register into `u_cluster_3`), worst setup 8.3 ps at SS | `make check-flat-timing`, runs: top 18a |
-| Top detailed route | no violation | 0 (the ECO round's full route of top run 17, 101.1 min on 12 threads); sign-off routing, drc and lvs pass | runs: top 17a |
+| Top detailed route | no violation | 0 (the ECO round's full route of top run 17, 101.1 min on 12 threads); sign-off routing, drc and lvs pass (also for top run 18, the same routes) | runs: top 17a, top 18a |
 | Scan rate, power-virus run | 7,800 bytes per 1,000 cycles | 7,992 (7,760 with two-beat bursts) | bench `test=virus`, CI on commit df3c9ba |
 | Scan rate with reports, 32 flows in turn | 8 bytes per cycle while reports average at most one per 16 bytes | 8,009 per 1,000 cycles with one report per 16 bytes and 7,995 with one per 32, against 7,997 with none | bench `test=backpressure`, run record "Top bench 3" |
 | Table fill in full-rate traffic | 256 bubbles in each lane (2,048 bytes) | 1,776 bytes lost, longest ingress pause 34 cycles, fill access 1,346 core cycles | bench `test=backpressure`, run record "Top bench 3" |
@@ -57,10 +56,10 @@ record "Top bench 3", CI on commit df3c9ba and top run 17's sign-off.
 | Plain channels | 12 um at most | 11.88 um | `make check-utilization` |
 | SLVT share | 28% at most | 1.06% partition, 0.56% top, 0.98% flat (partition run 13, top run 18) | `make check-slvt-share` |
 | Static IR inside the partition, virus power | 0.5% per rail | 0.29% on each rail, 2.05 mV (60.5 mW, the partition bench's virus run) | runs: cluster 28 |
-| Static IR in the top, virus power | 1.9% per rail | 1.54% VDD, 1.45% VSS (sign-off passes, 272.4 mW) | runs: top 17a |
-| Static IR at 1.25 times virus power, both levels | 3% per rail | 2.28% VDD, 2.17% VSS, no 20 um region above 2.5% (top run 17 with partition run 12) | `make check-ir-combined`, runs: top 17a |
+| Static IR in the top, virus power | 1.9% per rail | 1.55% VDD, 1.45% VSS (sign-off passes, 272.7 mW) | runs: top 18a |
+| Static IR at 1.25 times virus power, both levels | 3% per rail | 2.30% VDD, 2.18% VSS, no 20 um region above 2.5% (top run 18 with partition run 13) | `make check-ir-combined`, runs: top 18a |
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration, top run 17's sign-off and CI on commit df3c9ba); 100% lines, 100% branches (partition configuration, by its own bench alone) | signoff `coverage`, runs: cluster 27, top 17a |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw, top run 17's sign-off and CI on commit df3c9ba), whose four survivors are proved by `make formal` to change no port; 29 of 30, 18 of 20 (partition draw, by its own bench alone, as at a release), whose three survivors are proved to change no port | signoff `mutants`, `make proofs`, `make formal`, runs: cluster 27, top 17a, partition bench 3 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw, the sign-off of top runs 17 and 18 and CI on commit df3c9ba), whose four survivors are proved by `make formal` to change no port; 29 of 30, 18 of 20 (partition draw, by its own bench alone, as at a release), whose three survivors are proved to change no port | signoff `mutants`, `make proofs`, `make formal`, runs: cluster 27, top 17a, partition bench 3 |
 | Bench time | 12 runs under 40 s | 15.1 s of CPU for the top's 12 runs on the repaired RTL, outside sign-off (25.5 s in top run 10's sign-off before the repairs); 2.4 s for the partition's 12 | signoff `bench`, run records "Top bench 3", "Partition bench 2" |
 | CI time | about 20 minutes | 8 min 34 s in a clean clone of commit db0491f, 5 jobs passed, on an otherwise idle machine; 9 min 39 s for commit 0b2fb22, niced beside `make -j3 signoff`; 21 min 45 s for commit df3c9ba, niced beside the top's ECO route on 12 threads; 9 min 11 s in a clean clone of commit 665ee0e and 12 min 41 s for commit c3e95ff, 5 jobs passed each time, beside detailed routes on 10 to 14 threads (about 29 min for commit 974e01e, niced, beside a detailed route and mutant and bench runs) | `.ci/run` |
 
@@ -85,9 +84,9 @@ from a random start), the proofs of the partition's and the top draw's
 mutant survivors (`make proofs`, `make formal`), coverage, the constraints
 by mode, the sign-off configuration, the flow stages from synthesis to
 GDS and views (`make flow`, `make handoff`, `make signoff`), both levels
-of the repaired RTL with their full sign-off runs (partition run 12 and
-top run 17, SIGNOFF PASS each under `make signoff`), and every own check
-of the routed levels but the clock tree's (run record "Top run 17"). CI
+of the repaired RTL with their full sign-off runs (partition run 13 and
+top run 18, SIGNOFF PASS each under `make signoff`), and every own check
+of the routed levels but the clock tree's (run record "Top run 18"). CI
 runs coverage and mutants for both levels.
 
 Open, each with its figure in `signoff/pending`:
@@ -112,7 +111,7 @@ commit 8f54a20's flow. That flow's two ECO rounds and last-fix stage of
 the top are kept in `flow/earlier`, outside the build and CI, and run
 only from a checkout of commit 8f54a20. The flow has since changed at its causes
 (specification sections 7.1, 7.4 and 7.5, run records "Top run 14",
-"Partition run 11", "Top run 16" and "Top run 17"):
+"Partition run 11", "Top run 16", "Top run 17" and "Top run 18"):
 
 - The top's constraints carry the 320 ps slew limit in both modes, so
   every stage repairs against it, and every report and hold list is timed
