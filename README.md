@@ -61,7 +61,7 @@ record "Top bench 3", CI on commit df3c9ba and top run 17's sign-off.
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration, top run 17's sign-off and CI on commit df3c9ba); 100% lines, 100% branches (partition configuration, by its own bench alone) | signoff `coverage`, runs: cluster 27, top 17a |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw, the sign-off of top runs 17 and 18 and CI on commit df3c9ba), whose four survivors are proved by `make formal` to change no port; 29 of 30, 18 of 20 (partition draw, by its own bench alone, as at a release), whose three survivors are proved to change no port | signoff `mutants`, `make proofs`, `make formal`, runs: cluster 27, top 17a, partition bench 3 |
 | Bench time | 12 runs under 40 s | 15.1 s of CPU for the top's 12 runs on the repaired RTL, outside sign-off (25.5 s in top run 10's sign-off before the repairs); 2.4 s for the partition's 12 | signoff `bench`, run records "Top bench 3", "Partition bench 2" |
-| CI time | about 20 minutes | 8 min 34 s in a clean clone of commit db0491f, 5 jobs passed, on an otherwise idle machine; 9 min 39 s for commit 0b2fb22, niced beside `make -j3 signoff`; 21 min 45 s for commit df3c9ba, niced beside the top's ECO route on 12 threads; 9 min 11 s in a clean clone of commit 665ee0e and 12 min 41 s for commit c3e95ff, 5 jobs passed each time, beside detailed routes on 10 to 14 threads (about 29 min for commit 974e01e, niced, beside a detailed route and mutant and bench runs) | `.ci/run` |
+| CI time | about 20 minutes | 11 min 9 s in a clean clone of commit 14ad21a, 5 jobs passed, niced beside `make -j3 signoff`; 8 min 34 s in a clean clone of commit db0491f, 5 jobs passed, on an otherwise idle machine; 9 min 39 s for commit 0b2fb22, niced beside `make -j3 signoff`; 21 min 45 s for commit df3c9ba, niced beside the top's ECO route on 12 threads; 9 min 11 s in a clean clone of commit 665ee0e and 12 min 41 s for commit c3e95ff, 5 jobs passed each time, beside detailed routes on 10 to 14 threads (about 29 min for commit 974e01e, niced, beside a detailed route and mutant and bench runs) | `.ci/run` |
 
 ## State
 
