@@ -3338,6 +3338,82 @@ module rme_top_tb;
     check_counters("rows rewritten in use");
   endtask
 
+  // STATUS.IDLE reads 0 while the block holds work and 1 once it has
+  // drained (interface specification section 6.2: no byte buffered or in a
+  // lane, no report in the report queue or waiting at the report port). Two
+  // kinds of work are held across a read of STATUS: a report held at the
+  // report port by m_axis_tready at 0, and bytes in a lane behind a slot
+  // buffer that is full. The bench checks that the work is still there once
+  // the read has ended, and a read with the work gone is a bench fault, not
+  // a pass.
+  localparam int STATUS_REPORT_FLOW = 70;
+  localparam int STATUS_STREAM_FLOW = 71;
+  localparam int STATUS_BEATS       = 40;
+
+  task automatic status_while_busy();
+    bit [31:0] data;
+    int        waited;
+    int        base;
+
+    $display("config: STATUS while busy at cycle %0d", cycle);
+
+    // A report held at the report port: "ab" matches rule 0 `ab+` of group
+    // 0 in the bench tables.
+    ready_mode = READY_LOW;
+    fill_buffer("qab");
+    queue_bytes(STATUS_REPORT_FLOW, 0, 1'b1, 1'b1, 0, 3, 0);
+    wait_ingress_empty();
+    waited = 0;
+    while (!m_axis_tvalid && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!m_axis_tvalid || model.pending_reports() == 0) begin
+      fail($sformatf("STATUS while busy: no report waits at the report port %0d cycles after the stream", waited));
+    end
+    else begin
+      // Long enough for every other part of the block to empty
+      wait_cycles(200);
+      apb_read(ADDR_STATUS, data);
+      if (!m_axis_tvalid || m_axis_tready) begin
+        fail("STATUS while busy: bench fault, the held report left during the read");
+      end
+      else if (data[1:0] != 2'b10) begin
+        fail($sformatf("STATUS while busy: STATUS %08h with a report waiting at the report port, expected ENABLED without IDLE",
+                       data));
+      end
+    end
+    ready_mode = READY_ALWAYS;
+    drain("STATUS with a report held");
+
+    // Bytes in a lane: one flow's slot scans a 16-byte beat in 64 cycles and
+    // buffers two, so the beats behind them wait at the ingress
+    fill_buffer("qqqqqqqqqqqqqqqq");
+    base = flow_beats[STATUS_STREAM_FLOW];
+    for (int beat = 0; beat < STATUS_BEATS; beat++) begin
+      queue_beat(STATUS_STREAM_FLOW, 0, beat == 0, beat == STATUS_BEATS - 1, 0, 16);
+    end
+    waited = 0;
+    while (flow_beats[STATUS_STREAM_FLOW] == base && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(300);
+    apb_read(ADDR_STATUS, data);
+    if (flow_beats[STATUS_STREAM_FLOW] == base || ingress_queue.size() == 0) begin
+      fail($sformatf("STATUS while busy: bench fault, %0d beats of the stream accepted and %0d waiting after the read",
+                     flow_beats[STATUS_STREAM_FLOW] - base, ingress_queue.size()));
+    end
+    else if (data[1:0] != 2'b10) begin
+      fail($sformatf("STATUS while busy: STATUS %08h with bytes of flow %0d in a lane, expected ENABLED without IDLE",
+                     data, STATUS_STREAM_FLOW));
+    end
+    wait_ingress_empty();
+    drain("STATUS with bytes in a lane");
+    settle_flows(STATUS_STREAM_FLOW, STATUS_STREAM_FLOW);
+    check_counters("STATUS while busy");
+  endtask
+
   task automatic run_config();
     bit [127:0] word;
     int         row;
@@ -3362,6 +3438,7 @@ module rme_top_tb;
     setup_bench_tables();
     rewrite_rows_in_use();
     check_function("after the rewrites");
+    status_while_busy();
   endtask
 
   // ---------------------------------------------------------------------------
