@@ -28,7 +28,8 @@ after a core reset and the proofs of its mutant survivors, the third with
 coverage and mutants as CI runs them, row top bench
 2 the virus runs' SRAM reads at both levels with the top draw's
 survivors, row top bench 3 the scan rate with reports and with a table
-fill in traffic, and row grid ir 1 the earlier top grids drawn on the final
+fill in traffic, row top bench 4 the reads of STATUS while the block is
+busy, and row grid ir 1 the earlier top grids drawn on the final
 layouts of top run 13 and partition run 10. Rows top 14g and top 14r are
 the top's global and detailed route from synthesis with the slew limit in
 its constraints, and rows top 14bg to top 14fg trials of the global route
@@ -155,4 +156,5 @@ later found wrong.
    cluster 28   ceiling      +4.5       0          +3.7       n/a       0, 0   13,658 (58%)        Partition run 13
    top 18t      ceiling      +16.5      0          +1.66      n/a       0      n/a                 Top run 18
    top 18a      ceiling      +16.5      0          +1.66      n/a       0, 0   104,756 (87%)       Top run 18
+   top bench 4  function     n/a        n/a        n/a        n/a       n/a    n/a                 Top bench 4
    ===========  ===========  =========  =========  =========  ========  =====  ==================  ========================

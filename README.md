@@ -31,7 +31,8 @@ run signoff/rme_cluster.toml` on partition run 13 (runs: cluster 28), the
 top's from `signoff run signoff/rme_top.toml` on top run 18 (runs: top
 18a), both under `make signoff`, which also ran the own checks on both
 routed levels (run record "Top run 18"). Bench figures are from run
-record "Top bench 3", CI on commit df3c9ba and top run 17's sign-off.
+records "Top bench 3" and "Top bench 4", CI on commits df3c9ba and
+ed6172a and top run 17's sign-off.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -58,10 +59,10 @@ record "Top bench 3", CI on commit df3c9ba and top run 17's sign-off.
 | Static IR inside the partition, virus power | 0.5% per rail | 0.29% on each rail, 2.05 mV (60.5 mW, the partition bench's virus run) | runs: cluster 28 |
 | Static IR in the top, virus power | 1.9% per rail | 1.55% VDD, 1.45% VSS (sign-off passes, 272.7 mW) | runs: top 18a |
 | Static IR at 1.25 times virus power, both levels | 3% per rail | 2.30% VDD, 2.18% VSS, no 20 um region above 2.5% (top run 18 with partition run 13) | `make check-ir-combined`, runs: top 18a |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration, top run 17's sign-off and CI on commit df3c9ba); 100% lines, 100% branches (partition configuration, by its own bench alone) | signoff `coverage`, runs: cluster 27, top 17a |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw, the sign-off of top runs 17 and 18 and CI on commit df3c9ba), whose four survivors are proved by `make formal` to change no port; 29 of 30, 18 of 20 (partition draw, by its own bench alone, as at a release), whose three survivors are proved to change no port | signoff `mutants`, `make proofs`, `make formal`, runs: cluster 27, top 17a, partition bench 3 |
-| Bench time | 12 runs under 40 s | 15.1 s of CPU for the top's 12 runs on the repaired RTL, outside sign-off (25.5 s in top run 10's sign-off before the repairs); 2.4 s for the partition's 12 | signoff `bench`, run records "Top bench 3", "Partition bench 2" |
-| CI time | about 20 minutes | 11 min 9 s in a clean clone of commit 14ad21a, 5 jobs passed, niced beside `make -j3 signoff`; 8 min 34 s in a clean clone of commit db0491f, 5 jobs passed, on an otherwise idle machine; 9 min 39 s for commit 0b2fb22, niced beside `make -j3 signoff`; 21 min 45 s for commit df3c9ba, niced beside the top's ECO route on 12 threads; 9 min 11 s in a clean clone of commit 665ee0e and 12 min 41 s for commit c3e95ff, 5 jobs passed each time, beside detailed routes on 10 to 14 threads (about 29 min for commit 974e01e, niced, beside a detailed route and mutant and bench runs) | `.ci/run` |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches (top configuration, top run 17's sign-off and CI on commits df3c9ba and ed6172a); 100% lines, 100% branches (partition configuration, by its own bench alone) | signoff `coverage`, runs: cluster 27, top 17a |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (top draw, the sign-off of top runs 17 and 18 and CI on commits df3c9ba and ed6172a), whose four survivors are proved by `make formal` to change no port; 29 of 30, 18 of 20 (partition draw, by its own bench alone, as at a release), whose three survivors are proved to change no port | signoff `mutants`, `make proofs`, `make formal`, runs: cluster 27, top 17a, partition bench 3 |
+| Bench time | 12 runs under 40 s | missed on the machine of run record "Top bench 4": 35.9 and 43.7 s of CPU for the top's 12 runs with the STATUS step, 41.8 s for the bench before it, and 54 s in CI's sign-off job on commit ed6172a (cause not analysed); earlier 15.1 s of CPU for the top's 12 runs on the repaired RTL, outside sign-off (25.5 s in top run 10's sign-off before the repairs); 2.4 s for the partition's 12 | signoff `bench`, run records "Top bench 3", "Top bench 4", "Partition bench 2" |
+| CI time | about 20 minutes | 11 min 17 s in a clean clone of commit ed6172a, 5 jobs passed, on an otherwise idle machine; 11 min 9 s in a clean clone of commit 14ad21a, 5 jobs passed, niced beside `make -j3 signoff`; 8 min 34 s in a clean clone of commit db0491f, 5 jobs passed, on an otherwise idle machine; 9 min 39 s for commit 0b2fb22, niced beside `make -j3 signoff`; 21 min 45 s for commit df3c9ba, niced beside the top's ECO route on 12 threads; 9 min 11 s in a clean clone of commit 665ee0e and 12 min 41 s for commit c3e95ff, 5 jobs passed each time, beside detailed routes on 10 to 14 threads (about 29 min for commit 974e01e, niced, beside a detailed route and mutant and bench runs) | `.ci/run` |
 
 ## State
 
@@ -89,6 +90,14 @@ top run 18, SIGNOFF PASS each under `make signoff`), and every own check
 of the routed levels but the clock tree's (run record "Top run 18"). CI
 runs coverage and mutants for both levels.
 
+The bench's run `test=config` reads `STATUS` while a report waits at the
+report port and while bytes wait in a lane, and expects IDLE at 0
+(commit ed6172a, run record "Top bench 4"); it fails on a quiet counter
+that traffic never clears. Top run 18's sign-off ran the bench before
+that step. With the step, the bench, coverage and mutant parts of the
+top's sign-off ran in CI only (SIGNOFF PARTIAL by design, all five parts
+passed); `make signoff` was not run again.
+
 Open, each with its figure in `signoff/pending`:
 
 - The clock-tree check misses one of its limits on top run 18 with
@@ -104,7 +113,9 @@ Open, each with its figure in `signoff/pending`:
 - The top's global-route fault (`top_eco_route`, a `tool:` row, tried
   again on 2026-12-29 with the same result), the sizes above the plan,
   the top draw's four mutant survivors, which sign-off counts although
-  `make formal` proves each, and the burst rate.
+  `make formal` proves each, the burst rate, and the bench time, 35.9 to
+  43.7 s of CPU for the top's 12 runs on this session's machine against
+  40 s (run record "Top bench 4").
 
 Top run 13 and partition run 10, signed off before the repairs, came from
 commit 8f54a20's flow. That flow's two ECO rounds and last-fix stage of
