@@ -60,6 +60,10 @@ The fault is the quiet counter cleared by ``rst & ~path_idle``. The
 random start adds ``+verilator+rand+reset+2``. The bad input raises
 ``m_axis_tready`` before the first read and queues 2 beats in place of 40.
 
+All 12 runs of the bench pass on the RTL of this commit, from the fixed
+start and from a random start (``tb/run_bench.sh --random-start``, 40.5 s
+of CPU, four runs at a time).
+
 CI on commit ed6172a, in a clean clone with an empty HOME on an otherwise
 idle machine: 5 jobs passed in 11 min 17 s. Its sign-off job of the top
 (``--only lock,design,bench,coverage,mutants``) passed bench (all 12
